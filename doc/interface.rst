@@ -1,0 +1,301 @@
+Indialite-JRX interface
+=======================
+
+Indialite-JRX receives one four-lane JESD204C link (L = 4, M = 2, F = 2, S = 2,
+N = N' = 16, E = 6, 64b/66b) and delivers three complex 16-bit samples in every
+core_clk cycle once the link is released. This page gives what you see at the
+ports and in the registers of ``jrx_top``, and at the ports of the lane
+partition ``jrx_lane``. The link format, the budgets and the floorplan are in
+the Indialite-JRX specification.
+
+Clocks and resets
+-----------------
+
+========== ============ =========== ==================================================
+Clock      Period       Edge used   Relation
+========== ============ =========== ==================================================
+core_clk   941.176 ps   rising      main clock
+cfg_clk    1882.353 ps  rising      core_clk divided by 2, rising edges coincide
+lane_clk0  2509.804 ps  rising      forwarded by SerDes lane 0, asynchronous
+lane_clk1  2509.804 ps  rising      forwarded by SerDes lane 1, asynchronous
+lane_clk2  2509.804 ps  rising      forwarded by SerDes lane 2, asynchronous
+lane_clk3  2509.804 ps  rising      forwarded by SerDes lane 3, asynchronous
+========== ============ =========== ==================================================
+
+In scan shift every clock runs at 10 ns.
+
+Every reset input is active low, asserted asynchronously and released through
+a reset synchronizer in its own clock domain, two edges after the pin rises.
+You must keep a reset asserted for at least two cycles of its clock with that
+clock running. Each reset acts on its own domain only:
+
+=============== ============ ===========================================================
+Reset           Domain       What a reset of this domain alone does
+=============== ============ ===========================================================
+``core_rst_n``  core_clk     Clears the boundary counter, the SYSREF alignment, the
+                             release, the read sides, the event counters, the arrival
+                             registers and the sticky flags. ``sample_valid`` is 0
+                             from the first core_clk edge of the reset. The registers
+                             keep their values. After the reset the link waits for a
+                             SYSREF edge that follows a low SYSREF sample.
+``cfg_rst_n``   cfg_clk      Returns every register to its reset value, so every lane
+                             is disabled and the link drops its release. No AXI
+                             request is accepted while the reset lasts.
+``lane_rst_nK`` lane_clkK    Clears lane K's lock, alignment and buffer writes, and its
+                             ready flag, so the link drops its release. The other lanes
+                             and the registers are not touched.
+=============== ============ ===========================================================
+
+Ports of jrx_top
+----------------
+
+Every input is driven by a BUFx4_ASAP7_75t_R cell and every output drives 4 fF.
+
+====================== ====== ========== =================================================
+Port                   Dir    Clock      Function
+====================== ====== ========== =================================================
+``lane_clkK``          in     own        forwarded clock of lane K (K = 0 to 3)
+``lane_dataK[65:0]``   in     lane_clkK  raw 66-bit word, bit 65 first on the line
+``lane_rst_nK``        in     async      lane K reset
+``core_clk``           in     own        core clock
+``core_rst_n``         in     async      core reset
+``sysref``             in     core_clk   SYSREF, sampled on the edge that ``CTRL.SYSREF_EDGE`` selects
+``sample_data[95:0]``  out    core_clk   I0, Q0, I1, Q1, I2, Q2 from bit 0 upwards, 16 bits each
+``sample_valid``       out    core_clk   ``sample_data`` carries samples of a released link
+``cfg_clk``            in     own        register clock
+``cfg_rst_n``          in     async      register reset
+``s_axi_awaddr[11:0]`` in     cfg_clk    AXI4-Lite write address
+``s_axi_awvalid``      in     cfg_clk
+``s_axi_awready``      out    cfg_clk
+``s_axi_wdata[31:0]``  in     cfg_clk    write data
+``s_axi_wstrb[3:0]``   in     cfg_clk    byte strobes
+``s_axi_wvalid``       in     cfg_clk
+``s_axi_wready``       out    cfg_clk
+``s_axi_bresp[1:0]``   out    cfg_clk    always OKAY (0)
+``s_axi_bvalid``       out    cfg_clk
+``s_axi_bready``       in     cfg_clk
+``s_axi_araddr[11:0]`` in     cfg_clk    AXI4-Lite read address
+``s_axi_arvalid``      in     cfg_clk
+``s_axi_arready``      out    cfg_clk
+``s_axi_rdata[31:0]``  out    cfg_clk    read data
+``s_axi_rresp[1:0]``   out    cfg_clk    always OKAY (0)
+``s_axi_rvalid``       out    cfg_clk
+``s_axi_rready``       in     cfg_clk
+``scan_en``            in     static     scan shift enable, 0 in functional mode
+``test_mode``          in     static     bypasses reset synchronizers, 0 in functional mode
+``scan_in[19:0]``      in     per chain  chains 0 to 2 core_clk, 3 cfg_clk, 4K+4 to 4K+7 lane K
+``scan_out[19:0]``     out    per chain  as ``scan_in``
+====================== ====== ========== =================================================
+
+Sample bus
+----------
+
+Once the link is released, ``sample_valid`` is 1 in every core_clk cycle and
+``sample_data`` carries three complex samples. Cycle c after release carries the
+complex samples 3c, 3c+1 and 3c+2 of the extended multiblock that is read, so
+``sample_data[15:0]`` is I(3c) and ``sample_data[95:80]`` is Q(3c+2). Converter 0
+is I and converter 1 is Q. The first valid cycle carries I0, Q0 to I2, Q2 of
+the first word of an extended multiblock in every lane.
+
+While ``sample_valid`` is 0, ``sample_data`` is 0. ``sample_valid`` falls in the
+cycle after the release is dropped and never shows a sample whose descrambler
+history was not loaded.
+
+Every sample leaves the output register at most 6 core_clk cycles after its
+word's read address was registered.
+
+Lane data
+---------
+
+Each lane carries one 66-bit block per forwarded clock cycle, but the raw word
+on ``lane_dataK`` need not start on a block boundary. Bit 65 of the raw word is
+the first on the line and bit 0 the last, and the stream continues with bit 65
+of the next word. The lane finds the block boundary itself. A block is a 2-bit
+sync header (first bit on the line first) and 64 payload bits. Sync header 01
+carries a stream bit 0 and 10 a stream bit 1. 00 and 11 are invalid.
+
+The format of the sync-header stream, the scrambler, CRC-12 and FEC are given
+in the specification under "Link format".
+
+The data bits of a lane are valid from 450 ps before to 450 ps after each rising
+edge of the forwarded clock at the pins, and are captured on that edge.
+
+Registers
+---------
+
+Registers are 32 bits wide at 4-byte aligned addresses. Bits that are not
+listed read 0 and ignore writes. A read of an address that is not listed
+returns 0, and a write to it is ignored. Both get an OKAY response.
+``s_axi_wstrb`` selects the bytes that a write changes.
+
+======= ================ ====== ==================================================================
+Address Name             Access Fields
+======= ================ ====== ==================================================================
+0x000   ID               RO     [31:0] 0x4A525843
+0x004   CTRL             RW     [3:0] LANE_EN, one bit a lane; [8] FEC_MODE (1 FEC, 0 CRC-12);
+                                [12] SYSREF_EDGE (0 rising, 1 falling edge of core_clk)
+0x008   RELEASE          RW     [8:0] OFFSET, boundary count at which the link releases
+0x00C   RESYNC           WO     [0] a write of 1 drops the release and the SYSREF alignment
+0x010   STATUS           RO     [3:0] READY per lane; [7:4] BLOCK_LOCK; [11:8] MB_LOCK;
+                                [16] ALIGNED; [17] ARMED; [18] RELEASED
+0x014   FLAGS            W1C    [0] SYSREF_PHASE; [1] WINDOW; [7:4] LANE_DROP per lane
+0x018   BOUNDARY         RO     [8:0] boundary counter
+0x020   ARRIVAL0         RO     [8:0] COUNT; [31] SEEN
+0x024   ARRIVAL1         RO     as ARRIVAL0, lane 1
+0x028   ARRIVAL2         RO     as ARRIVAL0, lane 2
+0x02C   ARRIVAL3         RO     as ARRIVAL0, lane 3
+0x030   CRC_ERRORS0      RO     [15:0] multiblocks with a CRC-12 mismatch, lane 0
+0x034   CRC_ERRORS1      RO     lane 1
+0x038   CRC_ERRORS2      RO     lane 2
+0x03C   CRC_ERRORS3      RO     lane 3
+0x040   FEC_CORRECTED0   RO     [15:0] multiblocks with a corrected burst, lane 0
+0x044   FEC_CORRECTED1   RO     lane 1
+0x048   FEC_CORRECTED2   RO     lane 2
+0x04C   FEC_CORRECTED3   RO     lane 3
+0x050   FEC_FAILED0      RO     [15:0] multiblocks with an uncorrectable error, lane 0
+0x054   FEC_FAILED1      RO     lane 1
+0x058   FEC_FAILED2      RO     lane 2
+0x05C   FEC_FAILED3      RO     lane 3
+0x060   COUNT_CLEAR      WO     [0] a write of 1 clears every event counter
+======= ================ ====== ==================================================================
+
+Reset values are 0. The event counters saturate at 0xFFFF.
+
+CTRL
+  ``LANE_EN`` bit K enables lane K. A disabled lane holds its lock and
+  alignment cleared and writes nothing. ``FEC_MODE`` and the other lane
+  settings reach a lane only while its enable is 0, because the lane samples
+  them only then. A change of ``FEC_MODE`` while a lane is enabled reads back
+  at once but takes effect when you disable the lane and enable it again.
+  ``SYSREF_EDGE`` takes effect at the next SYSREF alignment.
+
+RELEASE
+  ``OFFSET`` is the boundary count at which a released link reads word 0 of an
+  extended multiblock. The specification derives the window of offsets for
+  each mode from the ``ARRIVAL`` registers. A write while the link is released
+  takes effect at the next release.
+
+STATUS
+  ``READY`` bit K is 1 while lane K has written word 0 of an extended
+  multiblock, keeps its alignment and its clock runs. ``ALIGNED`` is 1 once a
+  SYSREF edge has aligned the boundary counter since the last core reset,
+  resync or release drop. ``ARMED`` is 1 while ``ALIGNED`` is 1, all four lanes
+  are enabled and every lane is ready. ``RELEASED`` is 1 while
+  ``sample_valid`` is 1.
+
+FLAGS
+  ``SYSREF_PHASE`` is set by a SYSREF edge, seen while released, that does not
+  fall on the counter's own phase. ``WINDOW`` is set at release when the offset
+  lies outside the mode's window for any lane. ``LANE_DROP`` bit K is set when
+  lane K drops ready while the link is released. Writing 1 clears a bit. A
+  write of 1 in the same cycle as a new event leaves the bit set.
+
+ARRIVAL
+  The boundary count at the cycle in which the core domain sees lane K write
+  word 0 of an extended multiblock, renewed at every such write. ``SEEN`` is 1
+  once a count has been taken since the last core reset.
+
+Link control
+------------
+
+SYSREF is sampled on the selected edge of core_clk. An edge is a 1 sample
+after a 0 sample, and the first 0 sample must come after the core reset ends,
+so that a SYSREF that is high at reset is not taken for an edge.
+
+While the link is not released, every SYSREF edge aligns the boundary counter,
+a 9-bit count of core_clk cycles that wraps at 511, and sets ``ALIGNED``.
+Alignment sets the counter so that it reads 0 three cycles after the SYSREF
+edge at the pin. SYSREF periods must be multiples of 512 core_clk cycles.
+
+The link is armed while ``ALIGNED`` is 1, all four ``LANE_EN`` bits are 1 and
+all four lanes are ready. When the counter equals ``OFFSET`` while armed, the
+link releases and the read of every lane's buffer starts in the next cycle.
+
+Once released, a SYSREF edge does not move the counter. It only sets
+``SYSREF_PHASE`` when the counter would not have read 0 three cycles after it.
+
+The release drops, and ``ALIGNED`` with it, when any lane stops being ready,
+any ``LANE_EN`` bit is cleared, a 1 is written to ``RESYNC``, or a core reset
+arrives. The link then waits for a new SYSREF alignment. A lane counts as not
+ready when its clock has stopped for more than 8 core_clk cycles, even if its
+ready flag last read 1.
+
+At release, ``WINDOW`` is set if the distance D(K) = (``OFFSET`` - ``ARRIVAL``\ K)
+mod 512 lies outside the mode's window for any lane K:
+
+========== ============== ==============================================
+Mode       Window of D(K) Bound
+========== ============== ==============================================
+CRC-12     2 to 162       word written before it is read, and read
+                          before it is overwritten
+FEC        116 to 162     correction record seen before the word is read,
+                          and read before it is overwritten
+========== ============== ==============================================
+
+The word 0 read of a released link reaches the SRAM at the clock edge where
+the boundary counter changes to ``OFFSET`` + 3. ``ARRIVAL``\ K is taken 1 to 2
+core cycles after lane K writes word 0. The specification derives the windows
+and the lane skew that they support.
+
+Requests that meet
+------------------
+
+========================================== =====================================================
+Case                                       Outcome
+========================================== =====================================================
+Write address and write data apart         Accepted in either order, each as it comes. The
+                                           register is written once both are held, and the
+                                           response follows in a later cycle.
+Read and write of one register together    The read returns the value before the write.
+Read and write requests in one cycle       Both are accepted. The order between them is the
+                                           case above.
+Counter read while it counts               The read returns the count before or after the
+                                           event, never a mix of the two.
+COUNT_CLEAR with an event in one cycle     The counter reads 0 afterwards, and the event is lost.
+FLAGS write of 1 with a new event          The flag stays set.
+CTRL write to an enabled lane              Takes effect in the lane at its next enable.
+SYSREF while released                      Checks the phase only, as above.
+RESYNC with a SYSREF edge in one cycle     The edge is not used for alignment.
+Access in the first cycle after cfg reset  Accepted and answered as usual.
+Access during cfg reset                    Not accepted: the ready outputs are 0.
+========================================== =====================================================
+
+Lane partition ports
+--------------------
+
+``jrx_lane`` is placed four times as ``u_lane0`` to ``u_lane3``. Its outputs
+all change on ``lane_clk``.
+
+========================== ====== ==========================================================
+Port                       Dir    Function
+========================== ====== ==========================================================
+``lane_clk``               in     forwarded clock
+``lane_rst_n``             in     lane reset, asynchronous
+``lane_data[65:0]``        in     raw word
+``cfg_enable``             in     lane enable from cfg_clk, asynchronous
+``cfg_fec_mode``           in     1 FEC, 0 CRC-12, sampled while the lane is disabled
+``sts_ready``              out    word 0 of an extended multiblock written, still aligned
+``sts_block_lock``         out    sync-header lock
+``sts_mb_lock``            out    multiblock and extended multiblock alignment
+``sts_emb_toggle``         out    toggles when word 0 of an extended multiblock is written
+``sts_crc_toggle``         out    toggles for each multiblock with a CRC-12 mismatch
+``sts_fec_fixed_toggle``   out    toggles for each multiblock with a correctable burst
+``sts_fec_failed_toggle``  out    toggles for each multiblock with an uncorrectable error
+``ebuf_wen``               out    buffer write enable
+``ebuf_waddr[5:0]``        out    buffer write address
+``ebuf_wdata[63:0]``       out    scrambled payload word, first bit on the line in bit 63
+``corr_valid[1:0]``        out    record of buffer half H is held (H = 0, 1)
+``corr_word[9:0]``         out    bits [5H+4:5H], word of the multiblock where the burst starts
+``corr_bit[11:0]``         out    bits [6H+5:6H], first burst bit, counted from bit 63 down
+``corr_pattern[17:0]``     out    bits [9H+8:9H], bit I flips the I-th line bit of the burst
+``scan_en``                in     scan shift enable
+``test_mode``              in     test mode
+``scan_in[3:0]``           in     scan chain inputs
+``scan_out[3:0]``          out    scan chain outputs
+========================== ====== ==========================================================
+
+A record of half H is set only for a burst with at least one payload bit, and
+its fields are stable while ``corr_valid[H]`` is 1. The lane clears
+``corr_valid[H]`` when it writes address 32H + 31, which is after the last
+permitted read of that multiblock, and sets it again only for a later
+multiblock of the same half.
