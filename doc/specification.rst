@@ -8,9 +8,7 @@ complex 16-bit samples, in every core_clk cycle at 1.0625 GHz. Both sides carry
 102 Gbps, so 3 lane cycles take exactly 8 core cycles and the sample bus is
 valid in every core cycle once the link is released.
 
-The ports and registers are given in the Indialite-JRX interface. This page
-gives the link format, the behaviour of the units, the budgets and the
-floorplan.
+The ports and registers are given in the Indialite-JRX interface.
 
 Link format
 -----------
@@ -144,10 +142,10 @@ bits lies in the parity alone, which needs no correction and counts as
 corrected. Otherwise the burst locator traps the error, W = ``BURST_POSITIONS``
 starting positions per cycle in line order, from position 0 in the cycle after
 the syndrome. A burst that starts at position q0 is therefore found at most
-2 + floor(q0 / W) cycles after the syndrome, and its record is set then. A
-search that finds no burst ends as uncorrectable after ceil(2048 / W) cycles,
-at most 32 for every W from 66 to 132, so that the locator keeps pace with the
-multiblocks. Because W is at least 64, the search front passes each word faster
+2 + floor(q0 / W) cycles after the syndrome, and its record is registered one
+cycle later. A search that finds no burst ends as uncorrectable after
+ceil(2048 / W) cycles, at most 32 for every W from 66 to 132, so that the
+locator keeps pace with the multiblocks. Because W is at least 64, the search front passes each word faster
 than the read side consumes words.
 
 Each multiblock ends in one of three results: clean, corrected
@@ -221,15 +219,15 @@ Cycle        Stage                                                          Regi
 ============ ============================================================== =======
 0            read address registered                                        address
 1            SRAM read, burst correction and descrambling                   word
-2            lane share of each output cycle, carried east                  share
-3            de-mapper                                                      output
+2            lane share of each output cycle, in the lane column            share
+3            carried east, de-mapper                                        output
 ============ ============================================================== =======
 
 A word's first sample leaves the output register 4 cycles after its read
 address was registered, and its last sample 2 cycles later, so no sample takes
-more than 6 cycles. The 4-word pattern below shows which cycle carries which
-samples of lane 0 and lane 1, counted from the first output cycle. Lanes 2 and
-3 carry the Q samples alike.
+more than 6 cycles. The pattern below repeats every 8 cycles and shows which
+cycle carries which samples of lane 0 and lane 1, counted from the first output
+cycle. Lanes 2 and 3 carry the Q samples alike.
 
 ====== =================== ===================
 Cycle  Lane 0 (I, even)    Lane 1 (I, odd)
@@ -260,4 +258,315 @@ given under "Budgets".
 Budgets
 -------
 
-(Derived in the sections below.)
+Times are given in core cycles of 941.2 ps unless lane cycles (2509.8 ps, or
+8/3 core cycles) are named. Figures that rest on the SRAM's typical-only timing
+model include its 10% derate and are marked as estimates.
+
+Release window
+~~~~~~~~~~~~~~
+
+Time in a lane is counted in blocks, one per lane cycle. Let P be the lane
+cycle in which word 0 of multiblock n reaches the FEC unit. The parity of
+multiblock n arrives in stream bits 0 to 25 of multiblock n + 1, so the
+syndrome exists in cycle P + 58. The locator starts at position 0 in the next
+cycle and passes W >= 66 positions a cycle, so a burst that starts at position
+q0 in word j is found within 2 + floor(q0 / W) <= 2 + j cycles, and its record
+register is set one cycle later, by P + 61 + j. The skew reserve delays the
+write to W0 = P + 18, and word j is written in lane cycle W0 + j. The record of
+a burst in word j is therefore set by W0 + 43 + j, 43 lane cycles after the
+word was written.
+
+The core side adds the following latencies.
+
+=================================================== ===============================
+Step                                                Core cycles
+=================================================== ===============================
+Record through the two-flop synchronizer            up to 3
+Word 0 written until ``ARRIVAL``\ K is latched      1 to 2
+Counter at ``OFFSET`` until word 0 is read          3
+Read of word j after the read of word 0             8j/3, with a schedule error
+                                                    of -2/3 to +1/3
+Write of word j after the write of word 0           8j/3
+Write of word j until multiblock n + 2 overwrites   170.67 (64 lane cycles)
+=================================================== ===============================
+
+With D = (``OFFSET`` - ``ARRIVAL``\ K) mod 512, the read of word 0 follows
+its write by D + 4 to D + 5 cycles, and the read of word j follows the write of
+word j by D + 3.3 to D + 5.3 cycles. This gives three bounds.
+
+==================================== ======================================= =========== ======
+Bound                                Condition                               Limit       Chosen
+==================================== ======================================= =========== ======
+FEC record seen before the read      D + 3.3 >= 43 x 8/3 + 3 = 117.7         D >= 114.3  116
+Read before the overwrite            D + 5.3 <= 170.7 - 1.5 (margin)         D <= 163    162
+CRC-12 word written before the read  D + 3.3 >= 5.3 (two lane cycles)        D >= 2      2
+==================================== ======================================= =========== ======
+
+The windows of D are therefore 116 to 162 in FEC mode and 2 to 162 in CRC-12
+mode. Deterministic latency needs the buffers released only after the lane with
+the largest delay has written its data ("JESD204B system reset and
+synchronization options", Deterministic latency). The lower bound of the window
+does that for the latest lane, and ``WINDOW`` reports an offset that breaks it
+for any lane.
+
+All lanes release at one ``OFFSET``, so their values of D differ by their
+arrival skew and every one must lie inside the window. The lane skew that the
+link supports is the window width less 2 core cycles for the uncertainty of
+``ARRIVAL``.
+
+======= ============ ================ ==============================================
+Mode    Window of D  Width in cycles  Lane skew supported
+======= ============ ================ ==============================================
+FEC     116 to 162   46               44 core cycles, 16.5 blocks, stated as 16 blocks
+CRC-12  2 to 162     160              158 core cycles, 59 blocks
+======= ============ ================ ==============================================
+
+The plan required at least 8 blocks in FEC mode. The skew reserve buys this.
+Without it every record would be set 16 lane cycles later relative to its
+word's write, which raises the lower bound by 16 x 8/3 = 42.7 cycles to about
+159 and leaves an FEC window about 3 cycles wide. The reserve of 16 blocks
+costs 1,024 flops (16 x 64), which are clock-gated off in CRC-12 mode.
+
+Correction records and search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record of multiblock n in half H is cleared when the lane writes address
+32H + 31 again for multiblock n + 2, in lane cycle W0(n) + 64 + 31. The read
+of word 31 of multiblock n comes before that write, by the overwrite bound
+above, so a record outlives every permitted read of its multiblock. The next
+record of the same half comes at W0(n + 2) + 44 or later, which leaves at least
+W0(n) + 108 - (W0(n) + 95) = 13 lane cycles between the clear and the next set.
+
+A full search takes ceil(2048 / W) cycles, at most 32 for W >= 64, which is the
+length of a multiblock, so the locator keeps pace with the stream. A burst in
+the parity alone needs no search, because the syndrome, of degree below 26, is
+then the burst itself.
+
+Lane capture
+~~~~~~~~~~~~
+
+For every data bit of a lane, the delay from the pin to the capture flop's D
+less the delay from the forwarded clock's pin to its CK must lie within
++/-150 ps at SS and at FF. The lane clock also reaches the whole partition and
+its SRAM's wclk with at most 100 ps of skew and 595 ps of insertion, so the
+capture flops cannot have a private early clock. The partition's tree is kept
+shallow, the capture flops sit on its earliest leaves, and their data paths are
+matched to them with placed delay cells. The top's buffers for the lane ports,
+one for each data bit and one for the clock, are matched and placed in the rows
+under the partitions.
+
+The lane data are timed against the forwarded clock's pin, with input delays of
+2059.8 ps (max) and 450 ps (min). With t_clock the clock insertion to the
+flop and t_data the data delay to D, the slacks are:
+
+- setup: 2509.8 - 2059.8 - 75.3 - t_setup + (t_clock - t_data). The first
+  three terms leave 374.7 ps, and t_clock - t_data can be as low as
+  -150 ps, so about 200 ps remain after setup and the 5% derates.
+- hold: 450 - 8 - t_hold + (t_data - t_clock), which is over 250 ps in the
+  worst matched case.
+
+Hold repair must not touch these paths, because they have hold slack to spare
+and any delay that it adds comes out of the +/-150 ps match.
+
+SYSREF
+~~~~~~
+
+``sysref`` is timed with an input delay of 330 ps on core_clk. Rising-edge
+capture has 941.2 - 330 = 611 ps from the pin to the capture flop. Falling-edge
+capture has 470.6 - 330 = 140.6 ps, and about 20 ps remain after 28.2 ps of
+setup uncertainty, the input buffer and the flop's setup at SS. The input
+buffer and the capture flops are therefore placed at the pin in a fast
+threshold. If that is not enough, the falling-edge flop is clocked later and
+listed in the sign-off configuration as a timing offset with its target
+arrival, because port paths are otherwise judged from the mean clock arrival
+at the registers.
+
+The path is timed, not synchronized, because a SYSREF that misses setup or hold
+adds a whole device clock period to the SYSREF distribution skew in the
+deterministic latency uncertainty ("JEDEC standard eases data throughput:
+deterministic latency design (part 2)", Deterministic latency uncertainty).
+
+Sample and register ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+
+================================== =================================== ==========================
+Ports                              Budget                              Structure
+================================== =================================== ==========================
+``sample_data``, ``sample_valid``  941.2 - 380 = 561 ps, clock to pin  output flops at the pins
+``s_axi_*`` inputs                 1882.4 - 940 = 942.4 ps, pin to     registered at the pins
+                                   register
+``s_axi_*`` outputs                1882.4 - 940 = 942.4 ps, clock to   driven from registers
+                                   pin
+================================== =================================== ==========================
+
+Release
+~~~~~~~
+
+The compare register drives the read enables of four SRAMs up to 170 um apart
+in one cycle. That cycle leaves 941.2 - 28.2 = 913 ps, about 870 ps after the 5%
+derate, for the register's clock-to-output, the buffered fan-out and the
+read-enable setup. The setup comes from the SRAM's typical-only model, so the
+slack of this path is an estimate.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+===== ========== ==================================================================
+Cycle Register   Path and budget
+===== ========== ==================================================================
+0     address    read side beside the SRAM
+1     word       SRAM read, 218 ps after rclk plus 10% = 240 ps (estimate), which
+                 leaves 941.2 - 28.2 - 240 = 673 ps for correction, descrambling
+                 and setup (estimate)
+2     share      lane share of each output cycle, in the lane column
+3     output     share carried east up to about 200 um, de-mapper, output flop
+===== ========== ==================================================================
+
+These are the four stages of the table under "Read side and gearbox". Because
+a word spans three output cycles, its last sample leaves after 6 cycles, which
+is the limit.
+
+IR drop
+~~~~~~~
+
+Static IR drop is limited to 3% per rail. The drop in the top's grid and the
+drop inside a partition add at the partition's cells, so the budget is split
+into 2.5% at the top and 0.5% in each partition. Each SRAM is taken as
+2.0 mW. The SRAMs are spread over the four lane columns, and the feed points
+are densest over them. The drop at the top rests on the assumed SRAM power and
+is an estimate until the workload's power is used.
+
+Floorplan
+---------
+
+The floorplan follows the data. Each lane enters on the south edge, crosses
+its partition northwards to its SRAM in the band above it, and only the lane's
+share of the samples runs east along the band to the east column, which
+drives the sample pins at the south-east corner.
+
+Outline
+~~~~~~~
+
+The figures below are the first estimate, at 0.11 um2 a cell. The floorplan
+script derives the real outline and every region from the synthesized area of
+the modules that it holds, and the run records give the synthesized figures.
+
+=========================== ================================= ==========================
+Region                      Contents                          Size (first estimate)
+=========================== ================================= ==========================
+South rows                  lane port buffers                 about 1 um high, under the
+                                                              partitions
+``u_lane0`` to ``u_lane3``  ``jrx_lane``, lane 0 at the west  53 x 73 um each, 2 um
+                                                              channels
+North band                  one lane column above each        14 um high
+                            partition
+East column                 de-mapper, output registers,      12 um wide, full height
+                            SYSREF capture, boundary
+                            counter, release, register file
+Die                         all of the above                  about 230 x 88 um
+=========================== ================================= ==========================
+
+The area follows from the planned cell counts:
+
+- partition: 20,000 cells x 0.11 = 2,200 um2, at 56% about 3,900 um2
+  (53 x 73 um).
+- top: 14,000 cells x 0.11 = 1,540 um2 and four SRAMs of 8.36 x 28 um
+  (4 x 234 = 940 um2), at 52% about 4,800 um2.
+- die: 4 x 53 + 3 x 2 + 12 = 230 um wide and 1 + 73 + 14 = 88 um high, an
+  aspect ratio of 2.6:1, of which 4,760 um2 lie outside the partitions.
+
+Utilization of a partition is its standard cells over its core area, starting
+at 56%. Utilization of the top is its own standard cells and the four SRAMs
+over the top's core area outside the partitions, starting at 52%. No region
+may exceed 56%, and channels between partitions are at most 10 um wide (2 um
+planned).
+
+Lane columns
+~~~~~~~~~~~~
+
+The band holds one column above each partition. The column contains the lane's
+SRAM, rotated R90 so that its pins face south towards the partition and lie on
+the M5 track grid, and beside it the read side, the share register, the record
+and status synchronizers and the lane's event counters. The write port, the
+records and the lane clock's branch to wclk never leave the column.
+
+Only each lane's share (at most 32 bits and a valid), its status and its
+configuration run east, about 190 wires where all four lanes have joined. They
+use M4 and M6 in the band and M5 to M7 over the SRAMs.
+
+Pins
+~~~~
+
+======= ===========================================================================
+Edge    Pins
+======= ===========================================================================
+South   lanes 0 to 3 from west to east, each under its partition with
+        ``lane_clkK`` in the middle of its data bits, then ``sysref``, then
+        ``sample_data`` and ``sample_valid`` at the east end
+North   ``core_clk`` and ``core_rst_n`` near the middle, ``cfg_clk``,
+        ``cfg_rst_n`` and ``s_axi_*`` at the east end above the register file,
+        and the test ports
+======= ===========================================================================
+
+Each partition has its lane pins on its south edge, directly above the top's
+pins of that lane, and every other pin on its north edge.
+
+Power grid
+~~~~~~~~~~
+
+The partition's grid uses M1 to M6, with its supply pins on M6. The top adds
+straps on M7 to M9 and joins the partitions and the SRAMs through macro grids.
+The SRAMs' supply stripes, which run north to south on M4 once rotated, are
+joined by M5 straps. The top is fed at points that stand for the chip grid
+above it, densest over the SRAMs. Signals use M1 to M6 in a partition and up to
+M7 at the top.
+
+Clocking
+--------
+
+================ ============ =============== ========== =============== ======================
+Clock            Period       Enters          Skew       Insertion from  Sinks
+                                                         the block pin
+================ ============ =============== ========== =============== ======================
+``core_clk``     941.176 ps   north, middle   80 ps      350 ps          read sides, gearbox,
+                                                                         de-mapper, SYSREF
+                                                                         capture, counter,
+                                                                         release, SRAM rclk
+``cfg_clk``      1882.353 ps  north, east     80 ps      balanced to     register file, AXI
+                                                         ``core_clk``
+``lane_clkK``    2509.804 ps  south, lane K   100 ps     595 ps          partition K, SRAM K
+                                                                         wclk
+================ ============ =============== ========== =============== ======================
+
+core_clk and cfg_clk are synchronous at 2:1 with coinciding rising edges. They
+are timed together, and their trees are balanced to each other. The four lane
+clocks are asynchronous to each other, to core_clk and to cfg_clk. Each lane clock stays
+inside its partition and its own column, and its branch to the SRAM's wclk is
+balanced to the partition's insertion. The top has no register on a lane clock.
+
+Setup uncertainty is 3% of the period (28.2 ps for core_clk, 56.5 ps for
+cfg_clk and 75.3 ps for a lane clock), and hold uncertainty is 8 ps. Derates
+are 5% early and late, and 10% on the SRAM. In scan shift every clock runs at
+100 MHz, and no chain crosses a clock domain.
+
+Clock domains meet only at these crossings:
+
+=========================== =========================== ===================================
+From, to                    Signals                     Crossing
+=========================== =========================== ===================================
+``lane_clkK`` to core_clk   ready, status toggles,      ``jrx_sync`` in the lane column,
+                            ``corr_valid``,             record fields stable while
+                            ``ebuf_waddr[0]``           ``corr_valid`` is set
+``lane_clkK`` to core_clk   payload                     the SRAM, with read and write
+                                                        addresses kept apart by the
+                                                        release window
+cfg_clk to ``lane_clkK``    ``cfg_enable``,             enable through ``jrx_sync`` in the
+                            ``cfg_fec_mode``            partition, mode taken only while
+                                                        the lane is disabled
+core_clk and cfg_clk        registers and status        timed as synchronous
+=========================== =========================== ===================================
+
+Every reset is asserted asynchronously and released through ``jrx_reset_sync``
+in its own domain. The reset synchronizers are bypassed in test mode.

@@ -1,0 +1,195 @@
+Indialite-JRX integration notes
+===============================
+
+Indialite-JRX (``jrx_top``) receives one four-lane JESD204C link and delivers
+three complex 16-bit samples in every core_clk cycle at 1.0625 GHz. It
+contains four placements of the hardened lane partition ``jrx_lane`` and four
+64 x 64 two-clock SRAMs, about 94,000 placed cells in ASAP7. The block sits in
+a die corner between the SerDes quad and the transmit datapath. The lanes, the
+SYSREF input and the sample bus are on its south edge, and the core clock, the
+AXI4-Lite port and the test ports are on its north edge. The pin order and the
+outline are given in the Indialite-JRX specification, Floorplan. The ports and
+registers named below are described in the Indialite-JRX interface.
+
+Clocks and resets
+-----------------
+
+You must supply the clocks below at the block's pins.
+
+============== ================= ================================================
+Clock          Frequency         Requirement at the pins
+============== ================= ================================================
+``core_clk``   1.0625 GHz        main clock
+``cfg_clk``    531.25 MHz        ``core_clk`` divided by 2, rising edges aligned
+``lane_clkK``  398.4375 MHz      forwarded by SerDes lane K, data valid from
+                                 450 ps before to 450 ps after each rising edge
+All            100 MHz           scan shift
+============== ================= ================================================
+
+The block times core_clk and cfg_clk as one synchronous pair and balances their
+trees to each other from the pins, so you must deliver them with their rising
+edges aligned. The lane clocks are asynchronous to core_clk and to each other.
+
+``sysref`` is timed on core_clk with an input delay of 330 ps. Its period must
+be a multiple of 512 core_clk cycles, which is one extended multiblock, in the
+same way as a SYSREF period must be a multiple of the multiframe ("JESD204B
+system reset and synchronization options", Deterministic latency). A single
+SYSREF edge is enough, and a periodic SYSREF is also accepted. The reset value
+of ``CTRL.SYSREF_EDGE`` selects the rising edge, which has the larger margin at
+the timed input delay. The falling edge is the usual choice where SYSREF is
+aligned with the rising clock edge at the device pins (same document and
+section). If you select it, note that the block is signed off for the 330 ps
+delay only, where the falling-edge path is close to its limit. Deliver SYSREF
+inside its timed window at every corner, because a SYSREF that misses setup or
+hold adds a whole device clock period to the SYSREF distribution skew in the
+deterministic latency uncertainty ("JEDEC standard eases data throughput:
+deterministic latency design (part 2)", Deterministic latency uncertainty).
+
+Each reset input is active low, asserted asynchronously and released through a
+synchronizer in its own domain. Hold each one asserted for at least two cycles
+of its clock with that clock running. A reset acts on its own domain only, as
+the Indialite-JRX interface, Clocks and resets, describes. A lane whose clock
+stops for more than 8 core_clk cycles is treated as not ready, so the link
+drops its release even if the lane reset is never asserted.
+
+Bring-up
+--------
+
+Start all clocks and release ``cfg_rst_n``, ``core_rst_n`` and
+``lane_rst_n0`` to ``lane_rst_n3``. Then bring the link up as follows.
+
+1. Write ``CTRL`` with ``LANE_EN`` = 0, the chosen ``FEC_MODE`` and
+   ``SYSREF_EDGE``. A lane takes its mode only while it is disabled, so the
+   mode must be set in this separate write.
+2. Write ``CTRL`` again with ``LANE_EN`` = 0xF and the same other fields.
+3. Start SYSREF and wait until ``STATUS.ALIGNED`` is 1.
+4. Wait until ``STATUS.READY`` is 0xF.
+5. Read ``ARRIVAL0`` to ``ARRIVAL3`` and check that ``SEEN`` is 1 in each.
+6. Choose ``OFFSET`` so that D(K) = (``OFFSET`` - ``ARRIVAL``\ K) mod 512 lies
+   inside the mode's window for every lane: 116 to 162 in FEC mode, 2 to 162
+   in CRC-12 mode.
+7. Write ``RELEASE.OFFSET``.
+8. Write 0xF3 to ``FLAGS`` to clear them, then write 1 to ``RESYNC``.
+9. Wait until ``STATUS.RELEASED`` is 1, and check that ``FLAGS.WINDOW`` is 0.
+
+The link arms as soon as it is aligned and all lanes are ready, so it may
+already have released at the reset offset of 0 before step 7. The write to
+``RESYNC`` drops that release and the alignment, and the next SYSREF edge
+aligns the counter again and releases the link at the new offset. With a
+single SYSREF you must send another edge after step 8. Send it a multiple of
+512 core_clk cycles after the first, or the arrival counts no longer hold and
+``WINDOW`` may be set.
+
+To choose the offset, take the earliest and the latest arrival around the
+512-count circle. Any ``OFFSET`` from the latest arrival plus the window's low
+end to the earliest arrival plus 162, modulo 512, fits every lane. For
+example, with FEC and arrivals of 300, 310, 305 and 320, any offset from
+320 + 116 = 436 to 300 + 162 = 462 fits. An offset exists while the arrivals
+spread over no more than the window's width, 46 counts in FEC mode and 160 in
+CRC-12 mode.
+
+For the same latency at every bring-up, keep one offset for the system,
+chosen from the arrivals seen over bring-ups and operating conditions, instead
+of a new one each time. The buffers must release after the lane with the
+largest delay has arrived ("JESD204B system reset and synchronization
+options", Deterministic latency), and the window's low end above the latest
+arrival ensures that.
+
+Operation
+---------
+
+Once released, ``sample_valid`` is 1 in every core_clk cycle. Check the flags
+and counters below while the link runs.
+
+============================================ ==================================================
+Register                                     Meaning and action
+============================================ ==================================================
+``FLAGS.SYSREF_PHASE``                       A SYSREF edge was off the counter's phase, and
+                                             the counter was not moved. Check the SYSREF
+                                             period. To follow a new phase, write
+                                             ``RESYNC`` and repeat the bring-up from step
+                                             3, because the arrivals move with the phase.
+``FLAGS.WINDOW``                             The offset was outside the window for some lane
+                                             at release. Choose the offset again from
+                                             ``ARRIVAL0`` to ``ARRIVAL3``, then write
+                                             ``RESYNC``.
+``FLAGS.LANE_DROP``                          A lane lost ready while released, and the release
+                                             dropped. The link releases again at the same
+                                             offset after the next SYSREF alignment once all
+                                             lanes are ready. With a single SYSREF, send
+                                             another edge. Clear the flags, and check
+                                             ``WINDOW`` after the release.
+``CRC_ERRORS0`` to ``CRC_ERRORS3``           Multiblocks with a CRC-12 mismatch.
+``FEC_CORRECTED0`` to ``FEC_CORRECTED3``     Multiblocks with a corrected burst.
+``FEC_FAILED0`` to ``FEC_FAILED3``           Multiblocks with an uncorrectable error.
+============================================ ==================================================
+
+The counters saturate at 0xFFFF, and a write of 1 to ``COUNT_CLEAR`` clears
+them all. A flag is cleared by writing 1 to it.
+
+To change the mode, clear ``LANE_EN``, which drops the release, and start again
+from step 1. A mode written while a lane is enabled reads back at once but
+does not reach the lane.
+
+Hand-off views
+--------------
+
+``make`` builds the views below for both levels from a clean checkout. The
+partition's views are used to build the top, and the top's views are the ones
+that you integrate.
+
+=========== ======================================== ==========================================
+View        ``jrx_lane``                             ``jrx_top``
+=========== ======================================== ==========================================
+GDS         partition layout                         merged layout with partitions and SRAMs
+LEF         abstract, supply pins on M6              abstract, supply pins on M7 to M9
+Liberty     one per corner                           one per corner, SRAM arcs estimated
+Netlist     Verilog, scan chains stitched            Verilog, partitions as instances
+SPEF        extracted parasitics                     extracted parasitics of the top
+SDC         one per mode, ``func`` and ``shift``     one per mode, ``func`` and ``shift``
+=========== ======================================== ==========================================
+
+Scan
+----
+
+Every register except the synchronizers and reset synchronizers is a scan
+flop. In shift mode ``scan_en`` and ``test_mode`` are 1, every clock runs at
+100 MHz and ``test_mode`` bypasses the reset synchronizers. Both are 0 in
+functional mode. The scan ports are timed with 30% of the shift period outside
+the block. No chain crosses a clock domain, and the SRAM arrays are not on any
+chain.
+
+===================== =================== ========================
+Chain                 Clock               Location
+===================== =================== ========================
+0 to 2                ``core_clk``        top
+3                     ``cfg_clk``         top
+4K + 4 to 4K + 7      ``lane_clkK``       partition ``u_laneK``
+===================== =================== ========================
+
+Power
+-----
+
+The block has one supply pair. Each partition's grid uses M1 to M6, with its
+supply pins on M6, and the top adds straps on M7 to M9 that join the
+partitions and the SRAMs. The top's supply pins are on M7 to M9, and the chip
+grid connects there. The static IR drop is limited to 3% per rail, 2.5% in the
+top's grid and 0.5% in each partition. That budget starts at feed points that
+stand for the chip grid and are densest over the SRAMs, so connect the chip
+grid most densely above the SRAMs. The chip grid's own drop down to the
+block's pins is not part of this budget.
+
+Estimates
+---------
+
+These figures rest on assumptions or on a typical-only model, and are
+estimates:
+
+- every SRAM timing arc, which comes from a typical-only model with a 10%
+  derate. This covers the read path (218 ps after rclk, 240 ps derated), the
+  read-enable setup at the end of the one-cycle release, and the write port on
+  each lane clock.
+- the SRAM power, taken as 2.0 mW each, and with it the IR drop at the top.
+- the outline and region sizes in the Indialite-JRX specification, Floorplan,
+  which are first estimates from the planned cell counts. The run records give
+  the synthesized figures, and the LEF gives the final outline.
