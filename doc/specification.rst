@@ -160,7 +160,7 @@ correctable burst that touches the payload, and ``corr_valid`` for its half. The
 lane sets the record when the burst is found and clears ``corr_valid`` when it
 writes address 32H + 31 of that half again, one multiblock pair later. That
 write follows the latest permitted read of the multiblock, and precedes the
-next record of the half by at least 13 lane cycles. A record for a multiblock
+next record of the half by at least 12 lane cycles. A record for a multiblock
 that is never read therefore expires by itself and never reaches a later
 multiblock.
 
@@ -334,8 +334,8 @@ The record of multiblock n in half H is cleared when the lane writes address
 32H + 31 again for multiblock n + 2, in lane cycle W0(n) + 64 + 31. The read
 of word 31 of multiblock n comes before that write, by the overwrite bound
 above, so a record outlives every permitted read of its multiblock. The next
-record of the same half comes at W0(n + 2) + 44 or later, which leaves at least
-W0(n) + 108 - (W0(n) + 95) = 13 lane cycles between the clear and the next set.
+record of the same half comes at W0(n + 2) + 43 or later, which leaves at least
+W0(n) + 107 - (W0(n) + 95) = 12 lane cycles between the clear and the next set.
 
 A full search takes ceil(2048 / W) cycles, at most 32 for W >= 64, which is the
 length of a multiblock, so the locator keeps pace with the stream. A burst in
