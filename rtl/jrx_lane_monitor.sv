@@ -35,6 +35,13 @@ module jrx_lane_monitor (
   logic       failed_seen;
   logic       write_seen;
   logic [3:0] stall;
+  logic [3:0] events_delayed;
+  logic [3:0] events_late;
+  logic [8:0] boundary_delayed;
+  logic [8:0] boundary_late;
+  logic       mb_lock_delayed;
+  logic       mb_lock_late;
+  logic       lock_held;
 
   // Synchronize the lane's levels
   jrx_sync #(
@@ -86,13 +93,38 @@ module jrx_lane_monitor (
     end
   end
 
+  // Hold each event for two cycles
+  // A lane reset clears the lane's toggles and its alignment at the same
+  // edge, and the two reach this domain up to a cycle apart. An event
+  // therefore counts only if the alignment was held on both sides of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events_delayed   <= 4'd0;
+      events_late      <= 4'd0;
+      mb_lock_delayed  <= 1'b0;
+      mb_lock_late     <= 1'b0;
+    end else begin
+      events_delayed   <= {emb_seen, crc_seen, fixed_seen, failed_seen};
+      events_late      <= events_delayed;
+      mb_lock_delayed  <= mb_lock;
+      mb_lock_late     <= mb_lock_delayed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    boundary_delayed <= boundary;
+    boundary_late    <= boundary_delayed;
+  end
+
+  assign lock_held = mb_lock & mb_lock_delayed & mb_lock_late;
+
   // Latch the boundary count at each extended multiblock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival      <= 9'd0;
       arrival_seen <= 1'b0;
-    end else if (emb_seen) begin
-      arrival      <= boundary;
+    end else if (events_late[3] && lock_held) begin
+      arrival      <= boundary_late;
       arrival_seen <= 1'b1;
     end
   end
@@ -101,7 +133,7 @@ module jrx_lane_monitor (
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
       crc_errors <= 16'd0;
-    end else if (crc_seen && crc_errors != 16'hFFFF) begin
+    end else if (events_late[2] && lock_held && crc_errors != 16'hFFFF) begin
       crc_errors <= crc_errors + 16'd1;
     end
   end
@@ -109,7 +141,7 @@ module jrx_lane_monitor (
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
       fec_corrected <= 16'd0;
-    end else if (fixed_seen && fec_corrected != 16'hFFFF) begin
+    end else if (events_late[1] && lock_held && fec_corrected != 16'hFFFF) begin
       fec_corrected <= fec_corrected + 16'd1;
     end
   end
@@ -117,7 +149,7 @@ module jrx_lane_monitor (
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
       fec_failed <= 16'd0;
-    end else if (failed_seen && fec_failed != 16'hFFFF) begin
+    end else if (events_late[0] && lock_held && fec_failed != 16'hFFFF) begin
       fec_failed <= fec_failed + 16'd1;
     end
   end
