@@ -46,7 +46,7 @@ module jrx_corr_record (
   end
 
   // Check that a record never lands on one that is still held
-  assert property (@(posedge clk) disable iff (!rst_n) !(load[0] && corr_valid[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(load[1] && corr_valid[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load[0] && corr_valid[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load[1] && corr_valid[1]));
 
 endmodule

@@ -232,22 +232,22 @@ module jrx_read_side #(
   end
 
   // Check the read schedule
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     released && !running |-> ram_read && ram_address == 6'd63);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     released && running && !$past(running) |-> ram_read && ram_address == 6'd0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     released && running |-> ram_read == (phase == 3'd0 || phase == SECOND_READ || phase == 3'd5));
 
   // Check that every word a share takes was read at most four cycles before
   // The share leaves the output register two cycles later, so no sample
   // waits more than six cycles after its read address.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     share_enable && ((|first_select[3:0]) || (|second_select)) |-> $past(ram_read, 2) || $past(ram_read, 3) || $past(ram_read, 4));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     share_enable && first_select[4] |-> ($past(ram_read, 2) && $past(ram_read, 3)) || ($past(ram_read, 2) && $past(ram_read, 4)) || ($past(ram_read, 3) && $past(ram_read, 4)));
 
 endmodule

@@ -530,25 +530,25 @@ module jrx_top (
   // The release register's first cycle presents the history read of
   // address 63 to every SRAM, word 0 follows in the next cycle, and its
   // first samples leave the output register four cycles after that.
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     $rose(released) |-> (&ram_read) && ram_address == {4{6'd63}});
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     $rose(released) |=> !released || ((&ram_read) && ram_address == {4{6'd0}}));
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     (|ram_read) |-> released);
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     $rose(sample_valid) |-> $past(released, 5) && !$past(released, 6));
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     $past(released, 5) && !$past(released, 6) && $past(released, 4) && $past(released, 3) && $past(released, 2) && $past(released, 1) |-> sample_valid);
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     sample_valid |-> $past(released));
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     share_valid == {4{share_valid[0]}});
 
 endmodule
