@@ -1,0 +1,16 @@
+# Tool commands
+
+# Synthesis: gatesyn runs tools/synth.tcl, which takes its settings
+# from the SYNTH_* variables of the environment.
+SYNTH         := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+SYNTH_RUN      = $(SYNTH) tools/synth.tcl
+
+# Floorplan, grid and placement: laypnr runs the OpenROAD scripts of
+# flow/. The thread count is pinned so that runs repeat exactly.
+PNR           := laypnr
+PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null)
+PNR_RUN        = $(PNR) -no_splash -no_init -threads $(THREADS) -exit
+
+# Pictures: laypnr draws none, so OpenROAD draws them from the DEF
+PICTURE_RUN    = env QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
