@@ -1,0 +1,3 @@
+# Lane partition clock tree
+
+# Not used until the clock tree stage is built.

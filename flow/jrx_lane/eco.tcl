@@ -1,0 +1,3 @@
+# Lane partition ECO
+
+# Not used until the first ECO on the placed partition.

@@ -1,0 +1,56 @@
+# Lane partition floorplan
+
+# Size the core from the cell area, scan flops included
+set cell_area [standard_cell_area]
+set core_area [expr {$cell_area / $utilization}]
+lassign $outline_step step_x step_y
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set core_width  [snap_up [expr {sqrt($core_area / $aspect)}] $step_x]
+set core_height [snap_up [expr {$core_area / $core_width}] $step_y]
+set die_width   [expr {$core_width + $margin_left + $margin_right}]
+set die_height  [expr {$core_height + $margin_bottom + $margin_top}]
+puts [format "flow: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
+
+record_floorplan [dict create \
+  cell_area $cell_area die [list $die_width $die_height] \
+  core [list $core_width $core_height] \
+  start_utilization [list core [expr {$cell_area / ($core_width * $core_height)}]]]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_left $margin_bottom \
+               [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Place the lane pins along the south edge, clock amid the data bits,
+# spread evenly over the core's width on the tracks of the pin layer
+set data_bits [llength [get_ports lane_data*]]
+set half [expr {$data_bits / 2}]
+set order [list lane_rst_n]
+for {set bit 0} {$bit < $half} {incr bit} {
+  lappend order "lane_data\[$bit\]"
+}
+lappend order lane_clk
+for {set bit $half} {$bit < $data_bits} {incr bit} {
+  lappend order "lane_data\[$bit\]"
+}
+set tracks [[[block] findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridX]
+set track_first [um [lindex $tracks 0]]
+set track_pitch [um [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+set spacing [expr {$core_width / [llength $order]}]
+set depth 0.192
+set index 0
+foreach port $order {
+  set want [expr {$margin_left + ($index + 0.5) * $spacing}]
+  set x [expr {$track_first + round(($want - $track_first) / $track_pitch) * $track_pitch}]
+  place_pin -pin_name $port -layer $pin_layer -location [list $x [expr {$depth / 2}]] -pin_size [list 0.024 $depth]
+  incr index
+}
+
+# Place the other pins along the north edge
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+set_io_pin_constraint -pin_names [get_ports ebuf_wdata*] -group -order
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

@@ -1,0 +1,3 @@
+# Top clock trees
+
+# Not used until the clock tree stage is built.

@@ -1,0 +1,3 @@
+# Top ECO
+
+# Not used until the first ECO on the placed top.

@@ -1,0 +1,31 @@
+# Top power grid
+
+# Core grid: rails on M1 and M2, straps on M5 to M9
+define_pdn_grid -name core -voltage_domains CORE -pins {M7 M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the cuts between M6 and M7, and between M8 and M9, wider than the
+# generator does, which the deck's via spacing rules need.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -name lanes -macro -cells jrx_lane -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: M5 straps laid over their M4 rails, which run north to south
+# once the SRAM is turned. The straps end where the rails end, short of
+# the row of signal pins along the south edge.
+define_pdn_grid -name srams -macro -cells $sram_name -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -pitch 1.536 -spacing 0.648 -offset 0.256 -starts_with GROUND
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

@@ -1,0 +1,53 @@
+# Top settings
+
+# Synthesis and cells
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set views       [flow_env FLOW_VIEWS]
+set hard_blocks [list jrx_lane [dict create \
+  lef  $views/jrx_lane.lef \
+  slow $views/jrx_lane_slow.lib \
+  fast $views/jrx_lane_fast.lib \
+  typical $views/jrx_lane_typical.lib]]
+set site        asap7sc7p5t
+set tap_cell    TAPCELL_ASAP7_75t_R
+
+# Floorplan
+set utilization  0.52
+set lanes        {u_lane0 u_lane1 u_lane2 u_lane3}
+set srams        {u_ebuf0/u_ram u_ebuf1/u_ram u_ebuf2/u_ram u_ebuf3/u_ram}
+set channel      2.016
+set south_rows   4
+set core_margin  {0.54 0.54 0.432 0.432}
+set outline_step {0.432 0.27}
+set sram_keepout {0.432 0.54 0.432 0.0}
+set min_layer    M2
+set max_layer    M7
+set grid_layers  {M1 M2 M5 M6 M7 M8 M9}
+set pin_layers   {M5 M7}
+set pin_spacing  0.096
+set tap_distance 25
+
+# Units of the lane columns, by instance name; the rest of the top's
+# cells belong to the east column.
+set column_units {u_read u_monitor}
+
+# Matched buffers of the lane ports, in the rows under the partitions
+set port_buffer  BUFx4_ASAP7_75t_R
+
+# Pins on the north edge, beside the core clock and reset at the middle
+set axi_pins     {cfg_clk cfg_rst_n s_axi_*}
+set test_pins    {scan_en test_mode scan_in* scan_out*}
+
+# Scan
+set scan_chains {
+  core_clk {ports {0 1 2}}
+  cfg_clk  {ports {3}}
+}
+set scan_in_port  scan_in
+set scan_out_port scan_out
+set scan_enable   scan_en
+set scan_exclude  {*_sync/stage* *_reset/stage*}
+
+# Placement
+set place_density 0.52
+set place_seed    1

@@ -1,0 +1,74 @@
+# Floorplan regions
+
+# Boxes in microns, {name llx lly urx ury}. A partition has one region,
+# its core. The top's follow from where the partitions stand.
+proc floorplan_regions {} {
+  set core [[block] getCoreArea]
+  set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  set lanes [hard_block_boxes]
+  if {$lanes eq ""} {
+    return [list [concat core $core_box]]
+  }
+  lassign $core_box cx0 cy0 cx1 cy1
+  set lx0 [lindex [lindex $lanes 0] 0]
+  set lx1 [lindex [lindex $lanes end] 2]
+  set ly0 [lindex [lindex $lanes 0] 1]
+  set ly1 [lindex [lindex $lanes 0] 3]
+  return [list \
+    [list south_rows $cx0 $cy0 $lx1 $ly0] \
+    [list north_band $cx0 $ly1 $lx1 $cy1] \
+    [list east_column $lx1 $cy0 $cx1 $cy1]]
+}
+
+# Boxes of the hard blocks, west to east
+proc hard_block_boxes {} {
+  set boxes {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $::sram_name} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  return [lsort -real -index 0 $boxes]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$dx <= 0 || $dy <= 0} {
+    return 0.0
+  }
+  return [expr {$dx * $dy}]
+}
+
+# Utilization of each region: standard cells, taps and SRAMs over the
+# region's area outside the partitions. The channels between partitions
+# lie in no region.
+proc region_utilization {} {
+  set result {}
+  set blocked [hard_block_boxes]
+  foreach region [floorplan_regions] {
+    set box [lrange $region 1 4]
+    lassign $box x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach other $blocked {
+      set area [expr {$area - [overlap $box $other]}]
+    }
+    set used 0.0
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && [$master getName] ne $::sram_name} {
+        continue
+      }
+      set inst_box [$inst getBBox]
+      set bounds [list [um [$inst_box xMin]] [um [$inst_box yMin]] [um [$inst_box xMax]] [um [$inst_box yMax]]]
+      set used [expr {$used + [overlap $box $bounds]}]
+    }
+    lappend result [lindex $region 0] [list $area $used [expr {$area > 0 ? $used / $area : 0}]]
+  }
+  return $result
+}

@@ -1,0 +1,403 @@
+# Floorplan and scan check
+
+source [file dirname [info script]]/../flow/lib/common.tcl
+source $flow_dir/lib/regions.tcl
+
+# Floorplan and scan targets. The top's start utilization is
+# bounded from above only, because its east column is as wide as its
+# south pins need, which can leave that column emptier than planned.
+set targets {
+  jrx_lane {
+    start_utilization {core {0.55 0.57}}
+    placed_utilization 0.59
+    top_layer M6 supply_layers {M6} grid_top M6
+    pin_layer M5 south_pins {lane_clk lane_rst_n lane_data*}
+    chains {lane_clk {0 1 2 3}}
+  }
+  jrx_top {
+    start_utilization {top {0 0.53} south_rows {0 0.56} north_band {0 0.56} east_column {0 0.56}}
+    placed_utilization 0.59
+    top_layer M7 supply_layers {M7 M8 M9} grid_top M9
+    pin_layers {M5 M7}
+    lanes 4 channel {0 10} south_rows {0.8 1.6}
+    sram_orient R90
+    chains {core_clk {0 1 2} cfg_clk {3}}
+  }
+}
+set target [dict get $targets $design]
+set misses 0
+
+proc check {name ok detail} {
+  if {$ok} {
+    puts "check: $name ... ok ($detail)"
+  } else {
+    puts "check: $name ... MISS ($detail)"
+    incr ::misses
+  }
+}
+
+proc layer_level {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+puts "check: $design, settings [flow_env FLOW_SETTINGS flow/$design/setup.tcl]"
+open_stage 3_place
+
+# Settings
+check "signal layers" [expr {$max_layer eq [dict get $target top_layer] && [layer_level $min_layer] >= 1}] \
+  "$min_layer to $max_layer, top layer [dict get $target top_layer]"
+set grid_top [lindex [lsort -command {apply {{a b} {expr {[layer_level $a] - [layer_level $b]}}}} $grid_layers] end]
+check "grid layers" [expr {$grid_top eq [dict get $target grid_top]}] "$grid_layers"
+set chains_set [dict keys $scan_chains]
+check "chain domains in the settings" [expr {[lsort $chains_set] eq [lsort [dict keys [dict get $target chains]]]}] \
+  "$chains_set"
+dict for {clock ports} [dict get $target chains] {
+  check "chains on $clock in the settings" [expr {[dict get $scan_chains $clock ports] eq $ports}] \
+    "ports [dict get $scan_chains $clock ports], planned $ports"
+}
+
+# Floorplan record
+set record_file $report_dir/2_floorplan.txt
+set channel_record [open $record_file]
+set record [read $channel_record]
+close $channel_record
+dict for {region bounds} [dict get $target start_utilization] {
+  lassign $bounds low high
+  set value [dict get [dict get $record start_utilization] $region]
+  check "start utilization $region" [expr {$value >= $low && $value <= $high}] \
+    [format "%.1f%%, target %.0f%% to %.0f%%" [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# Placed design
+
+set unplaced 0
+foreach inst [[block] getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+check "every instance placed" [expr {$unplaced == 0}] "$unplaced unplaced"
+
+set limit [dict get $target placed_utilization]
+foreach {region figures} [region_utilization] {
+  lassign $figures area used ratio
+  check "placed utilization $region" [expr {$ratio <= $limit}] \
+    [format "%.1f%%, at most %.0f%%" [expr {100 * $ratio}] [expr {100 * $limit}]]
+}
+
+# Supply pins and signal pin layers
+set top_level [layer_level [dict get $target top_layer]]
+set pin_layers {}
+set too_high {}
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        dict set pin_layers $layer 1
+      } elseif {[layer_level $layer] > $top_level} {
+        lappend too_high [$bterm getName]
+      }
+    }
+  }
+}
+check "supply pin layers" [expr {[lsort [dict keys $pin_layers]] eq [lsort [dict get $target supply_layers]]}] \
+  "[lsort [dict keys $pin_layers]], planned [dict get $target supply_layers]"
+check "signal pins up to [dict get $target top_layer]" [expr {[llength $too_high] == 0}] "[llength $too_high] above"
+
+proc pin_box {name} {
+  set bterm [[block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+    [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]]
+}
+
+proc pin_edge {name} {
+  lassign [pin_box $name] x0 y0 x1 y1
+  set die [[block] getDieArea]
+  if {$y0 <= [um [$die yMin]] + 0.001} {
+    return south
+  }
+  if {$y1 >= [um [$die yMax]] - 0.001} {
+    return north
+  }
+  return side
+}
+
+proc pin_x {name} {
+  lassign [pin_box $name] x0 y0 x1 y1
+  return [expr {($x0 + $x1) / 2}]
+}
+
+# Scan chains: follow each one from its scan-in port, through the
+# buffers and inverters that repair put on the way
+proc next_scan_input {net} {
+  set front [list $net]
+  set ports {}
+  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    set further {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list $iterm {}]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend ports [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+          lappend further [[$cell findITerm Y] getNet]
+        }
+      }
+    }
+    set front $further
+  }
+  return [list "" $ports]
+}
+
+proc follow_chain {port} {
+  set net [[[block] findBTerm $port] getNet]
+  set flops {}
+  while {1} {
+    lassign [next_scan_input $net] input ends
+    if {$input eq ""} {
+      return [list $flops $ends]
+    }
+    set flop [$input getInst]
+    lappend flops $flop
+    if {[llength $flops] > 100000} {
+      return [list $flops loop]
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+}
+
+set chained {}
+dict for {clock ports} [dict get $target chains] {
+  set lengths {}
+  foreach port $ports {
+    lassign [follow_chain "$scan_in_port\[$port\]"] flops ends
+    set foreign 0
+    set synchronizers 0
+    foreach flop $flops {
+      dict set chained [$flop getName] 1
+      if {[clock_source [$flop findITerm CLK]] ne $clock} {
+        incr foreign
+      }
+      if {[excluded_from_scan [$flop getName]]} {
+        incr synchronizers
+      }
+    }
+    lappend lengths [llength $flops]
+    check "chain $port" [expr {[llength $flops] > 0 && "$scan_out_port\[$port\]" in $ends \
+                               && $foreign == 0 && $synchronizers == 0}] \
+      "[llength $flops] flops on $clock, ends at [expr {$ends eq "" ? "nothing" : $ends}], $foreign on other clocks, $synchronizers synchronizer stages"
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  check "chains on $clock balanced" [expr {$spread <= 1}] "lengths $lengths"
+}
+set loose 0
+foreach inst [[block] getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    incr loose
+  }
+}
+check "every scan flop on a chain" [expr {$loose == 0}] "$loose left out"
+
+# Partition: lane pins south, every other pin north
+if {$design eq "jrx_lane"} {
+  set wrong {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set want north
+    if {[name_matches $name [dict get $target south_pins]]} {
+      set want south
+    }
+    if {[pin_edge $name] ne $want} {
+      lappend wrong $name
+    }
+    if {[lindex [pin_box $name] 4] ne [dict get $target pin_layer]} {
+      lappend wrong $name
+    }
+  }
+  check "pin sides and layer" [expr {[llength $wrong] == 0}] \
+    "lane pins south, the rest north, on [dict get $target pin_layer]; [llength $wrong] wrong"
+  set data_x {}
+  foreach port [get_ports lane_data*] {
+    lappend data_x [pin_x [get_name $port]]
+  }
+  set data_x [lsort -real $data_x]
+  set middle [lindex $data_x [expr {[llength $data_x] / 2}]]
+  set below [lindex $data_x [expr {[llength $data_x] / 2 - 1}]]
+  set clock_x [pin_x lane_clk]
+  check "lane clock amid its data" [expr {$clock_x > $below && $clock_x < $middle}] \
+    [format "clock at %.3f um, between data pins at %.3f and %.3f um" $clock_x $below $middle]
+}
+
+# Top: partitions, channels, SRAMs, pins and port buffers
+if {$design eq "jrx_top"} {
+  set boxes {}
+  foreach name $lanes {
+    set inst [[block] findInst $name]
+    set box [$inst getBBox]
+    lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $name]
+  }
+  check "partitions" [expr {[llength $boxes] == [dict get $target lanes]}] "[llength $boxes] placed"
+  set sorted [lsort -real -index 0 $boxes]
+  check "partitions west to east" [expr {[lmap box $sorted {lindex $box 4}] eq $lanes}] \
+    "[lmap box $sorted {lindex $box 4}]"
+  lassign [dict get $target channel] low high
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex [lindex $sorted $index] 0] - [lindex [lindex $sorted [expr {$index - 1}]] 2]}]
+    check "channel $index" [expr {$gap > $low && $gap <= $high}] [format "%.3f um, at most %.0f um" $gap $high]
+  }
+  set core [[block] getCoreArea]
+  set rows_height [expr {[lindex [lindex $sorted 0] 1] - [um [$core yMin]]}]
+  lassign [dict get $target south_rows] low high
+  check "rows under the partitions" [expr {$rows_height >= $low && $rows_height <= $high}] \
+    [format "%.2f um high" $rows_height]
+
+  # SRAMs
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_name} {
+      continue
+    }
+    set name [plain_name [$inst getName]]
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set lane [string index [lindex [split $name /] 0] end]
+    set lane_box [lindex $boxes $lane]
+    check "$name orientation" [expr {[$inst getOrient] eq [dict get $target sram_orient]}] [$inst getOrient]
+    check "$name above its partition" \
+      [expr {$x0 >= [lindex $lane_box 0] && $x1 <= [lindex $lane_box 2] && [um [$box yMin]] >= [lindex $lane_box 3]}] \
+      [format "x %.3f to %.3f um" $x0 $x1]
+    set off_track 0
+    set facing 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {($centre - 12) % 48 != 0} {
+        incr off_track
+      }
+      if {[$pin yMin] == [$box yMin]} {
+        incr facing
+      }
+    }
+    check "$name pins south on the M5 tracks" [expr {$off_track == 0 && $facing > 0}] \
+      "$facing pins on the south edge, $off_track off the tracks"
+  }
+
+  # Pins
+  set wrong 0
+  set buffered 0
+  for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+    set lane_box [lindex $boxes $lane]
+    set inst [[block] findInst [lindex $lanes $lane]]
+    foreach port [get_ports [list lane_clk$lane lane_rst_n$lane lane_data$lane*]] {
+      set name [get_name $port]
+      set x [pin_x $name]
+      if {[pin_edge $name] ne "south" || $x < [lindex $lane_box 0] || $x > [lindex $lane_box 2]} {
+        incr wrong
+      }
+    }
+  }
+  check "lane pins under their partitions" [expr {$wrong == 0}] "$wrong elsewhere"
+  set east_x [lindex [lindex $sorted end] 2]
+  set sample_wrong 0
+  foreach port [get_ports {sample_data* sample_valid sysref}] {
+    set name [get_name $port]
+    if {[pin_edge $name] ne "south" || [pin_x $name] < $east_x} {
+      incr sample_wrong
+    }
+  }
+  check "sysref and sample pins south-east" [expr {$sample_wrong == 0}] "$sample_wrong elsewhere"
+  set die_x [um [[[block] getDieArea] xMax]]
+  set clock_offset [expr {abs([pin_x core_clk] - $die_x / 2)}]
+  check "core clock north near the middle" [expr {[pin_edge core_clk] eq "north" && $clock_offset < 0.1 * $die_x}] \
+    [format "%.1f um from the middle" $clock_offset]
+  set axi_wrong 0
+  foreach port [get_ports $axi_pins] {
+    set name [get_name $port]
+    if {[pin_edge $name] ne "north" || [pin_x $name] < [lindex [lindex $sorted end] 0]} {
+      incr axi_wrong
+    }
+  }
+  check "register port north at the east end" [expr {$axi_wrong == 0}] "$axi_wrong elsewhere"
+  set test_wrong 0
+  foreach port [get_ports $test_pins] {
+    if {[pin_edge [get_name $port]] ne "north"} {
+      incr test_wrong
+    }
+  }
+  check "test ports north" [expr {$test_wrong == 0}] "$test_wrong elsewhere"
+  set off_layer 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [lindex [pin_box [$bterm getName]] 4] ni [dict get $target pin_layers]} {
+      incr off_layer
+    }
+  }
+  check "pin layers" [expr {$off_layer == 0}] "[dict get $target pin_layers]; $off_layer elsewhere"
+
+  # Port buffers: one on each data bit and clock, in the rows under the partitions
+  set missing 0
+  set misplaced 0
+  foreach port [get_ports {lane_clk* lane_data*}] {
+    set net [[[block] findBTerm [get_name $port]] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [[ord::get_db] findMaster $port_buffer]} {
+      incr missing
+      continue
+    }
+    set box [[[lindex $loads 0] getInst] getBBox]
+    if {[um [$box yMax]] > [lindex [lindex $sorted 0] 1] + 0.001} {
+      incr misplaced
+    }
+  }
+  check "matched lane port buffers" [expr {$missing == 0 && $misplaced == 0}] \
+    "$port_buffer on each data bit and clock; $missing missing, $misplaced above the rows"
+
+  # Lane chains pass through to the partitions
+  set broken 0
+  for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+    foreach chain {0 1 2 3} {
+      set port [expr {4 * $lane + 4 + $chain}]
+      set front [list [[[block] findBTerm "$scan_in_port\[$port\]"] getNet]]
+      set reaches 0
+      for {set depth 0} {$depth < 8 && !$reaches} {incr depth} {
+        set further {}
+        foreach net $front {
+          foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {[$cell getName] eq [lindex $lanes $lane] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
+              set reaches 1
+            } elseif {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+              lappend further [[$cell findITerm Y] getNet]
+            }
+          }
+        }
+        set front $further
+      }
+      if {!$reaches} {
+        incr broken
+      }
+    }
+  }
+  check "lane chains reach their partitions" [expr {$broken == 0}] "$broken broken"
+}
+
+if {$misses > 0} {
+  puts "check: $design: $misses missed"
+  exit 1
+}
+puts "check: $design: all met"

@@ -1,0 +1,30 @@
+# Layout picture
+
+set platform $env(FLOW_PLATFORM)
+set design   $env(FLOW_DESIGN)
+set build    $env(FLOW_BUILD)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+if {$design eq "jrx_top"} {
+  read_lef $env(FLOW_VIEWS)/jrx_lane.lef
+}
+read_def $build/3_place.def
+
+# Draw the cells, macros and pins, without the grid's wiring. The view
+# needs the GUI, which gui::show opens off screen and closes again.
+set view {
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Instances/names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+}
+set die [[ord::get_db_block] getDieArea]
+set longest [ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]]
+append view "save_image -resolution [expr {$longest / 1000.0}] [list $env(PICTURE)]\n"
+gui::show $view false
+puts "picture: wrote $env(PICTURE)"
