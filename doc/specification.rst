@@ -143,10 +143,20 @@ corrected. Otherwise the burst locator traps the error, W = ``BURST_POSITIONS``
 starting positions per cycle in line order, from position 0 in the cycle after
 the syndrome. A burst that starts at position q0 is therefore found at most
 2 + floor(q0 / W) cycles after the syndrome, and its record is registered one
-cycle later. A search that finds no burst ends as uncorrectable after
-ceil(2048 / W) cycles, at most 32 for every W from 66 to 132, so that the
-locator keeps pace with the multiblocks. Because W is at least 64, the search front passes each word faster
-than the read side consumes words.
+cycle later. The search occupies ceil(2048 / W) cycles, at most 32 for every W
+from 66 to 132, so that the locator keeps pace with the multiblocks, and a
+search that finds no burst reports uncorrectable 1 + ceil(2048 / W) cycles
+after the syndrome. Because W is at least 64, the search front passes each
+word faster than the read side consumes words.
+
+The locator splits the check along the two factors of g(x). Modulo
+x^17 + 1 a burst of up to 9 bits is a rotation of the syndrome, which gives
+the pattern and the start position modulo 17 at once. In each cycle only the
+starts of that residue among the W positions are tested, at most
+ceil(W / 17) of them, each by one constant product modulo x^9 + x^4 + 1. The
+locator therefore stays under 1,000 cells at every W, and W hardly moves the
+size of the partition. ``BURST_POSITIONS`` is set to 132, the width that
+brings a partition nearest its planned size and gives the shortest search.
 
 Each multiblock ends in one of three results: clean, corrected
 (``sts_fec_fixed_toggle``) or uncorrectable (``sts_fec_failed_toggle``).

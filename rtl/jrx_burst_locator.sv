@@ -1,7 +1,7 @@
 // Burst locator
 
 module jrx_burst_locator #(
-  parameter int BURST_POSITIONS = 80
+  parameter int BURST_POSITIONS = 132
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Lane partition
 
 module jrx_lane #(
-  parameter int BURST_POSITIONS = 80
+  parameter int BURST_POSITIONS = 132
 ) (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
