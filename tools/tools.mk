@@ -14,3 +14,9 @@ PNR_RUN        = $(PNR) -no_splash -no_init -threads $(THREADS) -exit
 
 # Pictures: laypnr draws none, so OpenROAD draws them from the DEF
 PICTURE_RUN    = env QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
+
+# Simulation: Poppy compiles and runs a testbench in one step, in four
+# states, and exits 1 on a failed check
+SIM          := poppy
+SIM_VERSION  := $(shell $(SIM) --version 2>/dev/null)
+simulate      = $(SIM) sim --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS) --top $(1) $(2)

@@ -1,0 +1,145 @@
+# Continuous integration
+
+include tools/eqcheck.mk
+
+SIGNOFF      := signoff
+SIGNOFF_JOBS := 4
+CI_FOLDER    := $(BUILD)/ci
+CI_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CI_STEPS := ci-rules-lane ci-rules-top ci-model ci-locator ci-flow ci-placed \
+            ci-early-lane ci-early-top ci-eqcheck ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+# Run every step, so that one failure still shows the others
+ci:
+	@mkdir -p $(CI_FOLDER)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(CI_MAKE) $$step > $(CI_FOLDER)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; \
+	  fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  grep -h "^SIGNOFF \|^check: .*MISS\|^ci: \|BENCH \|eqcheck: verdict\|rror" $(CI_FOLDER)/$$step.log | head -8 | sed 's/^/    /' || true; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lock, design description and testbench of each level
+ci-rules-lane:
+	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench --out $(BUILD)/signoff/ci-lane -j $(SIGNOFF_JOBS)
+
+ci-rules-top:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci-top -j $(SIGNOFF_JOBS)
+
+# Reference model and burst locator, each in its own testbench
+ci-model:
+	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
+	$(call simulate,jrx_ref_selftest,model/jrx_ref_pkg.sv tb/jrx_ref_selftest.sv)
+
+ci-locator:
+	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
+	$(call simulate,jrx_burst_locator_tb,rtl/jrx_burst_locator.sv tb/jrx_burst_locator_tb.sv)
+
+# Both levels through global placement
+ci-flow:
+	$(CI_MAKE) lane-place
+	$(CI_MAKE) top-place
+
+# Placed macros and supplies, which the early sign-off run leaves out
+define CI_PLACED_TCL
+# Placed macros and supplies
+
+source flow/lib/common.tcl
+open_stage 3_place
+
+set faults 0
+proc fault {text} {
+  puts "ci: $::design: $text"
+  incr ::faults
+}
+
+# Check legality of standard cells and macros
+if {[catch {check_placement -verbose} message]} {
+  fault "check_placement: $message"
+}
+
+# Check that each macro lies inside the core and overlaps no other
+set core [[block] getCoreArea]
+set macros {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    fault "macro [$inst getName] is not placed"
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fault "macro [$inst getName] leaves the core"
+  }
+  foreach other $macros {
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      fault "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Check that every supply pin is on a supply net that carries a grid
+set loose 0
+set nets {}
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      incr loose
+    } else {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+if {$loose > 0} {
+  fault "$loose supply pins on no supply net"
+}
+dict for {name net} $nets {
+  if {[llength [$net getSWires]] == 0} {
+    fault "supply net $name has no grid"
+  }
+}
+
+puts "ci: $design: [llength $macros] macros, [dict size $nets] supply nets, $faults faults"
+exit [expr {$faults > 0}]
+endef
+
+ci-placed:
+	@mkdir -p $(CI_FOLDER)
+	$(file >$(CI_FOLDER)/check_placed.tcl,$(value CI_PLACED_TCL))
+	$(call flow_env,$(LANE)) $(PNR_RUN) $(CI_FOLDER)/check_placed.tcl
+	$(call flow_env,$(TOP)) $(PNR_RUN) $(CI_FOLDER)/check_placed.tcl
+
+# Constraints of each level before routing, on the placed partition and on the
+# placed top, or on the top's netlist until that is placed
+ci-early-lane:
+	$(SIGNOFF) run signoff/$(LANE).toml --early $(BUILD)/$(LANE)/3_place.def \
+	  --out $(BUILD)/signoff/early-lane -j $(SIGNOFF_JOBS)
+
+ci-early-top:
+	$(SIGNOFF) run signoff/$(TOP).toml \
+	  --early $(firstword $(wildcard $(BUILD)/$(TOP)/3_place.def) $(BUILD)/$(TOP)/1_synth.v) \
+	  --out $(BUILD)/signoff/early-top -j $(SIGNOFF_JOBS)
+
+ci-eqcheck: eqcheck-lane
+
+ci-floorplan:
+	$(CI_MAKE) check-floorplan
