@@ -137,3 +137,5 @@ clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
 
 FORCE:
+
+include tools/ci.mk
