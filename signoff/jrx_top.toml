@@ -1,0 +1,83 @@
+include = "signoff/jrx_top.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by 2 outside the block, with rising edges aligned
+related_clocks = [["cfg_clk", "core_clk"]]
+
+# The partition's views. Give -D lane_views=FOLDER to time the top against another build of them.
+[vars]
+lane_views = "build/jrx_lane/views"
+
+[files]
+synth = "build/jrx_top/1_synth.v"
+def = "build/jrx_top/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jrx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jrx_top_shift.sdc"]
+
+# Scan ports in functional mode, at the 30% of the period that the flow gives them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Core and register resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous pin, released through jrx_reset_sync u_core_reset on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous pin, released through jrx_reset_sync u_cfg_reset on cfg_clk"
+
+# Lane resets
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+reason = "each pin passes straight to its lane partition, whose own sign-off checks the reset synchronizer behind it"
+
+# Lane status into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.sts_*", "u_lane*.ebuf_waddr[0]", "u_lane*.corr_valid*"]
+reason = "ready, locks, event toggles, the write address bit and the record flags pass jrx_sync in each lane column"
+
+# Correction records into core_clk
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.corr_word*", "u_lane*.corr_bit*", "u_lane*.corr_pattern*"]
+reason = "the lane holds a record while its corr_valid bit is 1, and the read side applies it only while the synchronized bit is 1"
+
+# Lane configuration from cfg_clk
+[[crossing]]
+scheme = "other"
+from = ["u_regs*"]
+to = ["u_lane*.cfg_enable", "u_lane*.cfg_fec_mode"]
+reason = "each partition synchronizes cfg_enable and takes cfg_fec_mode only while its synchronized enable is 0"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops by scan flops after the floorplan and stitches the chains after global placement"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["model/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "jrx_lane"
+lef = "$lane_views/jrx_lane.lef"
+lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typical.lib", fast = "$lane_views/jrx_lane_fast.lib" }
