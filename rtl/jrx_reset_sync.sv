@@ -9,6 +9,7 @@ module jrx_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   // Assert at once, release on the second edge
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -22,6 +23,19 @@ module jrx_reset_sync (
   end
 
   // Hand the reset to the pin in test mode, so that scan controls it
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The select is built from fixed cells. A plain conditional lets synthesis
+  // add a consensus term that passes the raw reset in functional mode too.
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
