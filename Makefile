@@ -139,3 +139,4 @@ clean:
 FORCE:
 
 include tools/ci.mk
+include scripts/checks.mk

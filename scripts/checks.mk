@@ -1,0 +1,206 @@
+# Own checks of both levels
+
+PYTHON        ?= python3 -B
+CHECK_LEVELS  := $(LANE) $(TOP)
+CHECK_CORNERS := slow fast
+CHECK_MODES   := func shift
+CHECK_BUILD   ?= $(BUILD)
+CHECK_FAULTS  ?= $(BUILD)/faults
+CELL_MODELS   ?= $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
+SRAM_MODEL    ?= model/fakeregfile_64x64.sv
+CHECK_RTL     ?= $(RTL)
+
+# Inputs. A level is checked on its routed hand-off once 6_final.odb
+# exists, else on its placed database. A database other than 6_final has
+# no netlist file or SPEF beside it, so its netlist and parasitics
+# estimated from the placement are written to build/LEVEL/checks first.
+check_routed   = $(wildcard $(BUILD)/$(1)/6_final.odb)
+check_stage    = $(basename $(notdir $(CHECK_DB_$(1))))
+check_exported = $(filter-out 6_final,$(call check_stage,$(1)))
+check_export   = $(BUILD)/$(1)/checks/$(call check_stage,$(1))
+check_spef     = $(if $(call check_exported,$(1)),$(call check_export,$(1)).spef,\
+                   $(firstword $(wildcard $(dir $(CHECK_DB_$(1)))6_final_$(2).spef) $(dir $(CHECK_DB_$(1)))6_final.spef))
+
+$(foreach level,$(LANE) $(TOP),\
+  $(eval CHECK_DB_$(level) ?= $(BUILD)/$(level)/$(if $(call check_routed,$(level)),6_final,3_place).odb)\
+  $(eval CHECK_NETLIST_$(level) ?= $(if $(call check_exported,$(level)),$(call check_export,$(level)).v,\
+    $(dir $(CHECK_DB_$(level)))6_final.v))\
+  $(eval CHECK_SYNTH_$(level) ?= $(BUILD)/$(level)/1_synth.v)\
+  $(foreach corner,slow fast typical,\
+    $(eval CHECK_SPEF_$(level)_$(corner) ?= $(call check_spef,$(level),$(corner)))))
+$(foreach mode,func shift,$(eval CHECK_SDC_$(mode) ?= constraints/$(TOP)_$(mode).sdc))
+
+check_source     = $(if $(call check_exported,$(1)),estimated from the placement of $(call check_stage,$(1)).odb\
+                     since there is no SPEF before routing,extracted after routing)
+check_parasitics = $(strip $(if $(filter $(LANE),$(1)),$(call check_source,$(LANE)),\
+                     top $(call check_source,$(TOP)); partition $(call check_source,$(LANE))))
+
+# Settings of a level and corner for the timing checks
+check_env = $(call flow_env,$(1)) FLOW_BUILD=$(CHECK_BUILD)/$(1) CHECK_CORNER=$(2) \
+  CHECK_LANE_NETLIST=$(CHECK_NETLIST_$(LANE)) CHECK_LANE_SPEF=$(CHECK_SPEF_$(LANE)_$(2)) \
+  CHECK_TOP_NETLIST=$(CHECK_NETLIST_$(TOP)) CHECK_TOP_SPEF=$(CHECK_SPEF_$(TOP)_$(2)) \
+  CHECK_PARASITICS="$(call check_parasitics,$(1))"
+
+CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states
+
+.PHONY: check-own check-own-faults check-inputs $(CHECK_OWN)
+
+# Run every check, so that one failure still shows the others
+check-own:
+	@passed=0; failed=0; \
+	for target in $(CHECK_OWN); do \
+	  echo "check-own: $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "check-own: $$target FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Netlist and estimated parasitics of each level that is not routed yet,
+# written again whenever its database is newer. Both levels are written,
+# since the top's checks read the partition's too.
+check-inputs:
+	@$(foreach level,$(LANE) $(TOP),$(if $(call check_exported,$(level)),\
+	  if [ ! -s $(call check_export,$(level)).spef ] || [ ! -s $(call check_export,$(level)).v ] \
+	     || [ $(CHECK_DB_$(level)) -nt $(call check_export,$(level)).spef ]; then \
+	    $(call flow_env,$(level)) CHECK_DB=$(CHECK_DB_$(level)) CHECK_SDC=constraints/$(level)_func.sdc \
+	      CHECK_NETLIST_OUT=$(call check_export,$(level)).v CHECK_SPEF_OUT=$(call check_export,$(level)).spef \
+	      scripts/run_check export $(BUILD)/$(level)/logs/check_export.log $(PNR_RUN) scripts/export_level.tcl; \
+	  fi;))
+
+# Capture budget of every lane data bit
+check-capture: check-inputs
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_env,$(level),$(corner)) CHECK_SDC=constraints/$(level)_func.sdc \
+	    scripts/run_check capture $(CHECK_BUILD)/$(level)/logs/check_capture_$(corner).log \
+	    $(PNR_RUN) scripts/check_capture.tcl || status=1;)) \
+	exit $$status
+
+# Skew and insertion of every clock
+check-clocks: check-inputs
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_env,$(level),$(corner)) CHECK_SDC=constraints/$(level)_func.sdc \
+	    scripts/run_check clocks $(CHECK_BUILD)/$(level)/logs/check_clocks_$(corner).log \
+	    $(PNR_RUN) scripts/check_clocks.tcl || status=1;)) \
+	exit $$status
+
+# Utilization and channels. The floorplan check reads 3_place.odb of its
+# build folder, so it is given a folder whose 3_place.odb is the database
+# to judge.
+check-utilization:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  view=$(CHECK_BUILD)/$(level)/checks/floorplan; \
+	  rm -rf $$view; mkdir -p $$view/reports $(CHECK_BUILD)/$(level)/logs; \
+	  ln -s $(abspath $(CHECK_DB_$(level))) $$view/3_place.odb; \
+	  ln -s $(abspath $(BUILD)/$(level)/reports/2_floorplan.txt) $$view/reports/2_floorplan.txt; \
+	  echo "utilization: floorplan check of $(level) on $(CHECK_DB_$(level))"; \
+	  $(call flow_env,$(level)) FLOW_BUILD=$$view $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(CHECK_BUILD)/$(level)/logs/check_utilization_floorplan.log 2>&1 || true; \
+	  $(call flow_env,$(level)) FLOW_BUILD=$(CHECK_BUILD)/$(level) CHECK_DB=$(CHECK_DB_$(level)) \
+	    CHECK_FLOORPLAN_LOG=$(CHECK_BUILD)/$(level)/logs/check_utilization_floorplan.log \
+	    scripts/run_check utilization $(CHECK_BUILD)/$(level)/logs/check_utilization.log \
+	    $(PNR_RUN) scripts/check_utilization.tcl || status=1;) \
+	exit $$status
+
+# SLVT share of each level
+check-slvt: check-inputs
+	@scripts/run_check slvt $(CHECK_BUILD)/$(TOP)/logs/check_slvt.log \
+	  $(PYTHON) scripts/check_slvt.py --lane-netlist $(CHECK_NETLIST_$(LANE)) \
+	  --top-netlist $(CHECK_NETLIST_$(TOP)) --build $(CHECK_BUILD)
+
+# Flat timing of the top with its partitions, each mode and corner
+check-flat-timing: check-inputs
+	@status=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_env,$(TOP),$(corner)) CHECK_MODE=$(mode) CHECK_SDC=$(CHECK_SDC_$(mode)) \
+	    scripts/run_check flat_timing $(CHECK_BUILD)/$(TOP)/logs/check_flat_timing_$(mode)_$(corner).log \
+	    $(PNR_RUN) scripts/check_flat_timing.tcl || status=1;)) \
+	exit $$status
+
+# Scan chains: traced through the netlist, then shifted in simulation
+check-scan: check-inputs
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  folder=$(CHECK_BUILD)/$(level)/checks; mkdir -p $$folder; \
+	  scripts/run_check scan $(CHECK_BUILD)/$(level)/logs/check_scan_trace.log \
+	    $(PYTHON) scripts/scan_chains.py --level $(level) --lane-netlist $(CHECK_NETLIST_$(LANE)) \
+	    $(if $(filter $(TOP),$(level)),--top-netlist $(CHECK_NETLIST_$(TOP))) \
+	    --table $$folder/scan_chains.txt --report $(CHECK_BUILD)/$(level)/reports/scan_chains.rpt || status=1; \
+	  $(PYTHON) scripts/sim_netlist.py $$folder/scan_netlist.v $(CHECK_NETLIST_$(LANE)) \
+	    $(if $(filter $(TOP),$(level)),$(CHECK_NETLIST_$(TOP))) || status=1; \
+	  echo "scan: shifting every chain of $(level) in simulation"; \
+	  scripts/run_check scan $(CHECK_BUILD)/$(level)/logs/check_scan_shift.log \
+	    $(call simulate,$(level)_scan_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/scan_netlist.v \
+	    tb/jrx_scan_shifter.sv tb/$(level)_scan_tb.sv +chains=$$folder/scan_chains.txt \
+	    +report=$(CHECK_BUILD)/$(level)/reports/scan_shift.rpt) || status=1;) \
+	exit $$status
+
+# Output states after reset: the RTL, then the synthesized netlists
+CHECK_RESET_SOURCES ?= rtl synthesized
+
+check-reset-states:
+	@status=0; folder=$(CHECK_BUILD)/$(TOP)/checks; mkdir -p $$folder $(CHECK_BUILD)/$(TOP)/reports; \
+	$(if $(filter rtl,$(CHECK_RESET_SOURCES)),\
+	  scripts/run_check reset_states $(CHECK_BUILD)/$(TOP)/logs/check_reset_states_rtl.log \
+	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $(CHECK_RTL) tb/jrx_reset_states_tb.sv \
+	    +source=RTL +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_rtl.rpt) || status=1;) \
+	$(if $(filter synthesized,$(CHECK_RESET_SOURCES)),\
+	  $(PYTHON) scripts/sim_netlist.py $$folder/reset_netlist.v $(CHECK_SYNTH_$(LANE)) $(CHECK_SYNTH_$(TOP)) \
+	    || status=1; \
+	  scripts/run_check reset_states $(CHECK_BUILD)/$(TOP)/logs/check_reset_states_synthesized.log \
+	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/reset_netlist.v \
+	    tb/jrx_reset_states_tb.sv +source=synthesized \
+	    +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_synthesized.rpt) || status=1;) \
+	exit $$status
+
+# Bad inputs. Each check must fail on its own fault, and the target
+# fails if one passes or fails for another reason.
+expect_fault = \
+  echo "faults: $(1)"; \
+  if $(MAKE) --no-print-directory $(2) CHECK_BUILD=$(CHECK_FAULTS) $(3) > $(CHECK_FAULTS)/$(2).log 2>&1; then \
+    echo "faults: $(2) passed on a bad input, see $(CHECK_FAULTS)/$(2).log"; status=1; \
+  elif grep -q -- "$(strip $(4))" $(CHECK_FAULTS)/$(2).log; then \
+    echo "faults: $(2) failed as it should:"; grep -m2 -- "$(strip $(4))" $(CHECK_FAULTS)/$(2).log | sed 's/^/faults:   /'; \
+  else \
+    echo "faults: $(2) failed, but not on the fault, see $(CHECK_FAULTS)/$(2).log"; status=1; \
+  fi;
+
+check-own-faults: check-inputs
+	@status=0; rm -rf $(CHECK_FAULTS); mkdir -p $(CHECK_FAULTS); \
+	spef=$(CHECK_SPEF_$(LANE)_slow); \
+	head -c $$(( $$(stat -c %s $$spef) / 2 )) $$spef > $(CHECK_FAULTS)/half.spef; \
+	$(call expect_fault,the partition's parasitics cut off half-way,check-capture,\
+	  CHECK_LEVELS=$(LANE) CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_FAULTS)/half.spef,\
+	  capture: cannot run\|capture: MISS .*parasitics) \
+	$(call flow_env,$(LANE)) CHECK_DB=$(BUILD)/$(LANE)/3_place.odb CHECK_SDC=constraints/$(LANE)_func.sdc \
+	  CHECK_NETLIST_OUT=$(CHECK_FAULTS)/placed.v CHECK_SPEF_OUT=$(CHECK_FAULTS)/placed.spef \
+	  scripts/run_check export $(CHECK_FAULTS)/export.log $(PNR_RUN) scripts/export_level.tcl; \
+	$(call expect_fault,the partition before its clock tree,check-clocks,\
+	  CHECK_LEVELS=$(LANE) CHECK_CORNERS=fast CHECK_NETLIST_$(LANE)=$(CHECK_FAULTS)/placed.v \
+	  CHECK_SPEF_$(LANE)_fast=$(CHECK_FAULTS)/placed.spef,clocks: MISS .*lane_clk FF: no clock tree) \
+	$(call expect_fault,a database that does not exist,check-utilization,\
+	  CHECK_LEVELS=$(LANE) CHECK_DB_$(LANE)=$(CHECK_FAULTS)/missing.odb,utilization: cannot run) \
+	sed -E 's/^(\s*\w+)_ASAP7_75t_(R|L)(\s)/\1_ASAP7_75t_SL\3/' $(CHECK_NETLIST_$(LANE)) > $(CHECK_FAULTS)/slvt.v; \
+	$(call expect_fault,a partition built in SLVT alone,check-slvt,\
+	  CHECK_NETLIST_$(LANE)=$(CHECK_FAULTS)/slvt.v,slvt: MISS .*partition) \
+	sed 's/-period 1882.353/-period 300.000/' $(CHECK_SDC_func) > $(CHECK_FAULTS)/fast_cfg_clk.sdc; \
+	cmp -s $(CHECK_SDC_func) $(CHECK_FAULTS)/fast_cfg_clk.sdc && { echo "faults: no cfg_clk period to change"; status=1; }; \
+	$(call expect_fault,cfg_clk at 300 ps,check-flat-timing,\
+	  CHECK_MODES=func CHECK_CORNERS=slow CHECK_SDC_func=$(CHECK_FAULTS)/fast_cfg_clk.sdc,\
+	  flat_timing: MISS .*func SS cfg_clk setup) \
+	perl -0pe "s/(SDFH\w+ [^;]*?\.SE\()[^)]*\)/\$${1}1'b0)/" $(CHECK_NETLIST_$(LANE)) > $(CHECK_FAULTS)/scan_enable.v; \
+	cmp -s $(CHECK_NETLIST_$(LANE)) $(CHECK_FAULTS)/scan_enable.v && { echo "faults: no scan enable to tie"; status=1; }; \
+	$(call expect_fault,one scan flop with its scan enable tied low,check-scan,\
+	  CHECK_LEVELS=$(LANE) CHECK_NETLIST_$(LANE)=$(CHECK_FAULTS)/scan_enable.v,scan: MISS chain) \
+	sed "0,/s_axi_bvalid <= 1'b0;/s//s_axi_bvalid <= s_axi_bvalid;/" rtl/jrx_axi_regs.sv > $(CHECK_FAULTS)/jrx_axi_regs.sv; \
+	cmp -s rtl/jrx_axi_regs.sv $(CHECK_FAULTS)/jrx_axi_regs.sv && { echo "faults: no bvalid reset to remove"; status=1; }; \
+	$(call expect_fault,s_axi_bvalid without its reset,check-reset-states,\
+	  CHECK_RESET_SOURCES=rtl "CHECK_RTL=$(filter-out rtl/jrx_axi_regs.sv,$(RTL)) $(CHECK_FAULTS)/jrx_axi_regs.sv",\
+	  reset_states: MISS s_axi_bvalid) \
+	exit $$status
