@@ -62,7 +62,8 @@
       "+test=reset_cfg",
       "+test=reset_lane",
       "+test=sysref",
-      "+test=regs"
+      "+test=regs",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

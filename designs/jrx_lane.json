@@ -51,7 +51,8 @@
       "reset_cfg": "+period_ns=0.941176 +test=reset_cfg",
       "reset_lane": "+period_ns=0.941176 +test=reset_lane",
       "sysref": "+period_ns=0.941176 +test=sysref",
-      "regs": "+period_ns=0.941176 +test=regs"
+      "regs": "+period_ns=0.941176 +test=regs",
+      "random": "+period_ns=0.941176 +test=random"
     }
   },
   "spec": "doc/specification.rst",
