@@ -19,23 +19,37 @@ LANE_PARAMETERS ?=
 # Folder for the inner stages of synthesis, for the equivalence check
 SYNTH_STAGES ?=
 
-.PHONY: all synth floorplan place pictures check-floorplan \
-        lane-synth lane-floorplan lane-place lane-views \
-        top-synth top-floorplan top-place clean FORCE
+# Database that the hand-off views, pictures and sign-off take: 6_final,
+# or 7_eco once an ECO is taken
+HANDOFF ?= 6_final
 
-all: place pictures check-floorplan
+LEVEL_STAGES := synth floorplan place cts route final gds views eco
 
-synth:     lane-synth top-synth
-floorplan: lane-floorplan top-floorplan
-place:     lane-place top-place
+.PHONY: all pictures check-floorplan clean FORCE $(LEVEL_STAGES) \
+        $(addprefix lane-,$(LEVEL_STAGES)) $(addprefix top-,$(LEVEL_STAGES))
+
+all: views pictures check-floorplan
+
+$(foreach stage,$(LEVEL_STAGES),$(eval $(stage): lane-$(stage) top-$(stage)))
 
 lane-synth:     $(BUILD)/$(LANE)/1_synth.v
 lane-floorplan: $(BUILD)/$(LANE)/2_floorplan.odb
-lane-place:     $(BUILD)/$(LANE)/reports/3_place_timing.rpt lane-views
+lane-place:     $(BUILD)/$(LANE)/reports/3_place_timing.rpt
+lane-cts:       $(BUILD)/$(LANE)/4_cts.odb
+lane-route:     $(BUILD)/$(LANE)/5_2_route.odb
+lane-final:     $(BUILD)/$(LANE)/6_final.odb
+lane-gds:       $(BUILD)/$(LANE)/6_final.gds
 lane-views:     $(BUILD)/$(LANE)/views/$(LANE).lef
+lane-eco:       $(BUILD)/$(LANE)/7_eco.gds
 top-synth:      $(BUILD)/$(TOP)/1_synth.v
 top-floorplan:  $(BUILD)/$(TOP)/2_floorplan.odb
 top-place:      $(BUILD)/$(TOP)/reports/3_place_timing.rpt
+top-cts:        $(BUILD)/$(TOP)/4_cts.odb
+top-route:      $(BUILD)/$(TOP)/5_2_route.odb
+top-final:      $(BUILD)/$(TOP)/6_final.odb
+top-gds:        $(BUILD)/$(TOP)/6_final.gds
+top-views:      $(BUILD)/$(TOP)/views/$(TOP).lef
+top-eco:        $(BUILD)/$(TOP)/7_eco.gds
 
 # Constraints: the flow SDC, with scan_en and test_mode free, else the
 # functional one, else a scratch one until the committed files exist
@@ -64,14 +78,16 @@ SYNTH_MACRO_LIBS_$(TOP)  := $(SRAM_LIB)
 SYNTH_PARAMETERS_$(LANE) := $(LANE_PARAMETERS)
 SYNTH_PARAMETERS_$(TOP)  :=
 
-# The top is placed around the partition's own placed views
+# The top is placed and routed around the routed partition's views
 LANE_VIEWS := $(addprefix $(BUILD)/$(LANE)/views/$(LANE),.lef _slow.lib _fast.lib _typical.lib)
 VIEWS_$(LANE) :=
 VIEWS_$(TOP)  := $(LANE_VIEWS)
 
 flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
-           FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(BUILD)/$(LANE)/views
+           FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(BUILD)/$(LANE)/views \
+           FLOW_HANDOFF=$(HANDOFF)
 common   = flow/lib/common.tcl flow/$(1)/setup.tcl
+reports  = flow/lib/reports.tcl flow/lib/timing.tcl flow/lib/regions.tcl
 
 .SECONDEXPANSION:
 .SECONDARY:
@@ -102,29 +118,88 @@ $(eval $(call stage,floorplan,1_synth.v,flow/lib/floorplan.tcl flow/$$*/floorpla
 $(eval $(call stage,scan_swap,2_1_floorplan.odb,flow/lib/scan_swap.tcl,2_2_scan.odb))
 $(eval $(call stage,pdn,2_2_scan.odb,flow/lib/pdn.tcl flow/$$*/pdn.tcl,2_floorplan.odb))
 $(eval $(call stage,global_place,2_floorplan.odb,flow/lib/global_place.tcl flow/lib/scan_stitch.tcl,3_1_global.odb))
-$(eval $(call stage,repair,3_1_global.odb,flow/lib/repair.tcl flow/$$*/eco.tcl,3_place.odb))
-$(eval $(call stage,report,3_place.odb,flow/lib/report.tcl,reports/3_place_timing.rpt))
+$(eval $(call stage,repair,3_1_global.odb,flow/lib/repair.tcl,3_place.odb))
+$(eval $(call stage,report,3_place.odb,flow/lib/report.tcl $(reports),reports/3_place_timing.rpt))
+$(eval $(call stage,cts,3_place.odb,flow/lib/cts.tcl flow/$$*/clock.tcl $(reports),4_cts.odb))
+$(eval $(call stage,global_route,4_cts.odb,flow/lib/global_route.tcl $(reports),5_1_grt.odb))
+$(eval $(call stage,detail_route,5_1_grt.odb,flow/lib/detail_route.tcl $(reports),5_2_route.odb))
+$(eval $(call stage,final,5_2_route.odb,flow/lib/final.tcl $(reports),6_final.odb))
 
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb ;
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
 
-# Partition views: abstract, then timing one corner a session
-$(BUILD)/$(LANE)/stamps/views.hash: $(BUILD)/$(LANE)/3_place.odb $(call sdc,$(LANE)) FORCE
-	@scripts/stamp $@ $< $(call common,$(LANE)) flow/lib/views.tcl $(call sdc,$(LANE)) -- \
-	  $(PNR_VERSION) $(THREADS) $(notdir $(LANE_VIEWS))
+# ECO on the routed layout, with sign-off's parasitics where a run left them
+signoff_spef = $(wildcard $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef)
 
-$(BUILD)/$(LANE)/views/$(LANE).lef: $(BUILD)/$(LANE)/stamps/views.hash
+$(BUILD)/%/stamps/eco.hash: $(BUILD)/%/6_final.odb $$(call sdc,$$*) $$(VIEWS_$$*) FORCE
+	@scripts/stamp $@ $< $(call common,$*) flow/lib/eco.tcl flow/$*/eco.tcl $(reports) $(call sdc,$*) \
+	  $(VIEWS_$*) $(call signoff_spef,$*) -- $(PNR_VERSION) $(THREADS)
+
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/stamps/eco.hash
+	$(call flow_env,$*) FLOW_SIGNOFF_SPEF="$(call signoff_spef,$*)" \
+	  scripts/run_stage $(BUILD)/$*/logs/eco.log $(PNR_RUN) flow/lib/eco.tcl
+
+$(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v $(BUILD)/%/7_eco.spef: $(BUILD)/%/7_eco.odb ;
+
+# GDS: the cells' layouts merged into the DEF. The partition comes from its
+# own GDS, and the SRAM, which has none, stays an empty cell.
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM)/lef/fakeregfile_64x64.lef
+KIT_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+STREAM_LEFS_$(LANE) := $(KIT_LEFS)
+STREAM_LEFS_$(TOP)  := $(KIT_LEFS) $(BUILD)/$(LANE)/views/$(LANE).lef
+STREAM_GDS_$(LANE)  := $(KIT_GDS)
+STREAM_GDS_$(TOP)   := $(BUILD)/$(LANE)/views/$(LANE).gds $(KIT_GDS)
+
+define stream
+$(BUILD)/%/stamps/gds_$(1).hash: $(BUILD)/%/$(1).def $$$$(STREAM_LEFS_$$$$*) $$$$(STREAM_GDS_$$$$*) FORCE
+	@scripts/stamp $$@ $$< scripts/stream_gds.py $$(STREAM_LEFS_$$*) $$(STREAM_GDS_$$*) -- \
+	  $$(STREAM_VERSION) $$(GDS_ALLOW_EMPTY)
+
+$(BUILD)/%/$(1).gds: $(BUILD)/%/stamps/gds_$(1).hash
+	scripts/run_stage $(BUILD)/$$*/logs/gds_$(1).log $$(STREAM_RUN) scripts/stream_gds.py \
+	  -rd design=$$* -rd def_file=$(BUILD)/$$*/$(1).def -rd out_file=$$@ \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
+	  -rd lef_files="$$(STREAM_LEFS_$$*)" -rd gds_files="$$(STREAM_GDS_$$*)"
+endef
+
+$(eval $(call stream,6_final))
+$(eval $(call stream,7_eco))
+
+# Hand-off views of each level: abstract, netlist and parasitics, then
+# timing one corner a session; the committed constraints of each mode and
+# the GDS beside them
+MODES := func shift
+
+define views
+$(BUILD)/$(1)/stamps/views.hash: $(BUILD)/$(1)/$(HANDOFF).odb $(BUILD)/$(1)/$(HANDOFF).gds $$(call sdc,$(1)) \
+                                 $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) $$(VIEWS_$(1)) FORCE
+	@scripts/stamp $$@ $$< $(BUILD)/$(1)/$(HANDOFF).spef $(BUILD)/$(1)/$(HANDOFF).gds $$(call common,$(1)) \
+	  flow/lib/views.tcl $$(call sdc,$(1)) $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) $$(VIEWS_$(1)) -- \
+	  $$(PNR_VERSION) $$(THREADS) $(HANDOFF)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
 	for view in slow fast typical abstract; do \
-	  $(call flow_env,$(LANE)) FLOW_VIEW=$$view \
-	    scripts/run_stage $(BUILD)/$(LANE)/logs/views_$$view.log $(PNR_RUN) flow/lib/views.tcl; \
+	  $$(call flow_env,$(1)) FLOW_VIEW=$$$$view \
+	    scripts/run_stage $(BUILD)/$(1)/logs/views_$$$$view.log $$(PNR_RUN) flow/lib/views.tcl; \
 	done
+	for mode in $(MODES); do cp constraints/$(1)_$$$$mode.sdc $(BUILD)/$(1)/views/$(1)_$$$$mode.sdc; done
+	cp $(BUILD)/$(1)/$(HANDOFF).gds $(BUILD)/$(1)/views/$(1).gds
 
-$(filter %.lib,$(LANE_VIEWS)): $(BUILD)/$(LANE)/views/$(LANE).lef ;
+$(addprefix $(BUILD)/$(1)/views/$(1),_slow.lib _fast.lib _typical.lib .gds): $(BUILD)/$(1)/views/$(1).lef ;
+endef
 
-# Pictures of the placed levels
+$(eval $(call views,$(LANE)))
+$(eval $(call views,$(TOP)))
+
+# Pictures of the routed levels
 pictures: doc/pictures/$(LANE).png doc/pictures/$(TOP).png
 
-doc/pictures/%.png: $(BUILD)/%/3_place.def scripts/picture.tcl
-	$(call flow_env,$*) PICTURE=$@ scripts/run_stage $(BUILD)/$*/logs/picture.log $(PICTURE_RUN) scripts/picture.tcl
+doc/pictures/%.png: $(BUILD)/%/$(HANDOFF).def scripts/picture.tcl
+	$(call flow_env,$*) PICTURE=$@ PICTURE_DEF=$< \
+	  scripts/run_stage $(BUILD)/$*/logs/picture.log $(PICTURE_RUN) scripts/picture.tcl
 
 # Floorplan and scan targets, held against the placed levels
 check-floorplan: $(BUILD)/$(LANE)/3_place.odb $(BUILD)/$(TOP)/3_place.odb

@@ -22,6 +22,9 @@ lane_clk2  2509.804 ps  rising      forwarded by SerDes lane 2, asynchronous
 lane_clk3  2509.804 ps  rising      forwarded by SerDes lane 3, asynchronous
 ========== ============ =========== ==================================================
 
+The lane clocks run at exactly 8/3 of the core_clk period. A testbench must
+keep that ratio exactly, because the buffer absorbs no drift.
+
 In scan shift every clock runs at 10 ns.
 
 Every reset input is active low, asserted asynchronously and released through
@@ -38,9 +41,11 @@ Reset           Domain       What a reset of this domain alone does
                              from the first core_clk edge of the reset. The registers
                              keep their values. After the reset the link waits for a
                              SYSREF edge that follows a low SYSREF sample.
-``cfg_rst_n``   cfg_clk      Returns every register to its reset value, so every lane
-                             is disabled and the link drops its release. No AXI
-                             request is accepted while the reset lasts.
+``cfg_rst_n``   cfg_clk      Returns CTRL and RELEASE to their reset values, so every
+                             lane is disabled and the link drops its release. The
+                             event counters, ARRIVAL and FLAGS belong to core_clk and
+                             keep their values. No AXI request is accepted while the
+                             reset lasts.
 ``lane_rst_nK`` lane_clkK    Clears lane K's lock, alignment and buffer writes, and its
                              ready flag, so the link drops its release. The other lanes
                              and the registers are not touched.
@@ -187,8 +192,9 @@ FLAGS
   ``SYSREF_PHASE`` is set by a SYSREF edge, seen while released, that does not
   fall on the counter's own phase. ``WINDOW`` is set at release when the offset
   lies outside the mode's window for any lane. ``LANE_DROP`` bit K is set when
-  lane K drops ready while the link is released. Writing 1 clears a bit. A
-  write of 1 in the same cycle as a new event leaves the bit set.
+  lane K drops ready while the link is released. Clearing a ``LANE_EN`` bit
+  drops the release first and sets no ``LANE_DROP`` bit. Writing 1 clears a
+  bit. A write of 1 in the same cycle as a new event leaves the bit set.
 
 ARRIVAL
   The boundary count at the cycle in which the core domain sees lane K write
@@ -218,7 +224,11 @@ The release drops, and ``ALIGNED`` with it, when any lane stops being ready,
 any ``LANE_EN`` bit is cleared, a 1 is written to ``RESYNC``, or a core reset
 arrives. The link then waits for a new SYSREF alignment. A lane counts as not
 ready when its clock has stopped for more than 8 core_clk cycles, even if its
-ready flag last read 1.
+ready flag last read 1. The release drops at most 16 core_clk cycles after a
+lane's last clock edge, and at most 40 after its lane reset is asserted.
+
+A block whose sync header is invalid still passes its payload to the buffer,
+and only counts towards the loss of block lock.
 
 At release, ``WINDOW`` is set if the distance D(K) = (``OFFSET`` - ``ARRIVAL``\ K)
 mod 512 lies outside the mode's window for any lane K:
@@ -244,8 +254,11 @@ Requests that meet
 Case                                       Outcome
 ========================================== =====================================================
 Write address and write data apart         Accepted in either order, each as it comes. The
-                                           register is written once both are held, and the
-                                           response follows in a later cycle.
+                                           register is written at the cfg_clk edge at which
+                                           ``s_axi_bvalid`` rises, once both are held.
+Write to RESYNC, COUNT_CLEAR or FLAGS      Acts in the core_clk cycle that starts at that
+                                           edge. An event in the next core_clk cycle, the
+                                           second of the cfg_clk cycle, counts after it.
 Read and write of one register together    The read returns the value before the write.
 Read and write requests in one cycle       Both are accepted. The order between them is the
                                            case above.

@@ -2,7 +2,6 @@
 
 set platform $env(FLOW_PLATFORM)
 set design   $env(FLOW_DESIGN)
-set build    $env(FLOW_BUILD)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -12,7 +11,7 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 if {$design eq "jrx_top"} {
   read_lef $env(FLOW_VIEWS)/jrx_lane.lef
 }
-read_def $build/3_place.def
+read_def $env(PICTURE_DEF)
 
 # Draw the cells, macros and pins, without the grid's wiring. The view
 # needs the GUI, which gui::show opens off screen and closes again.

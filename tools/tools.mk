@@ -20,3 +20,8 @@ PICTURE_RUN    = env QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exi
 SIM          := poppy
 SIM_VERSION  := $(shell $(SIM) --version 2>/dev/null)
 simulate      = $(SIM) sim --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS) --top $(1) $(2)
+
+# GDS: KLayout merges the cells' layouts into the routed DEF
+STREAM         := klayout
+STREAM_VERSION := $(shell $(STREAM) -v 2>/dev/null)
+STREAM_RUN      = $(STREAM) -zz -r

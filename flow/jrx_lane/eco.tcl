@@ -1,3 +1,5 @@
 # Lane partition ECO
 
-# Not used until the first ECO on the placed partition.
+# Edits by hand, made on the routed layout ahead of the repair, as a
+# script of OpenROAD commands. There are none.
+set hand_edits {}

@@ -1,3 +1,167 @@
 # Top clock trees
 
-# Not used until the clock tree stage is built.
+proc find_inst {name} {
+  foreach inst [[block] getInsts] {
+    if {[plain_name [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "flow: no instance $name"
+}
+
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [um $x] [um $y]]
+}
+
+# Take the SRAMs' read clocks off the core clock while its tree is built;
+# the tree builder would put them on a macro tree of their own
+set sram_insts [lmap name $srams {find_inst $name}]
+foreach sram $sram_insts {
+  [$sram findITerm rclk] disconnect
+}
+
+# Give each SRAM's write clock a branch of its own from the lane pin, so
+# that the matched port buffer drives the partition's clock pin alone
+set branch_cells {}
+set branch_nets {}
+set skipped {}
+for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+  set wclk [[lindex $sram_insts $lane] findITerm wclk]
+  set port_buffer [[block] findInst lane_port_buffer_lane_clk$lane]
+  set matched [[$port_buffer findITerm Y] getNet]
+  lappend skipped [$matched getName]
+  $matched setDoNotTouch 0
+  $wclk disconnect
+  $matched setDoNotTouch 1
+  set port_net [[[block] findBTerm lane_clk$lane] getNet]
+  lassign [$port_buffer getLocation] x y
+  set cell [new_cell $lane_branch_buffer lane_clk${lane}_write [um [expr {$x + [[$port_buffer getMaster] getWidth]}]] [um $y]]
+  set net [new_clock_net lane_clk${lane}_write]
+  [$cell findITerm A] connect $port_net
+  [$cell findITerm Y] connect $net
+  $wclk connect $net
+  lappend branch_cells $cell
+  lappend branch_nets $net
+  lappend skipped [$port_net getName] [$net getName]
+}
+
+# Trees of the core and register clocks; the lane clocks get none
+set_cts_config -skip_nets $skipped
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
+set_propagated_clock [all_clocks]
+
+# Hang each read clock on the tree beside the ungated register nearest to
+# it: a twin of that register's leaf buffer, fed from the same net, so
+# that the SRAM reads with the registers around it
+proc ungated {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+set registers [all_registers -clock $core_clock -clock_pins]
+foreach sram $sram_insts {
+  set rclk [$sram findITerm rclk]
+  lassign [iterm_xy $rclk] x y
+  set nearest ""
+  set best 1e9
+  foreach pin $registers {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [iterm_xy $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best && [ungated $iterm]} {
+      set best $distance
+      set nearest $iterm
+    }
+  }
+  set leaf [[[$nearest getNet] getFirstOutput] getInst]
+  set name [plain_name [$sram getName]]
+  set twin [new_cell [[$leaf getMaster] getName] [string map {/ _} $name]_rclk $x [expr {$y - 1.0}]]
+  set net [new_clock_net [string map {/ _} $name]_rclk]
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  $rclk connect $net
+  puts [format "flow: %s rclk beside %s, %.1f um away" $name [plain_name [$nearest getName]] $best]
+}
+
+# Balance the register clock to the core clock at SS: stages at the root
+# of whichever tree is earlier, to the nearest half stage
+proc mean_latency {clock} {
+  return [mean [dict values [register_latencies $clock slow]]]
+}
+set stage_delay 25.0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set core [mean_latency $core_clock]
+  set register [mean_latency $register_clock]
+  puts [format "flow: mean latency at SS, %s %.1f ps, %s %.1f ps" $core_clock $core $register_clock $register]
+  if {abs($core - $register) <= $stage_delay / 2} {
+    break
+  }
+  set early [expr {$core < $register ? $core_clock : $register_clock}]
+  set bterm [[block] findBTerm $early]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $clock_stage -net [[$bterm getNet] getName] -location [list [um $x] [um $y]] \
+    -buffer_name ${early}_balance -net_name ${early}_balance
+}
+
+# Delay each write clock near its SRAM until it meets the partition's
+# latest register at SS, to the nearest half stage: the pin's arrival
+# plus the insertion that the partition's view gives
+proc write_clock_gap {lane scene} {
+  set pin [get_pins u_lane$lane/lane_clk]
+  lassign [clock_arrival $pin lane_clk$lane $scene] early late
+  set inside [lindex [view_insertion [dict get $::hard_blocks jrx_lane $scene] lane_clk \
+                        [get_property $pin slew_max_rise]] 1]
+  set wclk [sta_pin [lindex $::sram_insts $lane] wclk]
+  lassign [clock_arrival $wclk lane_clk$lane $scene] write_early write_late
+  return [expr {($early + $late) / 2 + $inside - ($write_early + $write_late) / 2}]
+}
+for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+  set sram [lindex $sram_insts $lane]
+  lassign [iterm_xy [$sram findITerm wclk]] x y
+  set y [expr {$y - 1.0}]
+  for {set stages 0} {$stages < 16} {incr stages} {
+    estimate_parasitics -placement
+    set gap [write_clock_gap $lane slow]
+    if {$gap <= $stage_delay / 2} {
+      break
+    }
+    set cell [insert_buffer -buffer_cell $clock_stage -load_pins [sta_pin $sram wclk] -location [list $x $y] \
+                -buffer_name lane_clk${lane}_write -net_name lane_clk${lane}_write]
+    set cell [sta::sta_to_db_inst $cell]
+    lappend branch_cells $cell
+    lappend branch_nets [[$cell findITerm Y] getNet]
+  }
+  puts [format "flow: lane %d write clock, %d stages, %.1f ps early at SS, %.1f ps at FF" $lane $stages \
+          [write_clock_gap $lane slow] [write_clock_gap $lane fast]]
+}
+
+# Keep repair off the write branches and off the lane ports, whose hold
+# slack is large and whose every change would come out of the match
+foreach cell $branch_cells {
+  $cell setDoNotTouch 1
+}
+foreach net $branch_nets {
+  $net setDoNotTouch 1
+}
+foreach bterm [[block] getBTerms] {
+  if {[string match lane_clk* [$bterm getName]] || [string match lane_data* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}

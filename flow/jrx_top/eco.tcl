@@ -1,3 +1,5 @@
 # Top ECO
 
-# Not used until the first ECO on the placed top.
+# Edits by hand, made on the routed layout ahead of the repair, as a
+# script of OpenROAD commands. There are none.
+set hand_edits {}

@@ -66,16 +66,57 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   place_macro -macro_name [lindex $lanes $lane] -location [list $x $lane_y0] -orientation R0 -exact
 }
 
-# Place each SRAM over its partition, flush with the core's north edge.
-# Its pins, on M4 along the south edge once turned, fall on the M5
-# tracks when its left edge lies 0.008 um past a multiple of 0.048 um.
+# Place each SRAM over its partition, as near the core's north edge as
+# the tracks and rails allow. Its pins, on M4 along the south edge once
+# turned, fall on the M5 tracks when its left edge lies 0.008 um past a
+# multiple of 0.048 um, and on the M4 tracks when its south edge lies on
+# such a multiple. A rail within 0.027 um of either edge (its half width
+# and the spacing) would touch the SRAM's obstruction, so the SRAM moves
+# down by tracks until every rail is under it or clear of it.
+set sram_y [snap_down [expr {$core_y1 - $sram_height}] 0.048]
+set rail_clearance 0.027
+while 1 {
+  set clear 1
+  foreach edge [list $sram_y [expr {$sram_y + $sram_height}]] {
+    set nearest [expr {$core_y0 + round(($edge - $core_y0) / $row_height) * $row_height}]
+    if {abs($nearest - $edge) < $rail_clearance} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    break
+  }
+  set sram_y [expr {$sram_y - 0.048}]
+}
+# Across the rows, the rows beside an SRAM end on whole sites, and the
+# rails with them. Each SRAM keeps 0.032 um from those ends on both
+# sides, more than the rails' end-of-line keep-out, at the position on
+# the tracks nearest its partition's middle.
+set site_width [um [[[lindex [[block] getRows] 0] getSite] getWidth]]
+proc row_gaps {x width} {
+  set step $::site_width
+  set left [expr {fmod($x - $::core_x0, $step)}]
+  set right [expr {$step - fmod($x + $width - $::core_x0, $step)}]
+  foreach side {left right} {
+    if {[set $side] < 1e-6 || [set $side] > $step - 1e-6} {
+      set $side 0.0
+    }
+  }
+  return [list $left $right]
+}
 set sram_x {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set centre [expr {[lindex $lane_x $lane] + ($lane_width - $sram_width) / 2}]
-  set x [expr {[snap_down $centre 0.048] + 0.008}]
+  set first [expr {[snap_down $centre 0.048] + 0.008}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+    set x [expr {$first + 0.048 * $step}]
+    lassign [row_gaps $x $sram_width] left right
+    if {$left >= 0.032 - 1e-6 && $right >= 0.032 - 1e-6} {
+      break
+    }
+  }
   lappend sram_x $x
-  place_macro -macro_name [lindex $srams $lane] -location [list $x [expr {$core_y1 - $sram_height}]] \
-    -orientation R90 -exact
+  place_macro -macro_name [lindex $srams $lane] -location [list $x $sram_y] -orientation R90 -exact
 }
 foreach name [concat $lanes $srams] {
   [[block] findInst $name] setPlacementStatus FIRM
@@ -125,7 +166,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Matched buffers of the lane ports: one for each data bit and clock,
 # in the rows under the partitions, straight above their pins
 set buffer_master [[ord::get_db] findMaster $port_buffer]
-set site_width [um [[[lindex [[block] getRows] 0] getSite] getWidth]]
 set row_orient {}
 foreach row [[block] getRows] {
   set index [expr {round(([um [lindex [$row getOrigin] 1]] - $core_y0) / $row_height)}]
@@ -204,7 +244,7 @@ for {set lane 1} {$lane < $lane_count} {incr lane} {
 }
 create_blockage -soft -region [list $core_x0 $core_y0 $east_x0 $lane_y0]
 foreach x $sram_x {
-  create_blockage -soft -region [list [expr {$x - $keep_left}] [expr {$core_y1 - $sram_height - $keep_bottom}] \
+  create_blockage -soft -region [list [expr {$x - $keep_left}] [expr {$sram_y - $keep_bottom}] \
     [expr {$x + $sram_width + $keep_right}] $core_y1]
 }
 

@@ -48,14 +48,19 @@ proc corner_libs {corner} {
   return $libs
 }
 
-# Read the libraries of one corner, the macros' views included
-proc read_views {corner} {
-  foreach lib [corner_libs $corner] {
-    read_liberty $lib
+# Read the libraries of one corner, the macros' views included; with a
+# scene, for that scene alone
+proc read_views {corner {scene ""}} {
+  set where {}
+  if {$scene ne ""} {
+    set where [list -corner $scene]
   }
-  read_liberty $::sram_lib
+  foreach lib [corner_libs $corner] {
+    read_liberty {*}$where $lib
+  }
+  read_liberty {*}$where $::sram_lib
   foreach {name views} $::hard_blocks {
-    read_liberty [dict get $views $corner]
+    read_liberty {*}$where [dict get $views $corner]
   }
 }
 
@@ -70,9 +75,17 @@ proc read_layouts {} {
   }
 }
 
-proc open_stage {name {corner slow}} {
+# Open a saved stage with one corner, or with several side by side
+proc open_stage {name {corners slow}} {
   read_layouts
-  read_views $corner
+  if {[llength $corners] == 1} {
+    read_views $corners
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_views $corner $corner
+    }
+  }
   read_db $::build_dir/$name.odb
 }
 
@@ -81,11 +94,20 @@ proc save_stage {name} {
   puts "flow: saved $name.odb"
 }
 
-# Constraints, wires and derates
-proc read_constraints {} {
-  read_sdc [flow_env FLOW_SDC]
+# Constraints, wires and derates. Once the tree is built (clock_tree_built
+# is 1), the SDC's port budgets count from the tree's mean arrival and the
+# clocks are propagated.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc [flow_env FLOW_SDC]
+  }
+  read_sdc $sdc
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
   apply_derates
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Apply the OCV derates, and the wider one on the SRAM, whose Liberty

@@ -46,7 +46,7 @@ proc overlap {a b} {
 }
 
 # Utilization of each region: standard cells, taps and SRAMs over the
-# region's area outside the partitions. The channels between partitions
+# region's area outside the partitions, fill left out. The channels between partitions
 # lie in no region.
 proc region_utilization {} {
   set result {}
@@ -62,6 +62,9 @@ proc region_utilization {} {
     foreach inst [[block] getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] && [$master getName] ne $::sram_name} {
+        continue
+      }
+      if {[$master getType] eq "CORE_SPACER"} {
         continue
       }
       set inst_box [$inst getBBox]

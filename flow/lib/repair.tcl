@@ -7,8 +7,6 @@ read_constraints
 set_layers
 dont_use_cells
 
-source $flow_dir/$design/eco.tcl
-
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
