@@ -31,10 +31,10 @@ ci:
 
 # Lock, design description and testbench of each level
 ci-rules-lane:
-	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench --out $(BUILD)/signoff/ci-lane -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-lane -j $(SIGNOFF_JOBS)
 
 ci-rules-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci-top -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top -j $(SIGNOFF_JOBS)
 
 # Reference model and burst locator, each in its own testbench
 ci-model:
