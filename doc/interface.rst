@@ -164,7 +164,9 @@ Address Name             Access Fields
 0x060   COUNT_CLEAR      WO     [0] a write of 1 clears every event counter
 ======= ================ ====== ==================================================================
 
-Reset values are 0. The event counters saturate at 0xFFFF.
+Reset values are 0. The event counters saturate at 0xFFFF. A lane's events
+count only while its ``MB_LOCK`` holds, so a lane reset, which clears the
+lane's event toggles with its alignment, adds no count and takes no arrival.
 
 CTRL
   ``LANE_EN`` bit K enables lane K. A disabled lane holds its lock and

@@ -1,0 +1,213 @@
+Indialite-JRX verification
+==========================
+
+Indialite-JRX is verified at the ports of ``jrx_top`` by one self-checking
+testbench, written from the Indialite-JRX specification and the Indialite-JRX
+interface. It checks only what those two documents state. The same testbench
+verifies the lane partition: the sign-off configuration of ``jrx_lane`` runs
+it with ``dut.u_lane0`` as the instance under test, so a fault in a partition
+counts as found only when it shows at the ports of the top.
+
+Testbench
+---------
+
+The testbench drives the four lanes, SYSREF and the AXI4-Lite port, and
+compares every valid sample, every register read and every response with
+what the documents predict.
+
+======================== ============================================================
+File                     Contents
+======================== ============================================================
+``tb/jrx_tb.sv``         clocks, lane words, SYSREF, the sample checker, a watchdog
+``tb/jrx_tb_if.sv``      the signals at the ports of ``jrx_top``
+``tb/jrx_tb_pkg.sv``     transmitters, error injection, AXI4-Lite master, register
+                         model and the twelve tests
+``model/jrx_ref_pkg.sv`` sample mapping, scrambler, CRC-12, FEC code and burst trap,
+                         and the transmitter of one lane
+======================== ============================================================
+
+Each lane's blocks come from the reference model and are cut into raw words
+at a raw offset of 1 to 65 bits, which is the number of bits of the next block
+in each word. Every clock edge is placed from absolute time, so that the lane
+clocks keep exactly 8/3 of the core_clk period over a whole run.
+
+Errors are injected as flipped line bits. For each injection the model
+predicts the lane's verdict, and the event counters must match the sum of the
+verdicts. The sample checker skips the samples of every word that stays
+wrong after correction, and of the word after it, which the descrambler
+spoils as well.
+
+A run passes when its last line is ``BENCH PASS``. Each ``FAIL`` line gives
+the time, the core cycle and the check that failed. A run stops after 25
+failures, and its watchdog ends it after 100 us (``+watchdog_ns``).
+
+Running the testbench
+---------------------
+
+The sign-off command builds the testbench with Verilator and runs the twelve
+runs of each level:
+
+.. code-block:: sh
+
+   signoff run signoff/jrx_top.toml --only design,bench
+   signoff run signoff/jrx_lane.toml --only design,bench
+
+The runs must also pass in the simulator given in the Tools document. You give
+it the design's files and the testbench's files in the order of the design's
+description, models of the three kit cells that the RTL instantiates (ICGx1,
+INVx1 and AO22x1) and the run as a plusarg, for example ``+test=lock``.
+
+Runs
+----
+
+Each run resets the design, aligns the counter with one SYSREF pulse,
+enables the lanes, places ``OFFSET`` from the ``ARRIVAL`` registers and waits
+for the release, checking ``STATUS``, ``FLAGS`` and the latency on the way.
+Only then does its own stimulus start, except in ``regs``, which checks the
+register map and the ``RESYNC`` timing first. The times are CPU seconds under
+Verilator in the sign-off run.
+
+============== ====== =========================================================== =======
+Run            Mode   What it covers                                              Time, s
+============== ====== =========================================================== =======
+``workload``   FEC    30,000 released cycles at 96 bits a cycle, clean counters   0.70
+                      and flags
+``fec``        FEC    bursts around a late lane, bursts at word, multiblock,      0.60
+                      parity and extended multiblock edges, both buffer halves,
+                      uncorrectable multiblocks, a burst in every multiblock,
+                      invalid headers outside the code, ``COUNT_CLEAR``
+``crc``        CRC-12 multiblock alignment at a planned multiblock with the next  0.41
+                      three pilots missing, payload, CRC and command flips, 15
+                      invalid headers in 64 blocks, one missing pilot and one
+                      wrong EoEMB per lane
+``lock``       FEC    single missing clock edges, garbage, 32 invalid headers, a  1.18
+                      stopped clock, 3 then 4 missing pilots, 1 then 2 wrong
+                      EoEMB, every raw offset in turn, block boundaries moved
+                      across the raw word boundary, lanes aligned in different
+                      extended multiblocks
+``skew_fec``   FEC    16 blocks of skew at both edges of the window, one cycle    0.32
+                      outside it on either side
+``skew_crc``   CRC-12 59 blocks of skew, as ``skew_fec``                          0.30
+``reset_core`` FEC    core reset with SYSREF high as it ends, the state it        0.22
+                      clears and keeps
+``reset_cfg``  FEC    requests held through cfg reset and accepted after it       0.17
+``reset_lane`` FEC    a lane reset while released, its drop latency and flags     0.15
+``sysref``     FEC    periodic SYSREF, a pulse out of phase, ``SYSREF_EDGE``      0.39
+                      changes, falling-edge capture at both phases, one-shot
+                      SYSREF, skews moved with ``OFFSET`` kept
+``regs``       both   register map and strobes, split and meeting requests,       1.04
+                      ``RESYNC`` against a SYSREF alignment cycle by cycle, lanes
+                      enabled one at a time, counter reads while counting,
+                      ``COUNT_CLEAR`` and ``FLAGS`` writes swept across events,
+                      ``FEC_MODE`` changed while running
+``random``     both   random lane phases, raw offsets, skews, SYSREF phase and    0.47
+                      edge, errors of every kind, a change of mode
+============== ====== =========================================================== =======
+
+All twelve take about 6 s together.
+
+Timing rules in the checks
+--------------------------
+
+A few checks place an event in an exact core cycle. They rest on these rules
+of the Indialite-JRX interface.
+
+- A write to ``RESYNC``, ``COUNT_CLEAR`` or ``FLAGS`` acts in the core cycle
+  that starts at the cfg_clk edge where ``s_axi_bvalid`` rises ("Requests that
+  meet"). The testbench records that cycle from ``s_axi_bvalid``.
+- The counter reads 0 three cycles after the edge that samples a SYSREF pulse
+  ("Link control"). The alignment therefore acts in the cycle before, two
+  cycles after the sampling edge. The ``regs`` run places that cycle from one
+  cycle before to two cycles after a ``RESYNC``. Only the edge whose
+  alignment falls in the write's own cycle is lost, and ``BOUNDARY`` tells a
+  lost edge from a used one.
+- Multiblock alignment is taken at the fourth pilot in a row and survives
+  three missing pilots. With every fourth pilot removed until the lanes hold
+  block lock, the ``crc`` run knows the multiblock T of alignment. Extended
+  alignment then follows within 12 multiblocks, so ``READY`` must be 0xF once
+  multiblock T + 14 is half sent.
+- The release drops at most 16 core cycles after a lane's last clock edge and
+  at most 40 after its lane reset.
+
+Coverage and mutants
+--------------------
+
+The figures below come from the sign-off run of each level with
+``--only coverage,mutants`` (signoff 1.6d, 4 jobs), on the testbench described
+here.
+
+========== ============== ================ ================ ====================
+Level      Lines          Branches         Mutants, all     Mutants, control
+========== ============== ================ ================ ====================
+jrx_top    707 of 707     286 of 288       28 of 30         19 of 20
+jrx_lane   419 of 419     140 of 142       28 of 30         19 of 20
+========== ============== ================ ================ ====================
+
+At both levels the two branches not reached are the hold arms of the block
+sequence trackers (``jrx_crc12_check.sv`` line 72 and ``jrx_fec_syndrome.sv``
+line 75). They would be taken in a cycle in which a check is enabled and no
+block is valid, but a check is enabled only under multiblock alignment, which
+implies a valid block in the same cycle.
+
+The mutants below survived an earlier version of the testbench and are now
+caught.
+
+========================================== ========= ===================================
+Mutant                                     Run       Check that fails
+========================================== ========= ===================================
+``jrx_block_align.sv:51`` in ``u_lane2``,  ``lock``  samples after the block boundary
+slip position wraps at 69                            crosses the raw word boundary
+``jrx_link_control.sv:48``, a write acts   ``regs``  ``ALIGNED`` and ``BOUNDARY`` after an
+in both core cycles of its cfg cycle                 alignment one cycle after ``RESYNC``
+``jrx_sh_decode.sv:68`` in ``u_lane2``,    ``crc``   ``READY`` after three missing pilots
+alignment drops after three missing                  behind multiblock alignment
+pilots
+========================================== ========= ===================================
+
+Survivors
+---------
+
+No test at the ports can find the remaining survivors, for the reasons below.
+
+========================================== ===================================================
+Survivor                                   Reason
+========================================== ===================================================
+``jrx_fec_syndrome.sv:120`` in             The remainder restarts at word 0 of every
+``u_lane2``, ``remainder[4]`` inverted     multiblock, and a syndrome is formed only for a
+while no word is valid                     multiblock whose 32 words were valid in
+                                           consecutive cycles, so the held value never
+                                           reaches a syndrome.
+``jrx_reset_sync.sv:33`` in ``u_lane2``,   The lane leaves reset two lane cycles early, which
+lane reset released at once                only moves its lock search by two blocks. The
+                                           documents state no lock or ``READY`` time to the
+                                           block.
+``jrx_read_side.sv:77`` in ``u_read0``,    The extra reads of address 63 happen while the link
+SRAM reads while not released              is not released. The history read at release and
+                                           the reads after it load every register that a
+                                           sample uses, and ``sample_data`` is 0 until then.
+``jrx_crc12_check.sv:144`` in              The extra check falls on the multiblock in which
+``jrx_lane``, first multiblock after       multiblock alignment is taken, six or more
+enable checked                             multiblocks before extended alignment. The top
+                                           counts a lane's events only while its ``MB_LOCK``
+                                           holds, so the result never reaches
+                                           ``CRC_ERRORS``.
+``jrx_corr_record.sv:29`` in ``jrx_lane``, The field is used only while its ``corr_valid`` bit
+reset value of ``corr_pattern`` bit 7      is 1, and every load writes all nine bits, so the
+                                           reset value shows only at the partition's port.
+``jrx_ebuf_write.sv:51`` in ``jrx_lane``,  The lane also writes while it is disabled or not
+``ebuf_wen`` stuck at 1                    yet ready, and it rewrites every such word before
+                                           the first read after the release.
+========================================== ===================================================
+
+Limits
+------
+
+The interface does not say whether an event of a lane that holds multiblock
+alignment but not yet extended alignment is counted. The RTL counts a lane's
+events only while its ``MB_LOCK`` holds. The testbench therefore injects no
+error into multiblocks between the two alignments.
+
+The documents do not state the time from a lane's enable or a slip to block
+lock, because the first candidate, the pause after a slip and the pipeline
+are not given. The wrap of the slip position is therefore caught through the
+data of a lane that crosses it, not through its lock time.
