@@ -258,9 +258,20 @@ module jrx_burst_locator #(
     end
   end
 
+  // Hold the check off until the reset has acted
+  // A two-state flag starts at 0 even when a simulation fills every other
+  // register at random. Synthesis removes it, since only the check reads it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A new syndrome may meet only the last cycle of a search
   always_ff @(posedge clk) begin
-    if (rst_n && syn_valid) begin
+    if (reset_seen && rst_n && syn_valid) begin
       assert (!searching || found || last_cycle);
     end
   end

@@ -45,8 +45,19 @@ module jrx_corr_record (
     end
   end
 
+  // Hold the checks off until the reset has acted
+  // A two-state flag starts at 0 even when a simulation fills every other
+  // register at random. Synthesis removes it, since only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a record never lands on one that is still held
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load[0] && corr_valid[0]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load[1] && corr_valid[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load[0] && corr_valid[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load[1] && corr_valid[1]));
 
 endmodule

@@ -231,23 +231,34 @@ module jrx_read_side #(
     end
   end
 
+  // Hold the checks off until the reset has acted
+  // A two-state flag starts at 0 even when a simulation fills every other
+  // register at random. Synthesis removes it, since only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the read schedule
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     released && !running |-> ram_read && ram_address == 6'd63);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     released && running && !$past(running) |-> ram_read && ram_address == 6'd0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     released && running |-> ram_read == (phase == 3'd0 || phase == SECOND_READ || phase == 3'd5));
 
   // Check that every word a share takes was read at most four cycles before
   // The share leaves the output register two cycles later, so no sample
   // waits more than six cycles after its read address.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     share_enable && ((|first_select[3:0]) || (|second_select)) |-> $past(ram_read, 2) || $past(ram_read, 3) || $past(ram_read, 4));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     share_enable && first_select[4] |-> ($past(ram_read, 2) && $past(ram_read, 3)) || ($past(ram_read, 2) && $past(ram_read, 4)) || ($past(ram_read, 3) && $past(ram_read, 4)));
 
 endmodule

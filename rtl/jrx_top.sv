@@ -526,29 +526,40 @@ module jrx_top (
     .fec_failed          (fec_failed)
   );
 
+  // Hold the checks off until the core reset has acted
+  // A two-state flag starts at 0 even when a simulation fills every other
+  // register at random. Synthesis removes it, since only the checks read it.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // Check the release against the four buffers
   // The release register's first cycle presents the history read of
   // address 63 to every SRAM, word 0 follows in the next cycle, and its
   // first samples leave the output register four cycles after that.
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     $rose(released) |-> (&ram_read) && ram_address == {4{6'd63}});
 
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     $rose(released) |=> !released || ((&ram_read) && ram_address == {4{6'd0}}));
 
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     (|ram_read) |-> released);
 
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     $rose(sample_valid) |-> $past(released, 5) && !$past(released, 6));
 
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     $past(released, 5) && !$past(released, 6) && $past(released, 4) && $past(released, 3) && $past(released, 2) && $past(released, 1) |-> sample_valid);
 
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     sample_valid |-> $past(released));
 
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     share_valid == {4{share_valid[0]}});
 
 endmodule
