@@ -19,8 +19,8 @@ LANE_PARAMETERS ?=
 # Folder for the inner stages of synthesis, for the equivalence check
 SYNTH_STAGES ?=
 
-# Database that the hand-off views, pictures and sign-off take: 6_final,
-# or 7_eco once an ECO is taken
+# Database that the hand-off views and pictures take: 6_final, or 7_eco
+# once an ECO is accepted
 HANDOFF ?= 6_final
 
 LEVEL_STAGES := synth floorplan place cts route final gds views eco
@@ -28,7 +28,7 @@ LEVEL_STAGES := synth floorplan place cts route final gds views eco
 .PHONY: all pictures check-floorplan clean FORCE $(LEVEL_STAGES) \
         $(addprefix lane-,$(LEVEL_STAGES)) $(addprefix top-,$(LEVEL_STAGES))
 
-all: views pictures check-floorplan
+all: place views pictures check-floorplan
 
 $(foreach stage,$(LEVEL_STAGES),$(eval $(stage): lane-$(stage) top-$(stage)))
 
@@ -168,9 +168,9 @@ endef
 $(eval $(call stream,6_final))
 $(eval $(call stream,7_eco))
 
-# Hand-off views of each level: abstract, netlist and parasitics, then
-# timing one corner a session; the committed constraints of each mode and
-# the GDS beside them
+# Hand-off views of each level: abstract, netlist and parasitics, timing
+# one corner a session, and beside them the committed constraints of each
+# mode and the GDS
 MODES := func shift
 
 define views

@@ -13,14 +13,18 @@ if {$design eq "jrx_top"} {
 }
 read_def $env(PICTURE_DEF)
 
-# Draw the cells, macros and pins, without the grid's wiring. The view
-# needs the GUI, which gui::show opens off screen and closes again.
+# Draw the cells, macros, pins and the wires from M4 up, without the
+# grid's wiring. The local wiring on M1 to M3 would hide the cells. The
+# view needs the GUI, which gui::show opens off screen and closes again.
 set view {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  foreach layer {M1 M2 M3 V1 V2 V3} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
 }
 set die [[ord::get_db_block] getDieArea]
 set longest [ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]]

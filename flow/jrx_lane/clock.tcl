@@ -1,9 +1,10 @@
 # Lane partition clock tree
 
+# Build the tree over every register
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
-# Take the capture flops off the tree; their leaves go idle
+# Take the capture flops off the tree, whose leaves for them go idle
 set capture {}
 foreach inst [[block] getInsts] {
   if {[name_matches [$inst getName] $capture_flops]} {
@@ -34,7 +35,7 @@ for {set leaf 0} {$leaf < $capture_leaves} {incr leaf} {
   set members [lrange $capture [expr {$leaf * $share}] [expr {($leaf + 1) * $share - 1}]]
   set x [mean [lmap member $members {lindex $member 1}]]
   set cell [new_cell $capture_leaf ${capture_clock}_capture_leaf$leaf $x $row_y]
-  set net [new_clock_net ${capture_clock}_capture_leaf$leaf]
+  set net [new_clock_net ${capture_clock}_capture_net$leaf]
   [$cell findITerm A] connect $branch
   [$cell findITerm Y] connect $net
   foreach member $members {

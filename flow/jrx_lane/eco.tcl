@@ -1,5 +1,5 @@
 # Lane partition ECO
 
-# Edits by hand, made on the routed layout ahead of the repair, as a
-# script of OpenROAD commands. There are none.
+# Make no edits by hand. Any go here as a script of OpenROAD commands,
+# run on the routed layout ahead of the repair.
 set hand_edits {}

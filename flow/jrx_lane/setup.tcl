@@ -34,7 +34,7 @@ set scan_exclude  {*_sync/stage*}
 set place_density 0.56
 set place_seed    1
 
-# Timing: repair sees both corners at once
+# Timing, both corners loaded for repair
 set corners      {slow fast}
 set setup_margin 10
 set hold_margin  10
@@ -44,9 +44,9 @@ set clock_wire_layer M5
 set clock_buffers    {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew   50
 
-# Capture flops: a branch of their own from the pin, clocked
-# capture_lead ps ahead of the latest register at SS, and data delayed
-# by cells to the capture clock plus capture_offset
+# Capture flops, on a branch of their own from the pin. They are clocked
+# capture_lead ps ahead of the latest register at SS, and their data are
+# delayed by cells to the capture clock plus capture_offset.
 set capture_clock    lane_clk
 set capture_flops    {u_capture/raw_word*}
 set capture_stage    BUFx4f_ASAP7_75t_R
@@ -58,7 +58,8 @@ set capture_offset   0
 
 # Global route, with fill ahead of detailed routing
 set route_adjustment 0.25
-# Each threshold voltage needs fill of its own implant
+
+# Give each threshold voltage fill of its own implant
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -67,8 +68,8 @@ foreach vt {R L SL} {
 }
 set physical_cells  {TAPCELL* DECAP* FILLER*}
 
-# Detailed route starts only within this share of each period
+# Detailed route, started only within this share of each period
 set route_setup_share 0.05
 
-# Views: the abstract's obstruction on these layers follows the metal
+# Views, whose abstract follows the metal on these layers
 set rail_layers {M1 M2}

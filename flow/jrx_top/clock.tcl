@@ -19,8 +19,8 @@ proc iterm_xy {iterm} {
   return [list [um $x] [um $y]]
 }
 
-# Take the SRAMs' read clocks off the core clock while its tree is built;
-# the tree builder would put them on a macro tree of their own
+# Take the SRAMs' read clocks off the core clock while its tree is built,
+# because the tree builder would put them on a macro tree of their own
 set sram_insts [lmap name $srams {find_inst $name}]
 foreach sram $sram_insts {
   [$sram findITerm rclk] disconnect
@@ -51,7 +51,7 @@ for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
   lappend skipped [$port_net getName] [$net getName]
 }
 
-# Trees of the core and register clocks; the lane clocks get none
+# Build the trees of the core and register clocks, none for the lane clocks
 set_cts_config -skip_nets $skipped
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
 set_propagated_clock [all_clocks]

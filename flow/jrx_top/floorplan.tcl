@@ -88,10 +88,10 @@ while 1 {
   }
   set sram_y [expr {$sram_y - 0.048}]
 }
-# Across the rows, the rows beside an SRAM end on whole sites, and the
-# rails with them. Each SRAM keeps 0.032 um from those ends on both
-# sides, more than the rails' end-of-line keep-out, at the position on
-# the tracks nearest its partition's middle.
+# Keep each SRAM 0.032 um from the ends of the rows beside it, which end
+# on whole sites and the rails with them, at the position on the tracks
+# nearest its partition's middle. That is more than the rails' end-of-line
+# keep-out.
 set site_width [um [[[lindex [[block] getRows] 0] getSite] getWidth]]
 proc row_gaps {x width} {
   set step $::site_width

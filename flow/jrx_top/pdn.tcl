@@ -22,12 +22,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -macro -cells jrx_lane -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: M5 straps laid over their M4 rails, which run north to south
-# once the SRAM is turned. The straps end where the rails end, 0.072 um
-# short of the row of signal pins along the south edge. They are of the
-# least width, because a wider M5 wire needs 0.072 um of spacing, which
-# would shut the pins under it off from their vias.
-# The core grid's rails stop where the rows beside each SRAM end, which
+# Stop the core grid's rails where the rows beside each SRAM end, which
 # keeps their ends the spacing and end-of-line keep-out (0.031 um) from
 # its obstruction. A halo may not reach into a row.
 set gaps {left {} right {}}
@@ -52,6 +47,13 @@ set halo_left [tcl::mathfunc::min {*}[dict get $gaps left]]
 set halo_right [tcl::mathfunc::min {*}[dict get $gaps right]]
 puts [format "flow: SRAM halo %.3f um west, %.3f um east" $halo_left $halo_right]
 define_pdn_grid -name srams -macro -cells $sram_name -voltage_domains CORE -halo [list $halo_left 0 $halo_right 0]
-add_pdn_stripe -grid srams -layer M5 -width 0.024 -pitch 1.536 -spacing 0.744 -offset 0.304 -starts_with GROUND
+
+# Lay M5 straps over the SRAMs' M4 rails, which run north to south once
+# the SRAM is turned, one centred on each rail. The straps end where the
+# rails end, 0.072 um short of the row of signal pins along the south
+# edge. They are of the least width, because a wider M5 wire needs
+# 0.072 um of spacing, which would shut the pins under it off from their
+# vias.
+add_pdn_stripe -grid srams -layer M5 -width 0.024 -pitch 1.536 -spacing 0.744 -offset 0.244 -starts_with GROUND
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -52,7 +52,7 @@ set scan_exclude  {*_sync/stage* *_reset/stage*}
 set place_density 0.52
 set place_seed    1
 
-# Timing: repair sees both corners at once
+# Timing, both corners loaded for repair
 set corners      {slow fast}
 set setup_margin 10
 set hold_margin  10
@@ -65,13 +65,14 @@ set clock_stage      BUFx4f_ASAP7_75t_R
 set core_clock       core_clk
 set register_clock   cfg_clk
 
-# Each SRAM's write clock branches off its lane pin through a twin of the
-# port buffer, and is delayed near the SRAM to the partition's insertion
+# Write clocks, each branched off its lane pin through a twin of the port
+# buffer and delayed near its SRAM to the partition's insertion
 set lane_branch_buffer BUFx4_ASAP7_75t_R
 
 # Global route, with fill ahead of detailed routing
 set route_adjustment 0.25
-# Each threshold voltage needs fill of its own implant
+
+# Give each threshold voltage fill of its own implant
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -80,8 +81,8 @@ foreach vt {R L SL} {
 }
 set physical_cells  {TAPCELL* DECAP* FILLER*}
 
-# Detailed route starts only within this share of each period
+# Detailed route, started only within this share of each period
 set route_setup_share 0.05
 
-# Views: the abstract's obstruction on these layers follows the metal
+# Views, whose abstract follows the metal on these layers
 set rail_layers {M1 M2}

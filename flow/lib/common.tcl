@@ -48,8 +48,8 @@ proc corner_libs {corner} {
   return $libs
 }
 
-# Read the libraries of one corner, the macros' views included; with a
-# scene, for that scene alone
+# Read the libraries of one corner, the macros' views included, for one
+# scene where it is given
 proc read_views {corner {scene ""}} {
   set where {}
   if {$scene ne ""} {
@@ -94,9 +94,9 @@ proc save_stage {name} {
   puts "flow: saved $name.odb"
 }
 
-# Constraints, wires and derates. Once the tree is built (clock_tree_built
-# is 1), the SDC's port budgets count from the tree's mean arrival and the
-# clocks are propagated.
+# Read the constraints, wire values and derates. Once the tree is built
+# (clock_tree_built is 1), the SDC's port budgets count from the tree's mean
+# arrival and the clocks are propagated.
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {
     set sdc [flow_env FLOW_SDC]

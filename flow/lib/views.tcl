@@ -8,7 +8,7 @@ set source [flow_env FLOW_HANDOFF 6_final]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# Extent of the metal on some layers: wires, grid and cells, in microns
+# Find the extent of the metal on some layers, in microns: wires, grid and cells
 proc metal_extent {layers} {
   set extent {}
   set shape [odb::dbShape]
@@ -57,8 +57,8 @@ proc metal_extent {layers} {
   return [list [um $x0] [um $y0] [um $x1] [um $y1]]
 }
 
-# Abstract, netlist and parasitics; the kit has one set of extraction
-# rules, so the parasitics are the same at every corner
+# Write the abstract, netlist and parasitics. The kit has one set of
+# extraction rules, so the parasitics are the same at every corner.
 if {$view eq "abstract"} {
   open_stage $source
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
@@ -90,9 +90,9 @@ if {$view eq "abstract"} {
   exit
 }
 
-# Timing, one corner a session, because with several loaded every view
-# gets the slow clock-to-output. The SDC's driving cells are left out,
-# since the writer would count the clock port's driver into each arc.
+# Write the timing view, one corner a session, because with several loaded
+# every view gets the slow clock-to-output. Leave the SDC's driving cells
+# out, since the writer would count the clock port's driver into each arc.
 set channel [open [flow_env FLOW_SDC]]
 set lines [split [read $channel] \n]
 close $channel

@@ -1,0 +1,22 @@
+# Final stage
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/lib/reports.tcl
+
+set clock_tree_built 1
+open_stage 5_2_route $corners
+read_constraints
+
+global_connect
+check_placement -verbose
+
+# Write the layout before extraction, which drops the router's patches
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+stage_report 6_final extraction
