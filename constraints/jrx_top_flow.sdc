@@ -38,8 +38,9 @@ foreach lane {0 1 2 3} {
 }
 
 # SYSREF
+# The minimum delay is the shift mode's 0, so that hold repair covers both modes.
 set_input_delay {*}$core -max 330.000 [get_ports sysref]
-set_input_delay {*}$core -min 330.000 [get_ports sysref]
+set_input_delay {*}$core -min 0.000 [get_ports sysref]
 
 # Sample bus
 set_output_delay {*}$core -max 380.000 [get_ports {sample_data* sample_valid}]
@@ -50,8 +51,9 @@ set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb*
                            s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready
                             s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+# The minimum input delay is the shift mode's 0, so that hold repair covers both modes.
 set_input_delay {*}$cfg -max 940.000 $axi_inputs
-set_input_delay {*}$cfg -min 940.000 $axi_inputs
+set_input_delay {*}$cfg -min 0.000 $axi_inputs
 set_output_delay {*}$cfg -max 940.000 $axi_outputs
 set_output_delay {*}$cfg -min 0.000 $axi_outputs
 
@@ -82,8 +84,9 @@ foreach lane {0 1 2 3} {
 # Lane configuration
 # cfg_enable and cfg_fec_mode cross into each partition, which synchronizes them. With the partition's
 # 600 ps the two arrive within one lane cycle of each other.
-set_max_delay 1000.000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_lane*/cfg_enable u_lane*/cfg_fec_mode}]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_lane*/cfg_enable u_lane*/cfg_fec_mode}]
+# The bound is written between the clocks, since the flat netlist has no partition pins to end on.
+set_max_delay 1000.000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk*]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk*]
 
 # Scan chains at 30% of each clock's period
 proc chain_ports {name first last} {

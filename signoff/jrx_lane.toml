@@ -1,9 +1,13 @@
 include = "signoff/jrx_lane.limits.toml"
 design = "designs/jrx_lane.json"
 
+[vars]
+build = "build/jrx_lane"
+
 [files]
-synth = "build/jrx_lane/1_synth.v"
-def = "build/jrx_lane/3_place.def"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
