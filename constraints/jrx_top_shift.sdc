@@ -96,5 +96,6 @@ foreach lane {0 1 2 3} {
 
 # Lane configuration
 # The partitions' enable synchronizers keep sampling in shift, so the crossings keep their functional bound.
-set_max_delay 1000.000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_lane*/cfg_enable u_lane*/cfg_fec_mode}]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_lane*/cfg_enable u_lane*/cfg_fec_mode}]
+# The bound is written between the clocks, since the flat netlist has no partition pins to end on.
+set_max_delay 1000.000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks lane_clk*]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks lane_clk*]
