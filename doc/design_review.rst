@@ -5,8 +5,10 @@ The plan of Indialite-JRX was reviewed before any design work began, from the
 requirements and the plan alone. The review worked concrete cases through the
 plan, recomputed its budgets and kept only faults that it could show with a
 failing case. Findings R1 to R11 came from that review, and C1 to C5 from a
-second reading of the plan. The plan carries the fix of every finding, and
-later work that changes the architecture is reviewed in the same way.
+second reading of the plan. C6 came from the first routing of the top and C7
+from reasoning on the RTL. The plan carries the fix of every finding. The
+change that C6 made to the floorplan was checked against the same cases of
+area, routing and timing by the flow's runs, not by a separate review.
 
 The rate arithmetic, the link configuration and sample order, the lane port
 delays, the AXI and sample port budgets and the SRAM read path were recomputed
@@ -165,3 +167,25 @@ Bench runs named below are runs of the top-level testbench.
        the de-mapper's output register directly. Reads are staggered at cycles
        0, 2 and 5 for lanes 0 and 2, and 0, 3 and 5 for lanes 1 and 3.
      - RTL assertions, checked in every bench run.
+   * - C6
+     - Found at the first routing of the top. Turned R90, each SRAM's M4
+       pins (0.024 um squares, 0.096 um apart) lie along a horizontal edge
+       and can only be reached from M5. The pin and via hold less than M4's
+       minimum area, and any patch long enough breaks spacing to the next
+       pin: 3,164 router violations, nearly all on the SRAM pin rows.
+     - serious
+     - Each SRAM stands unrotated in its lane column, with its pin edge
+       facing the lane's read side and its pins on the M4 tracks. The north
+       band grows to the SRAM's height of 28 um, which lowers the top's
+       utilization.
+     - Detailed routing of the top (router violations) and sign-off routing
+       and DRC at the top, in the run records.
+   * - C7
+     - Found by reasoning on the RTL. A lane reset alone clears the lane's
+       event toggles with its alignment, so the top would count one false
+       CRC or FEC event and take one false ``ARRIVAL``.
+     - minor
+     - The top counts a lane's events and takes its arrival only while that
+       lane's synchronized ``MB_LOCK`` holds across the event.
+     - Bench run reset_lane (counters and registers checked after a lane
+       reset).
