@@ -117,7 +117,7 @@ endef
 $(eval $(call stage,floorplan,1_synth.v,flow/lib/floorplan.tcl flow/$$*/floorplan.tcl,2_1_floorplan.odb))
 $(eval $(call stage,scan_swap,2_1_floorplan.odb,flow/lib/scan_swap.tcl,2_2_scan.odb))
 $(eval $(call stage,pdn,2_2_scan.odb,flow/lib/pdn.tcl flow/$$*/pdn.tcl,2_floorplan.odb))
-$(eval $(call stage,global_place,2_floorplan.odb,flow/lib/global_place.tcl flow/lib/scan_stitch.tcl,3_1_global.odb))
+$(eval $(call stage,global_place,2_floorplan.odb,flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_buffers.tcl,3_1_global.odb))
 $(eval $(call stage,repair,3_1_global.odb,flow/lib/repair.tcl,3_place.odb))
 $(eval $(call stage,report,3_place.odb,flow/lib/report.tcl $(reports),reports/3_place_timing.rpt))
 $(eval $(call stage,cts,3_place.odb,flow/lib/cts.tcl flow/$$*/clock.tcl $(reports),4_cts.odb))

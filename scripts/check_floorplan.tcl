@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../flow/lib/common.tcl
 source $flow_dir/lib/regions.tcl
+source $flow_dir/lib/port_buffers.tcl
 
 # Floorplan and scan targets. The top's start utilization is
 # bounded from above only, because its east column is as wide as its
@@ -20,7 +21,7 @@ set targets {
     top_layer M7 supply_layers {M7 M8 M9} grid_top M9
     pin_layers {M5 M7}
     lanes 4 channel {0 10} south_rows {0.8 1.6}
-    sram_orient R90
+    sram_orients {R0 west MY east}
     chains {core_clk {0 1 2} cfg_clk {3}}
   }
 }
@@ -193,9 +194,13 @@ dict for {clock ports} [dict get $target chains] {
       }
     }
     lappend lengths [llength $flops]
+    set head rising
+    if {[llength $flops] > 0 && [string match SDFL* [[[lindex $flops 0] getMaster] getName]]} {
+      set head falling
+    }
     check "chain $port" [expr {[llength $flops] > 0 && "$scan_out_port\[$port\]" in $ends \
-                               && $foreign == 0 && $synchronizers == 0}] \
-      "[llength $flops] flops on $clock, ends at [expr {$ends eq "" ? "nothing" : $ends}], $foreign on other clocks, $synchronizers synchronizer stages"
+                               && $foreign == 0 && $synchronizers == 0 && $head eq "rising"}] \
+      "[llength $flops] flops on $clock, ends at [expr {$ends eq "" ? "nothing" : $ends}], $foreign on other clocks, $synchronizers synchronizer stages, $head edge first"
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check "chains on $clock balanced" [expr {$spread <= 1}] "lengths $lengths"
@@ -207,6 +212,11 @@ foreach inst [[block] getInsts] {
   }
 }
 check "every scan flop on a chain" [expr {$loose == 0}] "$loose left out"
+
+# Port buffers, on every port but those that later steps buffer
+set bare [lmap bterm [bare_ports $unbuffered_ports] {$bterm getName}]
+check "port buffers" [expr {[llength $bare] == 0}] \
+  "[llength $bare] ports meet logic[expr {[llength $bare] ? ": [lrange $bare 0 4]" : ""}], $unbuffered_ports left to later steps"
 
 # Partition: lane pins south, every other pin north
 if {$design eq "jrx_lane"} {
@@ -275,27 +285,51 @@ if {$design eq "jrx_top"} {
     set x1 [um [$box xMax]]
     set lane [string index [lindex [split $name /] 0] end]
     set lane_box [lindex $boxes $lane]
-    check "$name orientation" [expr {[$inst getOrient] eq [dict get $target sram_orient]}] [$inst getOrient]
+    set orient [$inst getOrient]
+    check "$name orientation" [dict exists [dict get $target sram_orients] $orient] \
+      "$orient, planned [join [dict keys [dict get $target sram_orients]] { or }]"
     check "$name above its partition" \
       [expr {$x0 >= [lindex $lane_box 0] && $x1 <= [lindex $lane_box 2] && [um [$box yMin]] >= [lindex $lane_box 3]}] \
       [format "x %.3f to %.3f um" $x0 $x1]
+    set side west
+    if {[dict exists [dict get $target sram_orients] $orient]} {
+      set side [dict get $target sram_orients $orient]
+    }
     set off_track 0
     set facing 0
+    set signals 0
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
+      incr signals
       set pin [$iterm getBBox]
-      set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
       if {($centre - 12) % 48 != 0} {
         incr off_track
       }
-      if {[$pin yMin] == [$box yMin]} {
+      if {($side eq "west" && [$pin xMin] == [$box xMin]) || ($side eq "east" && [$pin xMax] == [$box xMax])} {
         incr facing
       }
     }
-    check "$name pins south on the M5 tracks" [expr {$off_track == 0 && $facing > 0}] \
-      "$facing pins on the south edge, $off_track off the tracks"
+    check "$name pins $side on the M4 tracks" [expr {$off_track == 0 && $facing == $signals}] \
+      "$facing of $signals pins on the $side edge, $off_track off the tracks"
+
+    # Check that the read side lies on the pin side
+    set read_x {}
+    foreach cell [[block] getInsts] {
+      if {[string match "u_read$lane/*" [plain_name [$cell getName]]]} {
+        lappend read_x [um [lindex [$cell getLocation] 0]]
+      }
+    }
+    set middle 0.0
+    set facing_read 0
+    if {[llength $read_x] > 0} {
+      set middle [expr {[tcl::mathop::+ {*}$read_x] / [llength $read_x]}]
+      set facing_read [expr {$side eq "west" ? $middle < $x0 : $middle > $x1}]
+    }
+    check "$name pins face its read side" $facing_read \
+      [format "%d read side cells centred at x %.3f um" [llength $read_x] $middle]
   }
 
   # Pins

@@ -30,14 +30,21 @@ set scan_enable   scan_en
 # a first stage. They hold an asynchronous reset anyway.
 set scan_exclude  {*_sync/stage*}
 
+# Port buffers. The clock pin gets its own from the tree stage, and the
+# lane data pass the capture delay cells.
+set boundary_buffer  BUFx2_ASAP7_75t_R
+set unbuffered_ports {lane_clk lane_data*}
+
 # Placement
 set place_density 0.56
 set place_seed    1
 
-# Timing, both corners loaded for repair
+# Timing, both corners loaded for repair. Hold is repaired to 15 ps, so
+# that at least 10 ps stay at FF for flat timing at the top. Detailed
+# routing took up to 3.7 ps of the margin on the scan paths.
 set corners      {slow fast}
 set setup_margin 10
-set hold_margin  10
+set hold_margin  15
 
 # Clock tree
 set clock_wire_layer M5

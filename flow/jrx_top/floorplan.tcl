@@ -4,9 +4,8 @@ set lane_master [[ord::get_db] findMaster jrx_lane]
 set sram_master [[ord::get_db] findMaster $sram_name]
 set lane_width  [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
-# The SRAM stands turned by R90, so its width becomes its height
-set sram_width  [um [$sram_master getHeight]]
-set sram_height [um [$sram_master getWidth]]
+set sram_width  [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
 set sram_area   [expr {$sram_width * $sram_height}]
 set row_height  0.27
 set lane_count  [llength $lanes]
@@ -66,13 +65,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   place_macro -macro_name [lindex $lanes $lane] -location [list $x $lane_y0] -orientation R0 -exact
 }
 
-# Place each SRAM over its partition, as near the core's north edge as
-# the tracks and rails allow. Its pins, on M4 along the south edge once
-# turned, fall on the M5 tracks when its left edge lies 0.008 um past a
-# multiple of 0.048 um, and on the M4 tracks when its south edge lies on
-# such a multiple. A rail within 0.027 um of either edge (its half width
-# and the spacing) would touch the SRAM's obstruction, so the SRAM moves
-# down by tracks until every rail is under it or clear of it.
+# Stand each SRAM mirrored (MY) at the west end of its column, so that
+# its pins, on the east edge, face the read side. The pins are 0.096 um
+# apart on M4, which the router reaches along the M4 tracks when the
+# SRAM's south edge lies on a multiple of 0.048 um. A rail within 0.027 um
+# of the south or north edge (its half width and the spacing) would touch
+# the SRAM's obstruction, so the SRAM moves down by tracks until every
+# rail is under it or clear of it.
 set sram_y [snap_down [expr {$core_y1 - $sram_height}] 0.048]
 set rail_clearance 0.027
 while 1 {
@@ -88,35 +87,30 @@ while 1 {
   }
   set sram_y [expr {$sram_y - 0.048}]
 }
-# Keep each SRAM 0.032 um from the ends of the rows beside it, which end
-# on whole sites and the rails with them, at the position on the tracks
-# nearest its partition's middle. That is more than the rails' end-of-line
-# keep-out.
+
+# Keep each SRAM's sides 0.032 um from the ends of the rows beside it,
+# which end on whole sites and the rails with them. That is more than the
+# rails' end-of-line keep-out (0.031 um). The SRAM is 0.044 um more than a
+# whole number of sites wide, so only a west gap of 0.032 um leaves as
+# much on the east side. Each SRAM takes the first such place in its
+# partition's span.
+#
+# The west end matters for the grid. The tapless row pieces under an SRAM
+# are dropped, so the rail on the partition's top edge ends at the SRAM.
+# The M5 straps above a partition stop at its edge and cannot reach that
+# rail, but the straps in the channels can, and the rail west of each
+# SRAM runs into a channel or starts at the SRAM.
 set site_width [um [[[lindex [[block] getRows] 0] getSite] getWidth]]
-proc row_gaps {x width} {
-  set step $::site_width
-  set left [expr {fmod($x - $::core_x0, $step)}]
-  set right [expr {$step - fmod($x + $width - $::core_x0, $step)}]
-  foreach side {left right} {
-    if {[set $side] < 1e-6 || [set $side] > $step - 1e-6} {
-      set $side 0.0
-    }
-  }
-  return [list $left $right]
-}
+set row_gap 0.032
 set sram_x {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set centre [expr {[lindex $lane_x $lane] + ($lane_width - $sram_width) / 2}]
-  set first [expr {[snap_down $centre 0.048] + 0.008}]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-    set x [expr {$first + 0.048 * $step}]
-    lassign [row_gaps $x $sram_width] left right
-    if {$left >= 0.032 - 1e-6 && $right >= 0.032 - 1e-6} {
-      break
-    }
+  set x [expr {[snap_up [expr {[lindex $lane_x $lane] - $core_x0}] $site_width] + $core_x0 + $row_gap}]
+  set right [expr {$site_width - fmod($x + $sram_width - $core_x0, $site_width)}]
+  if {$right < $row_gap - 1e-6} {
+    error [format "flow: SRAM %d at x %.3f um ends %.3f um from the rows east of it" $lane $x $right]
   }
   lappend sram_x $x
-  place_macro -macro_name [lindex $srams $lane] -location [list $x $sram_y] -orientation R90 -exact
+  place_macro -macro_name [lindex $srams $lane] -location [list $x $sram_y] -orientation MY -exact
 }
 foreach name [concat $lanes $srams] {
   [[block] findInst $name] setPlacementStatus FIRM

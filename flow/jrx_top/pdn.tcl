@@ -48,12 +48,9 @@ set halo_right [tcl::mathfunc::min {*}[dict get $gaps right]]
 puts [format "flow: SRAM halo %.3f um west, %.3f um east" $halo_left $halo_right]
 define_pdn_grid -name srams -macro -cells $sram_name -voltage_domains CORE -halo [list $halo_left 0 $halo_right 0]
 
-# Lay M5 straps over the SRAMs' M4 rails, which run north to south once
-# the SRAM is turned, one centred on each rail. The straps end where the
-# rails end, 0.072 um short of the row of signal pins along the south
-# edge. They are of the least width, because a wider M5 wire needs
-# 0.072 um of spacing, which would shut the pins under it off from their
-# vias.
-add_pdn_stripe -grid srams -layer M5 -width 0.024 -pitch 1.536 -spacing 0.744 -offset 0.244 -starts_with GROUND
+# Cross the SRAMs' M4 rails, which run west to east, with pairs of M5
+# straps. The pins on the east edge are reached on M4 alone, and the
+# straps stay 2 um clear of them.
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5 -starts_with GROUND
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -19,7 +19,9 @@ set channel      2.016
 set south_rows   4
 set core_margin  {0.54 0.54 0.432 0.432}
 set outline_step {0.432 0.27}
-set sram_keepout {0.432 0.54 0.432 0.0}
+# SRAM keep-out, west, south, east and north. The SRAM stands mirrored,
+# so the east side holds its pins and the room for their hold buffers.
+set sram_keepout {0.432 0.432 0.54 0.0}
 set min_layer    M2
 set max_layer    M7
 set grid_layers  {M1 M2 M5 M6 M7 M8 M9}
@@ -47,6 +49,11 @@ set scan_in_port  scan_in
 set scan_out_port scan_out
 set scan_enable   scan_en
 set scan_exclude  {*_sync/stage* *_reset/stage*}
+
+# Port buffers. The clock pins get theirs from the tree stage, and the
+# lane ports their matched buffers from the floorplan.
+set boundary_buffer  BUFx2_ASAP7_75t_R
+set unbuffered_ports {core_clk cfg_clk lane_clk* lane_data*}
 
 # Placement
 set place_density 0.52

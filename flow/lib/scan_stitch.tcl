@@ -43,6 +43,44 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# Order the flops of a clock by location, with each falling-edge flop
+# right after the rising-edge flop nearest to it. That flop then feeds it
+# over a short wire in its half cycle, where a scan-in port at the head of
+# the chain would bring its input delay and a long wire.
+proc chain_order {falling rising} {
+  if {[llength $rising] == 0} {
+    return [serpentine $falling]
+  }
+  set ordered [serpentine $rising]
+  set followers {}
+  foreach flop $falling {
+    lassign [$flop getLocation] x y
+    set nearest ""
+    set best inf
+    foreach other $ordered {
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $other
+      }
+    }
+    dict lappend followers $nearest $flop
+  }
+  set result {}
+  foreach flop $ordered {
+    lappend result $flop
+    if {[dict exists $followers $flop]} {
+      lappend result {*}[dict get $followers $flop]
+    }
+  }
+  return $result
+}
+
+proc falling_edge {flop} {
+  return [string match SDFL* [[$flop getMaster] getName]]
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -104,8 +142,7 @@ proc stitch_chains {} {
   foreach {clock spec} $::scan_chains {
     set ports [dict get $spec ports]
     lassign [scan_flops_of $clock] falling rising
-    # Falling-edge flops go first, so that each flop shifts once a cycle
-    set flops [concat [serpentine $falling] [serpentine $rising]]
+    set flops [chain_order $falling $rising]
     set chains [llength $ports]
     set count [llength $flops]
     if {$count < $chains} {
@@ -115,16 +152,28 @@ proc stitch_chains {} {
       set port [lindex $ports $chain]
       set first [expr {$chain * $count / $chains}]
       set last [expr {($chain + 1) * $count / $chains - 1}]
+      # Start no chain on a falling-edge flop: bring the chain's first
+      # rising-edge flop ahead of it
+      for {set index $first} {$index <= $last && [falling_edge [lindex $flops $index]]} {incr index} {}
+      if {$index > $first && $index <= $last} {
+        set flops [linsert [lreplace $flops $index $index] $first [lindex $flops $index]]
+      }
       set previous [port_net "$::scan_in_port\[$port\]"]
+      set notes ""
       for {set index $first} {$index <= $last} {incr index} {
         set flop [lindex $flops $index]
         [$flop findITerm SI] connect $previous
         set previous [output_net $flop QN]
+        if {[falling_edge $flop]} {
+          append notes [format "          falling edge %s, flop %d, after %s\n" [plain_name [$flop getName]] \
+            [expr {$index - $first + 1}] [plain_name [[lindex $flops [expr {$index - 1}]] getName]]]
+        }
       }
       drive_port "$::scan_out_port\[$port\]" $previous
       append report [format "chain %2d  %-10s %6d flops  %s .. %s\n" $port $clock \
         [expr {$last - $first + 1}] \
         [plain_name [[lindex $flops $first] getName]] [plain_name [[lindex $flops $last] getName]]]
+      append report $notes
     }
   }
   puts -nonewline $report
