@@ -491,16 +491,36 @@ Utilization of a partition is its standard cells over its core area, starting
 at 56%. Utilization of the top is its own standard cells and the four SRAMs
 over the top's core area outside the partitions, starting at 52%. No region
 may exceed 56%, and channels between partitions are at most 10 um wide (2 um
-planned).
+planned). Utilization is measured at the floorplan, from the synthesized
+cells with each flop counted at its scan twin's size, and again on the routed
+layout, where the clock trees, the capture delay cells, hold buffers and port
+buffers add to it.
+
+The synthesized design is about a third of the planned size, so the outline
+came out at 38.0 x 51.6 um for a partition and 169.8 x 82.9 um for the die.
+Three things keep the top below its 52%. The east column must be 10.8 um wide
+for the 98 ordered pins of the sample bus and ``sysref``, while its cells fill
+less than half of it. The rows under the partitions hold only the port
+buffers. And the north band must be as tall as an SRAM standing (29.16 um with
+its keep-out), because an SRAM turned R90 cannot be routed (see Lane
+columns).
 
 Lane columns
 ~~~~~~~~~~~~
 
 The band holds one column above each partition. The column contains the lane's
-SRAM, rotated R90 so that its pins face south towards the partition and lie on
-the M5 track grid, and beside it the read side, the share register, the record
-and status synchronizers and the lane's event counters. The write port, the
-records and the lane clock's branch to wclk never leave the column.
+SRAM, standing mirrored (MY) at the column's west end so that its pins, on its
+east edge, face the read side and lie on the M4 tracks. Beside it stand the
+read side, the share register, the record and status synchronizers and the
+lane's event counters. The write port, the records and the lane clock's
+branch to wclk never leave the column.
+
+The plan turned each SRAM R90, with its pins facing south. Its M4 pins are
+0.024 um squares 0.096 um apart, and turned R90 they lie along a horizontal
+edge where they can only be reached from M5. The pin and its via then hold
+less than M4's minimum area of 0.002 um2, and any patch long enough breaks the
+spacing to the next pin, which left 3,164 router violations. Standing, the
+pins are reached along M4 and route clean.
 
 Only each lane's share (at most 32 bits and a valid), its status and its
 configuration run east, about 190 wires where all four lanes have joined. They
@@ -528,8 +548,8 @@ Power grid
 
 The partition's grid uses M1 to M6, with its supply pins on M6. The top adds
 straps on M7 to M9 and joins the partitions and the SRAMs through macro grids.
-The SRAMs' supply stripes, which run north to south on M4 once rotated, are
-joined by M5 straps. The top is fed at points that stand for the chip grid
+The SRAMs' supply rails run west to east on M4 and are crossed by pairs of
+M5 straps. The top is fed at points that stand for the chip grid
 above it, densest over the SRAMs. Signals use M1 to M6 in a partition and up to
 M7 at the top.
 
