@@ -7,10 +7,12 @@ related_clocks = [["cfg_clk", "core_clk"]]
 # The partition's views. Give -D lane_views=FOLDER to time the top against another build of them.
 [vars]
 lane_views = "build/jrx_lane/views"
+build = "build/jrx_top"
 
 [files]
-synth = "build/jrx_top/1_synth.v"
-def = "build/jrx_top/3_place.def"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -81,3 +83,4 @@ model = ["model/fakeregfile_64x64.sv"]
 name = "jrx_lane"
 lef = "$lane_views/jrx_lane.lef"
 lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typical.lib", fast = "$lane_views/jrx_lane_fast.lib" }
+gds = "$lane_views/jrx_lane.gds"
