@@ -1,0 +1,18 @@
+name,figure,value
+jrx_lane,bench_cycles,34828
+jrx_lane,bench_sample_bits_per_cycle,96
+jrx_lane,bench_window_end_ns,32779.7
+jrx_lane,bench_window_start_ns,4544.5
+jrx_lane,cell_area_um2,1157.78
+jrx_lane,core_area_um2,1875.8
+jrx_lane,die_area_um2,1960.49
+jrx_lane,excepted_endpoints,14
+jrx_lane,exceptions,10
+jrx_lane,hold_slack_ns,0.01378
+jrx_lane,max_delays_ns,0.6
+jrx_lane,period_ns,2.5098
+jrx_lane,power_mw,2.23203
+jrx_lane,setup_slack_ns,0.241279
+jrx_lane,synth_cells,5962
+jrx_lane,timed_endpoints,7761
+jrx_lane,wire_length_um,22521.3
