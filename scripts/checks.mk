@@ -204,3 +204,16 @@ check-own-faults: check-inputs
 	  CHECK_RESET_SOURCES=rtl "CHECK_RTL=$(filter-out rtl/jrx_axi_regs.sv,$(RTL)) $(CHECK_FAULTS)/jrx_axi_regs.sv",\
 	  reset_states: MISS s_axi_bvalid) \
 	exit $$status
+
+# Per-bit capture tables of the hand-off, committed under doc/capture
+.PHONY: capture-tables
+capture-tables: check-capture
+	@mkdir -p doc/capture
+	@for corner in slow:SS fast:FF; do \
+	  file=$${corner%%:*}; name=$${corner##*:}; \
+	  { echo "# Capture budget of every lane data bit at $$name, written by scripts/check_capture.tcl (make check-capture) from the routed layouts"; \
+	    cat $(CHECK_BUILD)/jrx_top/reports/capture_$$file.csv; } > doc/capture/jrx_top_$$name.csv; \
+	  { echo "# Capture budget of the partition's data bits at $$name, written by scripts/check_capture.tcl (make check-capture) from the routed layout"; \
+	    cat $(CHECK_BUILD)/jrx_lane/reports/capture_$$file.csv; } > doc/capture/jrx_lane_$$name.csv; \
+	  echo "capture-tables: doc/capture/jrx_top_$$name.csv and jrx_lane_$$name.csv"; \
+	done

@@ -42,7 +42,7 @@ for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
   set port_net [[[block] findBTerm lane_clk$lane] getNet]
   lassign [$port_buffer getLocation] x y
   set cell [new_cell $lane_branch_buffer lane_clk${lane}_write [um [expr {$x + [[$port_buffer getMaster] getWidth]}]] [um $y]]
-  set net [new_clock_net lane_clk${lane}_write]
+  set net [new_clock_net lane_clk${lane}_write_net]
   [$cell findITerm A] connect $port_net
   [$cell findITerm Y] connect $net
   $wclk connect $net
@@ -92,7 +92,7 @@ foreach sram $sram_insts {
   set leaf [[[$nearest getNet] getFirstOutput] getInst]
   set name [plain_name [$sram getName]]
   set twin [new_cell [[$leaf getMaster] getName] [string map {/ _} $name]_rclk $x [expr {$y - 1.0}]]
-  set net [new_clock_net [string map {/ _} $name]_rclk]
+  set net [new_clock_net [string map {/ _} $name]_rclk_net]
   [$twin findITerm A] connect [[$leaf findITerm A] getNet]
   [$twin findITerm Y] connect $net
   $rclk connect $net
@@ -117,7 +117,7 @@ for {set round 0} {$round < 8} {incr round} {
   set bterm [[block] findBTerm $early]
   lassign [$bterm getFirstPinLocation] found x y
   insert_buffer -buffer_cell $clock_stage -net [[$bterm getNet] getName] -location [list [um $x] [um $y]] \
-    -buffer_name ${early}_balance -net_name ${early}_balance
+    -buffer_name ${early}_balance -net_name ${early}_balance_net
 }
 
 # Delay each write clock near its SRAM until it meets the partition's
@@ -143,7 +143,7 @@ for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
       break
     }
     set cell [insert_buffer -buffer_cell $clock_stage -load_pins [sta_pin $sram wclk] -location [list $x $y] \
-                -buffer_name lane_clk${lane}_write -net_name lane_clk${lane}_write]
+                -buffer_name lane_clk${lane}_write -net_name lane_clk${lane}_write_net]
     set cell [sta::sta_to_db_inst $cell]
     lappend branch_cells $cell
     lappend branch_nets [[$cell findITerm Y] getNet]
