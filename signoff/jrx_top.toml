@@ -84,3 +84,14 @@ name = "jrx_lane"
 lef = "$lane_views/jrx_lane.lef"
 lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typical.lib", fast = "$lane_views/jrx_lane_fast.lib" }
 gds = "$lane_views/jrx_lane.gds"
+
+# Register port bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp", "s_axi_rdata[19]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]"]
+reason = "every response is OKAY, and rdata bits 19 to 29 hold only the ID, whose 0 bits read 0 from every register"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are 32-bit aligned, and no writable field lies in write data bits 9 to 11 or 13 to 31, nor in byte lanes 2 and 3"
