@@ -16,3 +16,20 @@ jrx_lane,setup_slack_ns,0.241279
 jrx_lane,synth_cells,5962
 jrx_lane,timed_endpoints,7761
 jrx_lane,wire_length_um,22521.3
+jrx_top,bench_cycles,34828
+jrx_top,bench_sample_bits_per_cycle,96
+jrx_top,bench_window_end_ns,32779.7
+jrx_top,bench_window_start_ns,4544.5
+jrx_top,cell_area_um2,1366.16
+jrx_top,core_area_um2,13818.7
+jrx_top,die_area_um2,14072.7
+jrx_top,excepted_endpoints,1508
+jrx_top,exceptions,21
+jrx_top,hold_slack_ns,0.010445
+jrx_top,max_delays_ns,4.22353
+jrx_top,period_ns,0.941176
+jrx_top,power_mw,37.3706
+jrx_top,setup_slack_ns,0.01685
+jrx_top,synth_cells,6092
+jrx_top,timed_endpoints,8096
+jrx_top,wire_length_um,62498.4
