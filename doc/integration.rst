@@ -134,9 +134,11 @@ does not reach the lane.
 Hand-off views
 --------------
 
-``make`` builds the views below for both levels from a clean checkout. The
-partition's views are used to build the top, and the top's views are the ones
-that you integrate.
+``make`` builds the views below for both levels from a clean checkout, into
+``build/jrx_lane/views/`` and ``build/jrx_top/views/``. The partition's views
+are used to build the top, and the top's views are the ones that you
+integrate. Each Liberty view is written in a session with its corner alone,
+from constraints without driving cells.
 
 =========== ======================================== ==========================================
 View        ``jrx_lane``                             ``jrx_top``
