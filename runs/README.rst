@@ -108,3 +108,21 @@ this table give the cause and the fix of each.
      -
      - 0
      - 1,157.8
+   * - 007 sign-off
+     - jrx_top
+     - SIGNOFF FAIL, 28 passed
+     - +16.9
+     - 0
+     - +10.4
+     -
+     - 0
+     - 1,366.2
+   * - 008 sign-off
+     - jrx_lane and jrx_top
+     - SIGNOFF PASS at both levels
+     - +16.9 (top)
+     - 0
+     - +10.4 (top)
+     -
+     - 0
+     - 1,366.2 (top)
