@@ -118,11 +118,11 @@ this table give the cause and the fix of each.
      - 0
      - 1,366.2
    * - 008 sign-off
-     - jrx_lane and jrx_top
-     - SIGNOFF PASS at both levels
-     - +16.9 (top)
+     - jrx_top
+     - SIGNOFF PASS, 29 passed
+     - +16.9
      - 0
-     - +10.4 (top)
+     - +10.4
      -
      - 0
-     - 1,366.2 (top)
+     - 1,366.2
