@@ -1,7 +1,7 @@
 Indialite-JRX verification
 ==========================
 
-Indialite-JRX is verified at the ports of ``jrx_top`` by one self-checking
+Indialite-JRX is tested at the ports of ``jrx_top`` by one self-checking
 testbench, written from the Indialite-JRX specification and the Indialite-JRX
 interface. It checks only what those two documents state. The same testbench
 verifies the lane partition: the sign-off configuration of ``jrx_lane`` runs
