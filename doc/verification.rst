@@ -4,7 +4,7 @@ Indialite-JRX verification
 Indialite-JRX is tested at the ports of ``jrx_top`` by one self-checking
 testbench, written from the Indialite-JRX specification and the Indialite-JRX
 interface. It checks only what those two documents state. The same testbench
-verifies the lane partition: the sign-off configuration of ``jrx_lane`` runs
+tests the lane partition: the sign-off configuration of ``jrx_lane`` runs
 it with ``dut.u_lane0`` as the instance under test, so a fault in a partition
 counts as found only when it shows at the ports of the top.
 
