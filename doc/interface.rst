@@ -129,7 +129,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at 4-byte aligned addresses. Bits that are not
-listed read 0 and ignore writes. A read of an address that is not listed
+listed read 0 and ignore writes, and you should write them as 0, because a
+later release can give them a function (CTRL bit 4 was such a bit in release
+1.0). A read of an address that is not listed
 returns 0, and a write to it is ignored. Both get an OKAY response.
 ``s_axi_wstrb`` selects the bytes that a write changes.
 
@@ -137,7 +139,8 @@ returns 0, and a write to it is ignored. Both get an OKAY response.
 Address Name             Access Fields
 ======= ================ ====== ==================================================================
 0x000   ID               RO     [31:0] 0x4A525843
-0x004   CTRL             RW     [3:0] LANE_EN, one bit a lane; [8] FEC_MODE (1 FEC, 0 CRC-12);
+0x004   CTRL             RW     [3:0] LANE_EN, one bit a lane; [4] FEC_DETECT (1 locate and count
+                                bursts, correct none); [8] FEC_MODE (1 FEC, 0 CRC-12);
                                 [12] SYSREF_EDGE (0 rising, 1 falling edge of core_clk)
 0x008   RELEASE          RW     [8:0] OFFSET, boundary count at which the link releases
 0x00C   RESYNC           WO     [0] a write of 1 drops the release and the SYSREF alignment
@@ -153,7 +156,7 @@ Address Name             Access Fields
 0x034   CRC_ERRORS1      RO     lane 1
 0x038   CRC_ERRORS2      RO     lane 2
 0x03C   CRC_ERRORS3      RO     lane 3
-0x040   FEC_CORRECTED0   RO     [15:0] multiblocks with a corrected burst, lane 0
+0x040   FEC_CORRECTED0   RO     [15:0] multiblocks with a correctable burst, lane 0
 0x044   FEC_CORRECTED1   RO     lane 1
 0x048   FEC_CORRECTED2   RO     lane 2
 0x04C   FEC_CORRECTED3   RO     lane 3
@@ -164,7 +167,10 @@ Address Name             Access Fields
 0x060   COUNT_CLEAR      WO     [0] a write of 1 clears every event counter
 ======= ================ ====== ==================================================================
 
-Reset values are 0. The event counters saturate at 0xFFFF. A lane's events
+Reset values are 0. The event counters saturate at 0xFFFF. ``FEC_CORRECTED``\ K
+counts the multiblocks in which lane K located a correctable burst, whether
+``FEC_DETECT`` let the read side correct it or not, and ``FEC_FAILED``\ K those
+with an uncorrectable error, in either state of the bit. A lane's events
 count only while its ``MB_LOCK`` holds, so a lane reset, which clears the
 lane's event toggles with its alignment, adds no count and takes no arrival.
 
@@ -175,6 +181,20 @@ CTRL
   them only then. A change of ``FEC_MODE`` while a lane is enabled reads back
   at once but takes effect when you disable the lane and enable it again.
   ``SYSREF_EDGE`` takes effect at the next SYSREF alignment.
+
+  ``FEC_DETECT`` set to 1 stops burst correction in the read sides. The lanes
+  still locate every burst, and the FEC counters count exactly as with the bit
+  at 0, but the samples carry the received bits, so that you can measure a
+  lane's raw error rate. Each wrong bit then shows in three bits of the
+  descrambled stream (at its own position and 39 and 58 bits later on the
+  line). The bit acts on the read sides directly, also while the link is
+  released, and the link stays released. A word whose read reaches the SRAM
+  at the first core_clk edge after the edge that writes CTRL, or later, is read
+  in the new mode, and every earlier word in the old one. The write edge is
+  the cfg_clk edge at which ``s_axi_bvalid`` rises. A burst whose head and tail
+  lie in two words read on either side of that edge is corrected in one of the
+  two words only. In CRC-12 mode the bit has no effect, because the lanes set
+  no correction record. The reset value 0 gives the behaviour of release 1.0.
 
 RELEASE
   ``OFFSET`` is the boundary count at which a released link reads word 0 of an
@@ -269,6 +289,10 @@ Counter read while it counts               The read returns the count before or 
 COUNT_CLEAR with an event in one cycle     The counter reads 0 afterwards, and the event is lost.
 FLAGS write of 1 with a new event          The flag stays set.
 CTRL write to an enabled lane              Takes effect in the lane at its next enable.
+``FEC_DETECT`` write while released        Takes effect in the read sides from the word whose
+                                           read reaches the SRAM at the next core_clk edge.
+                                           A burst across that word boundary can be
+                                           corrected in one of its two words only.
 SYSREF while released                      Checks the phase only, as above.
 RESYNC with a SYSREF edge in one cycle     The edge is not used for alignment.
 Access in the first cycle after cfg reset  Accepted and answered as usual.

@@ -257,6 +257,17 @@ while its synchronized ``corr_valid`` is 1, and flips the pattern bits that fall
 in the word being read, including the tail of a burst that started in the
 previous word.
 
+From release 1.1, ``CTRL.FEC_DETECT`` at 1 makes the read side take no record,
+so it flips no bit while the lane still locates and counts every burst. The bit
+leaves the register file on cfg_clk and gates both synchronized ``corr_valid``
+flags of each read side, so it acts in the cycle in which a word's read address
+is registered, as a record flag does. A change therefore applies from the word
+whose read reaches the SRAM at the first core_clk edge after the CTRL write,
+without waiting for a release. Each word is corrected in full or not at all,
+and only a burst whose head and tail are read on either side of the change is
+corrected in one word. The bit adds one register to the register file and one
+gate on each record flag, and changes nothing in the lane partition.
+
 Release window
 ~~~~~~~~~~~~~~
 
@@ -419,6 +430,22 @@ in one cycle. That cycle leaves 941.2 - 28.2 = 913 ps, about 870 ps after the 5%
 derate, for the register's clock-to-output, the buffered fan-out and the
 read-enable setup. The setup comes from the SRAM's typical-only model, so the
 slack of this path is an estimate.
+
+Detect-only mode
+~~~~~~~~~~~~~~~~
+
+``FEC_DETECT`` is launched by a cfg_clk register in the register file, in the
+north band at about x = 130 um, and captured by the burst-mask registers of
+the four read sides, whose record flags lie at about x = 35, 75, 125 and
+165 um. Because cfg_clk is core_clk divided by 2 with coinciding rising
+edges, the path is synchronous and is timed from a cfg_clk edge to the next
+core_clk edge: 941.2 - 28.2 = 913 ps, about 870 ps after the 5% derate, for
+the register's clock-to-output, the buffered fan-out over up to about 130 um
+and the record-flag gate, mask logic and setup behind it. The mask logic
+after the record flag is the release 1.0 path. Hold is checked at the common
+edge, where the register's clock-to-output and the fan-out must exceed the
+hold time and the skew between the two trees (20.3 ps in run 012). The path
+needs no exception.
 
 Read pipeline
 ~~~~~~~~~~~~~
