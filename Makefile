@@ -230,5 +230,5 @@ FORCE:
 
 include tools/ci.mk
 include scripts/checks.mk
-include scripts/signoff.mk
 include scripts/eco.mk
+include scripts/signoff.mk
