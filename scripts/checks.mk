@@ -11,15 +11,19 @@ SRAM_MODEL    ?= model/fakeregfile_64x64.sv
 CHECK_RTL     ?= $(RTL)
 
 # Inputs. A level is checked on its routed hand-off once 6_final.odb
-# exists, else on its placed database. A database other than 6_final has
-# no netlist file or SPEF beside it, so its netlist and parasitics
-# estimated from the placement are written to build/LEVEL/checks first.
+# exists, else on its placed database. A database other than a routed one
+# (6_final, or 7_eco after an ECO) has no netlist file or SPEF beside it, so
+# its netlist and parasitics estimated from the placement are written to
+# build/LEVEL/checks first.
+ROUTED_STAGES := 6_final 7_eco
+CHECK_TB      ?= tb
 check_routed   = $(wildcard $(BUILD)/$(1)/6_final.odb)
 check_stage    = $(basename $(notdir $(CHECK_DB_$(1))))
-check_exported = $(filter-out 6_final,$(call check_stage,$(1)))
+check_exported = $(filter-out $(ROUTED_STAGES),$(call check_stage,$(1)))
 check_export   = $(BUILD)/$(1)/checks/$(call check_stage,$(1))
 check_spef     = $(if $(call check_exported,$(1)),$(call check_export,$(1)).spef,\
-                   $(firstword $(wildcard $(dir $(CHECK_DB_$(1)))6_final_$(2).spef) $(dir $(CHECK_DB_$(1)))6_final.spef))
+                   $(firstword $(wildcard $(dir $(CHECK_DB_$(1)))$(call check_stage,$(1))_$(2).spef) \
+                   $(dir $(CHECK_DB_$(1)))$(call check_stage,$(1)).spef))
 
 $(foreach level,$(LANE) $(TOP),\
   $(eval CHECK_DB_$(level) ?= $(BUILD)/$(level)/$(if $(call check_routed,$(level)),6_final,3_place).odb)\
@@ -139,7 +143,7 @@ check-scan: check-inputs
 	  echo "scan: shifting every chain of $(level) in simulation"; \
 	  scripts/run_check scan $(CHECK_BUILD)/$(level)/logs/check_scan_shift.log \
 	    $(call simulate,$(level)_scan_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/scan_netlist.v \
-	    tb/jrx_scan_shifter.sv tb/$(level)_scan_tb.sv +chains=$$folder/scan_chains.txt \
+	    $(CHECK_TB)/jrx_scan_shifter.sv $(CHECK_TB)/$(level)_scan_tb.sv +chains=$$folder/scan_chains.txt \
 	    +report=$(CHECK_BUILD)/$(level)/reports/scan_shift.rpt) || status=1;) \
 	exit $$status
 
@@ -150,14 +154,14 @@ check-reset-states:
 	@status=0; folder=$(CHECK_BUILD)/$(TOP)/checks; mkdir -p $$folder $(CHECK_BUILD)/$(TOP)/reports; \
 	$(if $(filter rtl,$(CHECK_RESET_SOURCES)),\
 	  scripts/run_check reset_states $(CHECK_BUILD)/$(TOP)/logs/check_reset_states_rtl.log \
-	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $(CHECK_RTL) tb/jrx_reset_states_tb.sv \
+	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $(CHECK_RTL) $(CHECK_TB)/jrx_reset_states_tb.sv \
 	    +source=RTL +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_rtl.rpt) || status=1;) \
 	$(if $(filter synthesized,$(CHECK_RESET_SOURCES)),\
 	  $(PYTHON) scripts/sim_netlist.py $$folder/reset_netlist.v $(CHECK_SYNTH_$(LANE)) $(CHECK_SYNTH_$(TOP)) \
 	    || status=1; \
 	  scripts/run_check reset_states $(CHECK_BUILD)/$(TOP)/logs/check_reset_states_synthesized.log \
 	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/reset_netlist.v \
-	    tb/jrx_reset_states_tb.sv +source=synthesized \
+	    $(CHECK_TB)/jrx_reset_states_tb.sv +source=synthesized \
 	    +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_synthesized.rpt) || status=1;) \
 	exit $$status
 

@@ -5,16 +5,49 @@ design = "eco/jrx_top_eco.json"
 # cfg_clk is core_clk divided by 2 outside the block, with rising edges aligned
 related_clocks = [["cfg_clk", "core_clk"]]
 
-# The partition's views. Give -D lane_views=FOLDER to time the top against another build of them.
+# Release 1.1: the FEC detect-only ECO on the routed release 1.0 top, with
+# the patched sources for the RTL check and the testbench, and release
+# 1.0's partition views
 [vars]
 variant = "eco"
 lane_views = "build/jrx_lane/views"
 build = "build/eco/jrx_top"
+release = "build/jrx_top"
 
 [files]
 synth = "$build/1_synth.v"
 def = "$build/7_eco.def"
 gds = "$build/7_eco.gds"
+
+# Everything but the new register, its gates and the fill under them stays as
+# release 1.0 placed, clocked and pinned it
+[frozen]
+start = "$release/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs/fec_detect$_SDFFE_PP0P_", "FILLER*", "DECAP*", "ECO_FILL_*"]
+reason = "the new FEC_DETECT register is a new sink of the cfg_clk tree, and the fill and decap cells under each new cell are taken out and the gaps filled again"
+
+# Targets of the ECO, set before its first run
+[[goal]]
+figure = "cells_added"
+min = 13
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
 
 [[mode]]
 name = "func"
