@@ -51,6 +51,11 @@ Reset           Domain       What a reset of this domain alone does
                              and the registers are not touched.
 =============== ============ ===========================================================
 
+A lane reset ends at its release edge, the second lane_clkK edge after the pin
+rises. An enabled lane starts its block search from that edge. If a block
+starts at bit 64 of the raw word, the first candidate is right, and the lane
+takes block lock at the 70th lane_clkK edge after the release edge.
+
 Ports of jrx_top
 ----------------
 
@@ -189,6 +194,11 @@ STATUS
   resync or release drop. ``ARMED`` is 1 while ``ALIGNED`` is 1, all four lanes
   are enabled and every lane is ready. ``RELEASED`` is 1 while
   ``sample_valid`` is 1.
+
+  ``READY``, ``BLOCK_LOCK`` and ``MB_LOCK`` pass a two-flop synchronizer on
+  core_clk, so they follow a lane more than one and at most two core_clk
+  cycles after it changes them. A read returns ``STATUS`` as it stands at the
+  cfg_clk edge that accepts the read.
 
 FLAGS
   ``SYSREF_PHASE`` is set by a SYSREF edge, seen while released, that does not
