@@ -76,7 +76,8 @@ estimates, because they rest on the SRAM's typical-only timing view with a
 - the top's power (37.6 mW at TT on the workload) and its static IR drop
   (2.21%).
 
-Three mutants survive at each level because no port shows them, for the
-reasons in the Indialite-JRX verification notes, Survivors. The top's
+At the release three mutants survived at each level (run 012). The testbench
+after it catches three of them, and the remaining survivors and their reasons
+are in the Indialite-JRX verification notes, Survivors (run 015). The top's
 channels start above the specification's 56% routability rule with their
 SRAMs, which global and detailed route accepted (run 010).

@@ -15,21 +15,28 @@ The testbench drives the four lanes, SYSREF and the AXI4-Lite port, and
 compares every valid sample, every register read and every response with
 what the documents predict.
 
-======================== ============================================================
-File                     Contents
-======================== ============================================================
-``tb/jrx_tb.sv``         clocks, lane words, SYSREF, the sample checker, a watchdog
-``tb/jrx_tb_if.sv``      the signals at the ports of ``jrx_top``
-``tb/jrx_tb_pkg.sv``     transmitters, error injection, AXI4-Lite master, register
-                         model and the twelve tests
-``model/jrx_ref_pkg.sv`` sample mapping, scrambler, CRC-12, FEC code and burst trap,
-                         and the transmitter of one lane
-======================== ============================================================
+============================== ============================================================
+File                           Contents
+============================== ============================================================
+``tb/jrx_tb.sv``               clocks, lane words, SYSREF, the sample checker, a watchdog
+``tb/jrx_tb_if.sv``            the signals at the ports of ``jrx_top``
+``tb/jrx_tb_pkg.sv``           transmitters, error injection, AXI4-Lite master, register
+                               model and the twelve tests
+``model/jrx_ref_pkg.sv``       sample mapping, scrambler, CRC-12, FEC code and burst trap,
+                               and the transmitter of one lane
+``model/fakeregfile_64x64.sv`` the SRAM model, which also counts the writes and reads of
+                               each lane's buffer for the testbench
+============================== ============================================================
 
 Each lane's blocks come from the reference model and are cut into raw words
 at a raw offset of 1 to 65 bits, which is the number of bits of the next block
 in each word. Every clock edge is placed from absolute time, so that the lane
 clocks keep exactly 8/3 of the core_clk period over a whole run.
+
+The SRAM model finds its lane in its instance name (``u_ebufK``), which the
+synthesized and routed netlists keep, so the buffer checks below also run in
+the netlist simulations of the sign-off. In every run the testbench fails on a
+write to the buffer of a disabled lane and on a buffer read before the release.
 
 Errors are injected as flipped line bits. For each injection the model
 predicts the lane's verdict, and the event counters must match the sum of the
@@ -55,7 +62,8 @@ runs of each level:
 The runs must also pass in the simulator given in the Tools document. You give
 it the design's files and the testbench's files in the order of the design's
 description, models of the three kit cells that the RTL instantiates (ICGx1,
-INVx1 and AO22x1) and the run as a plusarg, for example ``+test=lock``.
+INVx1 and AO22x1), the SRAM model and the run as a plusarg, for example
+``+test=lock``.
 
 Runs
 ----
@@ -65,46 +73,48 @@ enables the lanes, places ``OFFSET`` from the ``ARRIVAL`` registers and waits
 for the release, checking ``STATUS``, ``FLAGS`` and the latency on the way.
 Only then does its own stimulus start, except in ``regs``, which checks the
 register map and the ``RESYNC`` timing first. The times are CPU seconds under
-Verilator in the sign-off run.
+Verilator in the bench check of run 015.
 
 ============== ====== =========================================================== =======
 Run            Mode   What it covers                                              Time, s
 ============== ====== =========================================================== =======
-``workload``   FEC    30,000 released cycles at 96 bits a cycle, clean counters   0.70
+``workload``   FEC    30,000 released cycles at 96 bits a cycle, clean counters   0.59
                       and flags
-``fec``        FEC    bursts around a late lane, bursts at word, multiblock,      0.60
+``fec``        FEC    bursts around a late lane, bursts at word, multiblock,      0.51
                       parity and extended multiblock edges, both buffer halves,
                       uncorrectable multiblocks, a burst in every multiblock,
                       invalid headers outside the code, ``COUNT_CLEAR``
-``crc``        CRC-12 multiblock alignment at a planned multiblock with the next  0.41
+``crc``        CRC-12 multiblock alignment at a planned multiblock with the next  0.14
                       three pilots missing, payload, CRC and command flips, 15
                       invalid headers in 64 blocks, one missing pilot and one
                       wrong EoEMB per lane
-``lock``       FEC    single missing clock edges, garbage, 32 invalid headers, a  1.18
+``lock``       FEC    single missing clock edges, garbage, 32 invalid headers, a  0.74
                       stopped clock, 3 then 4 missing pilots, 1 then 2 wrong
                       EoEMB, every raw offset in turn, block boundaries moved
                       across the raw word boundary, lanes aligned in different
                       extended multiblocks
-``skew_fec``   FEC    16 blocks of skew at both edges of the window, one cycle    0.32
+``skew_fec``   FEC    16 blocks of skew at both edges of the window, one cycle    0.23
                       outside it on either side
-``skew_crc``   CRC-12 59 blocks of skew, as ``skew_fec``                          0.30
-``reset_core`` FEC    core reset with SYSREF high as it ends, the state it        0.22
+``skew_crc``   CRC-12 59 blocks of skew, as ``skew_fec``                          0.19
+``reset_core`` FEC    core reset with SYSREF high as it ends, the state it        0.12
                       clears and keeps
-``reset_cfg``  FEC    requests held through cfg reset and accepted after it       0.17
-``reset_lane`` FEC    a lane reset while released, its drop latency and flags     0.15
-``sysref``     FEC    periodic SYSREF, a pulse out of phase, ``SYSREF_EDGE``      0.39
+``reset_cfg``  FEC    requests held through cfg reset and accepted after it       0.11
+``reset_lane`` FEC    a lane reset while released, its drop latency and flags,    0.11
+                      ``STATUS`` in the first cycle after it and on either side
+                      of the lane's block lock
+``sysref``     FEC    periodic SYSREF, a pulse out of phase, ``SYSREF_EDGE``      0.34
                       changes, falling-edge capture at both phases, one-shot
                       SYSREF, skews moved with ``OFFSET`` kept
-``regs``       both   register map and strobes, split and meeting requests,       1.04
+``regs``       both   register map and strobes, split and meeting requests,       0.65
                       ``RESYNC`` against a SYSREF alignment cycle by cycle, lanes
                       enabled one at a time, counter reads while counting,
                       ``COUNT_CLEAR`` and ``FLAGS`` writes swept across events,
                       ``FEC_MODE`` changed while running
-``random``     both   random lane phases, raw offsets, skews, SYSREF phase and    0.47
+``random``     both   random lane phases, raw offsets, skews, SYSREF phase and    0.26
                       edge, errors of every kind, a change of mode
 ============== ====== =========================================================== =======
 
-All twelve take about 6 s together.
+All twelve took 4.0 s together.
 
 Timing rules in the checks
 --------------------------
@@ -128,18 +138,34 @@ of the Indialite-JRX interface.
   multiblock T + 14 is half sent.
 - The release drops at most 16 core cycles after a lane's last clock edge and
   at most 40 after its lane reset.
+- Lane 2 has a raw offset of 65 in ``reset_lane``, so a block starts at bit 64
+  of its raw word and it takes block lock at the 70th lane edge after the
+  release edge of its reset. The run reads ``STATUS`` in the first cfg_clk
+  cycle after that release edge, at the last cfg_clk edge before the lock
+  edge, where ``BLOCK_LOCK`` of lane 2 must be 0, and two cfg_clk cycles after
+  it, where it must be 1.
+- The history read reaches every SRAM in cycle -1 and the first sample leaves
+  the output register in cycle 4 (the specification's read side), so each
+  buffer's first read after a drop or a core reset must come 4 cycles before
+  the first valid sample. The specification has the release register start
+  the reads, so an earlier read is a fault, not a free choice of order.
+- The interface gives no time from a cleared ``LANE_EN`` to the lane's last
+  write. The testbench allows 32 core cycles, which covers the enable
+  synchronizer and the datapath reset, and from then until the lane is
+  enabled again its buffer must take no write. A cfg reset counts as clearing
+  every ``LANE_EN`` bit.
 
 Coverage and mutants
 --------------------
 
-The figures below come from the whole sign-off run of each level in run 012
-(signoff 1.6d, 4 jobs), on the testbench described here.
+The figures below come from the coverage and mutant checks of each level in
+run 015 (signoff 1.6d, 4 jobs), on the testbench described here.
 
 ========== ============== ================ ================ ====================
 Level      Lines          Branches         Mutants, all     Mutants, control
 ========== ============== ================ ================ ====================
-jrx_top    719 of 719     294 of 296       28 of 30         19 of 20
-jrx_lane   425 of 425     144 of 146       28 of 30         19 of 20
+jrx_top    719 of 719     294 of 296       29 of 30         20 of 20
+jrx_lane   425 of 425     144 of 146       28 of 30         20 of 20
 ========== ============== ================ ================ ====================
 
 At both levels the two branches not reached are the hold arms of the block
@@ -148,20 +174,30 @@ line 75). They would be taken in a cycle in which a check is enabled and no
 block is valid, but a check is enabled only under multiblock alignment, which
 implies a valid block in the same cycle.
 
-The mutants below survived an earlier version of the testbench and are now
-caught.
+Run 012 had caught 28 of 30 and 19 of 20 at both levels. The mutants below
+survived an earlier version of the testbench and are now caught. The last
+three were found in run 015 by the buffer checks and the lock edge of the
+``reset_lane`` run. The RTL also asserts that no SRAM is read before the
+release, but the mutant check runs without assertions.
 
-========================================== ========= ===================================
-Mutant                                     Run       Check that fails
-========================================== ========= ===================================
-``jrx_block_align.sv:51`` in ``u_lane2``,  ``lock``  samples after the block boundary
-slip position wraps at 69                            crosses the raw word boundary
-``jrx_link_control.sv:48``, a write acts   ``regs``  ``ALIGNED`` and ``BOUNDARY`` after an
-in both core cycles of its cfg cycle                 alignment one cycle after ``RESYNC``
-``jrx_sh_decode.sv:68`` in ``u_lane2``,    ``crc``   ``READY`` after three missing pilots
-alignment drops after three missing                  behind multiblock alignment
+========================================== ============== ===================================
+Mutant                                     Run            Check that fails
+========================================== ============== ===================================
+``jrx_block_align.sv:51`` in ``u_lane2``,  ``lock``       samples after the block boundary
+slip position wraps at 69                                 crosses the raw word boundary
+``jrx_link_control.sv:48``, a write acts   ``regs``       ``ALIGNED`` and ``BOUNDARY`` after an
+in both core cycles of its cfg cycle                      alignment one cycle after ``RESYNC``
+``jrx_sh_decode.sv:68`` in ``u_lane2``,    ``crc``        ``READY`` after three missing pilots
+alignment drops after three missing                       behind multiblock alignment
 pilots
-========================================== ========= ===================================
+``jrx_ebuf_write.sv:51`` in ``jrx_lane``,  every run      buffer of a disabled lane written
+``ebuf_wen`` stuck at 1
+``jrx_reset_sync.sv:33`` in ``u_lane2``,   ``reset_lane`` ``BLOCK_LOCK`` of lane 2 read at the
+lane reset released at once                               last cfg_clk edge before its lock
+                                                          edge
+``jrx_read_side.sv:77`` in ``u_read0``,    every run      first buffer read earlier than 4
+SRAM reads while not released                             cycles before the first valid sample
+========================================== ============== ===================================
 
 Survivors
 ---------
@@ -176,14 +212,6 @@ Survivor                                   Reason
 while no word is valid                     multiblock whose 32 words were valid in
                                            consecutive cycles, so the held value never
                                            reaches a syndrome.
-``jrx_reset_sync.sv:33`` in ``u_lane2``,   The lane leaves reset two lane cycles early, which
-lane reset released at once                only moves its lock search by two blocks. The
-                                           documents state no lock or ``READY`` time to the
-                                           block.
-``jrx_read_side.sv:77`` in ``u_read0``,    The extra reads of address 63 happen while the link
-SRAM reads while not released              is not released. The history read at release and
-                                           the reads after it load every register that a
-                                           sample uses, and ``sample_data`` is 0 until then.
 ``jrx_crc12_check.sv:144`` in              The extra check falls on the multiblock in which
 ``jrx_lane``, first multiblock after       multiblock alignment is taken, six or more
 enable checked                             multiblocks before extended alignment. The top
@@ -193,9 +221,6 @@ enable checked                             multiblocks before extended alignment
 ``jrx_corr_record.sv:29`` in ``jrx_lane``, The field is used only while its ``corr_valid`` bit
 reset value of ``corr_pattern`` bit 7      is 1, and every load writes all nine bits, so the
                                            reset value shows only at the partition's port.
-``jrx_ebuf_write.sv:51`` in ``jrx_lane``,  The lane also writes while it is disabled or not
-``ebuf_wen`` stuck at 1                    yet ready, and it rewrites every such word before
-                                           the first read after the release.
 ========================================== ===================================================
 
 Limits
@@ -206,7 +231,8 @@ alignment but not yet extended alignment is counted. The RTL counts a lane's
 events only while its ``MB_LOCK`` holds. The testbench therefore injects no
 error into multiblocks between the two alignments.
 
-The documents do not state the time from a lane's enable or a slip to block
-lock, because the first candidate, the pause after a slip and the pipeline
-are not given. The wrap of the slip position is therefore caught through the
-data of a lane that crosses it, not through its lock time.
+The documents state the time to block lock only after a lane reset whose
+first candidate is right. The time from an enable or a slip to block lock is
+not given, because the pause after a slip and the pipeline are not stated.
+The wrap of the slip position is therefore caught through the data of a lane
+that crosses it, not through its lock time.

@@ -306,3 +306,25 @@ this table give the cause and the fix of each.
      - 1,375.3
      - 172.608 x 70.470
      - 2.45
+   * - 015 mutant tests
+     - jrx_lane
+     - SIGNOFF PARTIAL, bench, coverage and mutants passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 015 mutant tests
+     - jrx_top
+     - SIGNOFF PARTIAL, bench, coverage, mutants and gatesim passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
