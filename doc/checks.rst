@@ -339,8 +339,9 @@ log, unless ``scripts/signoff_summary.py`` is given a reader for its table.
 Run record
 ----------
 
-First run, on the placed databases with parasitics estimated from the
-placement and no clock trees yet.
+First run, on the placed databases of run 002 with parasitics estimated from
+the placement and no clock trees yet. The run record of run 002 keeps the
+partition's 6,024 placed cells, but not the other figures below.
 
 ==================== ============================================ =========
 Check                Result                                       Verdict

@@ -4,7 +4,8 @@ Indialite-JRX integration notes
 Indialite-JRX (``jrx_top``) receives one four-lane JESD204C link and delivers
 three complex 16-bit samples in every core_clk cycle at 1.0625 GHz. It
 contains four placements of the hardened lane partition ``jrx_lane`` and four
-64 x 64 two-clock SRAMs, about 94,000 placed cells in ASAP7. The block sits in
+64 x 64 two-clock SRAMs, about 38,000 placed cells in ASAP7 (4 x 7,219 in the
+partitions and 9,418 in the top, run 012). The block sits in
 a die corner between the SerDes quad and the transmit datapath. The lanes, the
 SYSREF input and the sample bus are on its south edge, and the core clock, the
 AXI4-Lite port and the test ports are on its north edge. The ports and
