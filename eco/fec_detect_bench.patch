@@ -135,7 +135,7 @@ index de60286..1f44eba 100644
      if (failures == 0)
        $display("BENCH PASS");
 diff --git a/tb/jrx_tb_pkg.sv b/tb/jrx_tb_pkg.sv
-index a55f2b7..50066f2 100644
+index a55f2b7..1d20948 100644
 --- a/tb/jrx_tb_pkg.sv
 +++ b/tb/jrx_tb_pkg.sv
 @@ -20,6 +20,7 @@ package jrx_tb_pkg;
@@ -159,7 +159,18 @@ index a55f2b7..50066f2 100644
          end else if (result == FEC_FAILED) begin
            expect_failed[lane]++;
          end
-@@ -679,7 +680,7 @@ package jrx_tb_pkg;
+@@ -529,8 +530,9 @@ package jrx_tb_pkg;
+ 
+       if (check_data) begin
+         logic [95:0] want = ref_model::bus_word(int'(emb_read), emb_cycle);
++        logic [5:0] exact = predicted_flips(emb_read, emb_cycle, want);
+         for (int k = 0; k < 6; k++)
+-          if (data[16 * k +: 16] !== want[16 * k +: 16] && !sample_spoilt(emb_read, 3 * emb_cycle + k / 2, k[0])) begin
++          if (data[16 * k +: 16] !== want[16 * k +: 16] && (exact[k] || !sample_spoilt(emb_read, 3 * emb_cycle + k / 2, k[0]))) begin
+             fail($sformatf("sample %s(%0d) of extended multiblock %0d (lane %0d word %0d): got 0x%04h, expected 0x%04h",
+                            k[0] ? "Q" : "I", 3 * emb_cycle + k / 2, emb_read,
+                            ref_model::sample_lane(3 * emb_cycle + k / 2, k[0]), (3 * emb_cycle + k / 2) / 8,
+@@ -679,7 +681,7 @@ package jrx_tb_pkg;
        known = 1;
        case (addr)
          ID_ADDR:          return ID_VALUE;
@@ -168,7 +179,7 @@ index a55f2b7..50066f2 100644
          RELEASE_ADDR:     return offset & 32'h0000_01FF;
          RESYNC_ADDR:      return '0;
          COUNT_CLEAR_ADDR: return '0;
-@@ -699,7 +700,7 @@ package jrx_tb_pkg;
+@@ -699,7 +701,7 @@ package jrx_tb_pkg;
  
      function void model_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
        if (addr == CTRL_ADDR)
@@ -177,3 +188,180 @@ index a55f2b7..50066f2 100644
        if (addr == RELEASE_ADDR)
          offset = merge(offset, data, strb) & 32'h0000_01FF;
      endfunction
+@@ -2200,7 +2202,164 @@ package jrx_tb_pkg;
+       end
+     endtask
+ 
++    // Detect-only mode
++
++    // Descrambled flips that a test predicts for a lane's word, and the samples checked against them
++    logic [63:0] sample_flip [longint];
++    int          exact_seen = 0;
++    int          flips_seen = 0;
++
++    // Apply the predicted flips to the samples of cycle c, and mark those samples for an exact check
++    function logic [5:0] predicted_flips(longint emb, int c, inout logic [95:0] want);
++      logic [5:0] exact = '0;
++      if (sample_flip.num() == 0)
++        return exact;
++      for (int k = 0; k < 6; k++) begin
++        int index = 3 * c + k / 2;
++        longint key = lane_key(ref_model::sample_lane(index, k[0]), EMB_BLOCKS * emb + ref_model::sample_word(index));
++        if (sample_flip.exists(key)) begin
++          logic [15:0] flip = sample_flip[key][63 - 16 * ((index % 8) / 2) -: 16];
++          want[16 * k +: 16] ^= flip;
++          exact[k] = 1'b1;
++          exact_seen++;
++          if (flip != '0)
++            flips_seen++;
++        end
++      end
++      return exact;
++    endfunction
++
++    // Inject a correctable burst inside the payload and predict the lane's words bit for bit,
++    // word j in the mode that detect[j] gives its read, up to word 0 of the next multiblock
++    function void inject_exact(int lane, longint mb, int q0, logic [8:0] pattern, logic [MB_BLOCKS - 1:0] detect);
++      mb_payload_t line_errors = '{default: '0};
++      logic [63:0] data_errors [MB_BLOCKS + 1];
++      int found_q0;
++      logic [8:0] found_pattern;
++      fec_result_e result;
++
++      if (q0 < 0 || q0 + BURST_SPAN > PAYLOAD_BITS)
++        fail($sformatf("bench planned a burst at %0d outside the payload", q0));
++      inject_burst(lane, mb, q0, pattern);
++      ref_model::apply_burst(line_errors, q0, pattern);
++      result = ref_model::fec_read(line_errors, ref_model::burst_syndrome(q0, pattern), detect, found_q0, found_pattern);
++      if (result != FEC_CORRECTED || found_q0 != q0 || found_pattern != pattern)
++        fail($sformatf("model does not locate the burst at %0d, pattern 0x%03h", q0, pattern));
++      ref_model::spread_errors(line_errors, data_errors);
++      for (int j = 0; j <= MB_BLOCKS; j++) begin
++        longint key = lane_key(lane, MB_BLOCKS * mb + j);
++        if (sample_flip.exists(key))
++          sample_flip[key] ^= data_errors[j];
++        else
++          sample_flip[key] = data_errors[j];
++      end
++    endfunction
++
++    // Every predicted word has been read: each of its samples checked exactly, with its flips
++    function void check_exact(string what);
++      int words = sample_flip.num();
++      int flipped = 0;
++      foreach (sample_flip[key])
++        for (int slot = 0; slot < 4; slot++)
++          if (sample_flip[key][16 * slot +: 16] != '0)
++            flipped++;
++      expect_value($sformatf("%s: samples checked exactly", what), exact_seen, 4 * words);
++      expect_value($sformatf("%s: samples checked with a burst left in them", what), flips_seen, flipped);
++      note($sformatf("%s: %0d words predicted exactly, %0d samples with a burst left in them", what, words, flipped));
++    endfunction
++
++    task set_fec_detect(bit detect);
++      logic [31:0] value = ctrl;
++      value[CTRL_FEC_DETECT] = detect;
++      write_model(CTRL_ADDR, value);
++    endtask
++
++    // Start from a released link in FEC mode, the one the test before left if there is one
++    task released_in_fec();
++      if (!was_valid)
++        bring_up(1'b1);
++      else if (!fec_mode)
++        rebring(skew, 1'b1);
++    endtask
++
++    // The same bursts with FEC_DETECT at 1, then at 0
++    task test_fec_detect();
++      int crc0 [4];
++      int fixed0 [4];
++      int failed0 [4];
++      int crc_planned [4];
++      int fixed_planned [4];
++      int failed_planned [4];
++      int place [8][4];
++      logic [8:0] shape [8][4];
++      logic [31:0] status;
++      int previous;
++      longint mb;
++
++      released_in_fec();
++      previous = drops;
++
++      // Draw the bursts once: word starts, word and multiblock edges, and random places
++      for (int lane = 0; lane < LANES; lane++) begin
++        place[0][lane] = 64 * lane;
++        shape[0][lane] = 9'h1FF;
++        place[1][lane] = 64 * (5 + lane) + 60;
++        shape[1][lane] = 9'h119;
++        place[2][lane] = PAYLOAD_BITS - BURST_SPAN;
++        shape[2][lane] = 9'h181;
++        place[3][lane] = 64 * 12 + 20 + lane;
++        shape[3][lane] = 9'h0A5;
++        place[4][lane] = 64 * (17 + lane) + 63;
++        shape[4][lane] = 9'h003;
++        for (int x = 5; x < 8; x++) begin
++          place[x][lane] = $urandom_range(PAYLOAD_BITS - BURST_SPAN);
++          shape[x][lane] = 9'($urandom) | 9'h001;
++        end
++      end
++
++      for (int detect = 1; detect >= 0; detect--) begin
++        note(detect ? "FEC_DETECT set, bursts left in the samples" : "FEC_DETECT cleared, the same bursts corrected");
++        set_fec_detect(detect[0]);
++        check_model(CTRL_ADDR);
++        read_counters(crc0, fixed0, failed0);
++        crc_planned = expect_crc;
++        fixed_planned = expect_fixed;
++        failed_planned = expect_failed;
++
++        // Predict every word of the burst multiblocks exactly
++        mb = next_mb();
++        for (int x = 0; x < 8; x++)
++          for (int lane = 0; lane < LANES; lane++)
++            inject_exact(lane, mb + x, place[x][lane], shape[x][lane], {MB_BLOCKS{detect[0]}});
++
++        // Count a burst in the parity and an uncorrectable multiblock, whose samples are skipped.
++        // The latter keeps a multiblock away from the predicted words, which it would spoil.
++        inject_burst(0, mb + 8, PAYLOAD_BITS + 5, 9'h0F3);
++        inject_uncorrectable(1, mb + 9);
++        wait_settled(mb + 10);
++        check_counters(detect ? "bursts with FEC_DETECT at 1" : "bursts with FEC_DETECT at 0",
++                       crc0, fixed0, failed0, crc_planned, fixed_planned, failed_planned);
++        check_exact(detect ? "FEC_DETECT at 1" : "FEC_DETECT at 0");
++      end
++      if (flips_seen == 0)
++        fail("no sample carried a burst with FEC_DETECT at 1");
++      read_status(status);
++      expect_value("STATUS after bursts in both modes", status & 32'h0007_0FFF, 32'h0007_0FFF);
++      expect_value("release drops in both modes", drops - previous, 0);
++    endtask
++
++    // Run a second test on the link that the first one left
++    task run_next(string name);
++      test = name;
++      note("next test, on the same link");
++      case (name)
++        "fec_detect":        test_fec_detect();
++        default:             fail($sformatf("no test named %s to follow", name));
++      endcase
++    endtask
++
+     task run();
++      string next;
+       reset_all();
+       case (test)
+         "workload":   test_workload();
+@@ -2215,8 +2374,11 @@ package jrx_tb_pkg;
+         "sysref":     test_sysref();
+         "regs":       test_regs();
+         "random":     test_random();
++        "fec_detect":        test_fec_detect();
+         default:      fail($sformatf("no test named %s", test));
+       endcase
++      if ($value$plusargs("then=%s", next))
++        run_next(next);
+       core_wait(200);
+       finish();
+     endtask

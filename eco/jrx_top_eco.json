@@ -108,7 +108,7 @@
       "+test=skew_crc",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_lane",
+      "+test=reset_lane +then=fec_detect",
       "+test=sysref",
       "+test=regs",
       "+test=random"
