@@ -135,7 +135,7 @@ index de60286..1f44eba 100644
      if (failures == 0)
        $display("BENCH PASS");
 diff --git a/tb/jrx_tb_pkg.sv b/tb/jrx_tb_pkg.sv
-index a55f2b7..1d20948 100644
+index a55f2b7..ec1b417 100644
 --- a/tb/jrx_tb_pkg.sv
 +++ b/tb/jrx_tb_pkg.sv
 @@ -20,6 +20,7 @@ package jrx_tb_pkg;
@@ -188,7 +188,7 @@ index a55f2b7..1d20948 100644
        if (addr == RELEASE_ADDR)
          offset = merge(offset, data, strb) & 32'h0000_01FF;
      endfunction
-@@ -2200,7 +2202,164 @@ package jrx_tb_pkg;
+@@ -2200,7 +2202,288 @@ package jrx_tb_pkg;
        end
      endtask
  
@@ -256,6 +256,16 @@ index a55f2b7..1d20948 100644
 +      expect_value($sformatf("%s: samples checked exactly", what), exact_seen, 4 * words);
 +      expect_value($sformatf("%s: samples checked with a burst left in them", what), flips_seen, flipped);
 +      note($sformatf("%s: %0d words predicted exactly, %0d samples with a burst left in them", what, words, flipped));
++    endfunction
++
++    // Core cycle in which the read address of block m of a lane is registered. Word 0 of an
++    // extended multiblock is read 4 cycles before its first sample leaves, and words 3g, 3g + 1
++    // and 3g + 2 follow in cycles 8g, 8g + 2 (8g + 3 on lanes 1 and 3) and 8g + 5.
++    function longint read_cycle(int lane, longint m);
++      int word = int'(m % EMB_BLOCKS);
++      int slot = word % 3;
++      int step = (slot == 0) ? 0 : (slot == 2) ? 5 : (lane % 2 == 1) ? 3 : 2;
++      return longint'(EMB_CYCLES) * (m / EMB_BLOCKS - M0 / EMB_BLOCKS) + latency_tx - 4 + 8 * (word / 3) + step;
 +    endfunction
 +
 +    task set_fec_detect(bit detect);
@@ -338,12 +348,126 @@ index a55f2b7..1d20948 100644
 +      expect_value("release drops in both modes", drops - previous, 0);
 +    endtask
 +
++    // Toggle FEC_DETECT while released, each write placed at a planned core cycle near the read of
++    // a multiblock with a burst on every lane
++    task test_fec_detect_change();
++      int crc0 [4];
++      int fixed0 [4];
++      int failed0 [4];
++      int crc_planned [4];
++      int fixed_planned [4];
++      int failed_planned [4];
++      int crc [4];
++      int fixed [4];
++      int failed [4];
++      int counted [4];
++      logic [31:0] status;
++      logic [MB_BLOCKS - 1:0] detect;
++      int previous;
++      int latency;
++      int boundary;
++      bit old_mode;
++      bit new_mode;
++      longint start;
++      longint mb;
++      longint group_start;
++      longint write_at;
++      longint first_new [4];
++
++      released_in_fec();
++      previous = drops;
++
++      // Clear FEC_DETECT, timing the write from the cfg_clk edge before it to the edge at which
++      // s_axi_bvalid rises
++      cfg_step();
++      start = cycle;
++      set_fec_detect(1'b0);
++      latency = int'(write_cycle - start);
++      note($sformatf("CTRL write acts %0d cycles after the cfg_clk edge it starts at", latency));
++      read_counters(crc0, fixed0, failed0);
++      crc_planned = expect_crc;
++      fixed_planned = expect_fixed;
++      failed_planned = expect_failed;
++
++      // Step the write through the group of three reads, in both directions
++      for (int trial = 0; trial < 8; trial++) begin
++        old_mode = ctrl[CTRL_FEC_DETECT];
++        new_mode = !old_mode;
++        mb = next_mb() + 1;
++        group_start = MB_BLOCKS * mb + 8 + 2 * trial;
++        group_start -= group_start % EMB_BLOCKS % 3;
++        write_at = read_cycle(0, group_start) + 2 * ((trial / 2) % 4);
++        write_at += write_at % 2;
++
++        // A word whose read address is registered in the write's cycle or later reaches the SRAM at
++        // the first core_clk edge after the write edge or later, so it takes the new mode
++        for (int lane = 0; lane < LANES; lane++) begin
++          first_new[lane] = group_start - 4;
++          while (read_cycle(lane, first_new[lane]) < write_at)
++            first_new[lane]++;
++          boundary = int'(first_new[lane] - MB_BLOCKS * mb);
++          if (boundary < 1 || boundary > MB_BLOCKS - 1)
++            fail($sformatf("bench placed the mode change at word %0d of a multiblock", boundary));
++          for (int j = 0; j < MB_BLOCKS; j++)
++            detect[j] = (j < boundary) ? old_mode : new_mode;
++
++          // Give each lane a burst across the boundary, or in the last old or first new word. A burst
++          // across it is corrected in the word read with FEC_DETECT at 0 and left in the other.
++          case ((lane + trial) % 4)
++            0:       inject_exact(lane, mb, 64 * (boundary - 1) + 60, 9'h119, detect);
++            1:       inject_exact(lane, mb, 64 * (boundary - 1) + 56, 9'h1C1, detect);
++            2:       inject_exact(lane, mb, 64 * (boundary - 1) + 20, 9'h155, detect);
++            default: inject_exact(lane, mb, 64 * boundary + 30, 9'h1AB, detect);
++          endcase
++        end
++        counted = expect_fixed;
++
++        // Add a burst three multiblocks on, wholly in the new mode. It is located only after the
++        // counter reads below, which must already hold the bursts of this multiblock.
++        for (int lane = 0; lane < LANES; lane++)
++          inject_exact(lane, mb + 3, $urandom_range(PAYLOAD_BITS - BURST_SPAN), 9'($urandom) | 9'h101, {MB_BLOCKS{new_mode}});
++        note($sformatf("FEC_DETECT %0d to %0d in cycle %0d, %0d after the first read of a group, first word in the new mode %0d %0d %0d %0d of multiblock %0d",
++                       old_mode, new_mode, write_at, write_at - read_cycle(0, group_start),
++                       first_new[0] - MB_BLOCKS * mb, first_new[1] - MB_BLOCKS * mb,
++                       first_new[2] - MB_BLOCKS * mb, first_new[3] - MB_BLOCKS * mb, mb));
++
++        // Start the write so that s_axi_bvalid rises in the planned cycle
++        if (write_at - latency <= cycle)
++          fail($sformatf("bench planned the CTRL write in cycle %0d too late", write_at));
++        while (cycle < write_at - latency)
++          cfg_step();
++        set_fec_detect(new_mode);
++        if (write_cycle != write_at)
++          fail($sformatf("CTRL write acted in cycle %0d, planned for %0d", write_cycle, write_at));
++
++        // Check that the counters went on counting through the change
++        read_counters(crc, fixed, failed);
++        for (int lane = 0; lane < LANES; lane++) begin
++          expect_value($sformatf("FEC_CORRECTED%0d after FEC_DETECT %0d to %0d", lane, old_mode, new_mode),
++                       fixed[lane] - fixed0[lane], counted[lane] - fixed_planned[lane]);
++          expect_value($sformatf("FEC_FAILED%0d after FEC_DETECT %0d to %0d", lane, old_mode, new_mode),
++                       failed[lane] - failed0[lane], 0);
++          expect_value($sformatf("CRC_ERRORS%0d after FEC_DETECT %0d to %0d", lane, old_mode, new_mode),
++                       crc[lane] - crc0[lane], 0);
++        end
++      end
++
++      wait_settled(mb + 4);
++      check_counters("bursts across FEC_DETECT changes", crc0, fixed0, failed0, crc_planned, fixed_planned, failed_planned);
++      check_exact("FEC_DETECT changed while released");
++      check_model(CTRL_ADDR);
++      read_status(status);
++      expect_value("STATUS after FEC_DETECT changes", status & 32'h0007_0FFF, 32'h0007_0FFF);
++      expect_value("release drops after FEC_DETECT changes", drops - previous, 0);
++    endtask
++
 +    // Run a second test on the link that the first one left
 +    task run_next(string name);
 +      test = name;
 +      note("next test, on the same link");
 +      case (name)
 +        "fec_detect":        test_fec_detect();
++        "fec_detect_change": test_fec_detect_change();
 +        default:             fail($sformatf("no test named %s to follow", name));
 +      endcase
 +    endtask
@@ -353,11 +477,12 @@ index a55f2b7..1d20948 100644
        reset_all();
        case (test)
          "workload":   test_workload();
-@@ -2215,8 +2374,11 @@ package jrx_tb_pkg;
+@@ -2215,8 +2498,12 @@ package jrx_tb_pkg;
          "sysref":     test_sysref();
          "regs":       test_regs();
          "random":     test_random();
 +        "fec_detect":        test_fec_detect();
++        "fec_detect_change": test_fec_detect_change();
          default:      fail($sformatf("no test named %s", test));
        endcase
 +      if ($value$plusargs("then=%s", next))
