@@ -210,3 +210,93 @@ The documents do not state the time from a lane's enable or a slip to block
 lock, because the first candidate, the pause after a slip and the pipeline
 are not given. The wrap of the slip position is therefore caught through the
 data of a lane that crosses it, not through its lock time.
+
+Detect-only mode
+----------------
+
+Release 1.1 adds ``CTRL.FEC_DETECT`` as an ECO, so the testbench for it is a
+patch, ``eco/fec_detect_bench.patch``, which ``make eco-sources`` applies to
+the copy of the frozen sources together with the RTL patch. You run the ECO's
+testbench with:
+
+.. code-block:: sh
+
+   make eco-sources
+   signoff run signoff/jrx_top_eco.toml --only design,bench --out build/signoff/eco-bench
+
+The patch gives the reference model a read of a multiblock with one detect
+bit for each word. The verdict and the located burst do not depend on the bit,
+and only the words read with the bit at 0 are corrected. A wrong line bit that
+stays in a word shows in three descrambled bits, at its own place and 39 and
+58 bits later (Indialite-JRX interface, Registers). The register model reads
+back bit 4 of CTRL. For the multiblocks that the two tests below plan, the
+sample checker compares every sample with the value the model predicts,
+flips included, instead of skipping the words that a burst spoils. The model's
+self-test checks the detect read and the spread of a wrong bit. You run it on
+the patched copy (``build/eco/src/model/jrx_ref_pkg.sv`` and
+``build/eco/src/tb/jrx_ref_selftest.sv``) in the simulator given in the Tools
+document.
+
+===================== ==============================================================
+Test                  What it checks
+===================== ==============================================================
+``fec_detect``        eight correctable bursts on each lane with ``FEC_DETECT`` at 1
+                      (at word starts, across word and multiblock edges, at random
+                      places), every word of their multiblocks bit for bit with the
+                      bursts left in, ``FEC_CORRECTED`` and ``FEC_FAILED`` with a
+                      burst in the parity and an uncorrectable multiblock, CTRL read
+                      back and the release held, then the same bursts with the bit
+                      at 0, all corrected
+``fec_detect_change`` eight writes of ``FEC_DETECT`` while released, alternately 0 to
+                      1 and 1 to 0, each at a planned core cycle, the first word of
+                      each lane in the new mode, the counters after each write and
+                      the release held
+===================== ==============================================================
+
+A word takes the new mode when its read address is registered in the core
+cycle that starts at the write edge or later, which is when its read reaches
+the SRAM at the first core_clk edge after the edge at which ``s_axi_bvalid``
+rises (Indialite-JRX interface, Requests that meet, and Indialite-JRX
+specification, Read side and gearbox). The test derives each word's read cycle
+from the latency of the release. Word 0 of an extended multiblock is read 4
+cycles before its first sample leaves, and words 3g, 3g + 1 and 3g + 2 follow
+in cycles 8g, 8g + 2 (8g + 3 on lanes 1 and 3) and 8g + 5. The writes act 0, 2,
+4 and 6 cycles after the first read of a group, in both directions, so that
+the first word in the new mode and the last word in the old one are each read
+in the cycle next to the write edge in some trial. Each lane gets a burst
+across the boundary or in the word on either side of it. A burst across it is
+corrected in the word read with the bit at 0 only, and both words are
+predicted exactly.
+
+The sign-off command allows twelve runs, and the ECO's testbench already has
+twelve. The two tests therefore follow ``reset_lane`` and ``reset_cfg`` on the
+link that those runs leave released, as ``+test=reset_lane +then=fec_detect``
+and ``+test=reset_cfg +then=fec_detect_change``. The first part of each run
+prints the same lines as the run alone. Either test also runs alone, for
+example with ``+test=fec_detect``.
+
+In the run ``build/signoff/eco-bench`` of this patch (signoff 1.6d, 4 jobs),
+the design check passed 14 of 14 items and the testbench 20 of 20, with all
+twelve runs passing. The two runs above took 0.12 and 0.20 CPU seconds.
+
+Each check was seen to fail on a scratch copy of the patched RTL with one
+fault:
+
+=========================================== ===================== ==========================================
+Fault                                       Runs that failed      First failure
+=========================================== ===================== ==========================================
+record flags not gated by ``FEC_DETECT``    both                  ``sample I(1280) ... got 0xcd16,
+                                                                  expected 0x3296``
+mode applied one core cycle late            ``fec_detect_change`` first word in the new mode (I(48), word 6)
+mode applied at the SRAM read edge          ``fec_detect_change`` last word in the old mode on lane 1
+                                                                  (I(135), word 16)
+CTRL bit 4 not read back                    ``regs``, both        ``0x004 reads 0x0000010f, expected
+                                                                  0x0000011f``
+corrected events of lane 0 gated by the bit both                  ``FEC_CORRECTED0 after FEC_DETECT 0 to 1:
+                                                                  got 0x2, expected 0x1``
+a write that changes the bit drops the link both                  ``release dropped while it must hold``
+=========================================== ===================== ==========================================
+
+The netlist simulations (gatesim), coverage and mutants were not run on the
+ECO, because its synthesized and routed netlists were not built here. The
+testbench reaches the design only through its ports.
