@@ -37,9 +37,13 @@ ci-rules-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top -j $(SIGNOFF_JOBS)
 
 # Reference model and burst locator, each in its own testbench
+# The self-tests print their verdict, and the simulator's exit status alone
+# does not carry it, so the verdict line is required too
 ci-model:
 	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
-	$(call simulate,jrx_ref_selftest,model/jrx_ref_pkg.sv tb/jrx_ref_selftest.sv)
+	@mkdir -p $(CI_FOLDER)
+	$(call simulate,jrx_ref_selftest,model/jrx_ref_pkg.sv tb/jrx_ref_selftest.sv) | tee $(CI_FOLDER)/model_selftest.out
+	@grep -q "^BENCH PASS" $(CI_FOLDER)/model_selftest.out || { echo "ci: the model's self-test did not pass"; exit 1; }
 
 ci-locator:
 	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
