@@ -331,3 +331,112 @@ arrangement. Runs 009 to 012 are described in ``runs/``.
      - moderate
      - Those three rows are left out.
      - Run 010 and the grid check of run 012.
+
+Release 1.1 review
+------------------
+
+The FEC detect-only mode of release 1.1 changes the design after release, so
+its text in the interface and the specification and the ECO plan (the ECO
+document, Plan) were reviewed before the ECO ran, from the requirements and
+those texts alone, by a reviewer with no part in them. The review worked the
+change of the bit while released, the bit's paths to the four read sides at
+SS and FF, scan and reset through them. It found no fault in the edge at which
+a write takes effect, in the one-cycle timing (about 865 ps available against
+about 680 ps estimated at SS, and several cells of hold margin at FF), in the
+scan stitch or in the resets. Run 016 is the ECO's first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Only the RTL patch existed. The release 1.0 ``regs`` run reads CTRL
+       with bit 4 masked to 0 and fails on release 1.1, and no test sets the
+       bit in traffic.
+     - serious
+     - The model and testbench patch: CTRL reads back bit 4, and two tests
+       check bursts left in the samples and a change of the bit while
+       released.
+     - Bench of the ECO configuration, runs ``fec_detect`` and
+       ``fec_detect_change``, run 016.
+   * - E2
+     - The write edge was given as the edge at which ``s_axi_bvalid`` rises.
+       A write whose response follows one held with ``s_axi_bready`` at 1 is
+       written with ``s_axi_bvalid`` staying 1.
+     - moderate
+     - The interface gives the edge at which the write's response becomes
+       valid, in the CTRL text and under "Requests that meet".
+     - Wording only. The testbench answers every response at once, so the
+       held case is not run.
+   * - E3
+     - Only word 0's read edge was stated. Lanes 0 and 2 and lanes 1 and 3
+       read a word of the same index up to one cycle apart, so one write can
+       switch them one word apart.
+     - moderate
+     - The interface gives each lane's read edges and the output delay after
+       them, and says that the lane pairs can switch one word apart.
+     - ``fec_detect_change`` checks the first word in the new mode of every
+       lane, run 016.
+   * - E4
+     - Release 1.0 ignored writes to CTRL bit 4, and its own testbench wrote
+       1 there. Software for 1.0 that writes 1 now turns correction off.
+     - moderate
+     - The interface asks for unlisted bits to be written as 0 and states the
+       change, and the release notes repeat it.
+     - Release notes, release 1.1.
+   * - E5
+     - The specification placed the register at x = 130 um and the flags at
+       35, 75, 125 and 165 um. The plan and the layout have 100.5 um and
+       38.6, 75.0, 121.5 and 158.0 um.
+     - minor
+     - The specification takes the plan's places.
+     - Places of run 016 in the ECO's record.
+   * - E6
+     - The plan gave no [frozen] start or exceptions. The new register is a
+       new sink of a cfg_clk leaf.
+     - moderate
+     - The ECO configuration keeps ports, pins, pin order, outline,
+       placement and clock tree from release 1.0's routed top, with the new
+       register as the one exception.
+     - Frozen check, run 016.
+   * - E7
+     - The plan named the next-state gate's A2 and B2 as write enable and
+       inverse, the wrong way round. Wired so, a RELEASE write would set the
+       bit.
+     - minor
+     - The plan names the pins as the ``LANE_EN`` gate takes them, and the
+       ECO script copies them pin for pin.
+     - Equivalence with the resynthesized netlist and the ``regs`` run,
+       run 016.
+   * - E8
+     - The plan named the record flags without their ``$_DFF_PN0_`` suffix,
+       so a check by name would stop.
+     - minor
+     - The plan and the script use the full names, and the script checks
+       every named pin and its cell.
+     - ECO script log, run 016.
+   * - E9
+     - The descrambler history is not reloaded at a change, so after a
+       change from 1 to 0 the first corrected words show the previous
+       word's wrong bits 39 and 58 bits later.
+     - minor
+     - The interface states it.
+     - ``fec_detect_change`` predicts every word around each change from the
+       model, run 016.
+   * - E10
+     - Chain 3 grows from 70 to 71 flops, with an odd number of inversions,
+       and the plan did not say so.
+     - minor
+     - The ECO document gives the new chain.
+     - Scan shift check on the ECO layout, run 016.
+   * - E11
+     - ``FEC_DETECT`` shares byte 0 with ``LANE_EN``. A write of 0x10 alone
+       clears every lane enable and drops the release.
+     - minor
+     - The interface asks for a read, modify and write of byte 0.
+     - The tests write the byte with the lane enables kept.

@@ -29,7 +29,12 @@ Target                    What it does
 ========================= ==================================================================
 
 The ECO's sign-off configuration is ``signoff/jrx_top_eco.toml``, named
-``jrx_top-eco``, which includes the locked limits of the top.
+``jrx_top-eco``, which includes the locked limits of the top. Its [frozen]
+table starts from release 1.0's routed top (``build/jrx_top/6_final.def``) and
+keeps ports, pins, pin order, outline, placement and clock tree. The new
+register is the one exception, as a new sink of a cfg_clk leaf. The check
+compares logic cells only, so the fill taken out and put back is not
+counted.
 
 Plan
 ----
@@ -69,6 +74,10 @@ so none is removed. Fill and decap cells are taken out only where a new cell
 is placed, about 20 of them, and the gaps are filled again afterwards. No
 other cell moves or changes size.
 
+The new register lengthens the cfg_clk chain (chain 3) from 70 to 71 flops.
+Because every scan flop gives QN, the chain then has an odd number of
+inversions, so a pattern leaves it inverted after 71 shifts.
+
 The new register is placed centrally, beside the read-back logic, so that its
 output reaches the four read sides over at most about 65 um in x. That is the
 path timed in one core_clk cycle. The long wires of the change, from the
@@ -88,14 +97,16 @@ new register SI                           the former SI net of ``read_low[4]``, 
                                           ahead of ``read_low[4]``
 ``read_low[4]`` SI                        new register QN
 next-state gate A1, B1                    the reset term of the ``LANE_EN`` next-state gates
-next-state gate A2, B2                    the CTRL byte 0 write enable and its inverse,
-                                          as the ``LANE_EN`` gates take them
+next-state gate A2, B2                    the inverse of the CTRL byte 0 write enable (A2)
+                                          and the write enable (B2), pin for pin as the
+                                          ``LANE_EN`` gates take them
 next-state gate A3, B3                    the bit's value, and ``write_data[4]``
 read gate                                 the CTRL read select and the bit's value, ORed into
                                           pin B2 of the read value gate of ``read_low[4]``
-record gate K0, K1                        the QN of ``u_readK/u_record_sync/stage2[0]`` and
-                                          ``[1]``, and the bit's value; its output takes the
-                                          flag's former load
+record gate K0, K1                        the QN of
+                                          ``u_readK/u_record_sync/stage2[0]$_DFF_PN0_`` and
+                                          ``stage2[1]$_DFF_PN0_``, and the bit's value; its
+                                          output takes the flag's former load
 ========================================= ====================================================
 
 Nets rerouted

@@ -192,14 +192,29 @@ CTRL
   at 0, but the samples carry the received bits, so that you can measure a
   lane's raw error rate. Each wrong bit then shows in three bits of the
   descrambled stream (at its own position and 39 and 58 bits later on the
-  line). The bit acts on the read sides directly, also while the link is
-  released, and the link stays released. A word whose read reaches the SRAM
-  at the first core_clk edge after the edge that writes CTRL, or later, is read
-  in the new mode, and every earlier word in the old one. The write edge is
-  the cfg_clk edge at which ``s_axi_bvalid`` rises. A burst whose head and tail
-  lie in two words read on either side of that edge is corrected in one of the
+  line). The descrambler runs on the stream as read, corrected or not, and
+  keeps its history across a change of the bit. After a change from 1 to 0 the
+  first corrected words can therefore still show the last uncorrected word's
+  wrong bits at those later positions.
+
+  The bit acts on the read sides directly, also while the link is released.
+  A word whose read reaches the SRAM at the first core_clk edge after the CTRL
+  write edge, or later, is read in the new mode, and every earlier word in the
+  old one. The write edge is the cfg_clk edge at which the write's response
+  becomes valid (``s_axi_bvalid`` rises, or stays 1 because ``s_axi_bready`` was
+  1). Each lane reads its words on its own schedule (see Link control), so the
+  lanes 0 and 2 and the lanes 1 and 3 can switch one word apart, and an output
+  cycle can then carry samples of both modes. A burst whose head and tail lie
+  in two words read on either side of the change is corrected in one of the
   two words only. In CRC-12 mode the bit has no effect, because the lanes set
-  no correction record. The reset value 0 gives the behaviour of release 1.0.
+  no correction record.
+
+  ``FEC_DETECT`` shares byte 0 with ``LANE_EN``, so change it by a read, a
+  modify and a write of that byte. A write of 0x10 alone clears every
+  ``LANE_EN`` bit and drops the release. The reset value 0 gives the behaviour
+  of release 1.0 to software that writes bit 4 as 0. Release 1.0 ignored that
+  bit, so software written for it that writes a 1 there now turns correction
+  off.
 
 RELEASE
   ``OFFSET`` is the boundary count at which a released link reads word 0 of an
@@ -275,7 +290,10 @@ FEC        116 to 162     correction record seen before the word is read,
 ========== ============== ==============================================
 
 The word 0 read of a released link reaches the SRAM at the clock edge where
-the boundary counter changes to ``OFFSET`` + 3. ``ARRIVAL``\ K is taken 1 to 2
+the boundary counter changes to ``OFFSET`` + 3. Call that edge W0. Word 3g + i
+after it (i = 0, 1, 2) reaches the SRAM at edge W0 + 8g + 0, 2 or 5 in lanes 0
+and 2, and W0 + 8g + 0, 3 or 5 in lanes 1 and 3, and its first sample leaves
+the output register 3 edges later. ``ARRIVAL``\ K is taken 1 to 2
 core cycles after lane K writes word 0. The specification derives the windows
 and the lane skew that they support.
 
@@ -287,7 +305,9 @@ Case                                       Outcome
 ========================================== =====================================================
 Write address and write data apart         Accepted in either order, each as it comes. The
                                            register is written at the cfg_clk edge at which
-                                           ``s_axi_bvalid`` rises, once both are held.
+                                           the write's response becomes valid, once both are
+                                           held: ``s_axi_bvalid`` rises, or stays 1 because
+                                           ``s_axi_bready`` was 1.
 Write to RESYNC, COUNT_CLEAR or FLAGS      Acts in the core_clk cycle that starts at that
                                            edge. An event in the next core_clk cycle, the
                                            second of the cfg_clk cycle, counts after it.

@@ -435,16 +435,17 @@ Detect-only mode
 ~~~~~~~~~~~~~~~~
 
 ``FEC_DETECT`` is launched by a cfg_clk register in the register file, in the
-north band at about x = 130 um, and captured by the burst-mask registers of
-the four read sides, whose record flags lie at about x = 35, 75, 125 and
-165 um. Because cfg_clk is core_clk divided by 2 with coinciding rising
-edges, the path is synchronous and is timed from a cfg_clk edge to the next
-core_clk edge: 941.2 - 28.2 = 913 ps, about 870 ps after the 5% derate, for
-the register's clock-to-output, the buffered fan-out over up to about 130 um
-and the record-flag gate, mask logic and setup behind it. The mask logic
-after the record flag is the release 1.0 path. Hold is checked at the common
-edge, where the register's clock-to-output and the fan-out must exceed the
-hold time and the skew between the two trees (20.3 ps in run 012). The path
+north band at about (100, 69) um, and captured by the burst-mask registers of
+the four read sides, whose record flags lie at about x = 38.6, 75.0, 121.5 and
+158.0 um and y = 34 to 43 um. The longest branch is about 88 um. Because
+cfg_clk is core_clk divided by 2 with coinciding rising edges, the path is
+synchronous and is timed from a cfg_clk edge to the next core_clk edge:
+941.2 - 28.2 = 913 ps, about 870 ps after the 5% derate, for the register's
+clock-to-output, the buffered fan-out, the record-flag gate, and the mask
+logic and setup behind it. The mask logic after the record flag is the
+release 1.0 path. Hold is checked at the common edge, where the register's
+clock-to-output and the fan-out must exceed the hold time and the skew
+between the two trees (20.3 ps at SS and 13.7 ps at FF in run 012). The path
 needs no exception.
 
 Read pipeline

@@ -101,17 +101,17 @@ set register {u_regs/fec_detect$_SDFFE_PP0P_}
 make_instance $register SDFHx1_ASAP7_75t_R
 make_net u_regs/fec_detect_n
 make_net fec_detect
-make_net u_regs/fec_detect_next
+make_net u_regs/fec_detect_d
 connect_pin $register_clock $register/CLK
 connect_pin $register_enable $register/SE
 connect_pin $chain_in $register/SI
-connect_pin u_regs/fec_detect_next $register/D
+connect_pin u_regs/fec_detect_d $register/D
 connect_pin u_regs/fec_detect_n $register/QN
 disconnect_pin $chain_in $neighbour/SI
 connect_pin u_regs/fec_detect_n $neighbour/SI
 lappend added $register
-lappend touched u_regs/fec_detect_n fec_detect u_regs/fec_detect_next
-set made_nets {u_regs/fec_detect_n fec_detect u_regs/fec_detect_next}
+lappend touched u_regs/fec_detect_n fec_detect u_regs/fec_detect_d
+set made_nets {u_regs/fec_detect_n fec_detect u_regs/fec_detect_d}
 
 make_instance u_regs/fec_detect_value INVx1_ASAP7_75t_R
 connect_pin u_regs/fec_detect_n u_regs/fec_detect_value/A
@@ -126,25 +126,25 @@ connect_pin fec_detect u_regs/fec_detect_next/A3
 connect_pin $reset_term u_regs/fec_detect_next/B1
 connect_pin $write_enable u_regs/fec_detect_next/B2
 connect_pin $write_data u_regs/fec_detect_next/B3
-connect_pin u_regs/fec_detect_next u_regs/fec_detect_next/Y
+connect_pin u_regs/fec_detect_d u_regs/fec_detect_next/Y
 lappend added u_regs/fec_detect_next
 
 # Add the bit to the CTRL read value of rdata bit 4
 make_instance u_regs/fec_detect_read AND2x2_ASAP7_75t_R
 make_instance u_regs/fec_detect_read_value OR2x2_ASAP7_75t_R
-make_net u_regs/fec_detect_read
-make_net u_regs/fec_detect_read_value
+make_net u_regs/fec_detect_read_term
+make_net u_regs/read_value_4
 connect_pin $read_select u_regs/fec_detect_read/A
 connect_pin fec_detect u_regs/fec_detect_read/B
-connect_pin u_regs/fec_detect_read u_regs/fec_detect_read/Y
+connect_pin u_regs/fec_detect_read_term u_regs/fec_detect_read/Y
 disconnect_pin $read_value $read_gate/B2
 connect_pin $read_value u_regs/fec_detect_read_value/A
-connect_pin u_regs/fec_detect_read u_regs/fec_detect_read_value/B
-connect_pin u_regs/fec_detect_read_value u_regs/fec_detect_read_value/Y
-connect_pin u_regs/fec_detect_read_value $read_gate/B2
+connect_pin u_regs/fec_detect_read_term u_regs/fec_detect_read_value/B
+connect_pin u_regs/read_value_4 u_regs/fec_detect_read_value/Y
+connect_pin u_regs/read_value_4 $read_gate/B2
 lappend added u_regs/fec_detect_read u_regs/fec_detect_read_value
-lappend touched u_regs/fec_detect_read u_regs/fec_detect_read_value
-lappend made_nets u_regs/fec_detect_read u_regs/fec_detect_read_value
+lappend touched u_regs/fec_detect_read_term u_regs/read_value_4
+lappend made_nets u_regs/fec_detect_read_term u_regs/read_value_4
 
 # Gate each read side's synchronized record flags with the bit. The flag
 # registers hold QN, so the gate is an OR that forces the inverted flag to 1.
@@ -153,16 +153,17 @@ foreach side {0 1 2 3} {
     set flag_net [pin_net "u_read$side/u_record_sync/stage2\[$half\]\$_DFF_PN0_/QN" DFFASRHQN*]
     set flag_load [lindex [net_loads $flag_net 1] 0]
     set gate u_read$side/fec_detect_record$half
+    set gated u_read$side/record_flag${half}_n
     make_instance $gate OR2x2_ASAP7_75t_R
-    make_net $gate
+    make_net $gated
     disconnect_pin $flag_net $flag_load
     connect_pin $flag_net $gate/A
     connect_pin fec_detect $gate/B
-    connect_pin $gate $gate/Y
-    connect_pin $gate $flag_load
+    connect_pin $gated $gate/Y
+    connect_pin $gated $flag_load
     lappend added $gate
-    lappend touched $flag_net $gate
-    lappend made_nets $gate
+    lappend touched $flag_net $gated
+    lappend made_nets $gated
   }
 }
 puts "eco: [llength $added] cells made"

@@ -19,13 +19,13 @@ synth = "$build/1_synth.v"
 def = "$build/7_eco.def"
 gds = "$build/7_eco.gds"
 
-# Everything but the new register, its gates and the fill under them stays as
-# release 1.0 placed, clocked and pinned it
+# Everything but the new register and its gates stays as release 1.0
+# placed, clocked and pinned it. Fill and decap cells are not compared.
 [frozen]
 start = "$release/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs/fec_detect$_SDFFE_PP0P_", "FILLER*", "DECAP*", "ECO_FILL_*"]
-reason = "the new FEC_DETECT register is a new sink of the cfg_clk tree, and the fill and decap cells under each new cell are taken out and the gaps filled again"
+except = ["u_regs/fec_detect$_SDFFE_PP0P_"]
+reason = "the new FEC_DETECT register is a new sink of the cfg_clk tree"
 
 # Targets of the ECO, set before its first run
 [[goal]]
