@@ -28,7 +28,7 @@ check_spef     = $(if $(call check_exported,$(1)),$(call check_export,$(1)).spef
 $(foreach level,$(LANE) $(TOP),\
   $(eval CHECK_DB_$(level) ?= $(BUILD)/$(level)/$(if $(call check_routed,$(level)),6_final,3_place).odb)\
   $(eval CHECK_NETLIST_$(level) ?= $(if $(call check_exported,$(level)),$(call check_export,$(level)).v,\
-    $(dir $(CHECK_DB_$(level)))6_final.v))\
+    $(dir $(CHECK_DB_$(level)))$(call check_stage,$(level)).v))\
   $(eval CHECK_SYNTH_$(level) ?= $(BUILD)/$(level)/1_synth.v)\
   $(eval CHECK_RECORD_$(level) ?= $(BUILD)/$(level)/reports/2_floorplan.txt)\
   $(foreach corner,slow fast typical,\
