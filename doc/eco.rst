@@ -151,3 +151,12 @@ nets rerouted      33      up to 100
 
 Every limit of the top still holds, with no new timing exception. The bit's
 paths from cfg_clk into core_clk are synchronous and timed as such.
+
+Result
+------
+
+Run 016 gives the ECO against its plan. The script made the 13 cells as
+planned, and repair added 7 buffers on the bit's net, one more than the plan
+allowed. The frozen check counts 20 cells added, none removed, resized or
+moved, and 41 nets rerouted. The bit's paths meet setup by 308.5 ps at SS and
+hold by 22.6 ps at FF, and the top's worst slacks are those of release 1.0.

@@ -328,3 +328,14 @@ this table give the cause and the fix of each.
      -
      -
      -
+   * - 016 ECO
+     - jrx_top-eco
+     - SIGNOFF PASS, with --record
+     - +13.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 1,377.2
+     - 172.608 x 70.470
+     - 2.45

@@ -80,3 +80,12 @@ eco-check-own:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Picture of the ECO top
+.PHONY: eco-picture
+
+eco-picture: doc/pictures/$(TOP)_eco.png
+
+doc/pictures/$(TOP)_eco.png: $(ECO_BUILD)/$(TOP)/7_eco.def scripts/picture.tcl
+	$(call flow_env,$(TOP)) PICTURE=$@ PICTURE_DEF=$< \
+	  scripts/run_stage $(ECO_BUILD)/$(TOP)/logs/picture.log $(PICTURE_RUN) scripts/picture.tcl
