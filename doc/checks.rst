@@ -33,7 +33,16 @@ Target                  What it does
 ``views-check``         the hand-off views of each level and mode, timed at SS and FF
 ``capture-doc``         the capture budget page from the committed per-bit tables
 ``signoff``             both levels built and signed off, then every check above
+``eco-check-own``       every check of ``check-own`` and ``views-check`` on the release
+                        1.1 ECO top, each as ``eco-`` and the check's target
 ======================= =================================================================
+
+The ``eco-`` targets run the same checks on the ECO top
+(``build/eco/jrx_top/7_eco``), with the patched RTL and testbench copy for the
+reset states and scan shift. The partition is release 1.0's, so a check that
+takes one level at a time judges the ECO top alone, and the starting
+utilization and aspect are those of release 1.0's floorplan, which the ECO
+keeps.
 
 ``check-own`` ends with a line such as ``5 passed, 2 failed``. A full run
 takes under a minute on 4 threads. Each corner is timed in a session of its
@@ -255,8 +264,9 @@ Signing off both levels
 -----------------------
 
 ``make signoff`` takes both levels from the RTL to GDS and builds the top's
-hand-off views, runs the sign-off command on the partition and then on the
-top, and then runs every check of ``check-own`` and ``views-check``. It ends
+hand-off views, runs the release 1.1 ECO and builds its views, runs the
+sign-off command on the partition, the top and the ECO top, and then runs
+every check of ``check-own`` and ``views-check`` on both tops. It ends
 with one line for each step, with PASS or FAIL and the step's key figure, and
 exits with 1 if any line says FAIL.
 
@@ -266,13 +276,16 @@ exits with 1 if any line says FAIL.
 
 The steps run in this order:
 
-#. The build: ``lane-gds``, ``lane-views`` and ``top-gds``. The flow's
-   stamps redo every stage whose inputs changed, so the layouts always match
-   the checkout. You run ``make clean signoff`` to build from nothing.
-#. ``signoff run signoff/jrx_lane.toml`` and then ``signoff/jrx_top.toml``,
-   each with ``--out build/signoff/full/LEVEL``. The top's levels check
-   finds the partition's run in the folder beside its own.
-#. The own checks, each as its make target.
+#. The build: ``lane-gds``, ``lane-views``, ``top-gds``, ``top-views`` and
+   ``eco-views``, which runs the release 1.1 ECO on the rebuilt top first. The
+   flow's stamps redo every stage whose inputs changed, so the layouts always
+   match the checkout. You run ``make clean signoff`` to build from nothing.
+#. ``signoff run`` on ``signoff/jrx_lane.toml``, ``signoff/jrx_top.toml`` and
+   ``signoff/jrx_top_eco.toml``, each with ``--out build/signoff/full/NAME``.
+   The tops' levels checks find the partition's run in the folder beside
+   their own.
+#. The own checks, each as its make target, on the release 1.0 levels and
+   then on the ECO top.
 
 Every step runs even when one before it has failed, and the summary is
 printed at the end. Only a failed build stops the rest, because the sign-off

@@ -219,6 +219,18 @@ no clock uncertainty. At the tables' first index, bit 0 of lane 0 needs
 14.6 ps at FF (views of the run 012 layouts). You check the SerDes interface
 against these tables.
 
+Release 1.1 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the top alone. ``make eco-views`` writes the ECO top's
+views into ``build/eco/jrx_top/views/``, under the same names as above, and
+those are the top views that you reload for release 1.1. The partition's
+views are release 1.0's and do not change. The top's ports, pins, outline
+and supply pins are release 1.0's too (the frozen check of run 016), so a
+floorplan that holds release 1.0 takes release 1.1 unchanged. The netlist
+gains the ``FEC_DETECT`` register on chain 3, which grows from 70 to 71
+flops.
+
 Constraints
 ~~~~~~~~~~~
 

@@ -301,9 +301,14 @@ and ``+test=reset_cfg +then=fec_detect_change``. The first part of each run
 prints the same lines as the run alone. Either test also runs alone, for
 example with ``+test=fec_detect``.
 
-In the run ``build/signoff/eco-bench`` of this patch (signoff 1.6d, 4 jobs),
+In the first run of this patch (signoff 1.6d, 4 jobs, ``--only design,bench``),
 the design check passed 14 of 14 items and the testbench 20 of 20, with all
-twelve runs passing. The two runs above took 0.12 and 0.20 CPU seconds.
+twelve runs passing. The two runs above took 0.12 and 0.20 CPU seconds. The
+ECO's whole sign-off (run 016) passed the testbench with 20 of 20 items, the
+netlist simulations of the ECO layout with 24 of 24, coverage at 100% of
+lines and 99.3% of branches, and mutants with 29 of 30 over all modules and
+20 of 20 in control logic, all on the patched RTL. The one survivor is the
+syndrome mutant of ``u_lane2`` listed below.
 
 Each check was seen to fail on a scratch copy of the patched RTL with one
 fault:
@@ -323,6 +328,9 @@ corrected events of lane 0 gated by the bit both                  ``FEC_CORRECTE
 a write that changes the bit drops the link both                  ``release dropped while it must hold``
 =========================================== ===================== ==========================================
 
-The netlist simulations (gatesim), coverage and mutants were not run on the
-ECO, because its synthesized and routed netlists were not built here. The
-testbench reaches the design only through its ports.
+The testbench reaches the design only through its ports. In both tests the
+release latency puts the first read of every group of three words on an even
+cycle, so a write whose edge falls exactly on the read of the second word of
+lane 1 or 3 (cycle 3 of the group) is not run. Two cases are not tested: a
+cfg reset while the bit is 1, and the bit in CRC-12 mode, where it has no
+effect.
