@@ -23,9 +23,11 @@ Target                    What it does
 ``make eco-sources``      copies ``rtl/``, ``model/`` and ``tb/`` to ``build/eco/src`` and
                           applies the patches
 ``make eco-synth``        synthesizes the patched copy into ``build/eco/jrx_top/1_synth.v``
-``make eco-layout``            runs the ECO script on ``build/jrx_top/6_final.odb`` and writes
+``make eco-layout``       runs the ECO script on ``build/jrx_top/6_final.odb`` and writes
                           ``build/eco/jrx_top/7_eco`` (database, DEF, netlist, SPEF, GDS)
 ``make eco-views``        writes the ECO top's hand-off views to ``build/eco/jrx_top/views``
+``make eco-check-own``    the own checks and views-check on the ECO top
+``make eco-picture``      the ECO top's picture, ``doc/pictures/jrx_top_eco.png``
 ========================= ==================================================================
 
 The ECO's sign-off configuration is ``signoff/jrx_top_eco.toml``, named

@@ -74,8 +74,8 @@ path against 913 ps less setup.
 Before and after
 ----------------
 
-The top's worst slacks did not move beyond a few tenths of a picosecond.
-Before is release 1.0's top in the same sign-off version, after is run 016:
+The top's worst slacks moved by a tenth of a picosecond at most. Before is
+release 1.0's top as run 017 signed it off, after is the ECO top of run 016:
 
 ============================ ============== ==============
 Figure                       Release 1.0    ECO, run 016
