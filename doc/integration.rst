@@ -277,18 +277,20 @@ It exits with 2 when it cannot read an input.
 The reference register is chosen among the registers loaded together, so it
 depends on the corners in the session. The final report loads SS and FF at
 once and times the flow's constraints against a register near the mean of
-both. The views, like sign-off, are written one corner at a time. On the
-current layout this moves the partition's worst setup at SS from 229.8 ps
-(both corners) to 220.6 ps (SS alone), on its status outputs. views-check
+both. The views, like sign-off, are written one corner at a time. On an
+earlier layout (the partition of run 006) this moved the partition's worst
+setup at SS from 229.8 ps (both corners) to 220.6 ps (SS alone), on its status
+outputs. These figures were not measured again on the layouts of run 012. views-check
 therefore resolves the flow's constraints with both corners loaded, as the
 final report does. Every figure then agrees within 0.1 ps.
 
 Sign-off picks its reference register with its own timer, which can choose
-another register near the mean. Its figures agree with the views' within
-2 ps, except the partition's functional setup at SS (sign-off 241.3 ps,
-views 220.6 ps) and the top's shift-mode setup on the ``path delay`` group
-(sign-off 119.7 ps at SS and 400.6 ps at FF, views 113.5 ps and 382.4 ps).
-Both views' figures are the lower ones.
+another register near the mean. On those earlier layouts (runs 006 and 008)
+its figures agreed with the views' within 2 ps, except the partition's
+functional setup at SS (sign-off 241.3 ps, views 220.6 ps) and the top's
+shift-mode setup on the ``path delay`` group (sign-off 119.7 ps at SS and
+400.6 ps at FF, views 113.5 ps and 382.4 ps). Both views' figures were the
+lower ones.
 
 Scan
 ----

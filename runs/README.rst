@@ -334,7 +334,73 @@ this table give the cause and the fix of each.
      - +13.1
      - 0
      - +10.3
+     -
      - 0
+     - 1,377.2
+     - 172.608 x 70.470
+     - 2.45
+   * - 017 release 1.1 make signoff
+     - jrx_lane
+     - SIGNOFF PASS, clean checkout of feccdad
+     - +252.5
+     - 0
+     - +8.4
+     -
+     - 0
+     - 1,161.2
+     - 32.400 x 60.480
+     - 0.54
+   * - 017 release 1.1 make signoff
+     - jrx_top
+     - SIGNOFF PASS, clean checkout of feccdad
+     - +13.2
+     - 0
+     - +10.2
+     -
+     - 0
+     - 1,375.3
+     - 172.608 x 70.470
+     - 2.45
+   * - 017 release 1.1 make signoff
+     - jrx_top-eco
+     - SIGNOFF PASS, clean checkout of feccdad
+     - +13.1
+     - 0
+     - +10.3
+     -
+     - 0
+     - 1,377.2
+     - 172.608 x 70.470
+     - 2.45
+   * - 018 release 1.1 bars
+     - jrx_lane
+     - SIGNOFF PASS with --release
+     - +252.5
+     - 0
+     - +8.4
+     -
+     - 0
+     - 1,161.2
+     - 32.400 x 60.480
+     - 0.54
+   * - 018 release 1.1 bars
+     - jrx_top
+     - SIGNOFF PASS with --release
+     - +13.2
+     - 0
+     - +10.2
+     -
+     - 0
+     - 1,375.3
+     - 172.608 x 70.470
+     - 2.45
+   * - 018 release 1.1 bars
+     - jrx_top-eco
+     - SIGNOFF PASS with --release
+     - +13.1
+     - 0
+     - +10.3
+     -
      - 0
      - 1,377.2
      - 172.608 x 70.470
