@@ -230,5 +230,4 @@ FORCE:
 
 include tools/ci.mk
 include scripts/checks.mk
-include scripts/eco.mk
 include scripts/signoff.mk

@@ -24,6 +24,7 @@ module jrx_axi_regs (
 
   output logic [3:0]        lane_enable,
   output logic              fec_mode,
+  output logic              fec_detect,
   output logic              sysref_edge,
   output logic [8:0]        offset,
   output logic              resync_request,
@@ -120,12 +121,14 @@ module jrx_axi_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_enable <= 4'd0;
+      fec_detect  <= 1'b0;
       fec_mode    <= 1'b0;
       sysref_edge <= 1'b0;
       offset      <= 9'd0;
     end else if (write_fire) begin
       if (write_address == CTRL_ADDRESS[11:2] && write_strobe[0]) begin
         lane_enable <= write_data[3:0];
+        fec_detect  <= write_data[4];
       end
       if (write_address == CTRL_ADDRESS[11:2] && write_strobe[1]) begin
         fec_mode    <= write_data[8];
@@ -163,7 +166,7 @@ module jrx_axi_regs (
     read_value = 32'd0;
     case (read_address)
       12'h000: read_value = ID_VALUE;
-      12'h004: read_value = {19'd0, sysref_edge, 3'd0, fec_mode, 4'd0, lane_enable};
+      12'h004: read_value = {19'd0, sysref_edge, 3'd0, fec_mode, 3'd0, fec_detect, lane_enable};
       12'h008: read_value = {23'd0, offset};
       12'h010: read_value = {13'd0, released, armed, aligned, 4'd0, mb_lock, block_lock, lane_up};
       12'h014: read_value = {24'd0, lane_drop_flag, 2'd0, window_flag, sysref_phase_flag};

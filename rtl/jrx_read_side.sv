@@ -7,6 +7,7 @@ module jrx_read_side #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        released,
+  input  logic        fec_detect,
   input  logic [1:0]  corr_valid,
   input  logic [9:0]  corr_word,
   input  logic [11:0] corr_bit,
@@ -103,10 +104,11 @@ module jrx_read_side #(
   );
 
   // Pick the record of the half being read
+  // In detect-only mode no record is taken, so no bit is flipped.
   // The record fields cross without synchronizers because the lane holds
   // them while the synchronized flag of their half is 1.
   assign half          = ram_address[5];
-  assign record_held   = record_valid[half];
+  assign record_held   = record_valid[half] & ~fec_detect;
   assign burst_word    = half ? corr_word[9:5] : corr_word[4:0];
   assign burst_bit     = half ? corr_bit[11:6] : corr_bit[5:0];
   assign burst_pattern = half ? corr_pattern[17:9] : corr_pattern[8:0];

@@ -82,6 +82,7 @@ module jrx_top (
 
   logic [3:0]       lane_enable;
   logic             fec_mode;
+  logic             fec_detect;
   logic             sysref_edge_select;
   logic [8:0]       offset;
   logic             resync_request;
@@ -162,6 +163,7 @@ module jrx_top (
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .released     (released),
+    .fec_detect   (fec_detect),
     .corr_valid   (corr_valid[0]),
     .corr_word    (corr_word[0]),
     .corr_bit     (corr_bit[0]),
@@ -242,6 +244,7 @@ module jrx_top (
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .released     (released),
+    .fec_detect   (fec_detect),
     .corr_valid   (corr_valid[1]),
     .corr_word    (corr_word[1]),
     .corr_bit     (corr_bit[1]),
@@ -322,6 +325,7 @@ module jrx_top (
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .released     (released),
+    .fec_detect   (fec_detect),
     .corr_valid   (corr_valid[2]),
     .corr_word    (corr_word[2]),
     .corr_bit     (corr_bit[2]),
@@ -402,6 +406,7 @@ module jrx_top (
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .released     (released),
+    .fec_detect   (fec_detect),
     .corr_valid   (corr_valid[3]),
     .corr_word    (corr_word[3]),
     .corr_bit     (corr_bit[3]),
@@ -504,6 +509,7 @@ module jrx_top (
     .s_axi_rready        (s_axi_rready),
     .lane_enable         (lane_enable),
     .fec_mode            (fec_mode),
+    .fec_detect          (fec_detect),
     .sysref_edge         (sysref_edge_select),
     .offset              (offset),
     .resync_request      (resync_request),

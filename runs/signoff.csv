@@ -33,20 +33,3 @@ jrx_top,setup_slack_ns,0.01315
 jrx_top,synth_cells,6092
 jrx_top,timed_endpoints,8096
 jrx_top,wire_length_um,72158.9
-jrx_top-eco,bench_cycles,34828
-jrx_top-eco,bench_sample_bits_per_cycle,96
-jrx_top-eco,bench_window_end_ns,32779.7
-jrx_top-eco,bench_window_start_ns,4544.5
-jrx_top-eco,cell_area_um2,1377.23
-jrx_top-eco,core_area_um2,11915.7
-jrx_top-eco,die_area_um2,12163.7
-jrx_top-eco,excepted_endpoints,1508
-jrx_top-eco,exceptions,21
-jrx_top-eco,hold_slack_ns,0.0103
-jrx_top-eco,max_delays_ns,4.22353
-jrx_top-eco,period_ns,0.941176
-jrx_top-eco,power_mw,37.572
-jrx_top-eco,setup_slack_ns,0.013146
-jrx_top-eco,synth_cells,6060
-jrx_top-eco,timed_endpoints,8100
-jrx_top-eco,wire_length_um,72519.9

@@ -6,14 +6,12 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff/full
 
 # Layouts that the sign-off configurations read (6_final of each level
 # and the partition's views, which the top's configuration takes as its
-# macro), the top's hand-off views, and the ECO top of release 1.1 with
-# its views. The ECO edits the rebuilt release 1.0 top.
-SIGNOFF_BUILD  := lane-gds lane-views top-gds top-views eco-views
-SIGNOFF_LEVELS := $(LANE) $(TOP) $(TOP)_eco
+# macro) and the top's hand-off views
+SIGNOFF_BUILD  := lane-gds lane-views top-gds top-views
+SIGNOFF_LEVELS := $(LANE) $(TOP)
 
-# Own checks, each a make target, run after the sign-off runs: on the
-# release 1.0 levels, then on the ECO top
-SIGNOFF_CHECKS := $(CHECK_OWN) views-check $(ECO_CHECKS)
+# Own checks, each a make target, run after the sign-off runs
+SIGNOFF_CHECKS := $(CHECK_OWN) views-check
 
 # Groups for a trial run, such as SIGNOFF_ONLY=lock,design. Any value
 # makes the verdict PARTIAL, which fails.

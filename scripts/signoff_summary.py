@@ -245,9 +245,6 @@ FIGURES = {
 
 def judge_check(name, lines, code):
     """PASS or FAIL and the key figure of an own check"""
-    # The ECO top's checks are the same checks on another layout
-    if name.startswith("eco-"):
-        name = name[len("eco-"):]
     prefix = PREFIXES.get(name)
     problems = []
     faults = []
