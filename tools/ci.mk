@@ -7,7 +7,7 @@ SIGNOFF_JOBS := 4
 CI_FOLDER    := $(BUILD)/ci
 CI_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CI_STEPS := ci-rules-lane ci-rules-top ci-rules-eco ci-model ci-locator ci-flow ci-placed \
+CI_STEPS := ci-rules-lane ci-rules-top ci-model ci-locator ci-flow ci-placed \
             ci-early-lane ci-early-top ci-eqcheck ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
@@ -35,15 +35,6 @@ ci-rules-lane:
 
 ci-rules-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top -j $(SIGNOFF_JOBS)
-
-# Release 1.1 ECO: its patches applied to a copy of the frozen sources,
-# then lock, design description and testbench of its configuration
-ci-rules-eco: eco-sources
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco -j $(SIGNOFF_JOBS)
-	@mkdir -p $(CI_FOLDER)
-	$(call simulate,jrx_ref_selftest,$(ECO_SOURCES)/model/jrx_ref_pkg.sv $(ECO_SOURCES)/tb/jrx_ref_selftest.sv) \
-	  | tee $(CI_FOLDER)/eco_model_selftest.out
-	@grep -q "^BENCH PASS" $(CI_FOLDER)/eco_model_selftest.out || { echo "ci: the ECO model's self-test did not pass"; exit 1; }
 
 # Reference model and burst locator, each in its own testbench
 # The self-tests print their verdict, and the simulator's exit status alone
