@@ -20,16 +20,16 @@ jrx_top,bench_cycles,34828
 jrx_top,bench_sample_bits_per_cycle,96
 jrx_top,bench_window_end_ns,32779.7
 jrx_top,bench_window_start_ns,4544.5
-jrx_top,cell_area_um2,1375.29
+jrx_top,cell_area_um2,1419.86
 jrx_top,core_area_um2,11915.7
 jrx_top,die_area_um2,12163.7
 jrx_top,excepted_endpoints,1508
 jrx_top,exceptions,21
-jrx_top,hold_slack_ns,0.010198
+jrx_top,hold_slack_ns,0.011948
 jrx_top,max_delays_ns,4.22353
 jrx_top,period_ns,0.941176
-jrx_top,power_mw,37.5702
-jrx_top,setup_slack_ns,0.01315
-jrx_top,synth_cells,6092
-jrx_top,timed_endpoints,8096
-jrx_top,wire_length_um,72158.9
+jrx_top,power_mw,37.7234
+jrx_top,setup_slack_ns,0.022618
+jrx_top,synth_cells,6060
+jrx_top,timed_endpoints,8100
+jrx_top,wire_length_um,75953.6

@@ -57,3 +57,10 @@ signoff:
 signoff-summary:
 	@$(PYTHON) scripts/signoff_summary.py --folder $(SIGNOFF_OUT) \
 	  --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_CHECKS)
+
+# Power of both levels by unit, from the instance power of the last
+# sign-off runs in SIGNOFF_OUT
+.PHONY: power-units
+power-units:
+	$(PYTHON) scripts/power_units.py --level $(LANE) --out $(SIGNOFF_OUT)/$(LANE)
+	$(PYTHON) scripts/power_units.py --level $(TOP) --out $(SIGNOFF_OUT)/$(TOP) --lane-out $(SIGNOFF_OUT)/$(LANE)
