@@ -440,3 +440,67 @@ scan stitch or in the resets. Run 016 is the ECO's first run.
      - minor
      - The interface asks for a read, modify and write of byte 0.
      - The tests write the byte with the lane enables kept.
+
+Release 1.2 review
+------------------
+
+Release 1.2 gates the SRAMs' clocks and splits the skew reserve into two
+banks to cut power (the specification, Power). The requirements, that
+section and its RTL and flow changes were reviewed before the first layout,
+by a reviewer with no part in them. The review worked the gates' enables at
+a mode change, at a lane disable and reset and at a change of
+``FEC_DETECT``, scan shift and capture, release and the read schedule with
+gated read clocks, the write branch's balance, skew, insertion and hold, and
+the skew reserve's delay over 400 cycles of a cycle model with the enable
+off at random. It recomputed the savings at 7.67 mW for the read gates,
+0.39 mW for the write gates and 0.51 mW a partition for the reserve, which
+gives about 27.5 mW at the top and 1.75 mW in the partition. Its delay and
+slew figures come from the cell library's tables and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan put an ICGx1 where release 1.1 had a BUFx16f twin of the
+       leaf buffer on each SRAM's ``rclk``. Into the pin's 25 fF it takes
+       179 to 192 ps at SS against 40 ps, so the latest core_clk sink moves
+       from 220 ps to about 366 ps, over the 350 ps insertion limit, skew
+       reaches about 165 ps against 80 ps, and hold on the read address
+       falls to about -45 ps at FF.
+     - serious
+     - The clock-gate wrapper gains a macro-pin option that builds the gate
+       from ICGx8DC, 44 ps at SS into the same load, and both SRAM port
+       gates use it.
+     - Run 020, skew and insertion check, and sign-off hold at FF on the
+       SRAMs' address and enable pins.
+   * - R2
+     - The same ICGx1 gives a slew of 357 to 385 ps at SS on each of the
+       eight SRAM clock pins, over the 320 ps limit, and the flow cannot
+       repair a clock net it holds.
+     - serious
+     - As R1, 53 ps at SS.
+     - Run 020, sign-off slew at SS.
+   * - R3
+     - The plan called the read gate's enable the read side's registered
+       read enable. It is ``released`` from the east column and-ed with
+       the slot, and the gate adds its setup against a clock up to 57 ps
+       early, which the release budget did not count.
+     - minor
+     - The plan and the release budget name the path and count the gate's
+       setup (about 225 ps left of 298 ps).
+     - Run 020, sign-off setup at SS into the read gates.
+   * - R4
+     - The plan said that the bank select holds while the reserve is off.
+       A disable or lane reset clears it while the banks keep their words,
+       so the reserve's output differs from release 1.1's for 20 cycles.
+       No write happens until long after the banks flush.
+     - note
+     - The plan says so.
+     - The partition testbench's disable and enable run, which compares
+       every written word.

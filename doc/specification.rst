@@ -429,7 +429,12 @@ The compare register drives the read enables of four SRAMs up to 170 um apart
 in one cycle. That cycle leaves 941.2 - 28.2 = 913 ps, about 870 ps after the 5%
 derate, for the register's clock-to-output, the buffered fan-out and the
 read-enable setup. The setup comes from the SRAM's typical-only model, so the
-slack of this path is an estimate.
+slack of this path is an estimate. From release 1.2 the same enable also opens
+each SRAM's read clock gate, whose setup of 64 to 71 ps at SS counts from a
+clock up to 57 ps ahead of the registers' (the gate hangs on the leaf
+buffer's input net). About 225 ps of the 298 ps that release 1.1 left on this
+path remain, by the review's estimate; that part of the path is timed from
+the cell library and is not an estimate.
 
 Detect-only mode
 ~~~~~~~~~~~~~~~~
@@ -679,3 +684,149 @@ core_clk and cfg_clk        registers and status        timed as synchronous
 
 Every reset is asserted asynchronously and released through ``jrx_reset_sync``
 in its own domain. The reset synchronizers are bypassed in test mode.
+
+Power
+-----
+
+Power is signed off at TT on the workload run of the testbench, 30,808 valid
+cycles of 96 bits in 33.04 us, with the activity of the routed netlist and its
+extracted parasitics. Each SRAM is taken as its Liberty model gives it plus an
+assumed 2.0 mW, and each partition counts with its own run's figure. The
+release 1.2 targets are 15% below release 1.1 at the top and 10% below in the
+partition:
+
+========= ================ ==================
+Level     Release 1.1      Release 1.2 target
+========= ================ ==================
+jrx_top   37.57 mW         31.9 mW or less
+jrx_lane  2.257 mW         2.03 mW or less
+========= ================ ==================
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+At the top the SRAMs' Liberty model draws 4.09 mW each, 16.3 mW in all, and
+1.345 pJ of it comes with every edge of ``rclk`` and of ``wclk``. That is
+2.86 mW for a read clock running at 1.0625 GHz and 1.07 mW for a write clock
+at 398.4375 MHz, whether the port is used or not. The four partitions take
+9.0 mW, the assumed SRAM power 8.0 mW, and the top's own cells 4.2 mW, of
+which 0.94 mW is the clock tree, 1.35 mW the read sides and 0.87 mW repair
+and port buffers. Leakage of the standard cells is 0.006 mW at the top and
+0.001 mW in the partition at TT, so Vt recovery has nothing to win.
+
+In the partition the skew reserve draws 0.83 mW, 37% of 2.257 mW. Its 1,024
+flops shift in every lane cycle in FEC mode, and a flop's internal power
+comes mostly with its clock edge, whatever its data do. The clock tree takes
+0.38 mW, block alignment 0.26 mW and the syndrome 0.15 mW. The burst locator
+and the records take 0.06 mW together.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 24 20
+
+   * - Measure
+     - Cause that it answers
+     - Saving expected
+     - Cost
+     - Function
+   * - P1, read clock gate. Each SRAM's ``rclk`` passes a clock gate enabled
+       by its read enable.
+     - The read clock runs in every core cycle, but a lane reads 3 words in 8
+       cycles once released and none before. In the workload a port reads
+       in 33% of the cycles.
+     - 1.9 mW an SRAM, 7.7 mW at the top
+     - One clock gate an SRAM, of the strongest kind (0.70 um2), since an
+       ICGx1 into the pin's 25 fF would add about 150 ps at SS and break
+       the slew limit. The gate takes the place of the twin leaf buffer
+       that fed ``rclk``, and its 44 ps at SS lies within 5 ps of that
+       buffer's, so the SRAM's clock arrives as before. Its enable is the
+       read enable, ``released`` from the release register in the east
+       column and-ed with the read side's slot, a full core cycle away
+       (see the release budget).
+     - The SRAM takes a read only at an edge with its read enable at 1, and
+       the gate passes exactly those edges.
+   * - P2, write clock gate. Each SRAM's ``wclk`` passes a clock gate enabled
+       by the partition's write enable.
+     - The write clock runs from the first lane clock edge, but the lane
+       writes only once extended alignment is reached, and never while
+       disabled.
+     - About 0.1 mW an SRAM in the workload, 1.07 mW for a disabled lane
+     - One clock gate an SRAM, of the same strong kind, on the write branch
+       near the SRAM. The flow's delay stages before it still match the
+       partition's insertion at the SRAM pin, which includes the gate. Its
+       enable comes from the partition's registered write enable, a full
+       lane cycle away.
+     - The SRAM writes only at an edge with its write enable at 1, and the
+       gate passes exactly those edges.
+   * - P3, interleaved skew reserve. The 16 stages become two banks of 8,
+       for even and odd words, each clocked through its own gate on
+       alternate lane cycles, and a select picks the bank not written last.
+     - Every flop of the reserve takes a clock edge in every lane cycle.
+     - Half the reserve's flop power and the tree's leaves behind it, about
+       0.45 mW a partition, 1.8 mW at the top
+     - Two clock gates, a bank-select register and a 2:1 select a bit, which
+       the synthesized partition absorbs into the buffer write's mode select
+       (911.9 um2 against 911.4 um2). The select adds one gate level in a
+       lane cycle of 2.51 ns, where the partition has over 200 ps of setup
+       slack.
+     - After each enabled edge the output is the word taken 16 enabled edges
+       before, as the shift register gave it. A word taken into the even bank
+       at edge t reaches its last stage at edge t + 14 and is selected after
+       edge t + 15, when the odd bank has just been written. While the mode
+       stops the reserve, banks and select hold. A disable or a lane reset
+       clears the select and leaves stale words in the banks, which the
+       first 16 words flush, long before the lane's first write.
+
+With the three measures the top is expected at about 37.6 - 7.7 - 0.4 - 1.8
+= 27.7 mW and the partition at about 1.8 mW, both below their targets.
+
+These candidates were measured and not taken:
+
+- Vt and sizing recovery on the routed database. Standard-cell leakage is
+  0.006 mW at the top at TT, and the repair buffers' 0.87 mW is switching on
+  wide buses that carry data, which smaller cells would not remove but would
+  slow at SS and change hold at FF.
+- Clock gates on the lane monitors' counters at the top. Their 448 flops draw
+  0.6 mW, of which the counters and the arrival register, about 230 flops,
+  hold in most cycles. A gate each would save about 0.3 mW, less than 1% of
+  the top, for four more branches in the tree.
+- Stopping the burst locator and the records while no search runs. Together
+  they draw 0.06 mW, 2.6% of the partition.
+- Synthesis settings. The top's own cells draw 4.2 mW, of which the clock
+  tree and the buffers take half, and a new mapping would move every path
+  that release 1.1 closed. The flow's repair margins stay as they are.
+
+Clock gates, scan and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is the clock-gate wrapper, a latch-based integrated gate whose
+test enable is ``scan_en``. In scan shift every flop and both SRAM ports take
+every edge, and every flop stays on its chain. In capture the gates follow
+their functional enables, which are registers on the chains. The
+bank-select register of the skew reserve is reset with the lane, so that the
+gates' enables are known after reset; the banks have no reset, as the single
+register had none, because the reserve is flushed long before alignment.
+
+The SRAM port gates are built from the strongest gate cell through the
+wrapper's macro-pin option. The read gates stand at their SRAMs and the tree
+builder does not see them.
+After the tree is built, each is fed from the net of the leaf buffer of the
+ungated register nearest its SRAM, where release 1.1 put a twin of that
+buffer. The write gates stand on the lane clock's branch to the SRAM, after
+the delay stages. The partition's two bank gates each drive 512 flops, and
+the tree builder balances the branches behind them within its 50 ps bound.
+The skew and insertion limits are judged as before, at the registers.
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off proves each synthesized and routed netlist equal to the new
+RTL. That the RTL still does what release 1.1 does is shown by the locked
+testbench of release 1.1, unchanged, on both levels: the workload and every
+directed run compare the samples, registers and status with the reference
+model cycle by cycle. The skew reserve's derivation above covers the one
+change of structure, and the testbench's FEC runs depend on its 16-block
+delay for every corrected burst.

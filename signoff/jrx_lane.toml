@@ -89,3 +89,8 @@ reason = "the flow replaces flops by scan flops after the floorplan and stitches
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
+
+# Release 1.2 power, 10% below release 1.1's 2.257 mW (runs 016 and 017)
+[[goal]]
+figure = "power_mw"
+max = 2.03

@@ -95,3 +95,9 @@ reason = "every response is OKAY, and rdata bits 19 to 29 hold only the ID, whos
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are 32-bit aligned, and no writable field lies in write data bits 9 to 11 or 13 to 31, nor in byte lanes 2 and 3"
+
+# Release 1.2 power, 15% below release 1.1's 37.57 mW (runs 016 and 017),
+# with each SRAM still taken at 2.0 mW
+[[goal]]
+figure = "power_mw"
+max = 31.9
