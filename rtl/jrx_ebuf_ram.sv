@@ -8,13 +8,36 @@ module jrx_ebuf_ram (
   input  logic        rclk,
   input  logic        ren,
   input  logic [5:0]  raddr,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  input  logic        test_enable
 );
+
+  logic write_clk;
+  logic read_clk;
+
+  // Clock each port only in the cycles that access it
+  jrx_clock_gate #(
+    .MACRO_PIN (1'b1)
+  ) u_write_gate (
+    .clk         (wclk),
+    .enable      (wen),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  jrx_clock_gate #(
+    .MACRO_PIN (1'b1)
+  ) u_read_gate (
+    .clk         (rclk),
+    .enable      (ren),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
 
   // Write whole words
   fakeregfile_64x64 u_ram (
-    .rclk      (rclk),
-    .wclk      (wclk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .rdata_out (rdata),
     .wen_in    (wen),
     .ren_in    (ren),

@@ -153,6 +153,7 @@ module jrx_lane #(
   // Hold the payload for the syndrome in FEC mode
   jrx_skew_reserve u_skew_reserve (
     .clk         (lane_clk),
+    .rst_n       (rst_n),
     .enable      (fec_mode && rst_n),
     .test_enable (scan_en),
     .data_in     (blk_data),

@@ -146,14 +146,15 @@ module jrx_top (
   );
 
   jrx_ebuf_ram u_ebuf0 (
-    .wclk  (lane_clk0),
-    .wen   (ebuf_wen[0]),
-    .waddr (ebuf_waddr[0]),
-    .wdata (ebuf_wdata[0]),
-    .rclk  (core_clk),
-    .ren   (ram_read[0]),
-    .raddr (ram_address[0]),
-    .rdata (ram_data[0])
+    .wclk        (lane_clk0),
+    .wen         (ebuf_wen[0]),
+    .waddr       (ebuf_waddr[0]),
+    .wdata       (ebuf_wdata[0]),
+    .rclk        (core_clk),
+    .ren         (ram_read[0]),
+    .raddr       (ram_address[0]),
+    .rdata       (ram_data[0]),
+    .test_enable (scan_en)
   );
 
   jrx_read_side #(
@@ -227,14 +228,15 @@ module jrx_top (
   );
 
   jrx_ebuf_ram u_ebuf1 (
-    .wclk  (lane_clk1),
-    .wen   (ebuf_wen[1]),
-    .waddr (ebuf_waddr[1]),
-    .wdata (ebuf_wdata[1]),
-    .rclk  (core_clk),
-    .ren   (ram_read[1]),
-    .raddr (ram_address[1]),
-    .rdata (ram_data[1])
+    .wclk        (lane_clk1),
+    .wen         (ebuf_wen[1]),
+    .waddr       (ebuf_waddr[1]),
+    .wdata       (ebuf_wdata[1]),
+    .rclk        (core_clk),
+    .ren         (ram_read[1]),
+    .raddr       (ram_address[1]),
+    .rdata       (ram_data[1]),
+    .test_enable (scan_en)
   );
 
   jrx_read_side #(
@@ -308,14 +310,15 @@ module jrx_top (
   );
 
   jrx_ebuf_ram u_ebuf2 (
-    .wclk  (lane_clk2),
-    .wen   (ebuf_wen[2]),
-    .waddr (ebuf_waddr[2]),
-    .wdata (ebuf_wdata[2]),
-    .rclk  (core_clk),
-    .ren   (ram_read[2]),
-    .raddr (ram_address[2]),
-    .rdata (ram_data[2])
+    .wclk        (lane_clk2),
+    .wen         (ebuf_wen[2]),
+    .waddr       (ebuf_waddr[2]),
+    .wdata       (ebuf_wdata[2]),
+    .rclk        (core_clk),
+    .ren         (ram_read[2]),
+    .raddr       (ram_address[2]),
+    .rdata       (ram_data[2]),
+    .test_enable (scan_en)
   );
 
   jrx_read_side #(
@@ -389,14 +392,15 @@ module jrx_top (
   );
 
   jrx_ebuf_ram u_ebuf3 (
-    .wclk  (lane_clk3),
-    .wen   (ebuf_wen[3]),
-    .waddr (ebuf_waddr[3]),
-    .wdata (ebuf_wdata[3]),
-    .rclk  (core_clk),
-    .ren   (ram_read[3]),
-    .raddr (ram_address[3]),
-    .rdata (ram_data[3])
+    .wclk        (lane_clk3),
+    .wen         (ebuf_wen[3]),
+    .waddr       (ebuf_waddr[3]),
+    .wdata       (ebuf_wdata[3]),
+    .rclk        (core_clk),
+    .ren         (ram_read[3]),
+    .raddr       (ram_address[3]),
+    .rdata       (ram_data[3]),
+    .test_enable (scan_en)
   );
 
   jrx_read_side #(
