@@ -1,11 +1,9 @@
 # Lane partition floorplan
 
-# Size the core from the cell area, scan flops included
+# Keep the released outline, and record the cell area's share of it,
+# scan flops included
 set cell_area [standard_cell_area]
-set core_area [expr {$cell_area / $utilization}]
-lassign $outline_step step_x step_y
 lassign $core_margin margin_bottom margin_top margin_left margin_right
-set core_height [snap_up [expr {$core_area / $core_width}] $step_y]
 set die_width   [expr {$core_width + $margin_left + $margin_right}]
 set die_height  [expr {$core_height + $margin_bottom + $margin_top}]
 puts [format "flow: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -6,11 +6,11 @@ set hard_blocks {}
 set site        asap7sc7p5t
 set tap_cell    TAPCELL_ASAP7_75t_R
 
-# Floorplan
-set utilization 0.56
+# Floorplan. The core is release 1.0's, which the frozen netlist sized at
+# 56% starting utilization, and later releases keep it.
 set core_width  31.536
+set core_height 59.400
 set core_margin {0.54 0.54 0.432 0.432}
-set outline_step {0.432 0.27}
 set min_layer   M2
 set max_layer   M6
 set grid_layers {M1 M2 M5 M6}

@@ -19,20 +19,36 @@ proc iterm_xy {iterm} {
   return [list [um $x] [um $y]]
 }
 
-# Take the SRAMs' read clocks off the core clock while its tree is built,
-# because the tree builder would put them on a macro tree of their own
-set sram_insts [lmap name $srams {find_inst $name}]
-foreach sram $sram_insts {
-  [$sram findITerm rclk] disconnect
+# Find the clock gate in front of each SRAM clock pin
+proc pin_gate {sram pin} {
+  set net [[$sram findITerm $pin] getNet]
+  set gate [[$net getFirstOutput] getInst]
+  if {[[$gate getMaster] getType] ne "CORE" || [$gate findITerm GCLK] eq "NULL"} {
+    error "flow: [plain_name [$sram getName]] $pin is not driven by a clock gate"
+  }
+  return $gate
 }
 
-# Give each SRAM's write clock a branch of its own from the lane pin, so
+# Take the SRAMs' read gates off the core clock while its tree is built,
+# because the tree builder would put them and their SRAMs on a macro tree
+# of their own
+set sram_insts [lmap name $srams {find_inst $name}]
+set read_gates [lmap sram $sram_insts {pin_gate $sram rclk}]
+set write_gates [lmap sram $sram_insts {pin_gate $sram wclk}]
+foreach gate [concat $read_gates $write_gates] {
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
+foreach gate $read_gates {
+  [$gate findITerm CLK] disconnect
+}
+
+# Give each SRAM's write gate a branch of its own from the lane pin, so
 # that the matched port buffer drives the partition's clock pin alone
 set branch_cells {}
 set branch_nets {}
 set skipped {}
 for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
-  set wclk [[lindex $sram_insts $lane] findITerm wclk]
+  set wclk [[lindex $write_gates $lane] findITerm CLK]
   set port_buffer [[block] findInst lane_port_buffer_lane_clk$lane]
   set matched [[$port_buffer findITerm Y] getNet]
   lappend skipped [$matched getName]
@@ -56,9 +72,10 @@ set_cts_config -skip_nets $skipped
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
-# Hang each read clock on the tree beside the ungated register nearest to
-# it: a twin of that register's leaf buffer, fed from the same net, so
-# that the SRAM reads with the registers around it
+# Hang each read gate on the tree beside the ungated register nearest to
+# its SRAM: fed from the net of that register's leaf buffer, so that the
+# gate stands in for a twin of the buffer and the SRAM reads with the
+# registers around it
 proc ungated {iterm} {
   set net [$iterm getNet]
   while {[llength [$net getBTerms]] == 0} {
@@ -72,7 +89,7 @@ proc ungated {iterm} {
   return 1
 }
 set registers [all_registers -clock $core_clock -clock_pins]
-foreach sram $sram_insts {
+foreach sram $sram_insts gate $read_gates {
   set rclk [$sram findITerm rclk]
   lassign [iterm_xy $rclk] x y
   set nearest ""
@@ -90,13 +107,9 @@ foreach sram $sram_insts {
     }
   }
   set leaf [[[$nearest getNet] getFirstOutput] getInst]
-  set name [plain_name [$sram getName]]
-  set twin [new_cell [[$leaf getMaster] getName] [string map {/ _} $name]_rclk $x [expr {$y - 1.0}]]
-  set net [new_clock_net [string map {/ _} $name]_rclk_net]
-  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-  [$twin findITerm Y] connect $net
-  $rclk connect $net
-  puts [format "flow: %s rclk beside %s, %.1f um away" $name [plain_name [$nearest getName]] $best]
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  puts [format "flow: %s read gate beside %s, %.1f um away" [plain_name [$sram getName]] \
+          [plain_name [$nearest getName]] $best]
 }
 
 # Balance the register clock to the core clock at SS: stages at the root
@@ -133,16 +146,15 @@ proc write_clock_gap {lane scene} {
   return [expr {($early + $late) / 2 + $inside - ($write_early + $write_late) / 2}]
 }
 for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
-  set sram [lindex $sram_insts $lane]
-  lassign [iterm_xy [$sram findITerm wclk]] x y
-  set y [expr {$y - 1.0}]
+  set gate [lindex $write_gates $lane]
+  lassign [iterm_xy [$gate findITerm CLK]] x y
   for {set stages 0} {$stages < 16} {incr stages} {
     estimate_parasitics -placement
     set gap [write_clock_gap $lane slow]
     if {$gap <= $stage_delay / 2} {
       break
     }
-    set cell [insert_buffer -buffer_cell $clock_stage -load_pins [sta_pin $sram wclk] -location [list $x $y] \
+    set cell [insert_buffer -buffer_cell $clock_stage -load_pins [sta_pin $gate CLK] -location [list $x $y] \
                 -buffer_name lane_clk${lane}_write -net_name lane_clk${lane}_write_net]
     set cell [sta::sta_to_db_inst $cell]
     lappend branch_cells $cell
@@ -150,6 +162,8 @@ for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
   }
   puts [format "flow: lane %d write clock, %d stages, %.1f ps early at SS, %.1f ps at FF" $lane $stages \
           [write_clock_gap $lane slow] [write_clock_gap $lane fast]]
+  lappend branch_cells $gate
+  lappend branch_nets [[$gate findITerm GCLK] getNet]
 }
 
 # Keep repair off the write branches and off the lane ports, whose hold
