@@ -59,8 +59,8 @@
       "+test=skew_fec",
       "+test=skew_crc",
       "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_lane",
+      "+test=reset_cfg +then=fec_detect_change",
+      "+test=reset_lane +then=fec_detect",
       "+test=sysref",
       "+test=regs",
       "+test=random"

@@ -48,8 +48,8 @@
       "skew_fec": "+period_ns=0.941176 +test=skew_fec",
       "skew_crc": "+period_ns=0.941176 +test=skew_crc",
       "reset_core": "+period_ns=0.941176 +test=reset_core",
-      "reset_cfg": "+period_ns=0.941176 +test=reset_cfg",
-      "reset_lane": "+period_ns=0.941176 +test=reset_lane",
+      "reset_cfg": "+period_ns=0.941176 +test=reset_cfg +then=fec_detect_change",
+      "reset_lane": "+period_ns=0.941176 +test=reset_lane +then=fec_detect",
       "sysref": "+period_ns=0.941176 +test=sysref",
       "regs": "+period_ns=0.941176 +test=regs",
       "random": "+period_ns=0.941176 +test=random"
