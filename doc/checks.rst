@@ -33,16 +33,7 @@ Target                  What it does
 ``views-check``         the hand-off views of each level and mode, timed at SS and FF
 ``capture-doc``         the capture budget page from the committed per-bit tables
 ``signoff``             both levels built and signed off, then every check above
-``eco-check-own``       every check of ``check-own`` and ``views-check`` on the release
-                        1.1 ECO top, each as ``eco-`` and the check's target
 ======================= =================================================================
-
-The ``eco-`` targets run the same checks on the ECO top
-(``build/eco/jrx_top/7_eco``), with the patched RTL and testbench copy for the
-reset states and scan shift. The partition is release 1.0's, so a check that
-takes one level at a time judges the ECO top alone, and the starting
-utilization and aspect are those of release 1.0's floorplan, which the ECO
-keeps.
 
 ``check-own`` ends with a line such as ``5 passed, 2 failed``. A full run
 takes under a minute on 4 threads. Each corner is timed in a session of its
@@ -263,12 +254,11 @@ gave on the top's first outline:
 Signing off both levels
 -----------------------
 
-``make signoff`` takes both levels from the RTL to GDS and builds the top's
-hand-off views, runs the release 1.1 ECO and builds its views, runs the
-sign-off command on the partition, the top and the ECO top, and then runs
-every check of ``check-own`` and ``views-check`` on both tops. It ends
-with one line for each step, with PASS or FAIL and the step's key figure, and
-exits with 1 if any line says FAIL.
+``make signoff`` takes both levels from the RTL to GDS with their hand-off
+views, runs the sign-off command on the partition and then on the top, and
+then runs every check of ``check-own`` and ``views-check`` on both levels.
+It ends with one line for each step, with PASS or FAIL and the step's key
+figure, and exits with 1 if any line says FAIL.
 
 .. code-block:: sh
 
@@ -276,16 +266,15 @@ exits with 1 if any line says FAIL.
 
 The steps run in this order:
 
-#. The build: ``lane-gds``, ``lane-views``, ``top-gds``, ``top-views`` and
-   ``eco-views``, which runs the release 1.1 ECO on the rebuilt top first. The
-   flow's stamps redo every stage whose inputs changed, so the layouts always
-   match the checkout. You run ``make clean signoff`` to build from nothing.
-#. ``signoff run`` on ``signoff/jrx_lane.toml``, ``signoff/jrx_top.toml`` and
-   ``signoff/jrx_top_eco.toml``, each with ``--out build/signoff/full/NAME``.
-   The tops' levels checks find the partition's run in the folder beside
-   their own.
-#. The own checks, each as its make target, on the release 1.0 levels and
-   then on the ECO top.
+#. The build: ``lane-gds``, ``lane-views``, ``top-gds`` and ``top-views``.
+   The flow's stamps redo every stage whose inputs changed, so the layouts
+   always match the checkout. You run ``make clean signoff`` to build from
+   nothing.
+#. ``signoff run signoff/jrx_lane.toml`` and then ``signoff/jrx_top.toml``,
+   each with ``--out build/signoff/full/LEVEL``. The top's levels check
+   finds the partition's run in the folder beside its own.
+#. The own checks, each as its make target and each on both levels: every
+   check of ``check-own``, then ``views-check``.
 
 Every step runs even when one before it has failed, and the summary is
 printed at the end. Only a failed build stops the rest, because the sign-off
@@ -317,6 +306,8 @@ Line                       PASS when, and the key figure
                            corners, with the session and path group
 ``check-scan``             the chains shifted at each level and the mismatches
 ``check-reset-states``     unknown output samples on the RTL and the netlists
+``views-check``            the last line of its log, such as ``views: 12 passed,
+                           0 failed``
 ========================== =======================================================
 
 A level passes only with SIGNOFF PASS. SIGNOFF OPEN is not signed off, so it
@@ -348,6 +339,14 @@ The list of checks is ``SIGNOFF_CHECKS`` in ``scripts/signoff.mk``. A new
 check is added there with one line, such as ``SIGNOFF_CHECKS +=
 views-check``. Its line then shows its exit status and the last line of its
 log, unless ``scripts/signoff_summary.py`` is given a reader for its table.
+
+Release 1.1 was made as an ECO on the routed top of release 1.0. The ECO's
+script, patches and sign-off configuration stay with commit ``feccdad``, whose
+``make signoff`` rebuilds release 1.0, runs the ECO on the rebuilt top, signs
+off both levels and the ECO top and runs the own checks on both tops. To
+rebuild those releases, you check out ``feccdad`` and run ``make signoff``
+there, as run 017 did. The sources on main carry the change since commit
+``223b994``, so the steps above sign it off with the rest of the top.
 
 Run record
 ----------
@@ -406,8 +405,9 @@ Sign-off of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The run of release 1.0, from a clean checkout of ``004c714``, is run 013 in
-``runs/``: every line passed. The first end-to-end run, on the first outline,
-is kept below because it shows how the target reports misses.
+``runs/``: every line passed. Run 017 is the same run for releases 1.0 and
+1.1, from a clean checkout of ``feccdad``. The first end-to-end run, on the
+first outline, is kept below because it shows how the target reports misses.
 
 ``make -j2 THREADS=4 signoff`` was run once end to end after ``make clean``,
 at commit ``08e8b40``, whose design and flow files are those of

@@ -335,15 +335,18 @@ arrangement. Runs 009 to 012 are described in ``runs/``.
 Release 1.1 review
 ------------------
 
-The FEC detect-only mode of release 1.1 changes the design after release, so
-its text in the interface and the specification and the ECO plan (the ECO
-document, Plan) were reviewed before the ECO ran, from the requirements and
-those texts alone, by a reviewer with no part in them. The review worked the
-change of the bit while released, the bit's paths to the four read sides at
-SS and FF, scan and reset through them. It found no fault in the edge at which
-a write takes effect, in the one-cycle timing (about 865 ps available against
-about 680 ps estimated at SS, and several cells of hold margin at FF), in the
-scan stitch or in the resets. Run 016 is the ECO's first run.
+The FEC detect-only mode of release 1.1 changed the design after release, as
+an ECO on the routed top of release 1.0. Its text in the interface and the
+specification and the ECO's plan were reviewed before the ECO ran, from the
+requirements and those texts alone, by a reviewer with no part in them. The
+review worked the change of the bit while released, the bit's paths to the
+four read sides at SS and FF, scan and reset through them. It found no fault
+in the edge at which a write takes effect, in the one-cycle timing (about
+865 ps available against about 680 ps estimated at SS, and several cells of
+hold margin at FF), in the scan stitch or in the resets. Run 016 is the
+ECO's first run. The ECO's plan, script, patches and sign-off configuration
+stay with commit ``feccdad``, and the sources on main carry the change since
+commit ``223b994``. The findings below are kept as they were closed.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +435,8 @@ scan stitch or in the resets. Run 016 is the ECO's first run.
      - Chain 3 grows from 70 to 71 flops, with an odd number of inversions,
        and the plan did not say so.
      - minor
-     - The ECO document gives the new chain.
+     - The release 1.1 ECO document, kept with commit ``feccdad``, gives
+       the new chain.
      - Scan shift check on the ECO layout, run 016.
    * - E11
      - ``FEC_DETECT`` shares byte 0 with ``LANE_EN``. A write of 0x10 alone

@@ -222,14 +222,20 @@ against these tables.
 Release 1.1 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the top alone. ``make eco-views`` writes the ECO top's
-views into ``build/eco/jrx_top/views/``, under the same names as above, and
-those are the top views that you reload for release 1.1. The partition's
-views are release 1.0's and do not change. The top's ports, pins, outline
-and supply pins are release 1.0's too (the frozen check of run 016), so a
-floorplan that holds release 1.0 takes release 1.1 unchanged. The netlist
-gains the ``FEC_DETECT`` register on chain 3, which grows from 70 to 71
-flops.
+Release 1.1 changed the top alone and was made as an ECO on the routed top
+of release 1.0. The ECO's script, patches and sign-off configuration stay
+with commit ``feccdad``, where ``make eco-views`` wrote the top's views into
+``build/eco/jrx_top/views/`` under the same names as above. To rebuild them,
+you check out ``feccdad`` and run ``make signoff``, as run 017 did. In
+release 1.1 the partition's views were release 1.0's, and the top kept
+release 1.0's ports, pins, outline and supply pins (the frozen check of run
+016), so a floorplan that held release 1.0 took release 1.1 unchanged. Its
+netlist gained the ``FEC_DETECT`` register on chain 3, which grew from 70 to
+71 flops.
+
+The sources on main carry the change since commit ``223b994``. ``make``
+builds the views of both levels from them, into ``build/jrx_lane/views/``
+and ``build/jrx_top/views/``, as described above.
 
 Constraints
 ~~~~~~~~~~~

@@ -21,7 +21,7 @@ File                           Contents
 ``tb/jrx_tb.sv``               clocks, lane words, SYSREF, the sample checker, a watchdog
 ``tb/jrx_tb_if.sv``            the signals at the ports of ``jrx_top``
 ``tb/jrx_tb_pkg.sv``           transmitters, error injection, AXI4-Lite master, register
-                               model and the twelve tests
+                               model, the twelve runs and the two detect-only tests
 ``model/jrx_ref_pkg.sv``       sample mapping, scrambler, CRC-12, FEC code and burst trap,
                                and the transmitter of one lane
 ``model/fakeregfile_64x64.sv`` the SRAM model, which also counts the writes and reads of
@@ -159,7 +159,8 @@ Coverage and mutants
 --------------------
 
 The figures below come from the coverage and mutant checks of each level in
-run 015 (signoff 1.6d, 4 jobs), on the testbench described here.
+run 015 (signoff 1.6d, 4 jobs), on the testbench of release 1.0, before the
+detect-only tests were added.
 
 ========== ============== ================ ================ ====================
 Level      Lines          Branches         Mutants, all     Mutants, control
@@ -240,28 +241,22 @@ that crosses it, not through its lock time.
 Detect-only mode
 ----------------
 
-Release 1.1 adds ``CTRL.FEC_DETECT`` as an ECO, so the testbench for it is a
-patch, ``eco/fec_detect_bench.patch``, which ``make eco-sources`` applies to
-the copy of the frozen sources together with the RTL patch. You run the ECO's
-testbench with:
+Release 1.1 added ``CTRL.FEC_DETECT``. Its two tests are part of the
+testbench and the reference model, which are locked and equal to release
+1.1's, and sign-off runs them on ``jrx_top`` itself with the other runs
+(``signoff/jrx_top.toml``).
 
-.. code-block:: sh
-
-   make eco-sources
-   signoff run signoff/jrx_top_eco.toml --only design,bench --out build/signoff/eco-bench
-
-The patch gives the reference model a read of a multiblock with one detect
-bit for each word. The verdict and the located burst do not depend on the bit,
-and only the words read with the bit at 0 are corrected. A wrong line bit that
-stays in a word shows in three descrambled bits, at its own place and 39 and
-58 bits later (Indialite-JRX interface, Registers). The register model reads
-back bit 4 of CTRL. For the multiblocks that the two tests below plan, the
-sample checker compares every sample with the value the model predicts,
-flips included, instead of skipping the words that a burst spoils. The model's
-self-test checks the detect read and the spread of a wrong bit. You run it on
-the patched copy (``build/eco/src/model/jrx_ref_pkg.sv`` and
-``build/eco/src/tb/jrx_ref_selftest.sv``) in the simulator given in the Tools
-document.
+The reference model reads a multiblock with one detect bit for each word.
+The verdict and the located burst do not depend on the bit, and only the
+words read with the bit at 0 are corrected. A wrong line bit that stays in a
+word shows in three descrambled bits, at its own place and 39 and 58 bits
+later (Indialite-JRX interface, Registers). The register model reads back
+bit 4 of CTRL. For the multiblocks that the two tests below plan, the sample
+checker compares every sample with the value the model predicts, flips
+included, instead of skipping the words that a burst spoils. The model's
+self-test checks the detect read and the spread of a wrong bit. CI runs it on
+``model/jrx_ref_pkg.sv`` and ``tb/jrx_ref_selftest.sv`` in the simulator
+given in the Tools document.
 
 ===================== ==============================================================
 Test                  What it checks
@@ -294,24 +289,32 @@ across the boundary or in the word on either side of it. A burst across it is
 corrected in the word read with the bit at 0 only, and both words are
 predicted exactly.
 
-The sign-off command allows twelve runs, and the ECO's testbench already has
+The sign-off command allows twelve runs, and the testbench already has
 twelve. The two tests therefore follow ``reset_lane`` and ``reset_cfg`` on the
 link that those runs leave released, as ``+test=reset_lane +then=fec_detect``
 and ``+test=reset_cfg +then=fec_detect_change``. The first part of each run
 prints the same lines as the run alone. Either test also runs alone, for
 example with ``+test=fec_detect``.
 
-In the first run of this patch (signoff 1.6d, 4 jobs, ``--only design,bench``),
-the design check passed 14 of 14 items and the testbench 20 of 20, with all
-twelve runs passing. The two runs above took 0.12 and 0.20 CPU seconds. The
-ECO's whole sign-off (run 016) passed the testbench with 20 of 20 items, the
-netlist simulations of the ECO layout with 24 of 24, coverage at 100% of
-lines and 99.3% of branches, and mutants with 29 of 30 over all modules and
-20 of 20 in control logic, all on the patched RTL. The one survivor is the
-syndrome mutant of ``u_lane2`` listed below.
+Release 1.1 was made as an ECO on the routed top of release 1.0, and these
+tests were first written as a patch to a copy of the frozen testbench and
+model. The ECO's script, patches and sign-off configuration stay with commit
+``feccdad``. To rebuild release 1.0 and 1.1 with them, you check out
+``feccdad`` and run ``make signoff``, as run 017 did. The sources on main
+carry the change since commit ``223b994``.
 
-Each check was seen to fail on a scratch copy of the patched RTL with one
-fault:
+The figures below are those of release 1.1's patched copy. In the first run of
+the bench patch (signoff 1.6d, 4 jobs, ``--only design,bench``), the design
+check passed 14 of 14 items and the testbench 20 of 20, with all twelve runs
+passing. The two runs with ``+then`` took 0.12 and 0.20 CPU seconds. The ECO's
+whole sign-off (run 016) passed the testbench with 20 of 20 items, the netlist
+simulations of the ECO layout with 24 of 24, coverage at 100% of lines and
+99.3% of branches, and mutants with 29 of 30 over all modules and 20 of 20 in
+control logic, all on the patched RTL. The one survivor is the syndrome mutant
+of ``u_lane2`` listed under Survivors.
+
+Each check was seen to fail on a scratch copy of release 1.1's patched RTL
+with one fault:
 
 =========================================== ===================== ==========================================
 Fault                                       Runs that failed      First failure
