@@ -3,33 +3,33 @@ jrx_lane,bench_cycles,34828
 jrx_lane,bench_sample_bits_per_cycle,96
 jrx_lane,bench_window_end_ns,32779.7
 jrx_lane,bench_window_start_ns,4544.5
-jrx_lane,cell_area_um2,1161.18
+jrx_lane,cell_area_um2,1199.23
 jrx_lane,core_area_um2,1873.24
 jrx_lane,die_area_um2,1959.55
 jrx_lane,excepted_endpoints,14
 jrx_lane,exceptions,10
-jrx_lane,hold_slack_ns,0.008361
+jrx_lane,hold_slack_ns,0.010435
 jrx_lane,max_delays_ns,0.6
 jrx_lane,period_ns,2.5098
-jrx_lane,power_mw,2.25724
-jrx_lane,setup_slack_ns,0.252541
-jrx_lane,synth_cells,5962
-jrx_lane,timed_endpoints,7761
-jrx_lane,wire_length_um,23302.8
+jrx_lane,power_mw,1.80082
+jrx_lane,setup_slack_ns,0.240692
+jrx_lane,synth_cells,5913
+jrx_lane,timed_endpoints,7767
+jrx_lane,wire_length_um,24974.3
 jrx_top,bench_cycles,34828
 jrx_top,bench_sample_bits_per_cycle,96
 jrx_top,bench_window_end_ns,32779.7
 jrx_top,bench_window_start_ns,4544.5
-jrx_top,cell_area_um2,1419.86
+jrx_top,cell_area_um2,1384.75
 jrx_top,core_area_um2,11915.7
 jrx_top,die_area_um2,12163.7
 jrx_top,excepted_endpoints,1508
 jrx_top,exceptions,21
-jrx_top,hold_slack_ns,0.011948
+jrx_top,hold_slack_ns,0.009289
 jrx_top,max_delays_ns,4.22353
 jrx_top,period_ns,0.941176
-jrx_top,power_mw,37.7234
-jrx_top,setup_slack_ns,0.022618
-jrx_top,synth_cells,6060
-jrx_top,timed_endpoints,8100
-jrx_top,wire_length_um,75953.6
+jrx_top,power_mw,27.7384
+jrx_top,setup_slack_ns,0.021238
+jrx_top,synth_cells,6085
+jrx_top,timed_endpoints,8116
+jrx_top,wire_length_um,73486.7
