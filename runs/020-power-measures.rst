@@ -122,7 +122,8 @@ What was not run
 ----------------
 
 The partition's run started before the design description listed the two
-detect-only tests again (commit ``8015adc``), so its testbench ran release
-1.1's other ten tests only; the top's run, which started later, ran all
-twelve, as did a separate ``--only lock,design,bench`` run of the top. The
+detect-only tests again (commit ``8015adc``), so its testbench ran the
+twelve runs with ``reset_lane`` and ``reset_cfg`` alone, without the
+detect-only tests after them. The top's run, which started later, ran them,
+as did a separate ``--only lock,design,bench`` run of the top. The
 release run from a clean checkout runs everything on the final sources.
