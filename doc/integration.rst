@@ -329,8 +329,17 @@ The static IR drop is limited to 3% per rail, 2.5% in the top's grid and 0.5%
 in each partition, and the sign-off feeds the top over its top straps, which
 stand for the chip grid. The chip grid's own drop down to the block's pins is
 not part of this budget. The sign-off measured 0.17% in the partition and
-2.21% in the top's grid (run 012), on the workload's power with each SRAM
-taken as 2.0 mW.
+1.50% in the top's grid (run 021), on the workload's power with each SRAM
+taken at its model plus 2.0 mW.
+
+The workload draws 27.74 mW in the whole block at TT (run 021), against
+37.57 mW in release 1.1. Of that, the four partitions take 1.80 mW each,
+the SRAMs about 2.1 mW each by their model and 2.0 mW each assumed, and the
+top's own cells about 4.2 mW. Each SRAM's read and write clocks pass clock
+gates inside the top, so an SRAM is clocked only in the cycles that read or
+write it: a port reads in 3 of 8 core cycles once the link is released, and
+writes in every lane cycle once its lane is ready. A disabled lane's SRAM
+gets no write clock at all. The energy is 0.310 pJ for each delivered bit.
 
 Estimates
 ---------
@@ -342,5 +351,6 @@ estimates:
   derate. This covers the read path (218 ps after rclk, 240 ps derated), the
   read-enable setup at the end of the one-cycle release, and the write port on
   each lane clock.
-- the SRAM power, taken as 2.0 mW each, and with it the IR drop at the top.
+- the SRAM power, taken as its model's clock-pin power plus 2.0 mW each, and
+  with it the IR drop at the top.
 - the power and IR drop of the whole block, which rest on the SRAM figure.

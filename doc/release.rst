@@ -1,6 +1,104 @@
 Indialite-JRX releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power on both levels with the function, the outline,
+the register map and every limit of release 1.1 unchanged. The SRAMs' clock
+pins drew 16.3 mW of the top's 37.7 mW whether a port was used or not, and
+the partition's skew reserve shifted 1,024 flops in every lane cycle
+(Indialite-JRX specification, Power). Release 1.2 therefore gates each SRAM
+port's clock by its enable and splits the skew reserve into two banks that
+are clocked on alternate words. It also carries release 1.1 in its sources:
+the FEC detect-only change is part of the RTL, and ``make`` builds the
+release 1.2 layouts of both levels from them.
+
+Release 1.2 is commit ``22279d4``. Later commits change only documents and
+run records.
+
+=============================== ============== ============== ==============
+Figure at TT on the workload    Release 1.1    Release 1.2    Goal
+=============================== ============== ============== ==============
+Top power                       37.57 mW       27.74 mW       31.9 mW
+Partition power                 2.257 mW       1.801 mW       2.03 mW
+Energy a delivered bit, top     0.421 pJ       0.310 pJ       none
+=============================== ============== ============== ==============
+
+Release 1.1's figures are those of its sign-off (runs 016 and 017) and its
+energy that of the same sources rebuilt (run 019). Release 1.2's come from
+run 021. Each SRAM is still taken at its Liberty model plus an assumed
+2.0 mW.
+
+What to reload
+~~~~~~~~~~~~~~
+
+Reload the views of both levels this time, from ``build/jrx_top/views/`` and
+``build/jrx_lane/views/``, with the same file names as in release 1.0 (see
+Release 1.0, Views). The partition's ports, pins and outline did not
+change, and neither did the top's, but both netlists, both timing views and
+both GDS did. Each SRAM's clock pins are now driven by a clock gate inside
+the top, so an integrator's own SRAM model sees a clock edge only in the
+cycles that read or write.
+
+The register map is release 1.1's, ``CTRL.FEC_DETECT`` included. Software
+for release 1.1 runs unchanged.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once on a clean checkout of ``22279d4`` with an empty
+build folder, and took 23 min 42 s (run 021). Both levels gave SIGNOFF PASS
+with their power goals met, and every own check passed on both:
+
+.. code-block:: text
+
+   build               PASS  46 stages run, 2 min 22 s
+   jrx_lane            PASS  SIGNOFF PASS, 28 passed, setup +240.7 ps, hold +10.4 ps, 8 min 54 s
+   jrx_top             PASS  SIGNOFF PASS, 30 passed, setup +21.2 ps, hold +9.3 ps, 11 min 36 s
+   check-capture       PASS  SS -12.1 to +20.0 ps, FF -4.3 to +4.1 ps, 0 bits outside
+   check-clocks        PASS  skew 80.3 of 100 ps (lane_clk2 SS), insertion 213.3 of 350 ps (core_clk SS)
+   check-utilization   PASS  jrx_lane start 56.0% (56% +/- 1), jrx_top start 51.4% (52% +/- 1), aspect 2.45 (2.4 to 2.6), channels up to 9.024 of 10 um
+   check-slvt          PASS  partition 0.1% of 28%, top with 4 partitions 0.3% of 28%
+   check-flat-timing   PASS  setup +19.6 ps (func SS core_clk), hold +9.0 ps (func FF lane_clk2), 4 sessions
+   check-scan          PASS  jrx_lane 4 chains, jrx_top 20 chains shifted, 0 mismatches
+   check-reset-states  PASS  RTL and synthesized: 0 unknown in 5068 samples
+   views-check         PASS  views: 12 passed, 0 failed
+   finished in 23 min 42 s
+   11 passed, 0 failed
+
+The release bars were then run on the same checkout and build, one level
+after the other (run 022). Both passed, with nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS jrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI passed all 10 steps on ``22279d4`` in a clean clone with an empty HOME, in
+7 min 58 s.
+
+Known misses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No target is missed, and ``signoff/pending`` is empty. Every SRAM timing arc,
+the power and the static IR drop rest on the SRAM's typical-only model and
+the assumed 2.0 mW, and are estimates. The detect-only cases that release 1.1
+listed are still not run by the testbench: a cfg reset while the bit is 1,
+the bit in CRC-12 mode, a write whose edge falls on the second read of lanes
+1 and 3, and a write that completes while an earlier response is held. The
+partition carries 467 more hold buffers than release 1.1, on the skew
+reserve's banks (run 020).
+
+Rebuilding releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was an ECO on release 1.0's routed top. Its script, patches and
+sign-off configuration stay with commit ``feccdad``, which builds both
+releases: check out ``feccdad`` into a clean folder and run ``make
+signoff``. Run 017 did that, rebuilt release 1.0's routed layouts file for
+file, ran the ECO and signed off all three configurations.
+
 Release 1.1
 -----------
 

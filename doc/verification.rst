@@ -169,6 +169,23 @@ jrx_top    719 of 719     294 of 296       29 of 30         20 of 20
 jrx_lane   425 of 425     144 of 146       28 of 30         20 of 20
 ========== ============== ================ ================ ====================
 
+On release 1.2, with the testbench that release 1.1 locked and its
+detect-only tests, run 021 gave these figures (signoff 1.6d, 4 jobs):
+
+========== ============== ================ ================ ====================
+Level      Lines          Branches         Mutants, all     Mutants, control
+========== ============== ================ ================ ====================
+jrx_top    729 of 729     299 of 301       29 of 30         20 of 20
+jrx_lane   433 of 433     149 of 151       28 of 30         20 of 20
+========== ============== ================ ================ ====================
+
+Its survivors are the three listed under Survivors. The mutants drawn in the
+new skew reserve and clock gates were caught. A mutant that held an SRAM
+port gate's enable at 1 was not drawn, and no test could catch it, because
+the SRAM acts only on an edge with its own enable at 1. Such a fault shows
+only in the sign-off's power figure, as an SRAM at 4.09 mW instead of
+2.10 mW (runs 019 and 021).
+
 At both levels the two branches not reached are the hold arms of the block
 sequence trackers (``jrx_crc12_check.sv`` line 72 and ``jrx_fec_syndrome.sv``
 line 75). They would be taken in a cycle in which a check is enabled and no

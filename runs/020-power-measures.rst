@@ -10,7 +10,9 @@ area, hung each SRAM read gate on the net of the nearest ungated register's
 leaf buffer, and put each write gate after its branch's delay stages. Both
 levels then ran through sign-off with ``--record`` into
 ``build/signoff/a1-lane`` and ``a1-top``, and ``make check-own views-check``
-ran on the same layouts. The layout of each level took about a minute.
+ran on the same layouts. The layout of each level took about a minute, so
+the attempt was judged on sign-off's power of the routed layouts; no
+estimate was taken at placement or after the clock tree.
 
 Result
 ------

@@ -405,3 +405,91 @@ this table give the cause and the fix of each.
      - 1,377.2
      - 172.608 x 70.470
      - 2.45
+   * - 019 power baseline
+     - jrx_lane
+     - SIGNOFF PASS, release 1.1 rolled in
+     - +252.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 1,161.2
+     - 32.400 x 60.480
+     - 0.54
+   * - 019 power baseline
+     - jrx_top
+     - SIGNOFF PASS, release 1.1 rolled in
+     - +22.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 1,419.9
+     - 172.608 x 70.470
+     - 2.45
+   * - 020 power measures
+     - jrx_lane
+     - SIGNOFF PASS, power 1.801 mW
+     - +240.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 1,199.2
+     - 32.400 x 60.480
+     - 0.54
+   * - 020 power measures
+     - jrx_top
+     - SIGNOFF PASS, power 27.738 mW
+     - +21.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,384.8
+     - 172.608 x 70.470
+     - 2.45
+   * - 021 release 1.2 make signoff
+     - jrx_lane
+     - SIGNOFF PASS, clean checkout of 22279d4
+     - +240.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 1,199.2
+     - 32.400 x 60.480
+     - 0.54
+   * - 021 release 1.2 make signoff
+     - jrx_top
+     - SIGNOFF PASS, clean checkout of 22279d4
+     - +21.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,384.8
+     - 172.608 x 70.470
+     - 2.45
+   * - 022 release 1.2 bars
+     - jrx_lane
+     - SIGNOFF PASS with --release
+     - +240.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 1,199.2
+     - 32.400 x 60.480
+     - 0.54
+   * - 022 release 1.2 bars
+     - jrx_top
+     - SIGNOFF PASS with --release
+     - +21.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,384.8
+     - 172.608 x 70.470
+     - 2.45
