@@ -106,12 +106,14 @@ Release 1.1 adds the FEC detect-only mode, ``CTRL.FEC_DETECT`` (bit 4). With
 the bit at 1 the read sides correct no burst, while the lanes still locate
 every burst and the FEC counters count as before, so that the samples show a
 lane's raw errors. The Indialite-JRX interface gives the bit (Registers,
-CTRL), and the Indialite-JRX release 1.1 ECO document the change.
+CTRL), and the Indialite-JRX release 1.1 ECO document, kept with commit
+``feccdad``, the change.
 
 The change was made as an ECO on release 1.0's routed top. Release 1.1 is
-commit ``feccdad``. Its ``make`` still builds release 1.0 of both levels
+commit ``feccdad``. At that commit ``make`` builds release 1.0 of both levels
 unchanged, and ``make eco-views`` then builds the release 1.1 top from it.
-Later commits change only documents and run records.
+The commits after it up to release 1.2 changed only documents and run
+records.
 
 What to reload
 ~~~~~~~~~~~~~~
