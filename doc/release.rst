@@ -112,8 +112,8 @@ CTRL), and the Indialite-JRX release 1.1 ECO document, kept with commit
 The change was made as an ECO on release 1.0's routed top. Release 1.1 is
 commit ``feccdad``. At that commit ``make`` builds release 1.0 of both levels
 unchanged, and ``make eco-views`` then builds the release 1.1 top from it.
-The commits after it up to release 1.2 changed only documents and run
-records.
+The three commits after it, up to ``6ccbd9b``, changed only documents and
+run records.
 
 What to reload
 ~~~~~~~~~~~~~~
