@@ -817,8 +817,9 @@ After the tree is built, each is fed from the net of the leaf buffer of the
 ungated register nearest its SRAM, where release 1.1 put a twin of that
 buffer. The write gates stand on the lane clock's branch to the SRAM, after
 the delay stages. The partition's two bank gates each drive 512 flops, and
-the tree builder balances the branches behind them within its 50 ps bound.
-The skew and insertion limits are judged as before, at the registers.
+the tree builder balances the branches behind them against the same 50 ps
+target as the rest of the tree. The skew and insertion limits are judged as
+before, at the registers.
 
 Equivalence
 ~~~~~~~~~~~
