@@ -831,3 +831,230 @@ directed run compare the samples, registers and status with the reference
 model cycle by cycle. The skew reserve's derivation above covers the one
 change of structure, and the testbench's FEC runs depend on its 16-block
 delay for every corrected burst.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 both levels carry spare cells in their base layers, so that
+a later change of function can be made in the metal and via layers alone. The
+spares stand in clusters spread over each level's logic. A change takes the
+spares it needs from the clusters nearest the logic it touches, removes their
+tie connections, connects their pins to the design's nets by name, and
+reroutes only the nets it changes.
+
+Mix
+~~~
+
+Release 1.1's change, the only one this project has made after layout, took
+13 logic cells and 7 buffers: one scan flop (SDFHx1), an inverter, an AO33,
+an AND2, nine OR2 and seven buffers of BUFx2 to BUFx4 that repair added for
+slew and length. A new register bit needs a flop and a next-state gate or
+two. A compare needs XOR or XNOR per bit and a NAND or NOR tree, a counter
+bit an XOR and an AND term, and a status condition AND and OR terms, which
+in a metal-only change are NAND, NOR and inverters. A cluster therefore holds
+the following cells, with two of the kinds that every change uses:
+
+========= ====================== ===== ===========================================
+Kind      Cell                   Count Use
+========= ====================== ===== ===========================================
+sdfh      SDFHx1_ASAP7_75t_R     2     register with synchronous reset (the kind
+                                       of 1,871 of the partition's 1,879 flops)
+dffr      DFFASRHQNx1_ASAP7_75t_R 1    register with asynchronous reset or set
+inv       INVx2_ASAP7_75t_R      2     inversion, a flop's QN to Q
+buf       BUFx4_ASAP7_75t_R      2     distance, and hold delay
+nand      NAND2x1_ASAP7_75t_R    2     AND and OR terms
+nor       NOR2x1_ASAP7_75t_R     2     AND and OR terms
+aoi       AOI22x1_ASAP7_75t_R    1     two terms in one stage, set and clear
+oai       OAI22x1_ASAP7_75t_R    1     two terms in one stage
+xor       XOR2x1_ASAP7_75t_R     1     compare, counter bit
+xnor      XNOR2x1_ASAP7_75t_R    1     compare, counter bit
+ao        AO22x1_ASAP7_75t_R     1     2:1 select with an inverter
+tiehi     TIEHIx1_ASAP7_75t_R    1     the cluster's tie high
+tielo     TIELOx1_ASAP7_75t_R    1     the cluster's tie low
+========= ====================== ===== ===========================================
+
+A cluster is 18 cells and 2.64 um2. Each kind is of the regular-Vt flavour
+and of the size that synthesis may use (the flow excludes the xp sizes).
+These kinds are left out:
+
+- MUX2, because the kit has no multiplexer cell. AO22 with an inverter
+  gives a 2:1 select in two stages.
+- AND2, OR2, AO33 and wider gates. Release 1.1 used them, but NAND, NOR and
+  inverters build every such term, at one more stage, and a spare kind that
+  serves one function in five changes is area that mostly waits.
+- Plain DFFHQNx1 flops. SDFHx1 with its scan enable tied low is the same
+  register, and a later change can add it to a chain.
+- Clock gates and latches. A change that adds a clock gate changes the
+  clock tree, which a metal-only change keeps.
+- Delay cells, which the flow does not use. Hold is mended with spare
+  buffers, about 20 ps each at FF with their wire.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Every register of a level must lie within D of the nearest complete
+cluster, with D at most 15 um in the partition and 20 um at the top. The
+distance is Manhattan, from the register's centre to the farthest cell of
+the cluster, so that every cell of that cluster lies within D. A complete
+cluster holds every kind at its count, with every spare unused.
+
+The flow places the clusters after global placement from the registers'
+places. A cluster's cells spread over about 4 um once legalized, so the
+registers are covered with diamonds of radius r, D less 4 um: 11 um in the
+partition and 16 um at the top. The flow makes two covers and keeps the one
+with fewer clusters. One turns the plane by 45 degrees, so that the diamonds
+become squares of a grid, and puts a cluster at the centre of each square's
+registers. The other adds clusters one at a time, each at the register that
+reaches the most registers still uncovered. Both then drop any cluster whose
+registers the others reach. The first suits the partition, whose registers
+fill its core, and the second the top, whose registers lie in the north
+band, the east column and the channels between the partitions. A centre
+that falls on a macro moves to the nearest register of its square. On
+release 1.2's routed registers this gives:
+
+========= ===== ========= ======== ================ ====================
+Level     D     Radius r  Clusters Spare area       Share of the level's
+                                                    standard-cell area
+========= ===== ========= ======== ================ ====================
+jrx_lane  15 um 11 um     14       37.0 um2         3.5% of 1,049 um2
+jrx_top   20 um 16 um     16       42.2 um2         3.8% of 1,122 um2
+========= ===== ========= ======== ================ ====================
+
+The standard-cell area counts every cell except spares, fill, decap and tap
+cells. Over D, a spare buffer at SS sees the wire's resistance of 32 ohm/um
+and capacitance of 0.17 fF/um (the flow's signal wire figures), about 0.6 ps
+of wire delay and 5 ps of added drive delay over 15 um, and 1.1 ps and 7 ps
+over 20 um. The distance therefore costs a change less than one gate.
+
+Connections
+~~~~~~~~~~~
+
+Each spare input is tied through its cluster's tie cells, low for data,
+scan and gate inputs, high for the reset and set pins of the dffr flop. The
+outputs are open, and no spare is on a design net. The flow places the
+spares after global placement, before repair, and legalizes them with the
+design. The logic spares, the tie cells and the tie nets are kept from
+repair, resizing and buffer removal. The spare flops are left free, because
+the tree builder must connect their clock pins, and it stops on a flop that
+is kept from every change.
+
+The spare flops are clocked from the tree. Each takes the clock of the
+nearest register whose clock is not gated: ``lane_clk`` in the partition,
+``core_clk`` or ``cfg_clk`` at the top. A change that uses one then needs no
+change of the tree, and the clock-tree comparison of the change holds
+without an exception. The cost is the flops' clock pins and the leaves that
+reach them, about 0.8 uW a flop at 398 MHz and 2.2 uW at 1.0625 GHz, so about
+0.03 mW a partition and 0.11 mW at the top's own level, 0.23 mW with the
+four partitions, against margins of 0.23 mW and 4.2 mW to the power goals.
+A tied clock would save that power, but a used flop would then hang on a
+leaf net that the change reroutes, and its leaf's skew would move.
+
+The spare flops are on no scan chain. Their scan enables and scan inputs are
+tied low, so they load their D input in both modes. A used spare flop is a
+register that scan does not reach. The scan check still shifts every chain
+and is unchanged, and the change's record lists the register that scan
+misses.
+
+What the spares do to the checks:
+
+============================== ==================================================
+Check                          With spares
+============================== ==================================================
+Starting utilization           Judged as before on the design's own cells at the
+                               floorplan, before the spares exist. The spare
+                               check reports the spares' area beside it.
+Equivalence                    The spares drive no output and no register, so the
+                               final netlist stays equal to the synthesized one.
+LVS and DRC                    The spares are in the netlist, the database and the
+                               GDS like any cell.
+Scan                           No spare is on a chain.
+Reset states                   A spare flop loads 0 at its first clock edge.
+Power and IR                   The spare flops' clock pins and leaves, as above.
+                               The logic spares have constant inputs and draw
+                               leakage only.
+Timing                         No path passes a spare. The repair margins stay
+                               as they are.
+============================== ==================================================
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the repair steps buffered the reset nets as they buffer long
+data nets, and at the top the core reset reached the monitors'
+synchronizers through eleven BUFx2 in series, 650 ps at SS. From release 1.3
+the flow builds a tree of strong buffers on every net that a reset
+synchronizer drives, directly or through the inverters that synthesis put
+after it, once the design is placed and before repair. The loads of such a
+net are split in halves across their longer spread until each group holds
+at most 12 pins, a BUFx4f drives each group from its centre, and the buffers
+are grouped again by the same rule, with a BUFx12f at the top of each tree
+beside the net's driver. The tree is not balanced, because a reset release
+has a full cycle of its clock, and the tree nets are kept from repair, so
+that no chain of small buffers grows again. Recovery and removal are timed
+at every corner as before. The reset report gives the slack, the buffers in
+series and the spread of arrival at the loads before and after.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change starts from the routed base database of its level and keeps its
+base layers. Only the metal and via layers change. Fill, decap and tap
+cells stay where they are, and no cell is added, removed, moved or resized.
+The change is a script of edits by name:
+
+#. Plan the change before it runs: the patched RTL, the spares it uses by
+   name, the nets it connects and so the number of nets it reroutes, and
+   the timing of each new path at SS and FF.
+#. Disconnect each used spare's inputs from its tie net, and connect its
+   pins to the design's nets by name. A design net that takes a new driver
+   is first disconnected from its old one, whose output is then open.
+#. Mend hold only with spare buffers, in series on the failing net. Setup
+   margin comes from taking spares near the logic. No repair step runs.
+#. Destroy the wires of every changed net, and route those nets alone
+   while the wires of every other net are held.
+#. Stream the GDS and write the views as for the base.
+
+The change's sign-off configuration includes its level's locked limits and
+names the resynthesized patched RTL's netlist as the netlist that
+equivalence compares with. Its frozen comparison starts from the base's
+routed DEF:
+
+============ ===============================================================
+Kept         What the comparison holds
+============ ===============================================================
+ports        The level's ports
+pins         The pins' shapes
+pin_order    The pins' edges and order
+outline      Die and core
+base_layers  The same cells in the same places, fill included
+clock_tree   The tree's cells, places and sinks
+============ ===============================================================
+
+A spare flop that is clocked from the tree is already a sink, so the
+clock-tree comparison needs no exception. The change's goals are the plan's
+figures, not bands: cells added, removed, moved and resized 0, and nets
+rerouted exactly the planned count.
+
+A change of the partition reaches all four lanes, because the partition is
+placed four times. Its abstract must keep the pins and the obstructions of
+the base, so that the top's layout stands, and the top is signed off again
+with the changed partition's views.
+
+Trial changes
+~~~~~~~~~~~~~
+
+Two changes prove the flow on the release 1.3 base, one at each level. They
+are trials, kept as patches beside the sources and never released:
+
+- Top: ``FLAGS`` bit 2, ``FEC_FAIL_ANY``, is set by the core_clk edge at
+  which any lane's ``FEC_FAILED`` counter counts. Writing 1 clears it, with
+  the timing of the other flags, and a write of 1 in the same cycle as a new
+  event leaves it set. The cfg reset clears it, and a core reset alone does
+  not.
+- Partition: extended multiblock alignment is lost after 3 consecutive
+  multiblocks whose EoEMB bit disagrees with the held boundary, instead of
+  2. A multiblock that agrees restarts the count.
+
+Each trial has a plan, written before its first run, that names the spares
+and the nets, and a run record that sets the result against it (see the
+trial changes in the flow guide).
