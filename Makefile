@@ -19,6 +19,9 @@ LANE_PARAMETERS ?=
 # Folder for the inner stages of synthesis, for the equivalence check
 SYNTH_STAGES ?=
 
+# Spare clusters in both levels; 0 leaves them out, for a comparison run
+SPARES ?= 1
+
 # Database that the hand-off views and pictures take: 6_final, or 7_eco
 # once an ECO is accepted
 HANDOFF ?= 6_final
@@ -85,7 +88,7 @@ VIEWS_$(TOP)  := $(LANE_VIEWS)
 
 flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
            FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(BUILD)/$(LANE)/views \
-           FLOW_HANDOFF=$(HANDOFF)
+           FLOW_HANDOFF=$(HANDOFF) FLOW_SPARES=$(SPARES)
 common   = flow/lib/common.tcl flow/$(1)/setup.tcl
 reports  = flow/lib/reports.tcl flow/lib/timing.tcl flow/lib/regions.tcl
 
@@ -108,7 +111,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.hash
 # Layout stages: each one reads the database of the one before
 define stage
 $(BUILD)/%/stamps/$(1).hash: $(BUILD)/%/$(2) $$$$(call sdc,$$$$*) $$$$(VIEWS_$$$$*) FORCE
-	@scripts/stamp $$@ $$< $$(call common,$$*) $(3) $$(call sdc,$$*) $$(VIEWS_$$*) -- $$(PNR_VERSION) $$(THREADS)
+	@scripts/stamp $$@ $$< $$(call common,$$*) $(3) $$(call sdc,$$*) $$(VIEWS_$$*) -- $$(PNR_VERSION) $$(THREADS) $$(SPARES)
 
 $(BUILD)/%/$(4): $(BUILD)/%/stamps/$(1).hash
 	$$(call flow_env,$$*) scripts/run_stage $(BUILD)/$$*/logs/$(1).log $$(PNR_RUN) flow/lib/$(1).tcl
@@ -117,7 +120,8 @@ endef
 $(eval $(call stage,floorplan,1_synth.v,flow/lib/floorplan.tcl flow/$$*/floorplan.tcl,2_1_floorplan.odb))
 $(eval $(call stage,scan_swap,2_1_floorplan.odb,flow/lib/scan_swap.tcl,2_2_scan.odb))
 $(eval $(call stage,pdn,2_2_scan.odb,flow/lib/pdn.tcl flow/$$*/pdn.tcl,2_floorplan.odb))
-$(eval $(call stage,global_place,2_floorplan.odb,flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_buffers.tcl,3_1_global.odb))
+$(eval $(call stage,global_place,2_floorplan.odb,flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_buffers.tcl \
+  flow/lib/reset_tree.tcl flow/lib/spares.tcl flow/lib/spare_sites.py,3_1_global.odb))
 $(eval $(call stage,repair,3_1_global.odb,flow/lib/repair.tcl,3_place.odb))
 $(eval $(call stage,report,3_place.odb,flow/lib/report.tcl $(reports),reports/3_place_timing.rpt))
 $(eval $(call stage,cts,3_place.odb,flow/lib/cts.tcl flow/$$*/clock.tcl $(reports),4_cts.odb))

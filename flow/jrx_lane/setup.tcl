@@ -46,6 +46,17 @@ set unbuffered_ports {lane_clk lane_data*}
 set place_density 0.56
 set place_seed    1
 
+# Reset trees: groups of at most this many loads, a BUFx4f each, and
+# BUFx12f above them
+set reset_group_size 12
+set reset_leaf_cell  BUFx4f_ASAP7_75t_R
+set reset_trunk_cell BUFx12f_ASAP7_75t_R
+
+# Spare clusters. Every register lies within 15 um of a whole cluster,
+# whose cells spread over about 4 um once legalized.
+set spare_distance 15
+set spare_radius   11
+
 # Timing, both corners loaded for repair. Hold is repaired to 15 ps, so
 # that at least 10 ps stay at FF for flat timing at the top. Detailed
 # routing took up to 3.7 ps of the margin on the scan paths.

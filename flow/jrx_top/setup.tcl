@@ -71,6 +71,17 @@ set unbuffered_ports {core_clk cfg_clk lane_clk* lane_data*}
 set place_density 0.52
 set place_seed    1
 
+# Reset trees: groups of at most this many loads, a BUFx4f each, and
+# BUFx12f above them
+set reset_group_size 12
+set reset_leaf_cell  BUFx4f_ASAP7_75t_R
+set reset_trunk_cell BUFx12f_ASAP7_75t_R
+
+# Spare clusters. Every register lies within 20 um of a whole cluster,
+# whose cells spread over about 4 um once legalized.
+set spare_distance 20
+set spare_radius   16
+
 # Timing, both corners loaded for repair
 set corners      {slow fast}
 set setup_margin 10
