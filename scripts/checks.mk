@@ -165,6 +165,18 @@ check-reset-states:
 	    +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_synthesized.rpt) || status=1;) \
 	exit $$status
 
+# Reset distribution of each level and corner, reported and not judged
+.PHONY: reset-report
+reset-report: check-inputs
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call flow_env,$(level)) FLOW_BUILD=$(CHECK_BUILD)/$(level) CHECK_CORNER=$(corner) \
+	    CHECK_DB=$(CHECK_DB_$(level)) CHECK_SPEF=$(CHECK_SPEF_$(level)_$(corner)) \
+	    CHECK_SDC=constraints/$(level)_func.sdc CHECK_PARASITICS="$(call check_source,$(level))" \
+	    scripts/run_check reset $(CHECK_BUILD)/$(level)/logs/reset_report_$(corner).log \
+	    $(PNR_RUN) scripts/reset_report.tcl || status=1;)) \
+	exit $$status
+
 # Hand-off views of each level, timed from their own files against the
 # flow: the sign-off modes against the figures that the view writer took
 # on the layout, and the flow's own constraints against the final report
