@@ -261,6 +261,9 @@ check-own-faults: check-inputs
 	$(call expect_fault,s_axi_bvalid without its reset,check-reset-states,\
 	  CHECK_RESET_SOURCES=rtl "CHECK_RTL=$(filter-out rtl/jrx_axi_regs.sv,$(RTL)) $(CHECK_FAULTS)/jrx_axi_regs.sv",\
 	  reset_states: MISS s_axi_bvalid) \
+	$(call expect_fault,the partition timed with the top's parasitics,reset-report,\
+	  CHECK_LEVELS=$(LANE) CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_SPEF_$(TOP)_slow),\
+	  reset: cannot run: .*no parasitics) \
 	exit $$status
 
 # Per-bit capture tables of the hand-off, committed under doc/capture
