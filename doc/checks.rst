@@ -31,6 +31,7 @@ Target                  What it does
 ``check-own``           all of the above, each run even if one before it fails
 ``check-own-faults``    each check on a bad input, which it must fail
 ``views-check``         the hand-off views of each level and mode, timed at SS and FF
+``reset-report``        recovery, removal and reset tree figures of each level, not judged
 ``capture-doc``         the capture budget page from the committed per-bit tables
 ``signoff``             both levels built and signed off, then every check above
 ======================= =================================================================
@@ -221,6 +222,82 @@ inputs can be given as ``CHECK_VIEW_SDC_LEVEL_MODE_CORNER``,
 described in the Indialite-JRX integration notes, Hand-off views. It ends
 with a line such as ``views: 12 passed, 0 failed``.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``make reset-report`` is a report, not a check. It judges no figure and
+exits with 0 whenever it can read its inputs, so that you can compare the
+reset trees of two layouts. It exits with 2 when the database, the SPEF or
+the constraints are missing, when the SPEF leaves loaded nets without
+parasitics, when no reset synchronizer is found or when a synchronizer's
+output reaches no end pin. It is not part of ``check-own`` or ``make
+signoff``.
+
+Each level is read from its database (``CHECK_DB_LEVEL``) with the SPEF of
+each corner (``CHECK_SPEF_LEVEL_CORNER``) and its functional constraints,
+with the clocks propagated and the constraints' derates, at SS and FF. At
+the top the partitions are timed from their views, so each level reports
+its own synchronizers only.
+
+A reset synchronizer is found in the netlist as a cell named ``u_bypass``
+whose ``B2`` input comes from the ``stage2`` flop of the same instance. Its
+tree is followed from the cell's output through buffers and inverters, and
+every other load is an end pin, whether an asynchronous reset pin or the
+synchronous reset logic of a register. The report gives:
+
+- the number of recovery and removal endpoints and the worst slack of each,
+  with its start and end point
+- for each synchronizer, its clock, the end pins, the buffers and inverters
+  of its tree and the most of them in series between the synchronizer and
+  an end pin
+- the late arrival of the release at the end pins, counted from the clock's
+  source edge: minimum, maximum and spread, with the latest end pin named,
+  for all end pins and again for the ``RESETN`` and ``SETN`` pins among them
+
+The release is the rise at the synchronizer's output, and so a fall at an
+end pin behind an odd number of inverters. The report is written to
+``build/LEVEL/reports/reset_CORNER.rpt``.
+
+The report was first run on the routed layouts of release 1.2, from a copy
+of their build folder, with ``make reset-report``. Reset pins are the
+``RESETN`` and ``SETN`` pins among the ends.
+
+============================ ================ ================ ================ ================
+Figure                       Top SS           Top FF           Partition SS     Partition FF
+============================ ================ ================ ================ ================
+Recovery, worst slack        251.1 ps         579.2 ps         485.5 ps         540.0 ps
+Removal, worst slack         115.0 ps         49.7 ps          90.6 ps          35.3 ps
+Recovery, removal endpoints  44, 40           44, 40           4, 2             4, 2
+============================ ================ ================ ================ ================
+
+====================================== ===== ======= ========= ========= ========= =========
+Synchronizer                           Ends  Buffers Inverters In series Spread SS Spread FF
+====================================== ===== ======= ========= ========= ========= =========
+``u_core_reset``                       1015  114     5         14        541.8 ps  276.2 ps
+``u_core_reset``, reset pins           40                                444.9 ps  219.1 ps
+``u_cfg_reset``                        41    3       1         3         121.1 ps  57.8 ps
+``u_config/u_reset_sync``              12    1       0         1         64.8 ps   30.0 ps
+``u_config/u_reset_sync``, reset pins  2                                 0.3 ps    0.3 ps
+====================================== ===== ======= ========= ========= ========= =========
+
+At the top, the worst recovery runs from ``u_core_reset`` to a status
+synchronizer of ``u_monitor3``, through two inverters and eleven ``BUFx2``
+in series. The latest end pin of ``u_core_reset`` at SS is a record
+synchronizer of ``u_read0`` at 880.8 ps, against 322.7 ps at the
+synchronizer's output. In the partition, the worst recovery is that of the
+synchronizer's own flops from ``lane_rst_n``. The sign-off run of release
+1.2's layouts in run 020 found the same worst endpoints, with slacks
+within 10 ps of these (260.9 ps for the top's recovery at SS), because it
+extracts and times the layouts itself.
+
+Besides the fault in ``check-own-faults``, the report was run by hand on a
+copy of the partition's database in which ``u_bypass`` had been renamed
+``u_select``, and stopped as it should:
+
+.. code-block:: text
+
+   reset: cannot run: no reset synchronizer (a u_bypass cell driven by its stage2 flop) in build/faults_reset/no_synchronizer.odb
+
 Bad inputs
 ----------
 
@@ -240,6 +317,7 @@ Check                  Bad input                                             Exp
 ``check-scan``         one scan flop of the partition with its enable tied 0 a chain shifts wrong bits
 ``check-reset-states`` ``s_axi_bvalid`` without its reset                    ``s_axi_bvalid`` unknown
 ``views-check``        the partition's SS constraints view read at FF        hold at FF off the reference
+``reset-report``       the partition with the top's SPEF at SS               cannot run
 ====================== ===================================================== =============================
 
 On the layouts of run 012, ``make check-own-faults`` saw every check fail on
