@@ -46,7 +46,8 @@ check_env = $(call flow_env,$(1)) FLOW_BUILD=$(CHECK_BUILD)/$(1) CHECK_CORNER=$(
   CHECK_TOP_NETLIST=$(CHECK_NETLIST_$(TOP)) CHECK_TOP_SPEF=$(CHECK_SPEF_$(TOP)_$(2)) \
   CHECK_PARASITICS="$(call check_parasitics,$(1))"
 
-CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states
+CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states \
+             check-spares
 
 .PHONY: check-own check-own-faults check-inputs $(CHECK_OWN)
 
@@ -163,6 +164,26 @@ check-reset-states:
 	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/reset_netlist.v \
 	    $(CHECK_TB)/jrx_reset_states_tb.sv +source=synthesized \
 	    +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_synthesized.rpt) || status=1;) \
+	exit $$status
+
+# Spare cells of each level, measured on its routed DEF. D is the largest
+# distance from a register to its nearest complete cluster.
+SPARE_DISTANCE_$(LANE) ?= 15
+SPARE_DISTANCE_$(TOP)  ?= 20
+SPARE_BLOCKS_$(LANE)   :=
+SPARE_BLOCKS_$(TOP)    := $(LANE)
+
+$(foreach level,$(LANE) $(TOP),$(eval CHECK_DEF_$(level) ?= $(BUILD)/$(level)/6_final.def))
+
+spare_inputs = --level $(1) --def $(CHECK_DEF_$(1)) --distance $(SPARE_DISTANCE_$(1)) --lef $(KIT_LEFS) \
+  $(if $(SPARE_BLOCKS_$(1)),--block $(SPARE_BLOCKS_$(1)))
+
+check-spares:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  scripts/run_check spares $(CHECK_BUILD)/$(level)/logs/check_spares.log \
+	    $(PYTHON) scripts/check_spares.py $(call spare_inputs,$(level)) \
+	    --report $(CHECK_BUILD)/$(level)/reports/spares.rpt || status=1;) \
 	exit $$status
 
 # Hand-off views of each level, timed from their own files against the

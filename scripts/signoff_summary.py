@@ -19,6 +19,7 @@ PREFIXES = {
     "check-flat-timing": "flat_timing",
     "check-scan": "scan",
     "check-reset-states": "reset_states",
+    "check-spares": "spares",
 }
 
 
@@ -232,6 +233,25 @@ def reset_states_figure(lines):
     return "%s: %d unknown in %d samples" % (" and ".join(sources), unknown, samples)
 
 
+def spares_figure(lines):
+    parts = []
+    row = re.compile(r"^spares: (?:PASS|MISS) (\w+): .*?(\d+) clusters, (\d+) complete, \d+ spare cells, "
+                     r"[\d.]+ um2 \(([\d.]+)% of the standard cells\), largest distance ([\d.]+ um|no complete cluster)"
+                     r".*, D (\S+) um$")
+    for line in lines:
+        match = row.match(line)
+        if match:
+            level, clusters, complete, share, largest, limit = match.groups()
+            if complete == "0":
+                parts.append("%s %s clusters, none complete" % (level, clusters))
+            else:
+                parts.append("%s %s of %s clusters complete, area %s%%, largest distance %s of %s um"
+                             % (level, complete, clusters, share, largest.replace(" um", ""), limit))
+    if not parts:
+        raise NoFigure("no spare figures")
+    return ", ".join(parts)
+
+
 FIGURES = {
     "check-capture": capture_figure,
     "check-clocks": clocks_figure,
@@ -240,6 +260,7 @@ FIGURES = {
     "check-flat-timing": flat_timing_figure,
     "check-scan": scan_figure,
     "check-reset-states": reset_states_figure,
+    "check-spares": spares_figure,
 }
 
 
@@ -249,7 +270,7 @@ def judge_check(name, lines, code):
     problems = []
     faults = []
     if prefix:
-        verdicts = [line for line in lines if re.match(r"^%s: (PASS|FAIL|cannot run)" % prefix, line)]
+        verdicts = [line for line in lines if re.match(r"^%s: (PASS|FAIL|MISS \w+:|cannot run)" % prefix, line)]
         faults = [line for line in lines if re.match(r"^\w+: cannot run: ", line)]
         faults += [line.split(": ", 1)[1] for line in lines if re.match(r"^%s: MISS" % prefix, line)]
         for number, line in enumerate(lines):
