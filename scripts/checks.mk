@@ -270,6 +270,13 @@ check-own-faults: check-inputs
 	$(call expect_fault,s_axi_bvalid without its reset,check-reset-states,\
 	  CHECK_RESET_SOURCES=rtl "CHECK_RTL=$(filter-out rtl/jrx_axi_regs.sv,$(RTL)) $(CHECK_FAULTS)/jrx_axi_regs.sv",\
 	  reset_states: MISS s_axi_bvalid) \
+	if $(PYTHON) scripts/drop_spare_cluster.py $(call spare_inputs,$(LANE)) --out $(CHECK_FAULTS)/spare_cluster.def; then \
+	  $(call expect_fault,the partition without the spare cluster nearest its farthest register,check-spares,\
+	    CHECK_LEVELS=$(LANE) CHECK_DEF_$(LANE)=$(CHECK_FAULTS)/spare_cluster.def,\
+	    spares: .*MISS .* registers beyond D) \
+	else \
+	  echo "faults: no spare cluster whose removal puts a register beyond D"; status=1; \
+	fi; \
 	exit $$status
 
 # Per-bit capture tables of the hand-off, committed under doc/capture
