@@ -28,6 +28,7 @@ Target                  What it does
 ``check-flat-timing``   flat timing of the top with its partitions, each mode and corner
 ``check-scan``          scan chains traced through the netlists and shifted in simulation
 ``check-reset-states``  output states after reset, on the RTL and the synthesized netlists
+``check-spares``        spare cells of each level, their clusters, area and distance
 ``check-own``           all of the above, each run even if one before it fails
 ``check-own-faults``    each check on a bad input, which it must fail
 ``views-check``         the hand-off views of each level and mode, timed at SS and FF
@@ -62,6 +63,7 @@ Variable                    Default
 ``CHECK_SPEF_LEVEL_CORNER`` ``6_final_CORNER.spef`` or ``6_final.spef`` beside a routed
                             database, else the estimate written from the database
 ``CHECK_SYNTH_LEVEL``       ``build/LEVEL/1_synth.v``
+``CHECK_DEF_LEVEL``         ``build/LEVEL/6_final.def``, for the spare cells
 ``CHECK_SDC_MODE``          ``constraints/jrx_top_MODE.sdc``
 ``CHECK_LEVELS``            ``jrx_lane jrx_top``
 ``CHECK_CORNERS``           ``slow fast``
@@ -207,6 +209,78 @@ the interface states. ``s_axi_rdata`` is judged only while ``s_axi_rvalid``
 is 1, because the interface gives it no value otherwise. The RTL runs
 first, then the synthesized netlists of both levels.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the flow places spare cells in clusters after global
+placement, in the base layer of both levels, so that a later metal-only ECO
+finds a gate near any register. The check reads the level's routed DEF and
+the kit's LEF files (``KIT_LEFS``), and judges the clusters that it finds
+there.
+
+Each spare is named ``spareNN_KINDk``, where ``NN`` is the two-digit number
+of its cluster and ``k`` counts the spares of one kind from 0. A complete
+cluster holds the following.
+
+====== ============================ =====
+Kind   Master                       Count
+====== ============================ =====
+sdfh   ``SDFHx1_ASAP7_75t_R``       2
+dffr   ``DFFASRHQNx1_ASAP7_75t_R``  1
+inv    ``INVx2_ASAP7_75t_R``        2
+buf    ``BUFx4_ASAP7_75t_R``        2
+nand   ``NAND2x1_ASAP7_75t_R``      2
+nor    ``NOR2x1_ASAP7_75t_R``       2
+aoi    ``AOI22x1_ASAP7_75t_R``      1
+oai    ``OAI22x1_ASAP7_75t_R``      1
+xor    ``XOR2x1_ASAP7_75t_R``       1
+xnor   ``XNOR2x1_ASAP7_75t_R``      1
+ao     ``AO22x1_ASAP7_75t_R``       1
+tiehi  ``TIEHIx1_ASAP7_75t_R``      1
+tielo  ``TIELOx1_ASAP7_75t_R``      1
+====== ============================ =====
+
+The kit has no multiplexer, so an ECO builds one from the AO22 and an
+inverter. Every spare other than the tie cells must also be unused: its
+output (``Y`` or ``QN``) has no net, every input is on a net of its own
+cluster's tie cells and a flop's ``CLK`` is on a clock net. The flops' ``D``,
+``SI`` and ``SE`` must be tied low, and ``RESETN`` and ``SETN`` high. A clock
+net is one that the DEF marks ``USE CLOCK``, or one that reaches a clock pin
+of a cell that is no spare. A spare that breaks one of these rules is listed
+as used, with its pins and nets, and its cluster is then not complete. This
+is not a failure by itself, because an ECO uses spares, but the distance
+below is measured to complete clusters only.
+
+A register is every cell of the kit's flops and latches (masters beginning
+``DFF``, ``SDF``, ``ASYNC_DFF``, ``DHL`` and ``DLL``) that is no spare. Clock
+gates are not registers. At the top, the partitions and SRAMs are macros,
+so only the top's own registers count. The distance from a register to a
+cluster is the Manhattan distance from the register's centre to the centre
+of the cluster's farthest cell, so that every cell of the cluster lies
+within it. Every register must have a complete cluster within D.
+
+======== ===== ==========================
+Level    D     Variable
+======== ===== ==========================
+jrx_lane 15 um ``SPARE_DISTANCE_jrx_lane``
+jrx_top  20 um ``SPARE_DISTANCE_jrx_top``
+======== ===== ==========================
+
+The check fails on a level with no spares, a spare whose name or master
+does not match its kind, a cluster without every kind at its count and a
+register beyond D. The report gives the spares placed and used of each
+kind, the count of clusters and of complete ones, and the largest distance
+with its register and cluster. It also gives the spares' area as a share of
+the level's standard cells, which leave out the spares, fill, decaps and
+taps. The share is not judged. A DEF line that cannot be read, a section
+whose count does not match its statements, a master that no LEF defines and
+a spare or register without a placement all stop the check with ``cannot
+run``. Each level ends with one verdict line, such as:
+
+.. code-block:: text
+
+   spares: PASS jrx_lane: 15 clusters, 15 complete, 270 spare cells, 39.585 um2 (3.30% of the standard cells), largest distance 12.88 um (u_skew_reserve/odd_stage[479]$_DFF_P_ to cluster 02), D 15 um
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
@@ -239,8 +313,15 @@ Check                  Bad input                                             Exp
 ``check-flat-timing``  the functional constraints with ``cfg_clk`` at 300 ps ``cfg_clk`` setup at SS
 ``check-scan``         one scan flop of the partition with its enable tied 0 a chain shifts wrong bits
 ``check-reset-states`` ``s_axi_bvalid`` without its reset                    ``s_axi_bvalid`` unknown
+``check-spares``       the partition without one spare cluster               a register beyond D
 ``views-check``        the partition's SS constraints view read at FF        hold at FF off the reference
 ====================== ===================================================== =============================
+
+The spare fault takes the register whose second-nearest complete cluster is
+farthest, and removes its nearest cluster, every component of it and their
+net connections, from a copy of the partition's DEF. That register then lies
+beyond D. If no single cluster's removal does this, or the DEF has no
+complete cluster, the target fails.
 
 On the layouts of run 012, ``make check-own-faults`` saw every check fail on
 its fault. The utilization check, which judges the start and the outline,
@@ -306,6 +387,8 @@ Line                       PASS when, and the key figure
                            corners, with the session and path group
 ``check-scan``             the chains shifted at each level and the mismatches
 ``check-reset-states``     unknown output samples on the RTL and the netlists
+``check-spares``           complete clusters, spare area and largest distance
+                           against D at each level
 ``views-check``            the last line of its log, such as ``views: 12 passed,
                            0 failed``
 ========================== =======================================================
@@ -400,6 +483,41 @@ delays are 84 ps smaller, which only adds setup slack to the outputs, and the
 worst setup path at FF then starts at ``lane_data[49]``, whose budget counts
 from the lane clock's pin and needs no resolving. Setup therefore still
 agreed within 0.1 ps.
+
+The spare-cell check was written for release 1.3 before any layout held
+spares, so it has not yet been run on a layout of the flow. It was run on
+copies of release 1.2's routed DEFs with clusters added by a script that is
+not kept: a grid of 3 by 5 in the partition and 11 by 4 in the top, each
+cluster in three rows with its tie nets, and the flops' clocks on a clock
+leaf. The figures below were checked once by a separate count over the same
+files.
+
+================================== =========== ================ ============ ===========================
+Input                              Clusters    Spare area       Largest      Verdict
+================================== =========== ================ ============ ===========================
+partition, 3 by 5                  15 of 15    39.585 um2,      12.88 of     PASS
+                                               3.30%            15 um
+top, 11 by 4                       44 of 44    116.115 um2,     17.58 of     PASS
+                                               8.39%            20 um
+partition, cluster 00 removed      14 of 14    36.946 um2       22.14 of     MISS, 47 registers beyond D
+                                                                15 um
+partition, one inverter output     13 of 15    39.585 um2       17.55 of     MISS, 23 registers beyond D
+and one NAND input used                                         15 um
+partition, one BUFx2 as a buf      14 of 15    39.556 um2       17.09 of     MISS, the master and 14
+                                                                15 um        registers
+partition, one xor missing         14 of 15    39.410 um2       13.18 of     MISS, the count
+                                                                15 um
+partition, one inverter named      14 of 15    39.585 um2       21.46 of     MISS, the name, the count
+``spare4_inv1``                                                 15 um        and 31 registers
+release 1.2, both levels           0           0                none         MISS, no spare cells
+================================== =========== ================ ============ ===========================
+
+A line that is not DEF, a wrong component count, an unknown master, another
+design's DEF, an unplaced spare, a malformed net, a file cut off half-way,
+an empty file and a missing LEF each stopped it with ``cannot run``. The
+example with two used spares shows that an ECO which takes spares from a
+cluster can put the registers around it beyond D, because a cluster with a
+used spare no longer counts.
 
 Sign-off of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~
