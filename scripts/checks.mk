@@ -46,7 +46,8 @@ check_env = $(call flow_env,$(1)) FLOW_BUILD=$(CHECK_BUILD)/$(1) CHECK_CORNER=$(
   CHECK_TOP_NETLIST=$(CHECK_NETLIST_$(TOP)) CHECK_TOP_SPEF=$(CHECK_SPEF_$(TOP)_$(2)) \
   CHECK_PARASITICS="$(call check_parasitics,$(1))"
 
-CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states
+CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states \
+             check-spares
 
 .PHONY: check-own check-own-faults check-inputs $(CHECK_OWN)
 
@@ -177,6 +178,26 @@ reset-report: check-inputs
 	    $(PNR_RUN) scripts/reset_report.tcl || status=1;)) \
 	exit $$status
 
+# Spare cells of each level, measured on its routed DEF. D is the largest
+# distance from a register to its nearest complete cluster.
+SPARE_DISTANCE_$(LANE) ?= 15
+SPARE_DISTANCE_$(TOP)  ?= 20
+SPARE_BLOCKS_$(LANE)   :=
+SPARE_BLOCKS_$(TOP)    := $(LANE)
+
+$(foreach level,$(LANE) $(TOP),$(eval CHECK_DEF_$(level) ?= $(BUILD)/$(level)/6_final.def))
+
+spare_inputs = --level $(1) --def $(CHECK_DEF_$(1)) --distance $(SPARE_DISTANCE_$(1)) --lef $(KIT_LEFS) \
+  $(if $(SPARE_BLOCKS_$(1)),--block $(SPARE_BLOCKS_$(1)))
+
+check-spares:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  scripts/run_check spares $(CHECK_BUILD)/$(level)/logs/check_spares.log \
+	    $(PYTHON) scripts/check_spares.py $(call spare_inputs,$(level)) \
+	    --report $(CHECK_BUILD)/$(level)/reports/spares.rpt || status=1;) \
+	exit $$status
+
 # Hand-off views of each level, timed from their own files against the
 # flow: the sign-off modes against the figures that the view writer took
 # on the layout, and the flow's own constraints against the final report
@@ -264,6 +285,13 @@ check-own-faults: check-inputs
 	$(call expect_fault,the partition timed with the top's parasitics,reset-report,\
 	  CHECK_LEVELS=$(LANE) CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_SPEF_$(TOP)_slow),\
 	  reset: cannot run: .*no parasitics) \
+	if $(PYTHON) scripts/drop_spare_cluster.py $(call spare_inputs,$(LANE)) --out $(CHECK_FAULTS)/spare_cluster.def; then \
+	  $(call expect_fault,the partition without the spare cluster nearest its farthest register,check-spares,\
+	    CHECK_LEVELS=$(LANE) CHECK_DEF_$(LANE)=$(CHECK_FAULTS)/spare_cluster.def,\
+	    spares: .*MISS .* registers beyond D) \
+	else \
+	  echo "faults: no spare cluster whose removal puts a register beyond D"; status=1; \
+	fi; \
 	exit $$status
 
 # Per-bit capture tables of the hand-off, committed under doc/capture
