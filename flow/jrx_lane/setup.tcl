@@ -46,11 +46,15 @@ set unbuffered_ports {lane_clk lane_data*}
 set place_density 0.56
 set place_seed    1
 
-# Reset trees: groups of at most this many loads, a BUFx4f each, and
-# BUFx12f above them
-set reset_group_size 12
-set reset_leaf_cell  BUFx4f_ASAP7_75t_R
-set reset_trunk_cell BUFx12f_ASAP7_75t_R
+# Reset trees from each root: the synchronizers' outputs, and in the
+# partition the register that holds the lane in reset while disabled.
+# Groups of at most 12 loads within 30 um (half perimeter) get a BUFx4f
+# each, and BUFx12f drive the groups.
+set reset_roots        {*u_bypass u_config/rst_n*}
+set reset_group_size   12
+set reset_group_spread 30
+set reset_leaf_cell    BUFx4f_ASAP7_75t_R
+set reset_trunk_cell   BUFx12f_ASAP7_75t_R
 
 # Spare clusters. Every register lies within 15 um of a whole cluster,
 # whose cells spread over about 4 um once legalized.

@@ -71,11 +71,14 @@ set unbuffered_ports {core_clk cfg_clk lane_clk* lane_data*}
 set place_density 0.52
 set place_seed    1
 
-# Reset trees: groups of at most this many loads, a BUFx4f each, and
-# BUFx12f above them
-set reset_group_size 12
-set reset_leaf_cell  BUFx4f_ASAP7_75t_R
-set reset_trunk_cell BUFx12f_ASAP7_75t_R
+# Reset trees from each synchronizer's output. Groups of at most 12 loads
+# within 30 um (half perimeter) get a BUFx4f each, and BUFx12f drive the
+# groups.
+set reset_roots        {*u_bypass}
+set reset_group_size   12
+set reset_group_spread 30
+set reset_leaf_cell    BUFx4f_ASAP7_75t_R
+set reset_trunk_cell   BUFx12f_ASAP7_75t_R
 
 # Spare clusters. Every register lies within 20 um of a whole cluster,
 # whose cells spread over about 4 um once legalized.

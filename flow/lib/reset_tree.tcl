@@ -10,22 +10,24 @@ proc is_buffer_or_inverter {inst} {
 }
 
 # Split load pins in halves across their longer spread until each group
-# holds at most size pins
-proc split_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
+# holds at most size pins within a box of at most spread (half perimeter)
+proc split_loads {loads size spread} {
   set placed {}
   foreach iterm $loads {
     lappend placed [list $iterm {*}[inst_centre [$iterm getInst]]]
   }
   set xs [lmap item $placed {lindex $item 1}]
   set ys [lmap item $placed {lindex $item 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $size && $width + $height <= $spread)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap item [lsort -integer -index $axis $placed] {lindex $item 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $size] [split_loads [lrange $sorted $half end] $size]]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $size $spread] \
+                 [split_loads [lrange $sorted $half end] $size $spread]]
 }
 
 proc group_centre {loads} {
@@ -56,14 +58,15 @@ proc net_loads {net} {
 proc build_reset_tree {net prefix} {
   global reset_leaf_cell reset_trunk_cell reset_group_size
   set loads [net_loads $net]
+  set spread [dbu $::reset_group_spread]
   set cell $reset_leaf_cell
   set level 0
   set added 0
   set tree_nets {}
-  while {[llength $loads] > $reset_group_size} {
+  while {[llength [split_loads $loads $reset_group_size $spread]] > 1} {
     set inputs {}
     set index 0
-    foreach group [split_loads $loads $reset_group_size] {
+    foreach group [split_loads $loads $reset_group_size $spread] {
       set name ${prefix}_l${level}_$index
       set buffer [insert_buffer -buffer_cell $cell -location [group_centre $group] \
                     -load_pins [lmap iterm $group {sta::db_to_sta_pin $iterm}] \
@@ -127,34 +130,39 @@ proc reset_cone {start} {
   return [list $nets $buffers]
 }
 
-# Take out the buffers that synthesis and placement put on each reset
-# synchronizer's nets, then build a tree on every one of them with more
-# loads than a group
+# Take out the buffers that synthesis and placement put on the nets of
+# each reset root (a synchronizer's output, or a register that combines a
+# reset), then build a tree on every one of them whose loads do not fit
+# one group
 proc build_reset_trees {} {
-  global reset_group_size
+  global reset_group_size reset_roots
   set synchronizers {}
-  foreach inst [[block] getInsts] {
-    if {[string match *u_bypass [plain_name [$inst getName]]]} {
-      lappend synchronizers $inst
+  foreach pattern $reset_roots {
+    set found 0
+    foreach inst [[block] getInsts] {
+      if {[string match $pattern [plain_name [$inst getName]]]} {
+        lappend synchronizers $inst
+        incr found
+      }
     }
-  }
-  if {[llength $synchronizers] == 0} {
-    error "flow: no reset synchronizer found"
+    if {$found == 0} {
+      error "flow: no reset root matches $pattern"
+    }
   }
   set total 0
   foreach inst $synchronizers {
-    set start [[$inst findITerm Y] getNet]
+    set start [[$inst getFirstOutput] getNet]
     lassign [reset_cone $start] nets buffers
     set removed [llength $buffers]
     if {$removed > 0} {
       remove_buffers {*}[lmap buffer $buffers {$buffer getName}]
     }
-    set start [[$inst findITerm Y] getNet]
+    set start [[$inst getFirstOutput] getNet]
     lassign [reset_cone $start] nets buffers
     set built 0
     foreach net $nets {
       set loads [llength [net_loads $net]]
-      if {$loads > $reset_group_size} {
+      if {$loads > 1 && [llength [split_loads [net_loads $net] $reset_group_size [dbu $::reset_group_spread]]] > 1} {
         set prefix reset_tree[format %02d $total]
         set added [build_reset_tree $net $prefix]
         puts "flow: reset tree $prefix on [plain_name [$net getName]] from [plain_name [$inst getName]],\

@@ -17,7 +17,8 @@ set spare_kinds {
   tielo TIELOx1_ASAP7_75t_R     1
 }
 
-# Pins tied high; every other input is tied low
+# Pins tied high; every other input is tied low, but for the scan pins
+# of the scan flops, which join the chains
 set spare_high_pins {RESETN SETN}
 
 proc is_register {inst} {
@@ -47,6 +48,29 @@ proc ungated_registers {} {
     }
   }
   return $found
+}
+
+# Clock net of the register nearest a site, leaving out some clocks, and
+# within a distance if one is given
+proc nearest_clock {registers x y skip {reach ""}} {
+  set nearest ""
+  set best 0
+  foreach entry $registers {
+    lassign $entry inst net
+    if {$net in $skip} {
+      continue
+    }
+    lassign [inst_centre $inst] rx ry
+    set distance [expr {abs([dbu $x] - $rx) + abs([dbu $y] - $ry)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  if {$reach ne "" && $best > $reach} {
+    return ""
+  }
+  return $nearest
 }
 
 proc write_lines {path lines} {
@@ -122,9 +146,10 @@ proc place_cluster {cells x y} {
 }
 
 # Make the clusters: inputs tied through the cluster's own tie cells,
-# outputs open, flop clocks on the nearest ungated register's clock net.
-# Logic spares, tie cells and tie nets are kept from repair; the flops are
-# left free for the tree builder.
+# outputs open, flop clocks on ungated clock nets and the scan flops'
+# enables on the scan enable, for the chains to take them. Logic spares,
+# tie cells and tie nets are kept from repair; the flops are left free for
+# the tree builder.
 proc insert_spares {radius} {
   global spare_kinds spare_high_pins
   set registers [ungated_registers]
@@ -132,6 +157,7 @@ proc insert_spares {radius} {
     error "flow: no register on a clock port's net for the spare flops"
   }
   set sites [spare_sites $radius]
+  set enable [[[block] findBTerm $::scan_enable] getNet]
   set cluster 0
   foreach site $sites {
     lassign $site x y
@@ -154,16 +180,13 @@ proc insert_spares {radius} {
     [[dict get $logic tielo0] findITerm L] connect $low
     [[dict get $logic tiehi0] findITerm H] connect $high
 
-    # Clock of the nearest ungated register
-    set nearest ""
-    set best 0
-    foreach entry $registers {
-      lassign [inst_centre [lindex $entry 0]] rx ry
-      set distance [expr {abs([dbu $x] - $rx) + abs([dbu $y] - $ry)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest [lindex $entry 1]
-        set best $distance
-      }
+    # Clock of the nearest ungated register, and for the second scan flop
+    # the nearest other clock within reach, so that every clock domain
+    # near the cluster has a spare flop
+    set nearest [nearest_clock $registers $x $y {}]
+    set second [nearest_clock $registers $x $y [list $nearest] [dbu $::spare_distance]]
+    if {$second eq ""} {
+      set second $nearest
     }
 
     foreach inst $cells {
@@ -178,7 +201,11 @@ proc insert_spares {radius} {
         }
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "CLK"} {
-          $iterm connect $nearest
+          $iterm connect [expr {[$inst getName] eq "${prefix}_sdfh1" ? $second : $nearest}]
+        } elseif {$pin eq "SE"} {
+          $iterm connect $enable
+        } elseif {$pin eq "SI"} {
+          continue
         } elseif {$pin in $spare_high_pins} {
           $iterm connect $high
         } else {
@@ -192,7 +219,8 @@ proc insert_spares {radius} {
     $low setDoNotTouch 1
     $high setDoNotTouch 1
     place_cluster $cells $x $y
-    puts [format "flow: %s at (%.3f, %.3f), flops on %s" $prefix $x $y [plain_name [$nearest getName]]]
+    puts [format "flow: %s at (%.3f, %.3f), flops on %s and %s" $prefix $x $y \
+            [plain_name [$nearest getName]] [plain_name [$second getName]]]
     incr cluster
   }
   return $cluster
