@@ -120,6 +120,20 @@ if {[llength $synchronizers] == 0} {
   give_up "no reset synchronizer (a u_bypass cell driven by its stage2 flop) in $database"
 }
 
+# Registers that distribute a reset too, such as the partition's datapath
+# reset. Their output is QN, so the release falls.
+foreach pattern [expr {[info exists reset_registers] ? $reset_registers : {}}] {
+  set found [get_cells -quiet $pattern]
+  if {[llength $found] != 1} {
+    give_up "the reset root $pattern matches [llength $found] cells"
+  }
+  set clock_pin [get_pins -quiet -of_objects $found -filter "is_register_clock == 1"]
+  set clocks [lsort -unique [lmap clock [get_property $clock_pin clocks] {get_name $clock}]]
+  set name [regsub {\$.*$} [plain_name [get_full_name $found]] ""]
+  lappend synchronizers [list $name [only_pin $found output] [join $clocks ,] 1]
+  say "reset register $name on [join $clocks ,]"
+}
+
 # Late arrival of the release edge, which is a rise at the synchronizer's
 # output and turns at each inverter
 proc release_arrival {pin inverted} {
@@ -132,11 +146,11 @@ proc release_arrival {pin inverted} {
 }
 
 # Walk the tree through buffers and inverters; every other load is an end
-proc walk_tree {root} {
+proc walk_tree {root {start_inverted 0}} {
   set ends {}
   set cells {buffer 0 inverter 0}
   set deepest 0
-  set queue [list [list $root 0 0]]
+  set queue [list [list $root 0 $start_inverted]]
   set seen {}
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
@@ -184,13 +198,16 @@ proc spread_row {label ends} {
 set tree_rows [list [list Synchronizer Clock "End pins" Buffers Inverters "Cells in series" "Output ps"]]
 set arrival_rows [list [list Ends Pins "Min ps" "Max ps" "Spread ps" "Latest end"]]
 foreach synchronizer $synchronizers {
-  lassign $synchronizer prefix root clock
+  lassign $synchronizer prefix root clock inverted
+  if {$inverted eq ""} {
+    set inverted 0
+  }
   say "tracing the tree of $prefix"
-  lassign [walk_tree $root] ends cells deepest
+  lassign [walk_tree $root $inverted] ends cells deepest
   if {[llength $ends] == 0} {
     give_up "the output of $prefix reaches no end pin"
   }
-  set start [release_arrival $root 0]
+  set start [release_arrival $root $inverted]
   lappend tree_rows [list $prefix $clock [llength $ends] [dict get $cells buffer] [dict get $cells inverter] \
     $deepest [ps $start]]
   set resets [lsearch -all -inline -regexp -index 1 $ends {^(RESETN|SETN)$}]

@@ -46,11 +46,12 @@ set unbuffered_ports {lane_clk lane_data*}
 set place_density 0.56
 set place_seed    1
 
-# Reset trees from each root: the synchronizers' outputs, and in the
-# partition the register that holds the lane in reset while disabled.
-# Groups of at most 12 loads within 30 um (half perimeter) get a BUFx4f
-# each, and BUFx12f drive the groups.
+# Reset trees from each root: the synchronizer's output, and the register
+# that holds the datapath in reset while the lane is disabled. Without a
+# tree, repair left that register's 562 loads up to 868 ps from the clock
+# at SS, 6 cells deep; with one, 621 ps (run 023).
 set reset_roots        {*u_bypass u_config/rst_n*}
+set reset_registers    {u_config/rst_n*}
 set reset_group_size   12
 set reset_group_spread 30
 set reset_leaf_cell    BUFx4f_ASAP7_75t_R

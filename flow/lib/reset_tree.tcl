@@ -79,6 +79,7 @@ proc build_reset_tree {net prefix} {
     }
     set loads $inputs
     set cell $reset_trunk_cell
+    set spread inf
     incr level
   }
   if {$added == 0} {
