@@ -236,7 +236,8 @@ def reset_states_figure(lines):
 def spares_figure(lines):
     parts = []
     row = re.compile(r"^spares: (?:PASS|MISS) (\w+): .*?(\d+) clusters, (\d+) complete, \d+ spare cells, "
-                     r"[\d.]+ um2 \(([\d.]+)% of the standard cells\), largest distance ([\d.]+ um|no complete cluster)"
+                     r"[\d.]+ um2 \(([\d.]+)% of the standard cells\), largest distance "
+                     r"([\d.]+ um|no complete cluster(?: with a spare flop on \w+)?)"
                      r".*, D (\S+) um$")
     for line in lines:
         match = row.match(line)
