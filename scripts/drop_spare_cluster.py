@@ -16,21 +16,21 @@ def say(text):
 
 
 def choose(level, distance):
-    """The complete cluster whose loss leaves a register farthest from the rest"""
+    """The complete cluster whose loss leaves a register farthest from the rest on its clock"""
     worst = None
-    for name, _, (_, nearest), (length, number) in level.nearest():
+    for name, _, domain, (_, nearest), (length, number) in level.nearest():
         if nearest is not None and (worst is None or length > worst[0]):
-            worst = (length, nearest, name, number)
+            worst = (length, nearest, name, domain, number)
     if worst is None:
         raise check_spares.CannotRun("no complete spare cluster to remove")
-    length, nearest, register, number = worst
+    length, nearest, register, domain, number = worst
     if length <= distance:
         raise check_spares.CannotRun("no single cluster's removal puts a register beyond D %g um" % distance)
     if number is None:
-        say("removing cluster %s leaves no complete cluster" % nearest)
+        say("removing cluster %s leaves no complete cluster with a spare flop on %s" % (nearest, domain))
     else:
-        say("removing cluster %s puts %s %.2f um from its nearest remaining cluster %s, D %g um"
-            % (nearest, check_spares.shown(register), length, number, distance))
+        say("removing cluster %s puts %s on %s %.2f um from its nearest remaining cluster %s with a spare flop "
+            "on that clock, D %g um" % (nearest, check_spares.shown(register), domain, length, number, distance))
     return nearest
 
 
@@ -48,14 +48,38 @@ def connections_end(body):
     return len(body)
 
 
-def write_without(source, target, names):
-    """Copy the DEF without the named components and their net connections"""
+def chain_joins(layout, names):
+    """Scan-in net of each removed scan flop by its output net, so that the chains close over the cluster"""
+    joins = {}
+    for name in names:
+        outputs = layout.nets_of(name, "QN")
+        inputs = layout.nets_of(name, "SI")
+        if "_%s" % check_spares.CHAINED in name and outputs and inputs:
+            joins[layout.nets[outputs[0]]] = layout.nets[inputs[0]]
+    closed = {}
+    for net in joins:
+        end = net
+        seen = set()
+        while end in joins and end not in seen:
+            seen.add(end)
+            end = joins[end]
+        if end in joins:
+            raise check_spares.CannotRun("the removed scan flops close a loop at %s" % net)
+        closed[net] = end
+    return closed
+
+
+def write_without(source, target, names, joins):
+    """Copy the DEF without the named components and their net connections, with each
+    removed scan flop's output net merged into its scan-in net"""
     with open(source, errors="replace") as handle:
         text = handle.read()
     dropped = {"COMPONENTS": 0, "NETS": 0}
     output = []
     section = None
     statement = []
+    places = {}
+    moved = {}
     for line in text.splitlines(keepends=True):
         words = line.split()
         if section is None:
@@ -75,19 +99,32 @@ def write_without(source, target, names):
             continue
         body = "".join(statement)
         statement = []
+        name = body.split()[1]
         if section == "COMPONENTS":
-            if body.split()[1] in names:
+            if name in names:
                 dropped[section] += 1
                 continue
         else:
             head_end = connections_end(body)
             head = CONNECTION.sub(lambda match: "" if match.group(1) in names else match.group(0), body[:head_end])
+            if name in joins:
+                moved.setdefault(joins[name], []).extend(match.group(0) for match in CONNECTION.finditer(head))
+                dropped[section] += 1
+                continue
             if head != body[:head_end]:
                 if not CONNECTION.search(head):
                     dropped[section] += 1
                     continue
                 body = head + body[head_end:]
+            places[name] = len(output)
         output.append(body)
+
+    # Chain loads onto the scan-in nets
+    for name, connections in moved.items():
+        if name not in places:
+            raise check_spares.CannotRun("the scan-in net %s of a removed scan flop is gone" % name)
+        index = places[name]
+        output[index] = output[index].replace("- %s" % name, "- %s%s" % (name, "".join(connections)), 1)
     with open(target, "w") as handle:
         handle.write("".join(output))
     return dropped
@@ -100,6 +137,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--distance", type=float, required=True)
     parser.add_argument("--block", nargs="*", default=[])
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -107,7 +147,7 @@ def main():
     try:
         masters = check_spares.read_lefs(options.lef)
         layout = check_spares.read_def(options.def_file)
-        level = check_spares.Level(layout, masters, set(options.block))
+        level = check_spares.Level(layout, masters, set(options.block), check_spares.scan_ports(options))
         number = choose(level, options.distance)
     except check_spares.CannotRun as error:
         say("cannot run: %s" % error)
@@ -115,9 +155,15 @@ def main():
 
     # Every component of the cluster, complete kinds or not
     names = {name for name in layout.components if name.startswith("spare%s_" % number)}
-    dropped = write_without(options.def_file, options.out, names)
-    say("wrote %s without %d components of cluster %s and %d nets left without a connection"
-        % (options.out, dropped["COMPONENTS"], number, dropped["NETS"]))
+    try:
+        joins = chain_joins(layout, names)
+        dropped = write_without(options.def_file, options.out, names, joins)
+    except check_spares.CannotRun as error:
+        say("cannot run: %s" % error)
+        return 2
+    say("wrote %s without %d components of cluster %s, with %d scan chain nets joined over its scan flops "
+        "and %d other nets left without a connection"
+        % (options.out, dropped["COMPONENTS"], number, len(joins), dropped["NETS"] - len(joins)))
     return 0
 
 
