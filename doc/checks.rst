@@ -242,23 +242,48 @@ tielo  ``TIELOx1_ASAP7_75t_R``      1
 ====== ============================ =====
 
 The kit has no multiplexer, so an ECO builds one from the AO22 and an
-inverter. Every spare other than the tie cells must also be unused: its
-output (``Y`` or ``QN``) has no net, every input is on a net of its own
-cluster's tie cells and a flop's ``CLK`` is on a clock net. The flops' ``D``,
-``SI`` and ``SE`` must be tied low, and ``RESETN`` and ``SETN`` high. A clock
-net is one that the DEF marks ``USE CLOCK``, or one that reaches a clock pin
-of a cell that is no spare. A spare that breaks one of these rules is listed
-as used, with its pins and nets, and its cluster is then not complete. This
-is not a failure by itself, because an ECO uses spares, but the distance
-below is measured to complete clusters only.
+inverter. Every spare other than the tie cells must also be unused. A logic
+spare or the dffr flop has its output (``Y`` or ``QN``) open and every input
+on a net of its own cluster's tie cells, with the dffr flop's ``D`` tied low
+and its ``RESETN`` and ``SETN`` high. The sdfh flops are stitched into the
+scan chains, so that a flop which an ECO takes stays in scan. An unused sdfh
+is connected as follows.
+
+===== ======================================================================
+Pin   Connection
+===== ======================================================================
+D     the cluster's tie-low net
+SE    the net of the ``scan_en`` port, through buffers or pairs of inverters
+SI    a chain net, driven by a flop's output or a ``scan_in`` port, through
+      buffers and inverters
+QN    scan inputs (``SI``) of flops and ``scan_out`` ports only, through
+      buffers and inverters
+===== ======================================================================
+
+An sdfh is used when its ``D`` is on any other net, or when its ``QN``
+reaches any other pin. An sdfh whose ``SE``, ``SI`` or ``QN`` does not join a
+chain is a miss, and its cluster is not complete. The ``CLK`` of a spare flop
+must trace back to the clock port of a register, as described below. A spare
+that breaks one of the other rules is listed as used, with its pins and
+nets, and its cluster is then not complete. This is not a failure by itself,
+because an ECO uses spares, but the distance below is measured to complete
+clusters only.
 
 A register is every cell of the kit's flops and latches (masters beginning
 ``DFF``, ``SDF``, ``ASYNC_DFF``, ``DHL`` and ``DLL``) that is no spare. Clock
 gates are not registers. At the top, the partitions and SRAMs are macros,
-so only the top's own registers count. The distance from a register to a
-cluster is the Manhattan distance from the register's centre to the centre
-of the cluster's farthest cell, so that every cell of the cluster lies
-within it. Every register must have a complete cluster within D.
+so only the top's own registers count. A register's clock domain is the
+input port that its clock pin traces back to through buffers, inverters and
+the ``CLK`` pin of clock gates (``ICG``), and a spare flop's domain is found
+the same way. The partition's registers are all on ``lane_clk``. The top's
+own registers are on ``core_clk`` and ``cfg_clk``, because ``lane_clk0`` to
+``lane_clk3`` clock only the partitions.
+
+The distance from a register to a cluster is the Manhattan distance from
+the register's centre to the centre of the cluster's farthest cell, so that
+every cell of the cluster lies within it. Every register must have, within
+D, a complete cluster with a spare flop (sdfh or dffr) on the register's own
+clock domain.
 
 ======== ===== ==========================
 Level    D     Variable
@@ -268,19 +293,26 @@ jrx_top  20 um ``SPARE_DISTANCE_jrx_top``
 ======== ===== ==========================
 
 The check fails on a level with no spares, a spare whose name or master
-does not match its kind, a cluster without every kind at its count and a
-register beyond D. The report gives the spares placed and used of each
-kind, the count of clusters and of complete ones, and the largest distance
-with its register and cluster. It also gives the spares' area as a share of
-the level's standard cells, which leave out the spares, fill, decaps and
-taps. The share is not judged. A DEF line that cannot be read, a section
-whose count does not match its statements, a master that no LEF defines and
-a spare or register without a placement all stop the check with ``cannot
-run``. Each level ends with one verdict line, such as:
+does not match its kind, a cluster without every kind at its count, an sdfh
+off the chains and a register beyond D. The report gives the spares placed
+and used of each kind, the count of clusters and of complete ones, and the
+largest distance with its register and cluster. For each clock domain it
+gives the registers, the complete clusters with a spare flop on that domain,
+the largest distance and the verdict against D. It also gives the spares'
+area as a share of the level's standard cells, which leave out the spares,
+fill, decaps and taps. The share is not judged. A DEF line that cannot be
+read, a section whose count does not match its statements, a master that no
+LEF defines, a net on a port that the ``PINS`` section lacks, a spare or
+register without a placement and a register whose clock cannot be traced to
+a port all stop the check with ``cannot run``. Each level ends with a table
+of its domains and one verdict line, such as:
 
 .. code-block:: text
 
-   spares: PASS jrx_lane: 15 clusters, 15 complete, 270 spare cells, 39.585 um2 (3.30% of the standard cells), largest distance 12.88 um (u_skew_reserve/odd_stage[479]$_DFF_P_ to cluster 02), D 15 um
+   spares:   Clock     Registers  Clusters  Largest um  Beyond D  Verdict  Farthest register
+   spares:   cfg_clk          73         7       18.04         0     PASS  u_regs/read_low[8]$_SDFFE_PP0P_ to cluster 02
+   spares:   core_clk       1659        16       19.87         0     PASS  u_read1/history[16]$_SDFF_PP0_ to cluster 03
+   spares: PASS jrx_top: 16 clusters, 16 complete, 288 spare cells, 42.224 um2 (3.02% of the standard cells), largest distance 19.87 um (u_read1/history[16]$_SDFF_PP0_ on core_clk to cluster 03), D 20 um
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -395,11 +427,13 @@ Check                  Bad input                                             Exp
 ``reset-report``       the partition with the top's SPEF at SS               cannot run
 ====================== ===================================================== =============================
 
-The spare fault takes the register whose second-nearest complete cluster is
-farthest, and removes its nearest cluster, every component of it and their
-net connections, from a copy of the partition's DEF. That register then lies
-beyond D. If no single cluster's removal does this, or the DEF has no
-complete cluster, the target fails.
+The spare fault takes the register whose second-nearest complete cluster
+with a spare flop on its clock domain is farthest, and removes its nearest
+such cluster, every component of it and their net connections, from a copy
+of the partition's DEF. The chain nets on either side of the cluster's sdfh
+flops are joined, so that the chains stay whole and the check fails on the
+distance alone. That register then lies beyond D. If no single cluster's
+removal does this, or the DEF has no complete cluster, the target fails.
 
 On the layouts of run 012, ``make check-own-faults`` saw every check fail on
 its fault. The utilization check, which judges the start and the outline,
@@ -562,40 +596,71 @@ worst setup path at FF then starts at ``lane_data[49]``, whose budget counts
 from the lane clock's pin and needs no resolving. Setup therefore still
 agreed within 0.1 ps.
 
-The spare-cell check was written for release 1.3 before any layout held
-spares, so it has not yet been run on a layout of the flow. It was run on
-copies of release 1.2's routed DEFs with clusters added by a script that is
-not kept: a grid of 3 by 5 in the partition and 11 by 4 in the top, each
-cluster in three rows with its tie nets, and the flops' clocks on a clock
-leaf. The figures below were checked once by a separate count over the same
-files.
+The spare-cell check was first run on copies of release 1.2's routed DEFs
+with clusters added by a script that is not kept, when the spare scan flops
+were still tied off the chains. It was then changed to the stitched scan
+flops and the reach per clock domain, and run on the first routed layouts of
+the release 1.3 flow with spares, which were still being built and are no
+release. The two levels were checked with the command below, where
+``LAYOUTS`` is the build folder that holds those layouts, read only.
 
-================================== =========== ================ ============ ===========================
-Input                              Clusters    Spare area       Largest      Verdict
-================================== =========== ================ ============ ===========================
-partition, 3 by 5                  15 of 15    39.585 um2,      12.88 of     PASS
-                                               3.30%            15 um
-top, 11 by 4                       44 of 44    116.115 um2,     17.58 of     PASS
-                                               8.39%            20 um
-partition, cluster 00 removed      14 of 14    36.946 um2       22.14 of     MISS, 47 registers beyond D
-                                                                15 um
-partition, one inverter output     13 of 15    39.585 um2       17.55 of     MISS, 23 registers beyond D
-and one NAND input used                                         15 um
-partition, one BUFx2 as a buf      14 of 15    39.556 um2       17.09 of     MISS, the master and 14
-                                                                15 um        registers
-partition, one xor missing         14 of 15    39.410 um2       13.18 of     MISS, the count
-                                                                15 um
-partition, one inverter named      14 of 15    39.585 um2       21.46 of     MISS, the name, the count
-``spare4_inv1``                                                 15 um        and 31 registers
-release 1.2, both levels           0           0                none         MISS, no spare cells
-================================== =========== ================ ============ ===========================
+.. code-block:: sh
 
-A line that is not DEF, a wrong component count, an unknown master, another
-design's DEF, an unplaced spare, a malformed net, a file cut off half-way,
-an empty file and a missing LEF each stopped it with ``cannot run``. The
-example with two used spares shows that an ECO which takes spares from a
-cluster can put the registers around it beyond D, because a cluster with a
-used spare no longer counts.
+   make check-spares BUILD=LAYOUTS CHECK_BUILD=build
+
+Every cluster was complete, 14 in the partition with 36.946 um2 (3.06% of
+its standard cells) and 16 at the top with 42.224 um2 (3.02%). The clusters
+in the table are those with a spare flop on the clock.
+
+========= ========= ========= ======== ========= ============================
+Level     Clock     Registers Clusters Largest   Verdict
+========= ========= ========= ======== ========= ============================
+jrx_lane  lane_clk  1,879     14       13.45 um  PASS
+jrx_top   core_clk  1,659     16       22.09 um  MISS, 12 registers beyond D
+jrx_top   cfg_clk   73        7        16.74 um  PASS
+========= ========= ========= ======== ========= ============================
+
+Every sdfh of both levels was found on a chain. The 12 registers of the top
+that miss D lie together near (158.5, 45.0) um, between clusters 01 and 11,
+in ``u_read2``, ``u_read3`` and ``u_monitor3``. They are just as far from a
+cluster of either clock, so the miss comes from the places of the clusters,
+not from their clocks. Another build of the same flow, whose repair put
+pairs of inverters on the scan enable, passed both levels, with 13.39 um in
+the partition and 19.87 um at the top. The distances and the registers of
+each domain were checked once by a separate count, which carries the clocks
+forward from the ports instead of tracing them back.
+
+The bad inputs were copies of the routed partition's DEF with one connection
+moved, and two copies of the top's DEF for the clocks. The 140 registers
+beyond D are those that lose cluster 03.
+
+======================================================= ===========================================
+Input                                                   Result
+======================================================= ===========================================
+``spare03_sdfh0`` ``D`` on a design net                 used, and 140 registers beyond D
+``spare03_sdfh0`` ``QN`` also on a gate input           used, and 140 registers beyond D
+``spare03_sdfh0`` ``SE`` on the tie-low net             MISS, off the chains, and 140 registers
+``spare03_sdfh0`` ``SE`` behind one inverter            MISS, off the chains, and 140 registers
+``spare03_sdfh0`` ``SI`` on the tie-low net             MISS, off the chains, and 140 registers
+``spare03_sdfh0`` ``QN`` without a load                 MISS, off the chains, and 140 registers
+``spare03_dffr0`` ``CLK`` on the tie-low net            used, and 140 registers beyond D
+a register's ``CLK`` on a flop's output                 cannot run, its clock cannot be traced
+``scan_en`` renamed in the ``PINS`` section             cannot run
+top, every ``cfg_clk`` spare flop moved to ``core_clk`` MISS, all 73 ``cfg_clk`` registers beyond D
+top, ``spare05_dffr0`` clocked by ``lane_clk0``         used, as the clock of no register
+======================================================= ===========================================
+
+The earlier bad inputs (a line that is not DEF, a wrong component count, an
+unknown master, another design's DEF, an unplaced spare, a malformed net, a
+file cut off half-way, an empty file and a missing LEF) still stopped it
+with ``cannot run``. The old DEFs with added clusters now fail with their
+scan flops off the chains.
+
+The spare fault was run on the routed partition's DEF with the two commands
+of its part of ``make check-own-faults``, and the rest of that target was not
+run. It removed cluster 02, which put 102 registers beyond D, up to 22.76 um
+(``u_skew_reserve/even_stage[32]`` to cluster 08), and the check failed as
+it should.
 
 Sign-off of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~
