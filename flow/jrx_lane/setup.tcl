@@ -49,7 +49,7 @@ set place_seed    1
 # Reset trees from each root: the synchronizer's output, and the register
 # that holds the datapath in reset while the lane is disabled. Without a
 # tree, repair left that register's 562 loads up to 868 ps from the clock
-# at SS, 6 cells deep; with one, 621 ps (run 023).
+# at SS, 6 cells deep; with one, 621 ps (run 024).
 set reset_roots        {*u_bypass u_config/rst_n*}
 set reset_registers    {u_config/rst_n*}
 set reset_group_size   12

@@ -80,10 +80,12 @@ set reset_group_spread 30
 set reset_leaf_cell    BUFx4f_ASAP7_75t_R
 set reset_trunk_cell   BUFx12f_ASAP7_75t_R
 
-# Spare clusters. Every register lies within 20 um of a whole cluster,
-# whose cells spread over about 4 um once legalized.
+# Spare clusters. Every register lies within 20 um of a whole cluster.
+# The cover is made on the globally placed registers, which repair and
+# legalization then move by up to 2 um, and a cluster's cells spread over
+# about 4 um, so the radius leaves 6 um.
 set spare_distance 20
-set spare_radius   16
+set spare_radius   14
 
 # Timing, both corners loaded for repair
 set corners      {slow fast}
