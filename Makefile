@@ -235,3 +235,4 @@ FORCE:
 include tools/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/eco.mk
