@@ -493,3 +493,25 @@ this table give the cause and the fix of each.
      - 1,384.8
      - 172.608 x 70.470
      - 2.45
+   * - 023 metal-only route trials
+     - jrx_lane
+     - patched DEF, 4 and 36 nets
+     -
+     -
+     -
+     -
+     - 0
+     - 1,199.2
+     - 32.400 x 60.480
+     - 0.54
+   * - 023 metal-only route trials
+     - jrx_top
+     - patched DEF and GDS, 2 nets
+     -
+     -
+     -
+     -
+     - 0
+     - 1,384.8
+     - 172.608 x 70.470
+     - 2.45
