@@ -854,27 +854,45 @@ bit an XOR and an AND term, and a status condition AND and OR terms, which
 in a metal-only change are NAND, NOR and inverters. A cluster therefore holds
 the following cells, with two of the kinds that every change uses:
 
-========= ====================== ===== ===========================================
-Kind      Cell                   Count Use
-========= ====================== ===== ===========================================
-sdfh      SDFHx1_ASAP7_75t_R     2     register with synchronous reset (the kind
-                                       of 1,871 of the partition's 1,879 flops)
-dffr      DFFASRHQNx1_ASAP7_75t_R 1    register with asynchronous reset or set
-inv       INVx2_ASAP7_75t_R      2     inversion, a flop's QN to Q
-buf       BUFx4_ASAP7_75t_R      2     distance, and hold delay
-nand      NAND2x1_ASAP7_75t_R    2     AND and OR terms
-nor       NOR2x1_ASAP7_75t_R     2     AND and OR terms
-aoi       AOI22x1_ASAP7_75t_R    1     two terms in one stage, set and clear
-oai       OAI22x1_ASAP7_75t_R    1     two terms in one stage
-xor       XOR2x1_ASAP7_75t_R     1     compare, counter bit
-xnor      XNOR2x1_ASAP7_75t_R    1     compare, counter bit
-ao        AO22x1_ASAP7_75t_R     1     2:1 select with an inverter
-tiehi     TIEHIx1_ASAP7_75t_R    1     the cluster's tie high
-tielo     TIELOx1_ASAP7_75t_R    1     the cluster's tie low
-========= ====================== ===== ===========================================
+========= ======================= ===== ==========================================
+Kind      Cell                    Count Use
+========= ======================= ===== ==========================================
+sdfh      SDFHx1_ASAP7_75t_R      2     register, the kind of every register
+                                        outside the synchronizers
+dffr      DFFASRHQNx1_ASAP7_75t_R 1     synchronizer stage, with asynchronous
+                                        reset and set
+inv       INVx2_ASAP7_75t_R       2     inversion, a flop's QN to Q
+buf       BUFx4_ASAP7_75t_R       2     distance, and hold delay
+nand      NAND2x1_ASAP7_75t_R     2     AND and OR terms
+nor       NOR2x1_ASAP7_75t_R      2     AND and OR terms
+aoi       AOI22x1_ASAP7_75t_R     1     two terms in one stage, set and clear
+oai       OAI22x1_ASAP7_75t_R     1     two terms in one stage
+xor       XOR2x1_ASAP7_75t_R      1     compare, counter bit
+xnor      XNOR2x1_ASAP7_75t_R     1     compare, counter bit
+ao        AO22x1_ASAP7_75t_R      1     2:1 select with an inverter
+tiehi     TIEHIx1_ASAP7_75t_R     1     the cluster's tie high
+tielo     TIELOx1_ASAP7_75t_R     1     the cluster's tie low
+========= ======================= ===== ==========================================
 
 A cluster is 18 cells and 2.64 um2. Each kind is of the regular-Vt flavour
-and of the size that synthesis may use (the flow excludes the xp sizes).
+and of a size that synthesis may use (the flow excludes the xp sizes).
+
+The registers of the RTL take synchronous resets or none, and only the
+synchronizers' stages have an asynchronous one: in the partition 785
+registers have a synchronous reset, 1,090 none and 4 an asynchronous one.
+At layout every register but the synchronizers' stages is an SDFHx1, which
+has no reset pin and only a QN output. A new register bit with a synchronous
+reset therefore takes the sdfh, a NOR or NAND for the reset and an inverter
+for Q, three cells. One with an enable takes an AO22 and an inverter more
+for the hold select, five cells, because the spare flops are clocked from
+ungated nets. A cluster serves two plain bits or one bit with an enable.
+
+The dffr is a spare synchronizer stage. Its RESETN takes only a
+synchronized reset net, or the raw reset pin where it is the first stage of
+a new reset synchronizer, and the change's sign-off configuration then
+lists the new crossing. A new two-stage synchronizer takes the dffr of two
+neighbouring clusters.
+
 These kinds are left out:
 
 - MUX2, because the kit has no multiplexer cell. AO22 with an inverter
@@ -882,26 +900,28 @@ These kinds are left out:
 - AND2, OR2, AO33 and wider gates. Release 1.1 used them, but NAND, NOR and
   inverters build every such term, at one more stage, and a spare kind that
   serves one function in five changes is area that mostly waits.
-- Plain DFFHQNx1 flops. SDFHx1 with its scan enable tied low is the same
-  register, and a later change can add it to a chain.
+- Plain DFFHQNx1 flops. SDFHx1 with the scan enable at 0 is the same
+  register, and it stays on its chain.
 - Clock gates and latches. A change that adds a clock gate changes the
   clock tree, which a metal-only change keeps.
-- Delay cells, which the flow does not use. Hold is mended with spare
-  buffers, about 20 ps each at FF with their wire.
+- Delay cells, which the flow does not use.
 
 Count and spread
 ~~~~~~~~~~~~~~~~
 
-Every register of a level must lie within D of the nearest complete
-cluster, with D at most 15 um in the partition and 20 um at the top. The
-distance is Manhattan, from the register's centre to the farthest cell of
-the cluster, so that every cell of that cluster lies within D. A complete
-cluster holds every kind at its count, with every spare unused.
+Every register of a level must lie within D of the nearest complete cluster
+that has a spare flop on the register's own clock, with D at most 15 um in
+the partition and 20 um at the top. The distance is Manhattan, from the
+register's centre to the farthest cell of the cluster, so that every cell of
+that cluster lies within D. A complete cluster holds every kind at its count,
+with every spare unused.
 
 The flow places the clusters after global placement from the registers'
-places. A cluster's cells spread over about 4 um once legalized, so the
-registers are covered with diamonds of radius r, D less 4 um: 11 um in the
-partition and 16 um at the top. The flow makes two covers and keeps the one
+places. A cluster's cells spread over about 4 um once legalized, and repair
+and legalization move the registers afterwards, so the registers are
+covered with diamonds of radius r, 11 um in the partition and 14 um at the
+top. The top's first layout with a radius of 16 um left 12 registers up to
+22.1 um from a cluster of their clock. The flow makes two covers and keeps the one
 with fewer clusters. One turns the plane by 45 degrees, so that the diamonds
 become squares of a grid, and puts a cluster at the centre of each square's
 registers. The other adds clusters one at a time, each at the register that
@@ -909,51 +929,62 @@ reaches the most registers still uncovered. Both then drop any cluster whose
 registers the others reach. The first suits the partition, whose registers
 fill its core, and the second the top, whose registers lie in the north
 band, the east column and the channels between the partitions. A centre
-that falls on a macro moves to the nearest register of its square. On
-release 1.2's routed registers this gives:
+that falls on a macro moves to the nearest register of its square.
 
-========= ===== ========= ======== ================ ====================
-Level     D     Radius r  Clusters Spare area       Share of the level's
-                                                    standard-cell area
-========= ===== ========= ======== ================ ====================
-jrx_lane  15 um 11 um     14       37.0 um2         3.5% of 1,049 um2
-jrx_top   20 um 16 um     16       42.2 um2         3.8% of 1,122 um2
-========= ===== ========= ======== ================ ====================
+At the top 851 ungated registers are on ``core_clk`` and 73 on ``cfg_clk``.
+Each cluster's first scan flop and its dffr take the clock of the nearest
+ungated register, and its second scan flop the other clock where a register
+of that clock lies within D, so that both domains keep their reach.
 
-The standard-cell area counts every cell except spares, fill, decap and tap
-cells. Over D, a spare buffer at SS sees the wire's resistance of 32 ohm/um
-and capacitance of 0.17 fF/um (the flow's signal wire figures), about 0.6 ps
-of wire delay and 5 ps of added drive delay over 15 um, and 1.1 ps and 7 ps
-over 20 um. The distance therefore costs a change less than one gate.
+The shares below are of the level's routed standard-cell area, which counts
+every cell except spares, fill, decap and tap cells:
+
+========= ===== ========= ======== ================ ========================
+Level     D     Radius r  Clusters Spare area       Share (release 1.2 area)
+========= ===== ========= ======== ================ ========================
+jrx_lane  15 um 11 um     14       36.9 um2         3.1% of 1,199.2 um2
+jrx_top   20 um 14 um     20       52.8 um2         3.8% of 1,384.8 um2
+========= ===== ========= ======== ================ ========================
+
+The partition's figures are the cover's on release 1.2's registers, and the
+top's those of its layout with the radius of 14 um. The spare check measures
+the built layouts, and the run records give its figures.
+
+Over D a spare sees the flow's signal wire, 32 ohm/um and 0.17 fF/um. At SS
+a BUFx4 driving one flop's D pin takes 5.8 ps more over 15 um than with no
+wire and 7.8 ps more over 20 um, and the x1 logic spares 16 to 19 ps and 22
+to 25 ps more (the XOR2 10 to 16 ps). The distance therefore costs a change
+about one gate.
 
 Connections
 ~~~~~~~~~~~
 
-Each spare input is tied through its cluster's tie cells, low for data,
-scan and gate inputs, high for the reset and set pins of the dffr flop. The
-outputs are open, and no spare is on a design net. The flow places the
-spares after global placement, before repair, and legalizes them with the
-design. The logic spares, the tie cells and the tie nets are kept from
-repair, resizing and buffer removal. The spare flops are left free, because
-the tree builder must connect their clock pins, and it stops on a flop that
-is kept from every change.
+Each spare input is tied through its cluster's tie cells, low for data and
+gate inputs, high for the dffr's RESETN and SETN. The tie-low cell drives 31
+pins and the tie-high cell 2. The outputs of the logic spares and the dffr
+are open, and no spare is on a design net. The flow places the spares after
+global placement, ahead of scan stitching and repair, and legalizes them
+with the design. The logic spares, the tie cells and the tie nets are kept
+from repair, resizing and buffer removal (dont_touch). The spare flops are
+left free, because the tree builder must connect their clock pins, and it
+stops on a flop that is kept from every change.
 
-The spare flops are clocked from the tree. Each takes the clock of the
-nearest register whose clock is not gated: ``lane_clk`` in the partition,
-``core_clk`` or ``cfg_clk`` at the top. A change that uses one then needs no
-change of the tree, and the clock-tree comparison of the change holds
-without an exception. The cost is the flops' clock pins and the leaves that
-reach them, about 0.8 uW a flop at 398 MHz and 2.2 uW at 1.0625 GHz, so about
-0.03 mW a partition and 0.11 mW at the top's own level, 0.23 mW with the
-four partitions, against margins of 0.23 mW and 4.2 mW to the power goals.
-A tied clock would save that power, but a used flop would then hang on a
-leaf net that the change reroutes, and its leaf's skew would move.
+The spare flops are clocked from the tree, on ungated nets. A change that
+uses one then needs no change of the tree, and the clock-tree comparison of
+the change holds without an exception. The cost is the flops' clock pins and
+the leaves that reach them, about 0.8 uW a flop at 398 MHz and 2.2 uW at
+1.0625 GHz: 42 flops take about 0.034 mW in each partition and 60 about
+0.13 mW at the top's own level, 0.27 mW with the four partitions. Release
+1.2 stands 0.23 mW and 4.2 mW below the power goals. A tied clock would save
+that power, but a used flop would then hang on a leaf net that the change
+reroutes, and its leaf's skew would move.
 
-The spare flops are on no scan chain. Their scan enables and scan inputs are
-tied low, so they load their D input in both modes. A used spare flop is a
-register that scan does not reach. The scan check still shifts every chain
-and is unchanged, and the change's record lists the register that scan
-misses.
+The spare scan flops are stitched into the chains like every other
+register. Their scan enable is ``scan_en`` and their D is tied low, so they
+shift in scan and load 0 in functional mode. A used spare flop stays on its
+chain, and the change connects only its D input, so that scan reaches the
+new register and the scan check stands unchanged. The dffr, like every
+synchronizer stage, is on no chain.
 
 What the spares do to the checks:
 
@@ -963,17 +994,21 @@ Check                          With spares
 Starting utilization           Judged as before on the design's own cells at the
                                floorplan, before the spares exist. The spare
                                check reports the spares' area beside it.
-Equivalence                    The spares drive no output and no register, so the
-                               final netlist stays equal to the synthesized one.
+Equivalence                    The spares drive no output and no register but the
+                               next scan flop in shift, so the final netlist stays
+                               equal to the synthesized one in functional mode.
 LVS and DRC                    The spares are in the netlist, the database and the
                                GDS like any cell.
-Scan                           No spare is on a chain.
+Antenna                        The kit's LEFs carry no antenna figures, so the
+                               antenna check has nothing to judge, spares or not.
+Scan                           The chains hold the spare scan flops, 28 more flops
+                               in the partition and 40 at the top.
 Reset states                   A spare flop loads 0 at its first clock edge.
 Power and IR                   The spare flops' clock pins and leaves, as above.
                                The logic spares have constant inputs and draw
                                leakage only.
-Timing                         No path passes a spare. The repair margins stay
-                               as they are.
+Timing                         No functional path passes a spare. The repair
+                               margins stay as they are.
 ============================== ==================================================
 
 Reset distribution
@@ -982,17 +1017,31 @@ Reset distribution
 In release 1.2 the repair steps buffered the reset nets as they buffer long
 data nets, and at the top the core reset reached the monitors'
 synchronizers through eleven BUFx2 in series, 650 ps at SS. From release 1.3
-the flow builds a tree of strong buffers on every net that a reset
-synchronizer drives, directly or through the inverters that synthesis put
-after it, once the design is placed and before repair. The loads of such a
-net are split in halves across their longer spread until each group holds
-at most 12 pins, a BUFx4f drives each group from its centre, and the buffers
-are grouped again by the same rule, with a BUFx12f at the top of each tree
-beside the net's driver. The tree is not balanced, because a reset release
-has a full cycle of its clock, and the tree nets are kept from repair, so
-that no chain of small buffers grows again. Recovery and removal are timed
-at every corner as before. The reset report gives the slack, the buffers in
-series and the spread of arrival at the loads before and after.
+the flow builds a tree of strong buffers from each reset root, once the
+design is placed and before repair. The roots are the outputs of the reset
+synchronizers (the core and cfg resets at the top, the lane reset in the
+partition) and, in the partition, the register ``u_config/rst_n`` that holds
+the datapath in reset while the lane is disabled. The flow takes out the
+buffers on the nets that a root drives directly or through the inverters
+that synthesis put after it, and gives every such net whose loads do not
+fit one group a tree:
+
+- Loads are split in halves across their longer spread until each group
+  holds at most 12 pins within 30 um (half perimeter). A BUFx4f drives each
+  group from its centre.
+- The groups' buffers are grouped again by count alone, 12 to a BUFx12f,
+  and a BUFx12f beside the net's driver is the root.
+
+The tree is not balanced, because a reset release has a full cycle of its
+clock. Its nets are kept from repair, so that no chain of small buffers
+grows again, and the buffers are strong enough for the slew limit without
+it. Recovery and removal are timed at every corner as before, and the reset
+report gives their slack, the cells in series and the spread of arrival at
+the loads before and after. The partition's synchronizer drives 12 loads,
+which fit one group, so only its datapath reset gets a tree.
+
+A change may connect a reset only at a leaf of a tree with fewer than 12
+loads. That leaf net is then a changed net.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1000,19 +1049,40 @@ Metal-only changes
 A change starts from the routed base database of its level and keeps its
 base layers. Only the metal and via layers change. Fill, decap and tap
 cells stay where they are, and no cell is added, removed, moved or resized.
-The change is a script of edits by name:
+The change is a script of edits by name, and its own routing stage, not the
+flow's repair and fill steps:
 
 #. Plan the change before it runs: the patched RTL, the spares it uses by
-   name, the nets it connects and so the number of nets it reroutes, and
-   the timing of each new path at SS and FF.
-#. Disconnect each used spare's inputs from its tie net, and connect its
-   pins to the design's nets by name. A design net that takes a new driver
-   is first disconnected from its old one, whose output is then open.
-#. Mend hold only with spare buffers, in series on the failing net. Setup
-   margin comes from taking spares near the logic. No repair step runs.
-#. Destroy the wires of every changed net, and route those nets alone
-   while the wires of every other net are held.
-#. Stream the GDS and write the views as for the base.
+   name, the nets it connects and so the number of nets it reroutes (tie
+   nets and reset leaves that lose or gain a pin count), the wire length of
+   each new net, and the timing at SS and FF of each new path and of every
+   existing path through a net that gains a load. Count the spare buffers
+   that hold repair will need against those left within D.
+#. Clear dont_touch on exactly the spares and nets that the change edits,
+   since the tools refuse to connect or disconnect them otherwise. Then
+   disconnect each used spare's inputs from its tie net and connect its pins
+   to the design's nets by name. A design net that takes a new driver is
+   first disconnected from its old one, whose output is then open. A tie
+   cell may be left with no loads.
+#. Keep each new net within its spare's reach: an x1 spare drives at most
+   60 um (about 180 ps of slew at SS), a BUFx4 at most 120 um, and a longer
+   net takes a spare buffer from a cluster on its way. A wide OR or compare
+   is built in a cluster near the centre of its sources and sends one net.
+   Where an existing path through a net that gains a load has less than
+   30 ps of setup slack, the new load is taken through a spare buffer.
+#. Mend hold only with spare buffers, each between the net and the failing
+   pin, never on the lane capture paths or the partition's write port to
+   the SRAM. The partition is mended to 10 ps at FF in its own run, so that
+   flat timing at the top keeps its margin, and the top to 0 ps. A BUFx4
+   with 15 to 20 um of wire adds 15.7 to 19.7 ps at FF and 43 to 51 ps at
+   SS, with the derates.
+#. Route only the changed nets, on every layer the level routes, while the
+   wires of every other net are held: in a session read from the base's
+   DEF, the held nets' wires become special wires, which the router keeps,
+   the changed nets are routed, and their new wires are spliced into the
+   base's DEF. The router must end with no violation.
+#. Stream the GDS and write the views as for the base, into the change's
+   own folder.
 
 The change's sign-off configuration includes its level's locked limits and
 names the resynthesized patched RTL's netlist as the netlist that
@@ -1033,28 +1103,39 @@ clock_tree   The tree's cells, places and sinks
 A spare flop that is clocked from the tree is already a sink, so the
 clock-tree comparison needs no exception. The change's goals are the plan's
 figures, not bands: cells added, removed, moved and resized 0, and nets
-rerouted exactly the planned count.
+rerouted exactly the planned count. The spare check runs on the change too,
+where it reports the used spares and any register left without a complete
+cluster within D, for the next change to plan from. It judges only the
+base.
 
 A change of the partition reaches all four lanes, because the partition is
-placed four times. Its abstract must keep the pins and the obstructions of
-the base, so that the top's layout stands, and the top is signed off again
-with the changed partition's views.
+placed four times, and it may not add or move a port. The top is not laid
+out again: the change's views, written into its own folder, keep the
+abstract's pins and obstructions, which the change's make target compares
+with the base's. The top's base layout is then signed off again with the
+changed partition's views and GDS: its frozen comparison keeps every table
+entry and its netlist against the base top, with no net rerouted, and flat
+timing is judged with the changed partition's netlist and parasitics.
 
 Trial changes
 ~~~~~~~~~~~~~
 
 Two changes prove the flow on the release 1.3 base, one at each level. They
-are trials, kept as patches beside the sources and never released:
+are trials, kept in the repository's ``eco`` folder as patches of the RTL,
+the reference model and the testbench, with a script of edits and a sign-off
+configuration each, and never released. ``make signoff`` builds and signs off
+the base alone, and make targets of their own build and sign off the trials.
 
 - Top: ``FLAGS`` bit 2, ``FEC_FAIL_ANY``, is set by the core_clk edge at
-  which any lane's ``FEC_FAILED`` counter counts. Writing 1 clears it, with
-  the timing of the other flags, and a write of 1 in the same cycle as a new
-  event leaves it set. The cfg reset clears it, and a core reset alone does
-  not.
+  which any lane's ``FEC_FAILED`` counter counts, that is, increments by
+  one: not while the counter is saturated, cleared by ``COUNT_CLEAR`` or
+  held in core reset. Writing 1 clears it, with the timing of the other
+  flags, and a write of 1 in the same cycle as a new event leaves it set.
+  Unlike the other flags, the cfg reset clears it and a core reset alone
+  keeps it, so that the change also connects a reset of another domain.
 - Partition: extended multiblock alignment is lost after 3 consecutive
   multiblocks whose EoEMB bit disagrees with the held boundary, instead of
   2. A multiblock that agrees restarts the count.
 
 Each trial has a plan, written before its first run, that names the spares
-and the nets, and a run record that sets the result against it (see the
-trial changes in the flow guide).
+and the nets, and a run record that sets the result against it.
