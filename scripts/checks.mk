@@ -46,7 +46,8 @@ check_env = $(call flow_env,$(1)) FLOW_BUILD=$(CHECK_BUILD)/$(1) CHECK_CORNER=$(
   CHECK_TOP_NETLIST=$(CHECK_NETLIST_$(TOP)) CHECK_TOP_SPEF=$(CHECK_SPEF_$(TOP)_$(2)) \
   CHECK_PARASITICS="$(call check_parasitics,$(1))"
 
-CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states
+CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states \
+             check-gates
 
 .PHONY: check-own check-own-faults check-inputs $(CHECK_OWN)
 
@@ -163,6 +164,28 @@ check-reset-states:
 	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/reset_netlist.v \
 	    $(CHECK_TB)/jrx_reset_states_tb.sv +source=synthesized \
 	    +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_synthesized.rpt) || status=1;) \
+	exit $$status
+
+# Clock gates against their functional enables, in every run of the
+# testbench. The netlists are flat, so only the SRAM ports, whose check is
+# bound to the SRAM model, are left to judge there.
+GATE_SOURCES ?= rtl synthesized routed
+GATE_CHECK   ?= $(CHECK_TB)/jrx_gate_check.sv
+GATE_COUNT_rtl         := 16
+GATE_COUNT_synthesized := 8
+GATE_COUNT_routed      := 8
+gate_netlists_synthesized = $(CHECK_SYNTH_$(LANE)) $(CHECK_SYNTH_$(TOP))
+gate_netlists_routed      = $(CHECK_NETLIST_$(LANE)) $(CHECK_NETLIST_$(TOP))
+
+check-gates: $(if $(filter routed,$(GATE_SOURCES)),check-inputs)
+	@status=0; folder=$(CHECK_BUILD)/$(TOP)/checks/gates; mkdir -p $$folder; \
+	$(foreach source,$(GATE_SOURCES),\
+	  $(if $(filter rtl,$(source)),files="$(CHECK_RTL)";,\
+	    $(PYTHON) scripts/sim_netlist.py $$folder/$(source).v $(gate_netlists_$(source)) || status=1; \
+	    files=$$folder/$(source).v;) \
+	  scripts/run_check gates $(CHECK_BUILD)/$(TOP)/logs/check_gates_$(source).log \
+	    $(PYTHON) scripts/check_gates.py --check $(GATE_CHECK) --source $(source) --gates $(GATE_COUNT_$(source)) \
+	    --folder $$folder/$(source) -- $(call simulate,jrx_tb,$(CELL_MODELS) $(SRAM_MODEL) $$files) || status=1;) \
 	exit $$status
 
 # Hand-off views of each level, timed from their own files against the

@@ -19,6 +19,7 @@ PREFIXES = {
     "check-flat-timing": "flat_timing",
     "check-scan": "scan",
     "check-reset-states": "reset_states",
+    "check-gates": "gates",
 }
 
 
@@ -232,6 +233,21 @@ def reset_states_figure(lines):
     return "%s: %d unknown in %d samples" % (" and ".join(sources), unknown, samples)
 
 
+def gates_figure(lines):
+    sources = []
+    misses = 0
+    cycles = 0
+    for line in lines:
+        match = re.match(r"^gates: (PASS|FAIL) (\w+): .*?(\d+) misses in (\d+) cycles judged", line)
+        if match:
+            sources.append(match.group(2))
+            misses += int(match.group(3))
+            cycles += int(match.group(4))
+    if not sources:
+        raise NoFigure("no gate verdict")
+    return "%s: %d misses in %d cycles judged" % (", ".join(sources), misses, cycles)
+
+
 FIGURES = {
     "check-capture": capture_figure,
     "check-clocks": clocks_figure,
@@ -240,6 +256,7 @@ FIGURES = {
     "check-flat-timing": flat_timing_figure,
     "check-scan": scan_figure,
     "check-reset-states": reset_states_figure,
+    "check-gates": gates_figure,
 }
 
 
