@@ -94,3 +94,10 @@ model = ["model/fakeregfile_64x64.sv"]
 [[goal]]
 figure = "power_mw"
 max = 2.03
+
+# Skew reserve bank gate held open, judged by the gate check on the RTL
+[[fault]]
+name = "bank_gate_open"
+patch = "signoff/faults/bank_gate_open.patch"
+command = "make check-gates GATE_SOURCES=rtl"
+says = "gate check: skew reserve even bank pulsed with its enable at 0"

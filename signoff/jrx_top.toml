@@ -101,3 +101,23 @@ reason = "registers are 32-bit aligned, and no writable field lies in write data
 [[goal]]
 figure = "power_mw"
 max = 31.9
+
+# Clock gates held open. The testbench's own checks cannot see an SRAM port
+# gate, so each fault is judged by the gate check on the RTL.
+[[fault]]
+name = "sram_read_gate_open"
+patch = "signoff/faults/sram_read_gate_open.patch"
+command = "make check-gates GATE_SOURCES=rtl"
+says = "gate check: SRAM read port pulsed with its enable at 0"
+
+[[fault]]
+name = "sram_write_gate_open"
+patch = "signoff/faults/sram_write_gate_open.patch"
+command = "make check-gates GATE_SOURCES=rtl"
+says = "gate check: SRAM write port pulsed with its enable at 0"
+
+[[fault]]
+name = "bank_gate_open"
+patch = "signoff/faults/bank_gate_open.patch"
+command = "make check-gates GATE_SOURCES=rtl"
+says = "gate check: skew reserve even bank pulsed with its enable at 0"
