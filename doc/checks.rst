@@ -28,6 +28,8 @@ Target                  What it does
 ``check-flat-timing``   flat timing of the top with its partitions, each mode and corner
 ``check-scan``          scan chains traced through the netlists and shifted in simulation
 ``check-reset-states``  output states after reset, on the RTL and the synthesized netlists
+``check-gates``         clock gates against their enables in every testbench run, on the
+                        RTL and the netlists
 ``check-own``           all of the above, each run even if one before it fails
 ``check-own-faults``    each check on a bad input, which it must fail
 ``views-check``         the hand-off views of each level and mode, timed at SS and FF
@@ -36,8 +38,8 @@ Target                  What it does
 ======================= =================================================================
 
 ``check-own`` ends with a line such as ``5 passed, 2 failed``. A full run
-takes under a minute on 4 threads. Each corner is timed in a session of its
-own, at SS and FF.
+takes about a minute and a half on 4 threads, of which ``check-gates`` takes
+50 s. Each corner is timed in a session of its own, at SS and FF.
 
 Inputs
 ------
@@ -207,6 +209,17 @@ the interface states. ``s_axi_rdata`` is judged only while ``s_axi_rvalid``
 is 1, because the interface gives it no value otherwise. The RTL runs
 first, then the synthesized netlists of both levels.
 
+Clock gates
+~~~~~~~~~~~
+
+``check-gates`` runs the testbench's twelve runs with the clock gate check
+bound in, on the RTL and then on the synthesized and routed netlists
+(``GATE_SOURCES``). Each SRAM port clock and skew reserve bank clock must
+pulse in exactly the cycles whose functional enable is 1. The netlists are
+flat, so only the SRAM ports are judged there. The check, its figures and
+the faults that it was seen to catch are described in the Indialite-JRX
+verification notes, Clock gate check.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
@@ -306,6 +319,7 @@ Line                       PASS when, and the key figure
                            corners, with the session and path group
 ``check-scan``             the chains shifted at each level and the mismatches
 ``check-reset-states``     unknown output samples on the RTL and the netlists
+``check-gates``            misses in the cycles judged on the RTL and the netlists
 ``views-check``            the last line of its log, such as ``views: 12 passed,
                            0 failed``
 ========================== =======================================================

@@ -181,10 +181,11 @@ jrx_lane   433 of 433     149 of 151       28 of 30         20 of 20
 
 Its survivors are the three listed under Survivors. The mutants drawn in the
 new skew reserve and clock gates were caught. A mutant that held an SRAM
-port gate's enable at 1 was not drawn, and no test could catch it, because
-the SRAM acts only on an edge with its own enable at 1. Such a fault shows
-only in the sign-off's power figure, as an SRAM at 4.09 mW instead of
-2.10 mW (runs 019 and 021).
+port gate's enable at 1 was not drawn. The testbench's own checks cannot see
+such a fault, because the SRAM acts only on an edge with its own enable at 1,
+and in the sign-off it shows only in the power figure, as an SRAM at 4.09 mW
+instead of 2.10 mW (runs 019 and 021). The clock gate check below fails on
+it.
 
 At both levels the two branches not reached are the hold arms of the block
 sequence trackers (``jrx_crc12_check.sv`` line 72 and ``jrx_fec_syndrome.sv``
@@ -240,6 +241,143 @@ enable checked                             multiblocks before extended alignment
 reset value of ``corr_pattern`` bit 7      is 1, and every load writes all nine bits, so the
                                            reset value shows only at the partition's port.
 ========================================== ===================================================
+
+Clock gate check
+----------------
+
+Each SRAM port and each bank of the skew reserves takes its clock through a
+clock gate (``jrx_clock_gate``). A gate that stays open changes no output, so
+the sample checks still pass and only the power rises. The clock gate check
+judges every gated clock against the functional enable of the logic behind
+it, cycle by cycle on the ungated clock. Outside scan, a gated clock must
+pulse exactly once in every cycle whose enable is 1, and never in a cycle
+whose enable is 0.
+
+================= ====== ================ ============================ ======================
+Gated clock       Checks Ungated clock    Functional enable            Bound into
+================= ====== ================ ============================ ======================
+SRAM write port   4      ``lane_clkK``    ``wen_in`` at the SRAM's pin the SRAM model
+SRAM read port    4      ``core_clk``     ``ren_in`` at the SRAM's pin the SRAM model
+even bank         4      the lane clock   ``enable && !odd_next``      ``jrx_skew_reserve``
+odd bank          4      the lane clock   ``enable && odd_next``       ``jrx_skew_reserve``
+================= ====== ================ ============================ ======================
+
+The enable is taken from the signals that the gated logic itself uses, never
+from the gate's enable pin, so a gate whose enable pin is tied to 1 is found.
+Each check samples the enable at the falling edge of the ungated clock,
+because the gate's latch passes that value to the next rising edge, and
+counts the gated pulses up to the following falling edge. This holds because
+every enable comes from a register on the same clock. A cycle with the
+gate's test enable (``scan_en``) at 1, or with an unknown enable before
+reset, is not judged. A miss prints a line such as the one below, and at the
+end of the run a check also fails if it judged none of its cycles while its
+clock ran.
+
+.. code-block:: text
+
+   BENCH FAIL gate check: SRAM read port pulsed with its enable at 0, at 1.882 ns in jrx_tb.dut.u_ebuf0.u_ram.u_gate_check.u_read
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+The check is in ``tb/jrx_gate_check.sv``, which binds it into the design.
+``make check-gates`` runs the twelve runs of the design's description with
+that file added to the testbench, in the simulator given in the Tools
+document. It runs them on the RTL, then on the synthesized and on the routed
+netlists of both levels together (``GATE_SOURCES``). A run passes when it
+prints ``BENCH PASS`` and no ``BENCH FAIL`` or ``FAIL`` line, exits with 0 and
+reports every check that it must hold, 16 on the RTL and 8 on a netlist.
+``make check-own`` and ``make signoff`` run it too.
+
+The check is not part of the sign-off's testbench, because the sign-off's
+design check fails a testbench that binds into the design. With the file in
+the bench lists of both design descriptions, ``signoff run
+signoff/jrx_top.toml --only design,bench`` passed the testbench (20 of 20)
+but failed the design check with "2 places where the bench reaches inside the
+design". The sign-off's testbench, netlist simulations, coverage and mutants
+therefore do not judge the gates, and a drawn mutant that holds a gate open
+would still survive there or be set aside.
+
+The netlists are flat, so ``jrx_skew_reserve`` does not exist in them and the
+bank checks cannot run there. Verilator 5.046 drops a bind to an absent
+module without a message, even with ``-Wall``, and the simulator only warns,
+which is why every run must report its full count of checks. The SRAM port
+checks are bound to the SRAM model, which every simulation holds, find their
+lane in the instance name (``u_ebufK``, which the netlists keep) and take the
+ungated clocks from the testbench, so they run on both netlists.
+
+``make check-gates`` gave these figures over the twelve runs of each source
+(4 threads). The SRAM ports gave the same figures on the synthesized and
+routed netlists as on the RTL.
+
+====================== ====== ============= =========== ======
+Gated clock (RTL)      Checks Cycles judged Enable at 1 Misses
+====================== ====== ============= =========== ======
+SRAM write port        4      399,387       290,949     0
+SRAM read port         4      1,065,872     207,262     0
+even bank              4      399,435       161,649     0
+odd bank               4      399,435       161,621     0
+====================== ====== ============= =========== ======
+
+=========== ==================== ============= ======= ==============
+Source      Gated clocks judged  Cycles judged Misses  Runs' time, s
+=========== ==================== ============= ======= ==============
+RTL         SRAM ports and banks 2,264,129     0       14.8
+synthesized SRAM ports           1,465,259     0       15.9
+routed      SRAM ports           1,465,259     0       17.6
+=========== ==================== ============= ======= ==============
+
+The RTL's twelve runs take well within the 40 s that the sign-off allows its
+testbench, each compile included. The file was also built by hand into the
+sign-off's Verilator build of the testbench, where all twelve runs passed
+with 16 checks reported in each. The faults below were not run there.
+
+Faults
+~~~~~~
+
+Three patches under ``signoff/faults/`` hold a gate open. The sign-off plants
+each in a copy of the project (``[[fault]]`` in ``signoff/jrx_top.toml``, and
+the bank fault in ``signoff/jrx_lane.toml`` too), and ``make check-gates
+GATE_SOURCES=rtl`` must pass on the clean copy and fail on the planted one
+with the line given. Only the RTL is judged there, because the patches do not
+rebuild the netlists.
+
+=========================================== ============= ========================================================
+Fault                                       Runs failed   Line printed
+=========================================== ============= ========================================================
+``u_read_gate`` enable tied to 1            12 of 12      ``SRAM read port pulsed with its enable at 0``
+``u_write_gate`` enable tied to 1           12 of 12      ``SRAM write port pulsed with its enable at 0``
+``u_even_gate`` enable tied to 1            12 of 12      ``skew reserve even bank pulsed with its enable at 0``
+=========================================== ============= ========================================================
+
+Under either SRAM fault the testbench's own checks pass every run. Under the
+bank fault they fail the ten FEC runs on their samples and pass ``crc`` and
+``skew_crc``, in which the reserve is not used. The sign-off saw every fault
+caught and the testbench pass:
+
+.. code-block:: text
+
+   $ signoff run signoff/jrx_top.toml --only design,bench,faults --out build/so-top
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  bench        20 of 20 items passed, 38 s
+   PASS  faults       3 of 3 items passed, 40 s
+   $ signoff run signoff/jrx_lane.toml --only design,bench,faults --out build/so-lane
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  bench        15 of 15 items passed, 38 s
+   PASS  faults       1 of 1 items passed, 28 s
+
+Each fault's item reads, for example, "the command exited with 2 and printed
+'gate check: SRAM read port pulsed with its enable at 0'". Two bad inputs
+showed the check's own guards failing as they should. With 16 checks
+required of the routed netlists, every run failed with "8 gate checks
+reported, 16 expected". With the skew reserve's test enable tied to 1 in a
+scratch copy of ``jrx_lane.sv``, the ``crc`` run printed "judged none of its
+3974 cycles" for each of the eight bank checks.
+
+The check leaves the sign-off's figures as they were, because the sign-off
+does not run it. With the faults added, the netlist simulations of both
+levels passed 24 of 24 items (``--only gatesim``), and coverage and mutants
+(``--only coverage,mutants``) gave exactly the release 1.2 figures above.
 
 Limits
 ------
