@@ -357,14 +357,16 @@ caught and the testbench pass:
 
 .. code-block:: text
 
-   $ signoff run signoff/jrx_top.toml --only design,bench,faults --out build/so-top
-   PASS  design       14 of 14 items passed, 20 s
-   PASS  bench        20 of 20 items passed, 38 s
-   PASS  faults       3 of 3 items passed, 40 s
-   $ signoff run signoff/jrx_lane.toml --only design,bench,faults --out build/so-lane
-   PASS  design       14 of 14 items passed, 20 s
+   $ signoff run signoff/jrx_top.toml --only lock,design,bench,faults --out build/so-top
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 16 s
+   PASS  bench        20 of 20 items passed, 32 s
+   PASS  faults       3 of 3 items passed, 36 s
+   $ signoff run signoff/jrx_lane.toml --only lock,design,bench,faults --out build/so-lane
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 19 s
    PASS  bench        15 of 15 items passed, 38 s
-   PASS  faults       1 of 1 items passed, 28 s
+   PASS  faults       1 of 1 items passed, 33 s
 
 Each fault's item reads, for example, "the command exited with 2 and printed
 'gate check: SRAM read port pulsed with its enable at 0'". Two bad inputs
