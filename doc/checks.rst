@@ -29,6 +29,8 @@ Target                  What it does
 ``check-scan``          scan chains traced through the netlists and shifted in simulation
 ``check-reset-states``  output states after reset, on the RTL and the synthesized netlists
 ``check-spares``        spare cells of each level, their clusters, area and distance
+``check-gates``         clock gates against their enables in every testbench run, on the
+                        RTL and the netlists
 ``check-own``           all of the above, each run even if one before it fails
 ``check-own-faults``    each check on a bad input, which it must fail
 ``views-check``         the hand-off views of each level and mode, timed at SS and FF
@@ -38,8 +40,8 @@ Target                  What it does
 ======================= =================================================================
 
 ``check-own`` ends with a line such as ``5 passed, 2 failed``. A full run
-takes under a minute on 4 threads. Each corner is timed in a session of its
-own, at SS and FF.
+takes about a minute and a half on 4 threads, of which ``check-gates`` takes
+50 s. Each corner is timed in a session of its own, at SS and FF.
 
 Inputs
 ------
@@ -249,7 +251,7 @@ and its ``RESETN`` and ``SETN`` high. The sdfh flops are stitched into the
 scan chains, so that a flop which an ECO takes stays in scan. An unused sdfh
 is connected as follows.
 
-===== ======================================================================
+===== ===============================================================
 Pin   Connection
 ===== ======================================================================
 D     the cluster's tie-low net
@@ -313,6 +315,17 @@ of its domains and one verdict line, such as:
    spares:   cfg_clk          73         7       18.04         0     PASS  u_regs/read_low[8]$_SDFFE_PP0P_ to cluster 02
    spares:   core_clk       1659        16       19.87         0     PASS  u_read1/history[16]$_SDFF_PP0_ to cluster 03
    spares: PASS jrx_top: 16 clusters, 16 complete, 288 spare cells, 42.224 um2 (3.02% of the standard cells), largest distance 19.87 um (u_read1/history[16]$_SDFF_PP0_ on core_clk to cluster 03), D 20 um
+=======
+Clock gates
+~~~~~~~~~~~
+
+``check-gates`` runs the testbench's twelve runs with the clock gate check
+bound in, on the RTL and then on the synthesized and routed netlists
+(``GATE_SOURCES``). Each SRAM port clock and skew reserve bank clock must
+pulse in exactly the cycles whose functional enable is 1. The netlists are
+flat, so only the SRAM ports are judged there. The check, its figures and
+the faults that it was seen to catch are described in the Indialite-JRX
+verification notes, Clock gate check.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -501,6 +514,7 @@ Line                       PASS when, and the key figure
 ``check-reset-states``     unknown output samples on the RTL and the netlists
 ``check-spares``           complete clusters, spare area and largest distance
                            against D at each level
+``check-gates``            misses in the cycles judged on the RTL and the netlists
 ``views-check``            the last line of its log, such as ``views: 12 passed,
                            0 failed``
 ========================== =======================================================

@@ -20,6 +20,7 @@ PREFIXES = {
     "check-scan": "scan",
     "check-reset-states": "reset_states",
     "check-spares": "spares",
+    "check-gates": "gates",
 }
 
 
@@ -253,6 +254,21 @@ def spares_figure(lines):
     return ", ".join(parts)
 
 
+def gates_figure(lines):
+    sources = []
+    misses = 0
+    cycles = 0
+    for line in lines:
+        match = re.match(r"^gates: (PASS|FAIL) (\w+): .*?(\d+) misses in (\d+) cycles judged", line)
+        if match:
+            sources.append(match.group(2))
+            misses += int(match.group(3))
+            cycles += int(match.group(4))
+    if not sources:
+        raise NoFigure("no gate verdict")
+    return "%s: %d misses in %d cycles judged" % (", ".join(sources), misses, cycles)
+
+
 FIGURES = {
     "check-capture": capture_figure,
     "check-clocks": clocks_figure,
@@ -262,6 +278,7 @@ FIGURES = {
     "check-scan": scan_figure,
     "check-reset-states": reset_states_figure,
     "check-spares": spares_figure,
+    "check-gates": gates_figure,
 }
 
 
