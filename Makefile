@@ -236,3 +236,4 @@ include tools/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/eco.mk
+include scripts/trials.mk
