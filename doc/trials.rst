@@ -67,7 +67,7 @@ Nets rerouted, 19 in all:
 - 8 nets of the base that gain or lose a pin: the spare flop's QN, ``mis``,
   ``~mis``, ``~d0``, ``d0``, ``~(mb_aligned & multiblock_end)``,
   ``~emb_aligned`` and ``rstmb``.
-- The cluster's tie-low net, which loses 19 pins, and its tie-high net,
+- The cluster's tie-low net, which loses 21 pins, and its tie-high net,
   which gains 3.
 
 No cell is added, removed, moved or resized. The new logic lies in
