@@ -1,20 +1,20 @@
 {
   "top": "jrx_lane",
   "files": [
-    "build/eco/emb_loss3/src/rtl/jrx_sync.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_reset_sync.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_clock_gate.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_lane_config.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_capture.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_block_align.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_sh_decode.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_crc12_check.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_fec_syndrome.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_burst_locator.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_skew_reserve.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_ebuf_write.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_corr_record.sv",
-    "build/eco/emb_loss3/src/rtl/jrx_lane.sv"
+    "build/trials/emb_loss3/src/rtl/jrx_sync.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_reset_sync.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_clock_gate.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_lane_config.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_capture.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_block_align.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_sh_decode.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_crc12_check.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_fec_syndrome.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_burst_locator.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_skew_reserve.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_ebuf_write.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_corr_record.sv",
+    "build/trials/emb_loss3/src/rtl/jrx_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -25,18 +25,18 @@
     "top": "jrx_tb",
     "instance": "dut.u_lane0",
     "files": [
-      "build/eco/emb_loss3/src/rtl/jrx_axi_regs.sv",
-      "build/eco/emb_loss3/src/rtl/jrx_demapper.sv",
-      "build/eco/emb_loss3/src/rtl/jrx_ebuf_ram.sv",
-      "build/eco/emb_loss3/src/rtl/jrx_lane_monitor.sv",
-      "build/eco/emb_loss3/src/rtl/jrx_link_control.sv",
-      "build/eco/emb_loss3/src/rtl/jrx_read_side.sv",
-      "build/eco/emb_loss3/src/rtl/jrx_sysref_capture.sv",
-      "build/eco/emb_loss3/src/rtl/jrx_top.sv",
-      "build/eco/emb_loss3/src/model/jrx_ref_pkg.sv",
-      "build/eco/emb_loss3/src/tb/jrx_tb_if.sv",
-      "build/eco/emb_loss3/src/tb/jrx_tb_pkg.sv",
-      "build/eco/emb_loss3/src/tb/jrx_tb.sv"
+      "build/trials/emb_loss3/src/rtl/jrx_axi_regs.sv",
+      "build/trials/emb_loss3/src/rtl/jrx_demapper.sv",
+      "build/trials/emb_loss3/src/rtl/jrx_ebuf_ram.sv",
+      "build/trials/emb_loss3/src/rtl/jrx_lane_monitor.sv",
+      "build/trials/emb_loss3/src/rtl/jrx_link_control.sv",
+      "build/trials/emb_loss3/src/rtl/jrx_read_side.sv",
+      "build/trials/emb_loss3/src/rtl/jrx_sysref_capture.sv",
+      "build/trials/emb_loss3/src/rtl/jrx_top.sv",
+      "build/trials/emb_loss3/src/model/jrx_ref_pkg.sv",
+      "build/trials/emb_loss3/src/tb/jrx_tb_if.sv",
+      "build/trials/emb_loss3/src/tb/jrx_tb_pkg.sv",
+      "build/trials/emb_loss3/src/tb/jrx_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -56,7 +56,7 @@
     }
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/emb_loss3/src/model/jrx_ref_pkg.sv",
+  "model": "build/trials/emb_loss3/src/model/jrx_ref_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {
