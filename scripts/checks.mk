@@ -15,7 +15,7 @@ CHECK_RTL     ?= $(RTL)
 # (6_final, or 7_eco after an ECO) has no netlist file or SPEF beside it, so
 # its netlist and parasitics estimated from the placement are written to
 # build/LEVEL/checks first.
-ROUTED_STAGES := 6_final 7_eco
+ROUTED_STAGES := 6_final 7_eco 7_metal
 CHECK_TB      ?= tb
 check_routed   = $(wildcard $(BUILD)/$(1)/6_final.odb)
 check_stage    = $(basename $(notdir $(CHECK_DB_$(1))))
