@@ -508,3 +508,180 @@ slew figures come from the cell library's tables and are estimates.
      - The plan says so.
      - The partition testbench's disable and enable run, which compares
        every written word.
+
+Release 1.3 review
+------------------
+
+Release 1.3 adds spare cells to both levels' base layers and proves a
+metal-only change flow on them (the specification, Spare cells and
+metal-only changes). The requirements and that section were reviewed before
+the first layout with spares, by a reviewer with no part in the plan. The
+review worked through a used spare flop for a register with synchronous and
+with asynchronous reset, a change that needs hold fixed with spare buffers
+only, a spare too far for setup at SS, scan with a used spare flop, tie
+cells, LVS and antenna on a reconnected pin, the clocked spares' power, fill
+and taps in a new wire's way, and a change in the partition seen from the
+top. It reran the cover on release 1.2's registers, timed the spares over D
+on small netlists at SS and FF with the kit's Liberty, traced release 1.2's
+netlists and searched the tools' messages. Its delays are estimates without
+the layout's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A register with synchronous reset: the plan called 1,871 flops
+       synchronous-reset registers, but 785 of the partition's registers
+       have a synchronous reset, 1,090 none and 4 an asynchronous one. The
+       SDFHx1 has no reset pin and only QN, so a new bit takes more than
+       the flop, and reset-tree leaves were full at 12 loads.
+     - minor
+     - The figures are corrected. A bit takes 3 cells, 5 with an enable,
+       and a change connects a reset only at a leaf with fewer than 12
+       loads, counting it as a changed net.
+     - Specification, Mix and Reset distribution; the partition's trial
+       takes its reset through the base's logic (run 025).
+   * - S2
+     - A register with asynchronous reset: the only such flops are
+       synchronizer stages, and the plan did not say where a used dffr's
+       RESETN may connect, nor that a two-stage synchronizer needs two.
+     - minor
+     - The dffr is a spare synchronizer stage: RESETN on a synchronized
+       reset, or the raw pin for a new synchronizer with its crossing
+       listed; a new synchronizer takes the dffr of two neighbouring
+       clusters.
+     - Specification, Mix. No trial uses a dffr.
+   * - S3
+     - Hold with spare buffers only: the plan said 20 ps a buffer, put the
+       buffer in series on the whole net, and set no target.
+     - serious
+     - A buffer goes between the net and the failing pin only, never on
+       the capture or write-port paths. The partition is mended to 10 ps
+       at FF in its own run and the top to 0 ps. A BUFx4 adds 15.7 to
+       19.7 ps at FF with the derates.
+     - Specification, Metal-only changes step 4; hold of runs 025 and 026
+       at FF.
+   * - S4
+     - A spare too far for setup at SS: D limits the register-to-cluster
+       distance only. The top trial's sources lie 75 to 125 um apart, where
+       an x1 spare's slew passes the 320 ps limit.
+     - serious
+     - Drive rules: an x1 spare drives at most 60 um, a BUFx4 120 um, a
+       longer net takes a spare buffer on its way, a wide OR is built near
+       its sources' centre, and existing paths through a net that gains a
+       load are timed, with a spare buffer where their slack is under
+       30 ps.
+     - Specification, Metal-only changes steps 1 and 3; the top trial's
+       plan and run 026 (slew and setup at SS).
+   * - S5
+     - Scan with a used spare flop: spare flops off the chains fail the
+       floorplan check and the scan check, and a used one would not be
+       scanned.
+     - serious
+     - The spare scan flops are stitched into the chains. A change connects
+       only their D input, so a used spare stays scanned.
+     - Scan check and floorplan check of run 024; spare check (an sdfh off
+       its chain is a miss).
+   * - S6
+     - Tie cells: the plan gave no tie loads and did not count tie nets as
+       changed.
+     - minor
+     - The tie-low cell drives 31 pins and the tie-high 2. Tie nets that
+       lose or gain a pin count as rerouted, and a tie cell may be left
+       with no loads.
+     - Specification, Connections and Metal-only changes; the trials' plans
+       count their tie nets (runs 025 and 026).
+   * - S7
+     - The tools refuse to connect or disconnect a pin of a dont_touch cell
+       or net, which the plan put on every logic spare and tie net.
+     - serious
+     - The change's script clears dont_touch on exactly the spares and tie
+       nets it edits.
+     - The trials' scripts (``eco/emb_loss3.tcl``, ``eco/fec_fail_any.tcl``),
+       runs 025 and 026.
+   * - S8
+     - Antenna on a reconnected pin: the kit's LEFs hold no antenna figures.
+     - wording
+     - The specification says so.
+     - Specification, Connections.
+   * - S9
+     - Fill and taps: these are not in a new wire's way, but the flow's ECO
+       stage removes fill, repairs and places again, and the router moves
+       neighbouring wires, so base layers and the rerouted count would
+       fail.
+     - serious
+     - A route stage of its own holds every other net's wires as special
+       wires, routes the changed nets and splices them into the base DEF.
+     - Run 023 (route trials), and the frozen comparison of runs 025 and
+       026.
+   * - S10
+     - A partition change seen from the top: new partition views would
+       remake the top, and the plan gave no re-sign-off of the top.
+     - serious
+     - The change's views go to its own folder, their abstract is compared
+       with the base's, and the base top is signed off again with them,
+       frozen against the base top, with flat timing on the changed
+       partition.
+     - Run 027 and the trial's abstract comparison.
+   * - S11
+     - Every top cluster's flops took ``core_clk``, while the top trial and
+       release 1.1's change each needed a ``cfg_clk`` register.
+     - serious
+     - Each cluster's second scan flop takes the other clock where a
+       register of that clock lies within D, and D is judged per clock.
+     - Spare check of run 024 (both clocks at the top).
+   * - S12
+     - The top trial clears ``FEC_FAIL_ANY`` by the cfg reset and keeps it in
+       a core reset, unlike the interface's rule for ``FLAGS``, and
+       "counts" was undefined at saturation and at ``COUNT_CLEAR``.
+     - serious
+     - The trial keeps the cfg reset by design, so that the change also
+       connects a reset of another domain, and the specification says that
+       it differs from the other flags. "Counts" means increments by one.
+     - Specification, Trial changes; the trial's directed test (run 026).
+   * - S13
+     - Packaging: the locked bench cannot judge the trials, and the plan
+       did not say where their patches live or whether ``make signoff``
+       builds them.
+     - minor
+     - Each trial keeps RTL, model and bench patches, a script and a
+       configuration in the ``eco`` folder, and make targets of its own
+       build and sign it off. ``make signoff`` builds the base alone.
+     - Runs 025 to 027.
+   * - S14
+     - Reset distribution: the partition's synchronizer drives only 12
+       loads and its datapath reset comes from a register, which the rule
+       missed; groups had no spread limit.
+     - minor
+     - The partition's reset register is a root too, leaf groups are held
+       within 30 um, and the cells at each level are stated.
+     - Reset report of run 024.
+   * - S15
+     - The area shares were of the floorplan's cell area, not the routed
+       one.
+     - minor
+     - The shares are of the routed standard-cell area.
+     - Spare check of run 024.
+   * - S16
+     - The wire delay over D was given for a buffer only.
+     - wording
+     - The x1 spares' figures are added.
+     - Specification, Count and spread.
+   * - S17
+     - The clocked spares' power came to 0.24 mW, not 0.23 mW.
+     - wording
+     - Corrected, and recomputed for the top's 20 clusters.
+     - Power of run 024.
+   * - S18
+     - After a change some registers lose their complete cluster.
+     - minor
+     - The spare check also runs on a change, where it reports the used
+       spares and the registers left without a cluster within D, and
+       judges only the base.
+     - Spare check on the trials (runs 025 and 026).
