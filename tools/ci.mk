@@ -7,8 +7,8 @@ SIGNOFF_JOBS := 4
 CI_FOLDER    := $(BUILD)/ci
 CI_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CI_STEPS := ci-rules-lane ci-rules-top ci-model ci-locator ci-flow ci-placed \
-            ci-early-lane ci-early-top ci-eqcheck ci-floorplan
+CI_STEPS := ci-rules-lane ci-rules-top ci-model ci-locator ci-gates ci-flow ci-placed \
+            ci-spares ci-early-lane ci-early-top ci-eqcheck ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -49,10 +49,20 @@ ci-locator:
 	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
 	$(call simulate,jrx_burst_locator_tb,rtl/jrx_burst_locator.sv tb/jrx_burst_locator_tb.sv)
 
+# Clock gates against their enables, in the RTL runs of the testbench
+ci-gates:
+	$(CI_MAKE) check-gates GATE_SOURCES=rtl CHECK_BUILD=$(CI_FOLDER)
+
 # Both levels through global placement
 ci-flow:
 	$(CI_MAKE) lane-place
 	$(CI_MAKE) top-place
+
+# Spare clusters of both placed levels. Registers move little after
+# placement, and the routed levels are judged again by make signoff.
+ci-spares: ci-flow
+	$(CI_MAKE) check-spares CHECK_BUILD=$(CI_FOLDER) \
+	  CHECK_DEF_$(LANE)=$(BUILD)/$(LANE)/3_place.def CHECK_DEF_$(TOP)=$(BUILD)/$(TOP)/3_place.def
 
 # Placed macros and supplies, which the early sign-off run leaves out
 define CI_PLACED_TCL
