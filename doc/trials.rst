@@ -1,0 +1,202 @@
+Indialite-JRX trial changes
+===========================
+
+From release 1.3 both levels carry spare cells, so that a change of function
+can be made in the metal and via layers alone, as the Indialite-JRX
+specification describes under "Spare cells and metal-only changes". Two trial
+changes prove that flow, one at each level, and are never released. Each is
+planned on its level's routed base before it first runs, made by a script of
+edits by name in ``eco/``, routed by the metal-only stage and signed off
+against its plan. You build a trial with ``make trial-NAME THREADS=4`` and
+sign it off with ``make trial-signoff-NAME``.
+
+FEC_FAIL_ANY at the top
+-----------------------
+
+The change adds bit 2 of ``FLAGS``, ``FEC_FAIL_ANY``, to ``jrx_top``. The bit
+is set by the core_clk edge at which any lane's ``FEC_FAILED`` counter counts,
+and a write of 1 clears it with the timing of the other flags. The cfg reset
+clears it and a core reset alone keeps it. The patched RTL
+(``eco/fec_fail_any_rtl.patch``) adds two registers:
+
+================================ ========= =====================================================
+Register                         Clock     Next state
+================================ ========= =====================================================
+``u_regs/flag_clear_request[6]`` cfg_clk   cfg reset released, write of ``FLAGS`` with strobe 0,
+                                           and ``write_data[2]``
+``u_control/fec_fail_flag``      core_clk  0 in cfg reset, else set by any lane's count and held
+                                           while no clear of bit 6 acts
+================================ ========= =====================================================
+
+A clear of bit 6 acts as the other clears do, while ``action_seen`` is 0.
+``action_seen`` takes the new request into its OR of write requests, and the
+``FLAGS`` read returns the flag in bit 2. This section is the plan, written
+before the change first ran. The run record sets the result against it.
+
+Signals in the base
+~~~~~~~~~~~~~~~~~~~
+
+The routed base netlist carries every signal that the change needs, so no
+spare rebuilds existing logic. A lane's count condition in the base is
+``events_late[0] & lock_held & (fec_failed != 16'hFFFF)`` without the core
+reset and the count clear, which the counters take from a shared net, so the
+change adds that net back. Each net below was traced through the register
+cones of the base and checked by random simulation of its cone.
+
+================================================ ==================== ================================
+Signal                                           Net                  Driver
+================================================ ==================== ================================
+cfg reset released, ``FLAGS`` write, strobe 0    ``u_regs/_0319_``    ``u_regs/_0675_`` (AND3x2), also
+                                                                      the term of
+                                                                      ``flag_clear_request[5:0]``
+``write_data[2]``                                ``net595``           ``rebuffer595`` (BUFx2)
+no write request (resync, count clear, flags)    ``u_control/_219_``  ``u_control/_385_`` (AND5x1)
+any write request, into ``action_seen``          ``u_control/_220_``  ``u_control/_386_`` (INVx1)
+``action_seen``                                  ``net399``           ``rebuffer399`` (BUFx2)
+cfg reset asserted                               ``net674``           ``u_regs/_0380_`` (INVx1)
+no count condition, lane 0                       ``net870``           ``rebuffer870`` (BUFx3)
+no count condition, lane 1                       ``u_monitor1/_179_`` ``u_monitor1/_406_`` (AO21x2)
+no count condition, lane 2                       ``u_monitor2/_198_`` ``u_monitor2/_423_`` (AO32x1)
+no count condition, lane 3                       ``net1141``          ``rebuffer1141`` (BUFx3)
+core reset released and no count clear           ``net3990``          ``load_slew4023`` (BUFx3)
+read address is ``FLAGS``                        ``net684``           ``rebuffer684`` (BUFx2)
+read value bit 2, into ``read_low[2]``'s select  ``net1092``          ``rebuffer1092`` (BUFx2)
+================================================ ==================== ================================
+
+The select of ``read_low[2]`` is ``u_regs/_0461_`` (AO32x1), whose pin B2
+takes ``net1092``.
+
+Spares
+~~~~~~
+
+The change takes 13 spares from four clusters. The register of the write
+request stands with the flag registers in cluster 04, the OR of the lanes
+near their count conditions in cluster 03, the flag in cluster 11 between the
+control logic and the register file, and the read select next to
+``read_low[2]`` in cluster 10.
+
+======= ============ ================= =========================================
+Cluster Centre (um)  Spare             Use
+======= ============ ================= =========================================
+04      154.6, 65.2  ``spare04_sdfh1`` ``flag_clear_request[6]``, on cfg_clk
+                                       (leaf ``clknet_leaf_1_cfg_clk``, as
+                                       ``flag_clear_request[5:0]``)
+04                   ``spare04_ao0``   its next state, the decode AND
+                                       ``write_data[2]``
+04                   ``spare04_nand0`` any write request, the new one included
+04                   ``spare04_nor0``  clear of bit 6, the request while
+                                       ``action_seen`` is 0
+03      80.3, 63.8   ``spare03_nand0`` count in lane 0 or 1
+03                   ``spare03_nand1`` count in lane 2 or 3
+03                   ``spare03_oai0``  no count in any lane, or a count clear or
+                                       core reset
+10      101.8, 68.7  ``spare10_buf1``  drives that net on to cluster 11
+10                   ``spare10_ao0``   read value bit 2 with the flag
+11      135.3, 66.7  ``spare11_sdfh0`` ``fec_fail_flag``, on core_clk (leaf
+                                       ``clknet_leaf_31_core_clk``)
+11                   ``spare11_ao0``   flag not held: flag at 0 or clear
+11                   ``spare11_aoi0``  next state of the flag
+11                   ``spare11_inv0``  the flag, from the flop's QN
+======= ============ ================= =========================================
+
+Both flops stay on their scan chains, and only their D pins leave the tie-low
+nets. Each QN net keeps its scan load (``u_regs/offset[0]`` and
+``u_read2/phase[1]``) and gains the change's loads. The cfg reset reaches the
+flag through ``net674``, an existing inverter after the cfg reset tree, and
+the request through ``u_regs/_0319_``, so no leaf of a reset tree changes.
+The inverter ``u_control/_386_`` is left with its output open, and its input
+stays on ``u_control/_219_``.
+
+New nets
+~~~~~~~~
+
+The lengths are the half perimeters of the cell centres in the base
+placement. The longest, 37 um, is driven by the BUFx4. Every x1 spare drives
+23 um or less.
+
+================================= ================= =================================== ==========
+Net                               Driver            Loads                               Length um
+================================= ================= =================================== ==========
+``eco_fec_clear_request_next``    ``spare04_ao0``   ``spare04_sdfh1`` D                 0.8
+``eco_fec_flag_clear``            ``spare04_nor0``  ``spare11_ao0`` B1                  22.9
+``eco_fec_fail_lanes01``          ``spare03_nand0`` ``spare03_oai0`` A1                 3.2
+``eco_fec_fail_lanes23``          ``spare03_nand1`` ``spare03_oai0`` A2                 2.9
+``eco_fec_fail_any_n``            ``spare03_oai0``  ``spare10_buf1`` A                  22.0
+``eco_fec_fail_any_n_buffered``   ``spare10_buf1``  ``spare11_aoi0`` A1                 36.9
+``eco_fec_flag_hold_n``           ``spare11_ao0``   ``spare11_aoi0`` A2                 1.7
+``eco_fec_flag_next``             ``spare11_aoi0``  ``spare11_sdfh0`` D                 3.1
+``eco_fec_flag``                  ``spare11_inv0``  ``spare10_ao0`` A2                  34.6
+``eco_flags_read_bit2``           ``spare10_ao0``   ``u_regs/_0461_`` B2                5.4
+================================= ================= =================================== ==========
+
+The gates compute the next states as follows (``'`` marks the next state,
+``~`` the complement):
+
+- ``spare04_ao0``: ``u_regs/_0319_ & net595``, with B1 and B2 left on the
+  tie-low net.
+- ``spare04_nand0``: ``~(u_control/_219_ & ~flag_clear_request[6])``, which
+  drives ``u_control/_220_`` in place of ``u_control/_386_``.
+- ``spare04_nor0``: ``flag_clear_request[6] & ~action_seen``.
+- ``spare03_oai0``: ``~((lanes 0 or 1 | lanes 2 or 3) & net3990)``, with B2
+  on the tie-low net.
+- ``spare11_ao0``: ``~fec_fail_flag | clear``, with A2 and B2 on the tie-high
+  net.
+- ``spare11_aoi0``: ``~(no count & not held | cfg reset asserted)``, with B2
+  on the tie-high net.
+- ``spare10_ao0``: ``net684 & fec_fail_flag | net1092``, with B2 on the
+  tie-high net.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+The plan reroutes 31 nets, every net whose pins change:
+
+- the 10 new nets above.
+- 13 design nets: ``u_regs/_0319_``, ``net595``, ``u_control/_219_``,
+  ``net399``, ``net674``, ``net870``, ``u_monitor1/_179_``,
+  ``u_monitor2/_198_``, ``net1141``, ``net3990`` and ``net684``, which gain a
+  load, ``u_control/_220_``, which takes ``spare04_nand0`` as its driver, and
+  ``net1092``, whose load moves from ``u_regs/_0461_`` to ``spare10_ao0``.
+- the flops' QN nets ``scan_spare04_sdfh1_QN`` and
+  ``scan_spare11_sdfh0_QN``.
+- 6 tie nets: ``spare03_low``, ``spare04_low``, ``spare10_low`` and
+  ``spare11_low``, which lose pins, and ``spare10_high`` and
+  ``spare11_high``, which gain them.
+
+The change adds, removes, moves and resizes no cell: cells added, removed,
+moved and resized are 0 each. The script clears dont_touch on the 11 logic
+spares above and on the 6 tie nets, which carry it, and on nothing else. The
+spare flops and the design nets do not carry it.
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+The figures below come from the base placement with the edits applied in a
+scratch session and every wire estimated from the placement, in the
+functional mode at SS and FF, with the sign-off derates. The routed base
+sets the reference: core_clk has +25.8 ps of setup slack at SS and cfg_clk
++237.6 ps, and hold is +9.2 ps on core_clk and +10.6 ps on cfg_clk at FF.
+
+========================================== ============ ========== =========
+New path                                   Clocks       Setup SS   Hold FF
+========================================== ============ ========== =========
+decode and ``write_data[2]`` to request    cfg, cfg     +629.8     +56.2
+request to ``action_seen``                 cfg, core    +653.5     +49.7
+request to flag (clear of bit 6)           cfg, core    +625.2     +61.9
+cfg reset to flag (``net674``)             cfg, core    +567.3     +92.5
+lane counters to flag                      core, core   +281.6     +80.4
+flag to flag                               core, core   +704.4     +52.5
+flag to ``read_low[2]``                    core, cfg    +670.0     +34.2
+read address to ``read_low[2]``            cfg, cfg     +275.4     \-
+========================================== ============ ========== =========
+
+The last row is an existing path, which passes ``spare10_ao0`` after the
+change. The estimate gives it 35 ps less than without the change (+310.7 ps),
+so the routed figure should fall from +237.6 ps to about +200 ps, still
+cfg_clk's worst. The existing paths through the other nets that gain a load
+lose 10 ps or less in the estimate. In the routed base they have at least
++253.0 ps of setup slack at SS (``u_monitor1/_179_``) and +54.6 ps of hold
+at FF, so none needs a spare buffer for its new load. No hold repair is
+expected, since the least hold slack of a new path is +34.2 ps at FF. Should
+one be needed after the route, clusters 03, 04, 10 and 11 keep 7 spare
+buffers within reach.
