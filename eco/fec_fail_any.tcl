@@ -1,16 +1,18 @@
 # FEC_FAIL_ANY at the top
 
 # Clear dont_touch on the logic spares and tie nets that the change edits
-foreach name {
+# The loops name their variables apart from the route stage's own globals,
+# because this script is sourced at its top level.
+foreach spare {
   spare03_nand0 spare03_nand1 spare03_oai0
   spare04_ao0 spare04_nand0 spare04_nor0
   spare10_buf1 spare10_ao0
   spare11_ao0 spare11_aoi0 spare11_inv0
 } {
-  [[block] findInst $name] setDoNotTouch 0
+  [[block] findInst $spare] setDoNotTouch 0
 }
-foreach name {spare03_low spare04_low spare10_low spare10_high spare11_low spare11_high} {
-  [[block] findNet $name] setDoNotTouch 0
+foreach tie {spare03_low spare04_low spare10_low spare10_high spare11_low spare11_high} {
+  [[block] findNet $tie] setDoNotTouch 0
 }
 
 # Register flag_clear_request[6] from the FLAGS write decode and write_data[2]
@@ -49,9 +51,9 @@ eco_connect spare10_buf1 Y eco_fec_fail_any_n_buffered
 
 # Register fec_fail_flag, cleared by the cfg reset through net674
 eco_connect spare11_ao0 A1 scan_spare11_sdfh0_QN
-eco_connect spare11_ao0 A2 spare11_high
+eco_connect spare11_ao0 A2 scan_spare11_sdfh0_QN
 eco_connect spare11_ao0 B1 eco_fec_flag_clear
-eco_connect spare11_ao0 B2 spare11_high
+eco_connect spare11_ao0 B2 eco_fec_flag_clear
 eco_connect spare11_ao0 Y eco_fec_flag_hold_n
 eco_connect spare11_aoi0 A1 eco_fec_fail_any_n_buffered
 eco_connect spare11_aoi0 A2 eco_fec_flag_hold_n
