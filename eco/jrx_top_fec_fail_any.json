@@ -1,28 +1,28 @@
 {
   "top": "jrx_top",
   "files": [
-    "build/eco/fec_fail_any/src/rtl/jrx_sync.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_reset_sync.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_clock_gate.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_lane_config.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_capture.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_block_align.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_sh_decode.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_crc12_check.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_fec_syndrome.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_burst_locator.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_skew_reserve.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_ebuf_write.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_corr_record.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_lane.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_axi_regs.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_demapper.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_ebuf_ram.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_lane_monitor.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_link_control.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_read_side.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_sysref_capture.sv",
-    "build/eco/fec_fail_any/src/rtl/jrx_top.sv"
+    "build/trials/fec_fail_any/src/rtl/jrx_sync.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_reset_sync.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_clock_gate.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_lane_config.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_capture.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_block_align.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_sh_decode.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_crc12_check.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_fec_syndrome.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_burst_locator.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_skew_reserve.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_ebuf_write.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_corr_record.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_lane.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_axi_regs.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_demapper.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_ebuf_ram.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_lane_monitor.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_link_control.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_read_side.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_sysref_capture.sv",
+    "build/trials/fec_fail_any/src/rtl/jrx_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,10 +44,10 @@
   "bench": {
     "top": "jrx_tb",
     "files": [
-      "build/eco/fec_fail_any/src/model/jrx_ref_pkg.sv",
-      "build/eco/fec_fail_any/src/tb/jrx_tb_if.sv",
-      "build/eco/fec_fail_any/src/tb/jrx_tb_pkg.sv",
-      "build/eco/fec_fail_any/src/tb/jrx_tb.sv"
+      "build/trials/fec_fail_any/src/model/jrx_ref_pkg.sv",
+      "build/trials/fec_fail_any/src/tb/jrx_tb_if.sv",
+      "build/trials/fec_fail_any/src/tb/jrx_tb_pkg.sv",
+      "build/trials/fec_fail_any/src/tb/jrx_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,7 +67,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/fec_fail_any/src/model/jrx_ref_pkg.sv",
+  "model": "build/trials/fec_fail_any/src/model/jrx_ref_pkg.sv",
   "macros": ["fakeregfile_64x64", "jrx_lane"],
   "platform": "asap7",
   "flow": {
