@@ -31,7 +31,7 @@ Register                         Clock     Next state
 A clear of bit 6 acts as the other clears do, while ``action_seen`` is 0.
 ``action_seen`` takes the new request into its OR of write requests, and the
 ``FLAGS`` read returns the flag in bit 2. This section is the plan, written
-before the change first ran. The run record sets the result against it.
+before the change first ran, and Result below sets the run against it.
 
 Signals in the base
 ~~~~~~~~~~~~~~~~~~~
@@ -200,3 +200,146 @@ at FF, so none needs a spare buffer for its new load. No hold repair is
 expected, since the least hold slack of a new path is +34.2 ps at FF. Should
 one be needed after the route, clusters 03, 04, 10 and 11 keep 7 spare
 buffers within reach.
+
+Result
+~~~~~~
+
+The change was built with the command below, on 4 threads. In this build
+folder the base's own stamps were older than the flow's sources, so a plain
+``make trial-fec_fail_any`` would have remade the base before the change.
+``-o`` keeps the base as it is:
+
+.. code-block:: sh
+
+   make -o build/jrx_top/6_final.def trial-fec_fail_any THREADS=4
+
+The first run left 3 router violations, all end-of-line spacing on M2
+between ``spare11_high`` and ``eco_fec_flag_clear`` at the pins B2 and B1 of
+``spare11_ao0``, whose four inputs lie 0.036 um apart. The script now feeds
+A1 and A2 from the flag's QN net and B1 and B2 from the clear, so the gate
+computes the same ``~fec_fail_flag | clear`` and takes no tie-high pin. The
+count of rerouted nets stays 31, since ``spare11_high`` still gains
+``spare11_aoi0`` B2. The same run showed that the script is sourced at the
+route stage's top level: its loop variable ``name`` had renamed the stage's
+reports, so the loops now use ``spare`` and ``tie``.
+
+The second run routed the change with no violation. The route session took
+2.4 s and the GDS 6 s:
+
+.. code-block:: text
+
+   eco_route: 31 nets changed, 0 removed
+   eco_route: the router leaves 0 violations (1909 more against the blockages, not counted)
+   eco_route: 11225 nets in the base, 11235 in the patched DEF, 31 listed as changed, 0 others differ
+   eco_route: 0 rule violations in the patched layout
+   eco_route: 0 wire shapes of the changed nets lie closer to a clock wire than its rule's spacing
+
+The routed new nets are at most 2.7 um longer than the plan's half
+perimeters:
+
+================================= ========== ==========
+Net                               Plan um    Routed um
+================================= ========== ==========
+``eco_fec_clear_request_next``    0.8        0.5
+``eco_fec_flag_clear``            22.9       23.5
+``eco_fec_fail_lanes01``          3.2        3.1
+``eco_fec_fail_lanes23``          2.9        2.8
+``eco_fec_fail_any_n``            22.0       24.4
+``eco_fec_fail_any_n_buffered``   36.9       39.3
+``eco_fec_flag_hold_n``           1.7        1.6
+``eco_fec_flag_next``             3.1        4.5
+``eco_fec_flag``                  34.6       37.3
+``eco_flags_read_bit2``           5.4        5.9
+================================= ========== ==========
+
+The new paths were timed again on the patched layout with its extracted
+parasitics, in the functional mode:
+
+========================================== ================== ==================
+New path                                   Setup SS, plan     Hold FF, plan
+                                           and routed (ps)    and routed (ps)
+========================================== ================== ==================
+decode and ``write_data[2]`` to request    +629.8, +606.2     +56.2, +55.0
+request to ``action_seen``                 +653.5, +655.1     +49.7, +34.2
+request to flag (clear of bit 6)           +625.2, +560.2     +61.9, +76.8
+cfg reset to flag (``net674``)             +567.3, +546.1     +92.5, +94.9
+lane counters to flag                      +281.6, +135.8     +80.4, +133.8
+flag to flag                               +704.4, +672.5     +52.5, +62.2
+flag to ``read_low[2]``                    +670.0, +558.8     +34.2, +71.9
+read address to ``read_low[2]``            +275.4, +179.8     \-
+========================================== ================== ==================
+
+The lanes' path lost most against the plan. The extracted wires of
+``eco_fec_fail_any_n`` and ``eco_fec_fail_any_n_buffered`` carry 5.7 fF and
+9.6 fF, about 0.24 fF/um, so ``spare03_oai0`` gives a slew of 101 ps and
+``spare10_buf1`` takes 81.8 ps. The read path keeps +179.8 ps against +237.6
+ps on the base. The existing paths through the nets that gain a load lost up
+to 33.8 ps (``u_monitor2/_198_``, from +314.6 to +280.8 ps), more than the
+plan's 10 ps, and keep at least +230.8 ps. No hold repair was needed.
+
+Sign-off
+~~~~~~~~
+
+The sign-off configuration of the trial keeps the top's modes, ports,
+crossings, macros and power goal, and names the trial's netlist, patched DEF
+and GDS. Its frozen comparison starts from the base's DEF, and its goals are
+the plan's figures. Its design description runs the bench that the trial's
+bench patch teaches ``FLAGS`` bit 2, from the patched copies of the sources,
+with the test ``fec_fail_any`` after ``reset_core``. Release 1.2's bench
+cannot judge the trial, because it expects ``FLAGS`` to read 0 after bursts
+that FEC cannot correct.
+
+.. code-block:: text
+
+   signoff run signoff/jrx_top_fec_fail_any.toml --only frozen,goals,equiv,routing,slack --out build/so-t1-a -j 4
+   PASS  frozen       6 of 6 items passed, 33 s
+   PASS  routing      5 of 5 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  slack        48 of 48 items passed, 78 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=31
+
+The goals check of that run failed only on the goals of bench sample bits,
+die area and power, whose figures a partial run does not measure. The whole
+run took 11 min 29 s:
+
+.. code-block:: text
+
+   signoff run signoff/jrx_top_fec_fail_any.toml --out build/so-t1 -j 4
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail jrx_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for jrx_top-fec_fail_any: run once with --record, and commit it
+   SIGNOFF FAIL jrx_top-fec_fail_any (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+================================= ==============================================
+Figure                            Result
+================================= ==============================================
+Cells added, removed, moved,      0, 0, 0, 0 (plan 0 each)
+resized
+Nets rerouted                     31 (plan 31)
+Setup, functional mode            +26.7 ps at SS, +73.8 ps at FF (``sysref`` to
+                                  ``u_sysref/fall_sample``)
+Hold, functional mode             +30.4 ps at SS, +9.5 ps at FF
+                                  (``u_lane2/ebuf_wdata[23]`` to the SRAM)
+Power                             20.695 mW (goal 31.9 mW)
+Bench and gate-level simulation   12 of 12 runs, and 24 of 24 on the synthesized
+                                  and final netlists
+Mutants                           29 of 30, and 20 of 20 in control logic
+================================= ==============================================
+
+Two checks failed, and neither judges the change:
+
+- levels: the partition has no sign-off run of its own in this build
+  folder. The base top's own configuration fails the same way here
+  (``signoff run signoff/jrx_top.toml --only levels``).
+- record: ``runs/signoff.csv`` has no row for the trial, which is never
+  released and so not recorded.
+
+The goals were seen to fail on a bad input. With one filler cell moved by a
+site and one M7 segment added to ``net1000`` in a copy of the patched DEF
+(``-D build=`` that copy, ``--only frozen,goals``), frozen failed on
+``base_layers`` and the goals on ``nets_rerouted/max: 32 (at most 31)``.
+
+The spare check was not run on the change, and the locked bench was not run
+on the trial's RTL.
