@@ -3,19 +3,19 @@ jrx_lane,bench_cycles,34828
 jrx_lane,bench_sample_bits_per_cycle,96
 jrx_lane,bench_window_end_ns,32779.7
 jrx_lane,bench_window_start_ns,4544.5
-jrx_lane,cell_area_um2,1199.23
+jrx_lane,cell_area_um2,1245.57
 jrx_lane,core_area_um2,1873.24
 jrx_lane,die_area_um2,1959.55
 jrx_lane,excepted_endpoints,14
 jrx_lane,exceptions,10
-jrx_lane,hold_slack_ns,0.010435
+jrx_lane,hold_slack_ns,0.011187
 jrx_lane,max_delays_ns,0.6
 jrx_lane,period_ns,2.5098
-jrx_lane,power_mw,1.80082
-jrx_lane,setup_slack_ns,0.240692
+jrx_lane,power_mw,1.83683
+jrx_lane,setup_slack_ns,0.245587
 jrx_lane,synth_cells,5913
-jrx_lane,timed_endpoints,7767
-jrx_lane,wire_length_um,24974.3
+jrx_lane,timed_endpoints,7823
+jrx_lane,wire_length_um,25580.5
 jrx_top,bench_cycles,34828
 jrx_top,bench_sample_bits_per_cycle,96
 jrx_top,bench_window_end_ns,32779.7
