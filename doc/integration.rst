@@ -316,6 +316,45 @@ Chain                 Clock               Location
 4K + 4 to 4K + 7      ``lane_clkK``       partition ``u_laneK``
 ===================== =================== ========================
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 both levels carry spare cells in their base layers, so that
+a later change of function can be made in the metal and via layers alone.
+Each cluster holds two scan flops, a flop with asynchronous reset and set,
+two each of INVx2, BUFx4, NAND2 and NOR2, one each of AOI22, OAI22, XOR2,
+XNOR2 and AO22, and its own tie-high and tie-low cells. The spare scan flops
+sit on the scan chains and are clocked from the tree. Every register lies
+within 15 um of a complete cluster with a spare flop on its own clock in
+the partition, and within 20 um at the top.
+
+========= ======== ============ ============================ ==========================
+Level     Clusters Spare cells  Area                         Largest distance (D)
+========= ======== ============ ============================ ==========================
+jrx_lane  14       252          36.9 um2, 3.1% of the cells  13.45 um (15 um)
+jrx_top   20       360          52.8 um2, 3.7% of the cells  19.17 um (20 um)
+========= ======== ============ ============================ ==========================
+
+The spares cost 0.044 mW in each partition and 0.066 mW in the top's own
+cells at TT, 0.24 mW in all (run 024), mostly in the spare flops' clock
+pins. They add no path to the design's timing.
+
+To plan a change, you take the spares nearest the logic it touches. The
+specification gives the rules (Spare cells and metal-only changes): the
+cells a register bit takes, how far each spare may drive, how hold is mended
+with spare buffers only, and which nets count as rerouted. The change is a
+script of edits by name that the metal-only route stage applies to the
+routed base, rerouting only the changed nets. Its sign-off holds the ports,
+pins, outline, base layers and clock tree of the base and counts the nets
+rerouted against the plan. The two trial changes of release 1.3 show the
+whole procedure, with their plans and results (the guide Trial metal-only
+changes, and runs 025 to 027).
+
+A change of the partition reaches all four lanes and keeps the partition's
+pins and obstruction. You then reload its netlist, timing views, SPEF and
+GDS, and the top's GDS streamed with it. The top's own layout and views do
+not change.
+
 Power
 -----
 

@@ -18,7 +18,8 @@ trial_make = $(MAKE) --no-print-directory BUILD=$(call trial_build,$(1)) \
   METAL_EDITS=eco/$(1).tcl METAL_BASE=$(BUILD)/$(call trial_level,$(1))/6_final.def
 
 .PHONY: trials $(addprefix trial-,$(TRIALS)) $(addprefix trial-sources-,$(TRIALS)) \
-        trial-top-emb_loss3 $(addprefix trial-signoff-,$(TRIALS)) trial-signoff-top-emb_loss3
+        trial-top-emb_loss3 $(addprefix trial-signoff-,$(TRIALS)) trial-signoff-top-emb_loss3 \
+        trial-lane-abstract trial-checks-top-emb_loss3 trial-spares
 
 trials: $(addprefix trial-,$(TRIALS)) trial-top-emb_loss3
 
@@ -83,3 +84,26 @@ trial-signoff-fec_fail_any: trial-fec_fail_any
 
 trial-signoff-top-emb_loss3: trial-top-emb_loss3
 	$(SIGNOFF) run signoff/jrx_top_emb_loss3.toml --out $(TRIAL_SIGNOFF_OUT)/top_emb_loss3 -j $(SIGNOFF_JOBS)
+
+# Flat timing and capture of the base top with the partition's trial
+# netlist and parasitics in all four places
+TRIAL_LANE_DB := $(call trial_build,emb_loss3)/$(LANE)/7_metal.odb
+
+trial-checks-top-emb_loss3: trial-emb_loss3
+	$(MAKE) --no-print-directory CHECK_LEVELS=$(TOP) CHECK_DB_$(LANE)=$(TRIAL_LANE_DB) \
+	  CHECK_BUILD=$(TRIAL_TOP_LANE) FLOW_VIEWS=$(TRIAL_LANE_VIEWS) check-flat-timing check-capture
+
+# Spares after each trial: the used spares and any register left without a
+# complete cluster within D, reported for the next change and not judged.
+# A check that cannot run still fails.
+trial-spares: trial-emb_loss3 trial-fec_fail_any
+	@status=0; \
+	$(foreach trial,$(TRIALS),\
+	  level=$(call trial_level,$(trial)); \
+	  $(PYTHON) scripts/check_spares.py --level $$level --def $(call trial_build,$(trial))/$$level/7_metal.def \
+	    --distance $(SPARE_DISTANCE_$(call trial_level,$(trial))) --lef $(KIT_LEFS) \
+	    $(if $(SPARE_BLOCKS_$(call trial_level,$(trial))),--block $(SPARE_BLOCKS_$(call trial_level,$(trial)))) \
+	    --report $(call trial_build,$(trial))/$$level/reports/spares.rpt && code=0 || code=$$?; \
+	  if [ $$code -gt 1 ]; then status=1; fi; \
+	  echo "trial-spares: $(trial) reported, exit $$code (a miss after a change is reported, not judged)";) \
+	exit $$status
