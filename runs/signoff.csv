@@ -20,16 +20,16 @@ jrx_top,bench_cycles,34828
 jrx_top,bench_sample_bits_per_cycle,96
 jrx_top,bench_window_end_ns,32779.7
 jrx_top,bench_window_start_ns,4544.5
-jrx_top,cell_area_um2,1384.75
+jrx_top,cell_area_um2,1473.16
 jrx_top,core_area_um2,11915.7
 jrx_top,die_area_um2,12163.7
 jrx_top,excepted_endpoints,1508
 jrx_top,exceptions,21
-jrx_top,hold_slack_ns,0.009289
+jrx_top,hold_slack_ns,0.009466
 jrx_top,max_delays_ns,4.22353
 jrx_top,period_ns,0.941176
-jrx_top,power_mw,27.7384
-jrx_top,setup_slack_ns,0.021238
+jrx_top,power_mw,28.0413
+jrx_top,setup_slack_ns,0.026844
 jrx_top,synth_cells,6085
-jrx_top,timed_endpoints,8116
-jrx_top,wire_length_um,73486.7
+jrx_top,timed_endpoints,8196
+jrx_top,wire_length_um,76620.4
