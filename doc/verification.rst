@@ -494,3 +494,52 @@ cycle, so a write whose edge falls exactly on the read of the second word of
 lane 1 or 3 (cycle 3 of the group) is not run. Two cases are not tested: a
 cfg reset while the bit is 1, and the bit in CRC-12 mode, where it has no
 effect.
+
+Trial changes
+-------------
+
+The two trial changes of release 1.3 change the function, so the locked
+testbench, which describes release 1.2, cannot judge them. Each trial keeps
+a patch of the bench and the reference model beside its RTL patch in the
+``eco`` folder, applied to a copy of the sources with the RTL patch by
+``make trial-NAME``, and its own design description, which its sign-off
+configuration names. The patched bench keeps twelve runs: the directed test
+of each trial follows a run as a ``+then=`` step.
+
+============================== ================================================================
+Test                           What it checks
+============================== ================================================================
+``fec_fail_any``, after        bit 2 of ``FLAGS`` set by an uncorrectable multiblock on each
+``reset_core`` (top)           lane; writes of 0, of other flags and without byte 0 leave it;
+                               ``COUNT_CLEAR`` leaves it; a core reset alone keeps it, set or
+                               clear; a cfg reset clears it while ``SYSREF_PHASE`` and the
+                               counters stay; reads, ``FLAGS`` writes and ``COUNT_CLEAR``
+                               writes swept across each lane's count one core cycle at a time,
+                               with a count in the cycle of a ``FLAGS`` write (the bit stays
+                               set) and in the cycle after
+``emb_loss3``, after ``lock``  runs of exactly 2 wrong EoEMB multiblocks, alone or around an
+(partition and top)            agreeing one, keep ``MB_LOCK`` on all four lanes; each lane
+                               loses it at a third wrong multiblock, three in a row, across
+                               the boundary, and after two plus an agreeing one, between the
+                               third wrong EoEMB and the next
+============================== ================================================================
+
+The model also predicts bit 2 of ``FLAGS`` in every other run for the top's
+trial, and the loss after 3 wrong multiblocks in the lock test for the
+partition's. Each directed test was seen to fail on the release 1.2 RTL:
+``fec_fail_any`` with 29 failing checks and ``emb_loss3`` with 14. On the
+release 1.2 RTL the patched top bench also fails ``fec`` and ``lock``, and
+the patched partition bench fails ``lock``. Nine wrong variants of the top's
+change (flag a cycle late or early, set by an event that ``COUNT_CLEAR``
+lost, cleared by the core reset, kept by the cfg reset, strobe ignored,
+clear in both core cycles, clear winning over a new event, set by corrected
+bursts) and two of the partition's (loss after 4, a count that an agreeing
+multiblock does not restart) each failed the directed test.
+
+A saturated ``FEC_FAILED`` counter, which does not count and so must not set
+the bit, needs 5.6 million core cycles, 70 s in the simulator. It runs
+alone as ``+test=fec_fail_any_saturate +watchdog_ns=7000000``, outside the
+sign-off's twelve runs, and passed on the patched RTL and failed on the
+release 1.2 RTL when it was written. The two bench patches apply one at a
+time and not together, and a count left over across a loss of multiblock
+alignment is not tested directly.
