@@ -16,6 +16,23 @@ jrx_lane,setup_slack_ns,0.245587
 jrx_lane,synth_cells,5913
 jrx_lane,timed_endpoints,7823
 jrx_lane,wire_length_um,25580.5
+jrx_lane-emb_loss3,bench_cycles,34828
+jrx_lane-emb_loss3,bench_sample_bits_per_cycle,96
+jrx_lane-emb_loss3,bench_window_end_ns,32779.7
+jrx_lane-emb_loss3,bench_window_start_ns,4544.5
+jrx_lane-emb_loss3,cell_area_um2,1245.57
+jrx_lane-emb_loss3,core_area_um2,1873.24
+jrx_lane-emb_loss3,die_area_um2,1959.55
+jrx_lane-emb_loss3,excepted_endpoints,14
+jrx_lane-emb_loss3,exceptions,10
+jrx_lane-emb_loss3,hold_slack_ns,0.011291
+jrx_lane-emb_loss3,max_delays_ns,0.6
+jrx_lane-emb_loss3,period_ns,2.5098
+jrx_lane-emb_loss3,power_mw,1.8371
+jrx_lane-emb_loss3,setup_slack_ns,0.24541
+jrx_lane-emb_loss3,synth_cells,5928
+jrx_lane-emb_loss3,timed_endpoints,7825
+jrx_lane-emb_loss3,wire_length_um,25625.1
 jrx_top,bench_cycles,34828
 jrx_top,bench_sample_bits_per_cycle,96
 jrx_top,bench_window_end_ns,32779.7
