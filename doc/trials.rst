@@ -79,6 +79,16 @@ slack, so none is taken through a spare buffer, and no hold buffer is
 planned. The partition's abstract keeps its pins and obstruction, since
 only wires inside the core change.
 
+Result
+~~~~~~
+
+The change ran once as planned (run 025). It rerouted the 19 planned nets
+and no other, changed no cell, and the router left no violation. The new
+register's paths have +1,853.1 ps of setup at SS and +60.1 ps of hold at FF,
+and the level's slack stayed at +245.4 ps and +11.3 ps. Sign-off passed,
+equivalence with the patched RTL's synthesis included, and the base top
+passed again with the changed partition's views (run 027).
+
 FEC_FAIL_ANY at the top
 -----------------------
 

@@ -515,3 +515,36 @@ this table give the cause and the fix of each.
      - 1,384.8
      - 172.608 x 70.470
      - 2.45
+   * - 024 release 1.3 base with spares
+     - jrx_lane
+     - sign-off, recorded
+     - +245.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,245.6
+     - 32.400 x 60.480
+     - 0.54
+   * - 024 release 1.3 base with spares
+     - jrx_top
+     - sign-off, recorded
+     - +26.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,473.2
+     - 172.608 x 70.470
+     - 2.45
+   * - 025 partition trial change
+     - jrx_lane
+     - metal-only change, sign-off, recorded
+     - +245.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,245.6
+     - 32.400 x 60.480
+     - 0.54
