@@ -50,3 +50,20 @@ jrx_top,setup_slack_ns,0.026844
 jrx_top,synth_cells,6085
 jrx_top,timed_endpoints,8196
 jrx_top,wire_length_um,76620.4
+jrx_top-fec_fail_any,bench_cycles,34828
+jrx_top-fec_fail_any,bench_sample_bits_per_cycle,96
+jrx_top-fec_fail_any,bench_window_end_ns,32779.7
+jrx_top-fec_fail_any,bench_window_start_ns,4544.5
+jrx_top-fec_fail_any,cell_area_um2,1473.16
+jrx_top-fec_fail_any,core_area_um2,11915.7
+jrx_top-fec_fail_any,die_area_um2,12163.7
+jrx_top-fec_fail_any,excepted_endpoints,1508
+jrx_top-fec_fail_any,exceptions,21
+jrx_top-fec_fail_any,hold_slack_ns,0.009466
+jrx_top-fec_fail_any,max_delays_ns,4.22353
+jrx_top-fec_fail_any,period_ns,0.941176
+jrx_top-fec_fail_any,power_mw,28.042
+jrx_top-fec_fail_any,setup_slack_ns,0.02673
+jrx_top-fec_fail_any,synth_cells,6085
+jrx_top-fec_fail_any,timed_endpoints,8200
+jrx_top-fec_fail_any,wire_length_um,76895.7
