@@ -283,14 +283,8 @@ buffers within reach.
 Result
 ~~~~~~
 
-The change was built with the command below, on 4 threads. In this build
-folder the base's own stamps were older than the flow's sources, so a plain
-``make trial-fec_fail_any`` would have remade the base before the change.
-``-o`` keeps the base as it is:
-
-.. code-block:: sh
-
-   make -o build/jrx_top/6_final.def trial-fec_fail_any THREADS=4
+The change was built with ``make trial-fec_fail_any`` on 4 threads, from the
+base's routed DEF, which the target leaves as it is.
 
 The first run left 3 router violations, all end-of-line spacing on M2
 between ``spare11_high`` and ``eco_fec_flag_clear`` at the pins B2 and B1 of
@@ -379,17 +373,13 @@ that FEC cannot correct.
 
 The goals check of that run failed only on the goals of bench sample bits,
 die area and power, whose figures a partial run does not measure. The whole
-run took 11 min 29 s:
+run, in the build with the partition's own sign-off beside it, passed
+(run 026):
 
 .. code-block:: text
 
-   signoff run signoff/jrx_top_fec_fail_any.toml --out build/so-t1 -j 4
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail jrx_lane: no run of its own has judged this GDS; see 'signoff help levels'
-   PASS  goals        9 of 9 items passed, 0 s
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for jrx_top-fec_fail_any: run once with --record, and commit it
-   SIGNOFF FAIL jrx_top-fec_fail_any (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+   signoff run signoff/jrx_top_fec_fail_any.toml --out build/signoff/trials/fec_fail_any -j 4 --record
+   SIGNOFF PASS jrx_top-fec_fail_any: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ================================= ==============================================
 Figure                            Result
@@ -401,24 +391,25 @@ Setup, functional mode            +26.7 ps at SS, +73.8 ps at FF (``sysref`` to
                                   ``u_sysref/fall_sample``)
 Hold, functional mode             +30.4 ps at SS, +9.5 ps at FF
                                   (``u_lane2/ebuf_wdata[23]`` to the SRAM)
-Power                             20.695 mW (goal 31.9 mW)
+Power                             28.042 mW (goal 31.9 mW), base 28.041 mW
 Bench and gate-level simulation   12 of 12 runs, and 24 of 24 on the synthesized
                                   and final netlists
 Mutants                           29 of 30, and 20 of 20 in control logic
+Lines and branches                734 of 734, 301 of 303
 ================================= ==============================================
 
-Two checks failed, and neither judges the change:
-
-- levels: the partition has no sign-off run of its own in this build
-  folder. The base top's own configuration fails the same way here
-  (``signoff run signoff/jrx_top.toml --only levels``).
-- record: ``runs/signoff.csv`` has no row for the trial, which is never
-  released and so not recorded.
+An earlier whole run, in a build folder without the partition's sign-off,
+had failed only levels, for want of that run, and record, before the trial
+had a row in ``runs/signoff.csv``.
 
 The goals were seen to fail on a bad input. With one filler cell moved by a
 site and one M7 segment added to ``net1000`` in a copy of the patched DEF
 (``-D build=`` that copy, ``--only frozen,goals``), frozen failed on
 ``base_layers`` and the goals on ``nets_rerouted/max: 32 (at most 31)``.
 
-The spare check was not run on the change, and the locked bench was not run
-on the trial's RTL.
+The locked bench was not run on the trial's RTL. The spare check on the
+change (``make trial-spares``) lists the 13 used spares. With clusters 03,
+04, 10 and 11 no longer complete, 26 of the 73 ``cfg_clk`` registers and 144
+of the 1,659 ``core_clk`` registers lie more than 20 um from a complete
+cluster with a flop on their clock, up to 34.64 um. A next change takes its
+spares from the partly used clusters or plans around them.

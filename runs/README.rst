@@ -548,3 +548,14 @@ this table give the cause and the fix of each.
      - 1,245.6
      - 32.400 x 60.480
      - 0.54
+   * - 026 top trial change
+     - jrx_top
+     - metal-only change, sign-off, recorded
+     - +26.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,473.2
+     - 172.608 x 70.470
+     - 2.45
