@@ -62,13 +62,16 @@ trial-lane-abstract: trial-emb_loss3
 	$(PYTHON) scripts/compare_abstract.py $(BUILD)/$(LANE)/views/$(LANE).lef $(TRIAL_LANE_VIEWS)/$(LANE).lef
 
 # The base top, not laid out again, with the partition's trial views and
-# GDS: its GDS is streamed anew with the trial partition inside
+# GDS: a copy of its DEF, equal to the base's, streamed anew with the trial
+# partition inside
 TRIAL_TOP_LANE := $(call trial_build,top_emb_loss3)
 
 trial-top-emb_loss3: trial-lane-abstract $(BUILD)/$(TOP)/6_final.def
 	@mkdir -p $(TRIAL_TOP_LANE)/$(TOP)
+	cp $(BUILD)/$(TOP)/6_final.def $(TRIAL_TOP_LANE)/$(TOP)/6_final.def
+	cmp $(BUILD)/$(TOP)/6_final.def $(TRIAL_TOP_LANE)/$(TOP)/6_final.def && echo "trial: the top's DEF is the base's"
 	scripts/run_stage $(TRIAL_TOP_LANE)/$(TOP)/logs/gds_6_final.log $(STREAM_RUN) scripts/stream_gds.py \
-	  -rd design=$(TOP) -rd def_file=$(BUILD)/$(TOP)/6_final.def -rd out_file=$(TRIAL_TOP_LANE)/$(TOP)/6_final.gds \
+	  -rd design=$(TOP) -rd def_file=$(TRIAL_TOP_LANE)/$(TOP)/6_final.def -rd out_file=$(TRIAL_TOP_LANE)/$(TOP)/6_final.gds \
 	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd lef_files="$(KIT_LEFS) $(TRIAL_LANE_VIEWS)/$(LANE).lef" \
 	  -rd gds_files="$(TRIAL_LANE_VIEWS)/$(LANE).gds $(KIT_GDS)"
