@@ -625,9 +625,9 @@ the layout's parasitics.
        remake the top, and the plan gave no re-sign-off of the top.
      - serious
      - The change's views go to its own folder, their abstract is compared
-       with the base's, and the base top is signed off again with them,
-       frozen against the base top, with flat timing on the changed
-       partition.
+       with the base's, and the base top is signed off again with them, from
+       a copy of its DEF checked equal to the base's, with flat timing on the
+       changed partition.
      - Run 027 and the trial's abstract comparison.
    * - S11
      - Every top cluster's flops took ``core_clk``, while the top trial and

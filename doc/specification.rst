@@ -1113,9 +1113,10 @@ placed four times, and it may not add or move a port. The top is not laid
 out again: the change's views, written into its own folder, keep the
 abstract's pins and obstructions, which the change's make target compares
 with the base's. The top's base layout is then signed off again with the
-changed partition's views and GDS: its frozen comparison keeps every table
-entry and its netlist against the base top, with no net rerouted, and flat
-timing is judged with the changed partition's netlist and parasitics.
+changed partition's views and GDS. Its DEF is a copy of the base top's,
+checked equal byte for byte, since the sign-off's frozen comparison refuses
+a layout equal to its start, and flat timing is judged with the changed
+partition's netlist and parasitics.
 
 Trial changes
 ~~~~~~~~~~~~~
