@@ -50,6 +50,23 @@ jrx_top,setup_slack_ns,0.026844
 jrx_top,synth_cells,6085
 jrx_top,timed_endpoints,8196
 jrx_top,wire_length_um,76620.4
+jrx_top-emb_loss3,bench_cycles,34828
+jrx_top-emb_loss3,bench_sample_bits_per_cycle,96
+jrx_top-emb_loss3,bench_window_end_ns,32779.7
+jrx_top-emb_loss3,bench_window_start_ns,4544.5
+jrx_top-emb_loss3,cell_area_um2,1473.16
+jrx_top-emb_loss3,core_area_um2,11915.7
+jrx_top-emb_loss3,die_area_um2,12163.7
+jrx_top-emb_loss3,excepted_endpoints,1508
+jrx_top-emb_loss3,exceptions,21
+jrx_top-emb_loss3,hold_slack_ns,0.009802
+jrx_top-emb_loss3,max_delays_ns,4.22353
+jrx_top-emb_loss3,period_ns,0.941176
+jrx_top-emb_loss3,power_mw,28.0424
+jrx_top-emb_loss3,setup_slack_ns,0.026844
+jrx_top-emb_loss3,synth_cells,6085
+jrx_top-emb_loss3,timed_endpoints,8196
+jrx_top-emb_loss3,wire_length_um,76620.4
 jrx_top-fec_fail_any,bench_cycles,34828
 jrx_top-fec_fail_any,bench_sample_bits_per_cycle,96
 jrx_top-fec_fail_any,bench_window_end_ns,32779.7
