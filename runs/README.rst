@@ -559,3 +559,14 @@ this table give the cause and the fix of each.
      - 1,473.2
      - 172.608 x 70.470
      - 2.45
+   * - 027 base top around the partition trial
+     - jrx_top
+     - sign-off, recorded
+     - +26.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 1,473.2
+     - 172.608 x 70.470
+     - 2.45
