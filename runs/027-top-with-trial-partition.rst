@@ -32,7 +32,7 @@ Setup at SS, functional         +26.8 ps                  +26.8 ps
 Hold at FF, functional          +9.5 ps                   +9.8 ps
 Flat timing, func, SS setup     +25.6 ps                  +25.6 ps
 Flat timing, func, FF hold      +9.2 ps                   +9.2 ps
-Capture budget SS               -11.7 to +20.5 ps         -11.8 to +20.5 ps
+Capture budget SS               -11.1 to +20.7 ps         -11.8 to +20.5 ps
 Power at TT                     28.041 mW                 28.042 mW (goal 31.9)
 IR drop                         1.50%                     1.50% (estimate)
 =============================== ========================= ==========================
