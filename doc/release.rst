@@ -1,92 +1,6 @@
 Indialite-JRX releases
 ======================
 
-Release 1.3
------------
-
-Release 1.3 is release 1.2's function, outline, pins and register map on a
-new base that carries spare cells in both levels (Indialite-JRX
-specification, Spare cells and metal-only changes). Until now any change of
-function needed new base layers. From this release a change of a register
-bit, a compare, a counter or a status condition can be made in metal and
-vias alone, from clusters of 18 spare cells within 15 um of every register
-in the partition and 20 um at the top. The reset nets are now distributed
-by trees of strong buffers instead of the chains of small buffers that
-repair built, which took the top's recovery slack from +260.9 ps to
-+600.0 ps at SS. A gated-clock check now shows a clock gate held open,
-which no test could catch before. One trial change at each level proved the
-metal-only flow on the new base.
-
-Release 1.3 is commit ``@COMMIT@``. Later commits change only documents and
-run records.
-
-=============================== ============== ============== ==============
-Figure at TT on the workload    Release 1.2    Release 1.3    Goal
-=============================== ============== ============== ==============
-Top power                       27.74 mW       28.04 mW       31.9 mW
-Partition power                 1.801 mW       1.837 mW       2.03 mW
-Spare cells, partition          none           14 clusters,   every register
-                                               3.1% of cells  within 15 um
-Spare cells, top                none           20 clusters,   every register
-                                               3.7% of cells  within 20 um
-=============================== ============== ============== ==============
-
-The spares cost 0.24 mW in all, mostly in the spare flops' clock pins
-(run 024). Release 1.2's figures are those of run 021 and release 1.3's of
-run @RUN@.
-
-What to reload
-~~~~~~~~~~~~~~
-
-Reload the views of both levels, from ``build/jrx_top/views/`` and
-``build/jrx_lane/views/``, with the same file names as before (see Release
-1.0, Views). The ports, pins and outline of both levels did not change, but
-both netlists, both timing views and both GDS did, since every cell was
-placed again with the spares. The spare scan flops lengthen the scan chains:
-the partition's four chains hold 28 flops more and the top's own four
-chains 40 more. The register map is release 1.2's, and software for release
-1.2 runs unchanged.
-
-Trial changes
-~~~~~~~~~~~~~
-
-The trials are not part of the release. Each lives in the ``eco`` folder as
-patches, a script of edits and a sign-off configuration, and make targets
-build and sign it off (the guide Trial metal-only changes).
-
-=================================== ============================== ==========
-Trial                               Result                         Run
-=================================== ============================== ==========
-Partition, EMB alignment lost after 10 spares, 19 nets rerouted as 025
-3 disagreeing multiblocks           planned, no cell changed,
-                                    SIGNOFF PASS
-Top, ``FLAGS`` bit 2,               13 spares, 31 nets rerouted as 026
-``FEC_FAIL_ANY``                    planned, no cell changed,
-                                    SIGNOFF PASS
-Base top with the partition         abstract equal to the base's,  027
-trial's views                       top DEF unchanged, SIGNOFF
-                                    PASS
-=================================== ============================== ==========
-
-Sign-off of the release
-~~~~~~~~~~~~~~~~~~~~~~~
-
-@SIGNOFF@
-
-Known misses and estimates
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-No target is missed, and ``signoff/pending`` is empty. Every SRAM timing arc,
-the power and the static IR drop rest on the SRAM's typical-only model and
-the assumed 2.0 mW, and are estimates. The gated-clock check runs as the
-project's own check (``make check-gates``) and not inside the sign-off's
-testbench, because the sign-off does not accept a testbench that binds a
-checker into the design. On the flat netlists it judges the SRAM ports and
-not the skew reserve's banks. The detect-only cases that release 1.1 listed
-are still not run by the testbench. After either trial some registers are
-farther than D from a complete cluster of their clock, which the next
-change must plan around (runs 025 and 026).
-
 Release 1.2
 -----------
 
