@@ -21,6 +21,7 @@ build_reset_trees
 # comparison run.
 if {[flow_env FLOW_SPARES 1]} {
   set clusters [insert_spares $spare_radius]
+  global_connect
   puts "flow: $clusters spare clusters"
 } else {
   puts "flow: no spare clusters, as FLOW_SPARES asks"
