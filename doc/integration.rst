@@ -63,15 +63,15 @@ trees to each other from the pins, so you must deliver them with their rising
 edges aligned. The lane clocks are asynchronous to core_clk and to each other.
 
 The trees' insertion from each clock pin to the registers, measured by the
-project's clock check on the layouts of run 012, is below. Budget your clock
+project's clock check on the layouts of run 028, is below. Budget your clock
 distribution for it.
 
 ============== ============================ ============================ ==========
 Clock          Insertion at SS (ps)         Insertion at FF (ps)         Skew at SS
 ============== ============================ ============================ ==========
-``core_clk``   199.7 to 220.0, mean 208.0   105.1 to 118.7, mean 109.7   20.3 ps
-``cfg_clk``    212.0 to 213.5, mean 212.9   109.6 to 111.2, mean 110.7   with core
-``lane_clkK``  163.4 to 235.1, mean 213.3   82.1 to 116.6, mean 111.0    71.6 ps
+``core_clk``   180.5 to 203.4, mean 189.0   92.6 to 110.5, mean 100.2    23.0 ps
+``cfg_clk``    190.7 to 194.2, mean 191.6   99.0 to 102.3, mean 100.0    with core
+``lane_clkK``  155.9 to 238.7, mean 214.9   76.4 to 122.9, mean 110.8    82.5 ps
 ============== ============================ ============================ ==========
 
 The skew of core_clk is taken over core_clk and cfg_clk together.
@@ -367,18 +367,19 @@ M5 straps. Connect the chip grid to the M9 straps, which run every 21.6 um.
 The static IR drop is limited to 3% per rail, 2.5% in the top's grid and 0.5%
 in each partition, and the sign-off feeds the top over its top straps, which
 stand for the chip grid. The chip grid's own drop down to the block's pins is
-not part of this budget. The sign-off measured 0.17% in the partition and
-1.50% in the top's grid (run 021), on the workload's power with each SRAM
+not part of this budget. The sign-off measured 0.15% in the partition and
+1.50% in the top's grid (run 028), on the workload's power with each SRAM
 taken at its model plus 2.0 mW.
 
-The workload draws 27.74 mW in the whole block at TT (run 021), against
-37.57 mW in release 1.1. Of that, the four partitions take 1.80 mW each,
-the SRAMs about 2.1 mW each by their model and 2.0 mW each assumed, and the
-top's own cells about 4.2 mW. Each SRAM's read and write clocks pass clock
-gates inside the top, so an SRAM is clocked only in the cycles that read or
-write it: a port reads in 3 of 8 core cycles once the link is released, and
-writes in every lane cycle once its lane is ready. A disabled lane's SRAM
-gets no write clock at all. The energy is 0.310 pJ for each delivered bit.
+The workload draws 28.04 mW in the whole block at TT (run 028), against
+27.74 mW in release 1.2 and 37.57 mW in release 1.1. Of that, the four
+partitions take 1.84 mW each, the SRAMs about 2.1 mW each by their model and
+2.0 mW each assumed, and the top's own cells about 4.3 mW, the spare cells
+0.24 mW in all. Each SRAM's read and write clocks pass clock gates inside
+the top, so an SRAM is clocked only in the cycles that read or write it: a
+port reads in 3 of 8 core cycles once the link is released, and writes in
+every lane cycle once its lane is ready. A disabled lane's SRAM gets no write
+clock at all. The energy is 0.313 pJ for each delivered bit.
 
 Estimates
 ---------

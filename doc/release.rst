@@ -1,6 +1,118 @@
 Indialite-JRX releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function, outline, pins and register map on a
+new base that carries spare cells in both levels (Indialite-JRX
+specification, Spare cells and metal-only changes). Until now any change of
+function needed new base layers. From this release a change of a register
+bit, a compare, a counter or a status condition can be made in metal and
+vias alone, from clusters of 18 spare cells within 15 um of every register
+in the partition and 20 um at the top. The reset nets are now distributed
+by trees of strong buffers instead of the chains of small buffers that
+repair built, which took the top's recovery slack from +260.9 ps to
++600.0 ps at SS. A gated-clock check now shows a clock gate held open,
+which no test could catch before. One trial change at each level proved the
+metal-only flow on the new base.
+
+Release 1.3 is commit ``50ecb5e``. Later commits change only documents and
+run records.
+
+=============================== ============== ============== ==============
+Figure at TT on the workload    Release 1.2    Release 1.3    Goal
+=============================== ============== ============== ==============
+Top power                       27.74 mW       28.04 mW       31.9 mW
+Partition power                 1.801 mW       1.837 mW       2.03 mW
+Spare cells, partition          none           14 clusters,   every register
+                                               3.1% of cells  within 15 um
+Spare cells, top                none           20 clusters,   every register
+                                               3.7% of cells  within 20 um
+=============================== ============== ============== ==============
+
+The spares cost 0.24 mW in all, mostly in the spare flops' clock pins
+(run 024). Release 1.2's figures are those of run 021 and release 1.3's of
+run 028.
+
+What to reload
+~~~~~~~~~~~~~~
+
+Reload the views of both levels, from ``build/jrx_top/views/`` and
+``build/jrx_lane/views/``, with the same file names as before (see Release
+1.0, Views). The ports, pins and outline of both levels did not change, but
+both netlists, both timing views and both GDS did, since every cell was
+placed again with the spares. The spare scan flops lengthen the scan chains:
+the partition's four chains hold 28 flops more and the top's own four
+chains 40 more. The register map is release 1.2's, and software for release
+1.2 runs unchanged.
+
+Trial changes
+~~~~~~~~~~~~~
+
+The trials are not part of the release. Each lives in the ``eco`` folder as
+patches, a script of edits and a sign-off configuration, and make targets
+build and sign it off (the guide Trial metal-only changes).
+
+=================================== ============================== ==========
+Trial                               Result                         Run
+=================================== ============================== ==========
+Partition, EMB alignment lost after 10 spares, 19 nets rerouted as 025
+3 disagreeing multiblocks           planned, no cell changed,
+                                    SIGNOFF PASS
+Top, ``FLAGS`` bit 2,               13 spares, 31 nets rerouted as 026
+``FEC_FAIL_ANY``                    planned, no cell changed,
+                                    SIGNOFF PASS
+Base top with the partition         abstract equal to the base's,  027
+trial's views                       top DEF unchanged, SIGNOFF
+                                    PASS
+=================================== ============================== ==========
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once on a clean checkout of ``50ecb5e`` with an empty
+build folder, and took 24 min 02 s (run 028). Both levels gave SIGNOFF PASS
+with their power goals met, and every own check passed on both, the spare
+check and the clock gate check among them:
+
+.. code-block:: text
+
+   build               PASS  46 stages run, 2 min 38 s
+   jrx_lane            PASS  SIGNOFF PASS, 29 passed, setup +245.6 ps, hold +11.2 ps, 7 min 58 s
+   jrx_top             PASS  SIGNOFF PASS, 31 passed, setup +26.8 ps, hold +9.5 ps, 11 min 23 s
+   check-capture       PASS  SS -11.1 to +20.7 ps, FF -3.7 to +3.8 ps, 0 bits outside
+   check-clocks        PASS  skew 82.5 of 100 ps (lane_clk2 SS), insertion 203.4 of 350 ps (core_clk SS)
+   check-utilization   PASS  jrx_lane start 56.0% (56% +/- 1), jrx_top start 51.4% (52% +/- 1), aspect 2.45 (2.4 to 2.6), channels up to 9.024 of 10 um
+   check-slvt          PASS  partition 0.0% of 28%, top with 4 partitions 0.4% of 28%
+   check-flat-timing   PASS  setup +25.6 ps (func SS core_clk), hold +9.1 ps (func FF lane_clk2), 4 sessions
+   check-scan          PASS  jrx_lane 4 chains, jrx_top 20 chains shifted, 0 mismatches
+   check-reset-states  PASS  RTL and synthesized: 0 unknown in 5068 samples
+   check-spares        PASS  jrx_lane 14 of 14 clusters complete, area 3.06%, largest distance 13.45 of 15 um, jrx_top 20 of 20 clusters complete, area 3.72%, largest distance 19.17 of 20 um
+   check-gates         PASS  rtl, synthesized, routed: 0 misses in 5194647 cycles judged
+   views-check         PASS  views: 12 passed, 0 failed
+   finished in 24 min 02 s
+   13 passed, 0 failed
+
+Both routed DEFs are byte for byte those of run 024. The release bars were
+then run on the same checkout and build, one level after the other
+(run 029). CI passed all 12 steps on ``50ecb5e`` in a clean clone with an
+empty HOME, in 8 min 10 s.
+
+Known misses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No target is missed, and ``signoff/pending`` is empty. Every SRAM timing arc,
+the power and the static IR drop rest on the SRAM's typical-only model and
+the assumed 2.0 mW, and are estimates. The gated-clock check runs as the
+project's own check (``make check-gates``) and not inside the sign-off's
+testbench, because the sign-off does not accept a testbench that binds a
+checker into the design. On the flat netlists it judges the SRAM ports and
+not the skew reserve's banks. The detect-only cases that release 1.1 listed
+are still not run by the testbench. After either trial some registers are
+farther than D from a complete cluster of their clock, which the next
+change must plan around (runs 025 and 026).
+
 Release 1.2
 -----------
 
