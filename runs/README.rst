@@ -570,3 +570,25 @@ this table give the cause and the fix of each.
      - 1,473.2
      - 172.608 x 70.470
      - 2.45
+   * - 028 release 1.3 make signoff
+     - jrx_lane
+     - sign-off, clean checkout
+     - +245.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,245.6
+     - 32.400 x 60.480
+     - 0.54
+   * - 028 release 1.3 make signoff
+     - jrx_top
+     - sign-off, clean checkout
+     - +26.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,473.2
+     - 172.608 x 70.470
+     - 2.45
