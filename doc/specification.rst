@@ -1034,8 +1034,8 @@ fit one group a tree:
 
 The tree is not balanced, because a reset release has a full cycle of its
 clock. Its nets are kept from repair, so that no chain of small buffers
-grows again, and the buffers are strong enough for the slew limit without
-it. Recovery and removal are timed at every corner as before, and the reset
+grows again. Repair may still size the tree's buffers, and sizes most of
+them down to BUFx2 within the slew limit. Recovery and removal are timed at every corner as before, and the reset
 report gives their slack, the cells in series and the spread of arrival at
 the loads before and after. The partition's synchronizer drives 12 loads,
 which fit one group, so only its datapath reset gets a tree.
