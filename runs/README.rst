@@ -592,3 +592,25 @@ this table give the cause and the fix of each.
      - 1,473.2
      - 172.608 x 70.470
      - 2.45
+   * - 029 release 1.3 bars
+     - jrx_lane
+     - release bars
+     - +245.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,245.6
+     - 32.400 x 60.480
+     - 0.54
+   * - 029 release 1.3 bars
+     - jrx_top
+     - release bars
+     - +26.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,473.2
+     - 172.608 x 70.470
+     - 2.45
