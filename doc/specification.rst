@@ -1034,8 +1034,9 @@ fit one group a tree:
 
 The tree is not balanced, because a reset release has a full cycle of its
 clock. Its nets are kept from repair, so that no chain of small buffers
-grows again. Repair may still size the tree's buffers, and sizes most of
-them down to BUFx2 within the slew limit. Recovery and removal are timed at every corner as before, and the reset
+grows again. Repair may still size the tree's buffers within the slew
+limit. In the partition it sized all 72 down to BUFx2, and at the top it
+kept 153 of 176 at their planned size (run 024). Recovery and removal are timed at every corner as before, and the reset
 report gives their slack, the cells in series and the spread of arrival at
 the loads before and after. The partition's synchronizer drives 12 loads,
 which fit one group, so only its datapath reset gets a tree.
