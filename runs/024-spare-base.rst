@@ -109,8 +109,9 @@ jrx_lane removal SS, FF     +89.9, +34.8 ps    +81.4, +30.7 ps
 =========================== ================== ==================
 
 The partition's recovery and removal endpoints are its synchronizers' own
-flops, which the trees do not reach. Repair sized most tree buffers down to
-``BUFx2``, which the tree's rule allows, and added none on the tree nets.
+flops, which the trees do not reach. Repair added no buffer on the tree
+nets. It sized all 72 of the partition's tree buffers down to ``BUFx2`` and
+kept 153 of the top's 176 at their planned ``BUFx4f`` and ``BUFx12f``.
 
 Own checks
 ----------
