@@ -82,8 +82,12 @@ TRIAL_SIGNOFF_OUT ?= $(BUILD)/signoff/trials
 trial-signoff-emb_loss3: trial-emb_loss3
 	$(SIGNOFF) run signoff/jrx_lane_emb_loss3.toml --out $(TRIAL_SIGNOFF_OUT)/emb_loss3 -j $(SIGNOFF_JOBS)
 
+# The top's trial runs beside the base partition's run of make signoff,
+# which its levels check needs and whose power it counts four times. Run
+# make signoff first.
 trial-signoff-fec_fail_any: trial-fec_fail_any
-	$(SIGNOFF) run signoff/jrx_top_fec_fail_any.toml --out $(TRIAL_SIGNOFF_OUT)/fec_fail_any -j $(SIGNOFF_JOBS)
+	test -f $(SIGNOFF_OUT)/$(LANE)/report.json || { echo "trial: run make signoff first"; exit 1; }
+	$(SIGNOFF) run signoff/jrx_top_fec_fail_any.toml --out $(SIGNOFF_OUT)/$(TOP)-fec_fail_any -j $(SIGNOFF_JOBS)
 
 trial-signoff-top-emb_loss3: trial-top-emb_loss3
 	$(SIGNOFF) run signoff/jrx_top_emb_loss3.toml --out $(TRIAL_SIGNOFF_OUT)/top_emb_loss3 -j $(SIGNOFF_JOBS)
