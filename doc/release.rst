@@ -52,7 +52,9 @@ Trial changes
 
 The trials are not part of the release. Each lives in the ``eco`` folder as
 patches, a script of edits and a sign-off configuration, and make targets
-build and sign it off (the guide Trial metal-only changes).
+build and sign it off (the guide Trial metal-only changes). On the release
+checkout, after ``make signoff``, the targets rebuilt both trials and all
+three sign-offs passed again (run 030).
 
 =================================== ============================== ==========
 Trial                               Result                         Run

@@ -614,3 +614,25 @@ this table give the cause and the fix of each.
      - 1,473.2
      - 172.608 x 70.470
      - 2.45
+   * - 030 trials on the release checkout
+     - jrx_lane
+     - metal-only change, sign-off
+     - +245.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,245.6
+     - 32.400 x 60.480
+     - 0.54
+   * - 030 trials on the release checkout
+     - jrx_top
+     - metal-only change and base top, sign-off
+     - +26.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,473.2
+     - 172.608 x 70.470
+     - 2.45
