@@ -251,7 +251,7 @@ and its ``RESETN`` and ``SETN`` high. The sdfh flops are stitched into the
 scan chains, so that a flop which an ECO takes stays in scan. An unused sdfh
 is connected as follows.
 
-===== ===============================================================
+===== ======================================================================
 Pin   Connection
 ===== ======================================================================
 D     the cluster's tie-low net
@@ -312,10 +312,10 @@ of its domains and one verdict line, such as:
 .. code-block:: text
 
    spares:   Clock     Registers  Clusters  Largest um  Beyond D  Verdict  Farthest register
-   spares:   cfg_clk          73         7       18.04         0     PASS  u_regs/read_low[8]$_SDFFE_PP0P_ to cluster 02
-   spares:   core_clk       1659        16       19.87         0     PASS  u_read1/history[16]$_SDFF_PP0_ to cluster 03
-   spares: PASS jrx_top: 16 clusters, 16 complete, 288 spare cells, 42.224 um2 (3.02% of the standard cells), largest distance 19.87 um (u_read1/history[16]$_SDFF_PP0_ on core_clk to cluster 03), D 20 um
-=======
+   spares:   cfg_clk          73         8       15.74         0     PASS  u_regs/read_low[7]$_SDFFE_PP0P_ to cluster 10
+   spares:   core_clk       1659        20       19.17         0     PASS  u_monitor3/fec_corrected[0]$_SDFFE_PP0P_ to cluster 18
+   spares: PASS jrx_top: 20 clusters, 20 complete, 360 spare cells, 52.780 um2 (3.72% of the standard cells), largest distance 19.17 um (u_monitor3/fec_corrected[0]$_SDFFE_PP0P_ on core_clk to cluster 18), D 20 um
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -642,7 +642,10 @@ not from their clocks. Another build of the same flow, whose repair put
 pairs of inverters on the scan enable, passed both levels, with 13.39 um in
 the partition and 19.87 um at the top. The distances and the registers of
 each domain were checked once by a separate count, which carries the clocks
-forward from the ports instead of tracing them back.
+forward from the ports instead of tracing them back. The flow's cover radius
+at the top then went from 16 um to 14 um, and the release layouts passed
+(run 028): 20 clusters at the top, with 19.17 um on core_clk and 15.74 um
+on cfg_clk, 3.72% of the standard cells.
 
 The bad inputs were copies of the routed partition's DEF with one connection
 moved, and two copies of the top's DEF for the clocks. The 140 registers
