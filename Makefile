@@ -19,6 +19,12 @@ LANE_PARAMETERS ?=
 # Folder for the inner stages of synthesis, for the equivalence check
 SYNTH_STAGES ?=
 
+# Speed grade whose constraints the layout is built to: fast (1.2 GHz), which
+# also closes the base grade (1.0625 GHz) on the same layout. The own checks
+# take CHECK_GRADE (scripts/checks.mk).
+GRADE     ?= fast
+GRADE_SDC := constraints/jrx_grade_$(GRADE).sdc
+
 # Spare clusters in both levels; 0 leaves them out, for a comparison run
 SPARES ?= 1
 
@@ -86,7 +92,7 @@ LANE_VIEWS := $(addprefix $(BUILD)/$(LANE)/views/$(LANE),.lef _slow.lib _fast.li
 VIEWS_$(LANE) :=
 VIEWS_$(TOP)  := $(LANE_VIEWS)
 
-flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
+flow_env = JRX_GRADE=$(GRADE) FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
            FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(BUILD)/$(LANE)/views \
            FLOW_HANDOFF=$(HANDOFF) FLOW_SPARES=$(SPARES)
 common   = flow/lib/common.tcl flow/$(1)/setup.tcl
@@ -96,12 +102,12 @@ reports  = flow/lib/reports.tcl flow/lib/timing.tcl flow/lib/regions.tcl
 .SECONDARY:
 
 # Synthesis
-$(BUILD)/%/stamps/synth.hash: $$(call sdc,$$*) FORCE
-	@scripts/stamp $@ $(RTL) $(call sdc,$*) tools/synth.tcl -- \
+$(BUILD)/%/stamps/synth.hash: $$(call sdc,$$*) $(GRADE_SDC) FORCE
+	@scripts/stamp $@ $(RTL) $(call sdc,$*) $(GRADE_SDC) tools/synth.tcl -- \
 	  $(SYNTH_VERSION) $(SLOW_LIBS) $(DONT_USE) $(SYNTH_PARAMETERS_$*) $(SYNTH_BLACKBOXES_$*) $(SYNTH_STAGES)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.hash
-	SYNTH_TOP=$* SYNTH_OUT=$@ SYNTH_REPORTS=$(BUILD)/$*/reports \
+	JRX_GRADE=$(GRADE) SYNTH_TOP=$* SYNTH_OUT=$@ SYNTH_REPORTS=$(BUILD)/$*/reports \
 	SYNTH_SDC=$(call sdc,$*) SYNTH_SDC_DIR=$(SDC_INCLUDES) SYNTH_RTL="$(RTL)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
@@ -110,8 +116,8 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.hash
 
 # Layout stages: each one reads the database of the one before
 define stage
-$(BUILD)/%/stamps/$(1).hash: $(BUILD)/%/$(2) $$$$(call sdc,$$$$*) $$$$(VIEWS_$$$$*) FORCE
-	@scripts/stamp $$@ $$< $$(call common,$$*) $(3) $$(call sdc,$$*) $$(VIEWS_$$*) -- $$(PNR_VERSION) $$(THREADS) $$(SPARES)
+$(BUILD)/%/stamps/$(1).hash: $(BUILD)/%/$(2) $$$$(call sdc,$$$$*) $(GRADE_SDC) $$$$(VIEWS_$$$$*) FORCE
+	@scripts/stamp $$@ $$< $$(call common,$$*) $(3) $$(call sdc,$$*) $(GRADE_SDC) $$(VIEWS_$$*) -- $$(PNR_VERSION) $$(THREADS) $$(SPARES)
 
 $(BUILD)/%/$(4): $(BUILD)/%/stamps/$(1).hash
 	$$(call flow_env,$$*) scripts/run_stage $(BUILD)/$$*/logs/$(1).log $$(PNR_RUN) flow/lib/$(1).tcl
@@ -135,8 +141,8 @@ $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/
 # ECO on the routed layout, with sign-off's parasitics where a run left them
 signoff_spef = $(wildcard $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef)
 
-$(BUILD)/%/stamps/eco.hash: $(BUILD)/%/6_final.odb $$(call sdc,$$*) $$(VIEWS_$$*) FORCE
-	@scripts/stamp $@ $< $(call common,$*) flow/lib/eco.tcl flow/$*/eco.tcl $(reports) $(call sdc,$*) \
+$(BUILD)/%/stamps/eco.hash: $(BUILD)/%/6_final.odb $$(call sdc,$$*) $(GRADE_SDC) $$(VIEWS_$$*) FORCE
+	@scripts/stamp $@ $< $(call common,$*) flow/lib/eco.tcl flow/$*/eco.tcl $(reports) $(call sdc,$*) $(GRADE_SDC) \
 	  $(VIEWS_$*) $(call signoff_spef,$*) -- $(PNR_VERSION) $(THREADS)
 
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/stamps/eco.hash

@@ -1,8 +1,17 @@
 # Lane partition, flow constraints
 
+# Speed grade
+# JRX_GRADE names the grade, base (1.0625 GHz) or fast (1.2 GHz). Its file beside this one gives the
+# period, the setup uncertainty and the lane data window; the rest holds at every grade.
+if {![info exists ::env(JRX_GRADE)]} {
+  error "JRX_GRADE is not set: name the speed grade, base or fast"
+}
+source [file join [file dirname [file normalize [info script]]] jrx_grade_$::env(JRX_GRADE).sdc]
+set lane_period $::jrx_grade(lane_period)
+
 # Lane clock
-create_clock -name lane_clk -period 2509.804 [get_ports lane_clk]
-set_clock_uncertainty -setup 75.294 [get_clocks lane_clk]
+create_clock -name lane_clk -period $lane_period [get_ports lane_clk]
+set_clock_uncertainty -setup $::jrx_grade(lane_setup_uncertainty) [get_clocks lane_clk]
 set_clock_uncertainty -hold 8.000 [get_clocks lane_clk]
 
 # Derates
@@ -25,27 +34,31 @@ source /opt/signoff/sdc.tcl
 set lane [at_mean_arrival lane_clk]
 
 # Lane data, against the forwarded clock's pin
-set_input_delay -clock lane_clk -max 2084.804 [get_ports lane_data*]
-set_input_delay -clock lane_clk -min 425.000 [get_ports lane_data*]
+# The top's wiring to the partition's pins takes 25 ps of the window either side.
+set window [expr {$::jrx_grade(lane_window) - 25.0}]
+set_input_delay -clock lane_clk -max [expr {$lane_period - $window}] [get_ports lane_data*]
+set_input_delay -clock lane_clk -min $window [get_ports lane_data*]
 
 # Buffer write port
 set_output_delay {*}$lane -max 1200.000 [get_ports {ebuf_wen ebuf_waddr* ebuf_wdata*}]
 set_output_delay {*}$lane -min -60.000 [get_ports {ebuf_wen ebuf_waddr* ebuf_wdata*}]
 
 # Status and correction records
-set_output_delay {*}$lane -max 2000.000 [get_ports {sts_* corr_*}]
+# They cross to core_clk at the top within one core cycle. The partition takes half of it, from its clock
+# pin to its output pins, and leaves the top the other half for its wires and the synchronizer's setup.
+set_output_delay {*}$lane -max [expr {$lane_period - 0.5 * $::jrx_grade(core_period)}] [get_ports {sts_* corr_*}]
 set_output_delay {*}$lane -min 0.000 [get_ports {sts_* corr_*}]
 
 # Scan chains at 30% of the clock period
-set_input_delay {*}$lane -max 752.941 [get_ports scan_in*]
+set_input_delay {*}$lane -max [expr {0.3 * $lane_period}] [get_ports scan_in*]
 set_input_delay {*}$lane -min 0.000 [get_ports scan_in*]
-set_output_delay {*}$lane -max 752.941 [get_ports scan_out*]
+set_output_delay {*}$lane -max [expr {0.3 * $lane_period}] [get_ports scan_out*]
 set_output_delay {*}$lane -min 0.000 [get_ports scan_out*]
 
 # Scan enable
 # scan_en stays free, so that the shift paths get their repair. It is static while the clock runs, so it
 # gets a bound of one cycle in place of a budget.
-set_max_delay 2509.804 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $lane_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Lane reset

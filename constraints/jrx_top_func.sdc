@@ -1,16 +1,27 @@
 # Indialite-JRX top, functional mode
 
+# Speed grade
+# JRX_GRADE names the grade, base (1.0625 GHz) or fast (1.2 GHz). Its file beside this one gives the
+# periods, the setup uncertainties and the lane data window; the rest holds at every grade.
+if {![info exists ::env(JRX_GRADE)]} {
+  error "JRX_GRADE is not set: name the speed grade, base or fast"
+}
+source [file join [file dirname [file normalize [info script]]] jrx_grade_$::env(JRX_GRADE).sdc]
+set core_period $::jrx_grade(core_period)
+set cfg_period $::jrx_grade(cfg_period)
+set lane_period $::jrx_grade(lane_period)
+
 # Core and register clocks
-create_clock -name core_clk -period 941.176 [get_ports core_clk]
-create_clock -name cfg_clk -period 1882.353 [get_ports cfg_clk]
-set_clock_uncertainty -setup 28.235 [get_clocks core_clk]
-set_clock_uncertainty -setup 56.471 [get_clocks cfg_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup $::jrx_grade(core_setup_uncertainty) [get_clocks core_clk]
+set_clock_uncertainty -setup $::jrx_grade(cfg_setup_uncertainty) [get_clocks cfg_clk]
 
 # Forwarded lane clocks
 foreach lane {0 1 2 3} {
-  create_clock -name lane_clk$lane -period 2509.804 [get_ports lane_clk$lane]
+  create_clock -name lane_clk$lane -period $lane_period [get_ports lane_clk$lane]
 }
-set_clock_uncertainty -setup 75.294 [get_clocks lane_clk*]
+set_clock_uncertainty -setup $::jrx_grade(lane_setup_uncertainty) [get_clocks lane_clk*]
 set_clock_uncertainty -hold 8.000 [all_clocks]
 
 # Derates
@@ -34,8 +45,8 @@ set cfg [at_mean_arrival cfg_clk]
 
 # Lane data, against the forwarded clock's pin
 foreach lane {0 1 2 3} {
-  set_input_delay -clock lane_clk$lane -max 2059.804 [get_ports lane_data$lane*]
-  set_input_delay -clock lane_clk$lane -min 450.000 [get_ports lane_data$lane*]
+  set_input_delay -clock lane_clk$lane -max [expr {$lane_period - $::jrx_grade(lane_window)}] [get_ports lane_data$lane*]
+  set_input_delay -clock lane_clk$lane -min $::jrx_grade(lane_window) [get_ports lane_data$lane*]
 }
 
 # SYSREF
@@ -59,9 +70,9 @@ set_output_delay {*}$cfg -min 0.000 $axi_outputs
 # Core and register resets
 # Both resets are asynchronous and released by a reset synchronizer of their own domain, so each gets a
 # bound of one cycle of that clock in place of a budget.
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 1882.353 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Lane resets
@@ -74,7 +85,7 @@ set_false_path -hold -to [get_pins u_lane*/lane_rst_n]
 # The lane clocks are asynchronous to core_clk. Status, toggles and ebuf_waddr[0] pass jrx_sync, and the
 # record data are held while their synchronized valid is 1, so one core cycle bounds every path.
 foreach lane {0 1 2 3} {
-  set_max_delay 941.176 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
 }
 
@@ -93,19 +104,19 @@ proc chain_ports {name first last} {
   }
   return $ports
 }
-set_input_delay {*}$core -max 282.353 [chain_ports scan_in 0 2]
+set_input_delay {*}$core -max [expr {0.3 * $core_period}] [chain_ports scan_in 0 2]
 set_input_delay {*}$core -min 0.000 [chain_ports scan_in 0 2]
-set_output_delay {*}$core -max 282.353 [chain_ports scan_out 0 2]
+set_output_delay {*}$core -max [expr {0.3 * $core_period}] [chain_ports scan_out 0 2]
 set_output_delay {*}$core -min 0.000 [chain_ports scan_out 0 2]
-set_input_delay {*}$cfg -max 564.706 [chain_ports scan_in 3 3]
+set_input_delay {*}$cfg -max [expr {0.3 * $cfg_period}] [chain_ports scan_in 3 3]
 set_input_delay {*}$cfg -min 0.000 [chain_ports scan_in 3 3]
-set_output_delay {*}$cfg -max 564.706 [chain_ports scan_out 3 3]
+set_output_delay {*}$cfg -max [expr {0.3 * $cfg_period}] [chain_ports scan_out 3 3]
 set_output_delay {*}$cfg -min 0.000 [chain_ports scan_out 3 3]
 foreach lane {0 1 2 3} {
   set first [expr {4 * $lane + 4}]
   set outside [at_mean_arrival lane_clk$lane]
-  set_input_delay {*}$outside -max 752.941 [chain_ports scan_in $first [expr {$first + 3}]]
+  set_input_delay {*}$outside -max [expr {0.3 * $lane_period}] [chain_ports scan_in $first [expr {$first + 3}]]
   set_input_delay {*}$outside -min 0.000 [chain_ports scan_in $first [expr {$first + 3}]]
-  set_output_delay {*}$outside -max 752.941 [chain_ports scan_out $first [expr {$first + 3}]]
+  set_output_delay {*}$outside -max [expr {0.3 * $lane_period}] [chain_ports scan_out $first [expr {$first + 3}]]
   set_output_delay {*}$outside -min 0.000 [chain_ports scan_out $first [expr {$first + 3}]]
 }

@@ -12,6 +12,8 @@ gds = "$build/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/jrx_lane_func.sdc"]
+# the 1.0625 GHz grade
+vars = { JRX_GRADE = "base" }
 
 [[mode]]
 name = "shift"
@@ -30,16 +32,17 @@ name = "ebuf_*"
 modes = ["func"]
 output_ns = [-0.06, 1.2]
 
-# Status and records, leaving the top its share of the one-cycle crossing bound
+# Status and records: the lane period less half a core cycle, leaving the top the other half of the
+# one-cycle crossing bound
 [[timing.port]]
 name = "sts_*"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 2.039]
 
 [[timing.port]]
 name = "corr_*"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 2.039]
 
 # Scan ports in functional mode, at the 30% of the period that the flow gives them
 [[timing.port]]

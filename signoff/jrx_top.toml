@@ -17,6 +17,8 @@ gds = "$build/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/jrx_top_func.sdc"]
+# the 1.0625 GHz grade
+vars = { JRX_GRADE = "base" }
 
 [[mode]]
 name = "shift"

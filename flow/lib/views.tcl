@@ -100,14 +100,16 @@ if {$view eq "sdc"} {
 # Write the timing view, one corner a session, because with several loaded
 # every view gets the slow clock-to-output. Leave the SDC's driving cells
 # out, since the writer would count the clock port's driver into each arc.
-set channel [open [flow_env FLOW_SDC]]
+# The copy finds the grade's file where the original does.
+set flow_sdc [file normalize [flow_env FLOW_SDC]]
+set channel [open $flow_sdc]
 set lines [split [read $channel] \n]
 close $channel
 set sdc $build_dir/views_$view.sdc
 set channel [open $sdc w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
-    puts $channel $line
+    puts $channel [string map [list {[info script]} "{$flow_sdc}"] $line]
   }
 }
 close $channel
