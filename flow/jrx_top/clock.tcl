@@ -166,6 +166,46 @@ for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
   lappend branch_nets [[$gate findITerm GCLK] getNet]
 }
 
+# Speed up the falling-edge SYSREF capture. Half a core cycle less the
+# 330 ps input delay must hold the port buffer, the flop's setup and its
+# clock's offset from the mean arrival that the budget counts from (61.7 ps
+# at 1.2 GHz), so both cells take SLVT and the flop's clock is delayed to
+# sysref_clock_offset after the mean at SS.
+foreach inst [[block] getInsts] {
+  if {[string match $sysref_capture [plain_name [$inst getName]]]} {
+    set sysref_flop $inst
+  }
+}
+set sysref_buffer [[lindex [[[[block] findBTerm sysref] getNet] getITerms] 0] getInst]
+foreach inst [list $sysref_flop $sysref_buffer] {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+  set fast [expr {$inst eq $sysref_buffer ? $sysref_buffer_cell : "${base}_ASAP7_75t_SL"}]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $fast]
+  puts "flow: [plain_name [$inst getName]] $master -> $fast"
+}
+
+set sysref_clock [sta_pin $sysref_flop CLK]
+lassign [iterm_xy [$sysref_flop findITerm CLK]] x y
+for {set stages 0} {$stages < 4} {incr stages} {
+  estimate_parasitics -placement
+  set mean [mean_latency $core_clock]
+  lassign [clock_arrival $sysref_clock $core_clock slow] early late
+  set offset [expr {($early + $late) / 2 - $mean}]
+  if {$offset >= $sysref_clock_offset - $stage_delay / 2} {
+    break
+  }
+  set cell [insert_buffer -buffer_cell $clock_stage -load_pins $sysref_clock -location [list $x $y] \
+              -buffer_name sysref_capture_delay -net_name sysref_capture_delay_net]
+  set cell [sta::sta_to_db_inst $cell]
+  lappend branch_cells $cell
+  lappend branch_nets [[$cell findITerm Y] getNet]
+}
+puts [format "flow: SYSREF falling-edge flop clocked %.1f ps after the mean at SS, %d stages" $offset $stages]
+$sysref_flop setDoNotTouch 1
+$sysref_buffer setDoNotTouch 1
+
 # Keep repair off the write branches and off the lane ports, whose hold
 # slack is large and whose every change would come out of the match
 foreach cell $branch_cells {

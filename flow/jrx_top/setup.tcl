@@ -104,6 +104,13 @@ set register_clock   cfg_clk
 # buffer and delayed near its SRAM to the partition's insertion
 set lane_branch_buffer BUFx4_ASAP7_75t_R
 
+# Falling-edge SYSREF capture: SLVT port buffer and flop, and the flop's
+# clock this long after the core clock's mean arrival at SS, within
+# sign-off's 5% window for port registers (41.7 ps at 1.2 GHz)
+set sysref_capture      {u_sysref/fall_sample*}
+set sysref_buffer_cell  BUFx4f_ASAP7_75t_SL
+set sysref_clock_offset 25.0
+
 # Global route, with fill ahead of detailed routing
 set route_adjustment 0.25
 
