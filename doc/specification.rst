@@ -6,7 +6,10 @@ transceiver, built in ASAP7. Each lane brings one 66-bit block per forwarded
 clock cycle at 398.4375 MHz (26.297 Gbps), and the block delivers 96 bits, three
 complex 16-bit samples, in every core_clk cycle at 1.0625 GHz. Both sides carry
 102 Gbps, so 3 lane cycles take exactly 8 core cycles and the sample bus is
-valid in every core cycle once the link is released.
+valid in every core cycle once the link is released. The same layout also
+runs at a fast grade, with 29.7 Gbps lanes and core_clk at 1.2 GHz, which
+"Speed grades" describes, while the rest of this document gives the base
+grade's periods and budgets.
 
 The ports and registers are given in the Indialite-JRX interface.
 
@@ -480,6 +483,290 @@ into 2.5% at the top and 0.5% in each partition. Each SRAM is taken as
 2.0 mW. The SRAMs stand one in each channel, and the sign-off feeds the top
 over all its top straps. The drop at the top rests on the assumed SRAM power
 and is an estimate until the workload's power is used.
+
+Speed grades
+------------
+
+Release 1.4 adds a fast grade to the base grade of release 1.3. The function,
+the register map, the outline, the pins and their order, the floorplan and the
+die corner are the same at both grades, and so is the lane period of exactly
+8/3 core periods. Each level has one routed database, built to the fast
+grade's constraints and signed off at both grades.
+
+=================================== ================================= =================================
+Figure                              Base grade                        Fast grade
+=================================== ================================= =================================
+Lane rate                           26.297 Gbps                       29.7 Gbps
+``lane_clk0`` to ``lane_clk3``      398.4375 MHz, 2509.804 ps         450 MHz, 2222.222 ps
+``core_clk``                        1.0625 GHz, 941.176 ps            1.2 GHz, 833.333 ps
+``cfg_clk``, core_clk / 2           531.25 MHz, 1882.353 ps           600 MHz, 1666.667 ps
+Samples, 96 bits a core cycle       3.1875 GSa/s, 102 Gbps            3.6 GSa/s, 115.2 Gbps
+Setup uncertainty, core, cfg, lane  28.235, 56.471 and 75.294 ps      25, 50 and 66.667 ps
+Hold uncertainty                    8 ps                              8 ps
+Lane data at the top's pins         valid 450 ps either side of the   valid 450 ps either side of the
+                                    forwarded clock's edge            forwarded clock's edge
+Grade file (``JRX_GRADE``)          ``jrx_grade_base.sdc`` (base)     ``jrx_grade_fast.sdc`` (fast)
+Sign-off configurations             ``jrx_lane``, ``jrx_top``         ``jrx_lane_fast``,
+                                                                      ``jrx_top_fast``
+Power goals, workload at TT         2.03 mW partition, 31.9 mW top    2.29 mW partition, 36.0 mW top
+=================================== ================================= =================================
+
+Setup uncertainty is 3% of each period at both grades. The grade files in
+``constraints`` give the periods, the setup uncertainties and the lane data
+window, and the functional and flow constraints of both levels read the one
+that ``JRX_GRADE`` names. Everything else in those constraints is shared, and
+the flow builds both levels with ``JRX_GRADE`` at fast. The external delays of
+``sysref`` (330 ps), the sample bus (380 ps) and the AXI4-Lite port (940 ps)
+stay as at 1.0625 GHz, and scan shift runs at 100 MHz at both grades.
+
+Every other limit holds at both grades: the skew of 80 ps on core_clk and
+cfg_clk and of 100 ps on each lane clock, the insertion of 350 ps on core_clk
+and of 595 ps on a lane clock, the capture budget of +/-150 ps at SS and FF
+for every lane data bit, an SLVT share of at most 28% of the cells at every
+level, the static IR drop of 0.5% in the partition and 2.5% at the top, the
+starting utilization of 56% in the partition and 52% at the top within one
+point, release 1.3's outline, and the fixed latencies.
+
+Budgets at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets under "Budgets" are derived again below at both grades. A port
+budget counts from the mean clock arrival at the registers, and here it is
+given less the setup uncertainty, which the table under "Sample and register
+ports" leaves in. Figures that rest on the SRAM's typical-only model are
+estimates.
+
+==================================== ================================== ==================================
+Budget                               Base grade                         Fast grade
+==================================== ================================== ==================================
+Lane data input delays, top          2059.8 ps max, 450 ps min          1772.2 ps max, 450 ps min
+Lane data input delays, partition    2084.8 ps max, 425 ps min          1797.2 ps max, 425 ps min
+Lane capture setup, first terms      2509.8 - 2059.8 - 75.3 = 374.7 ps  2222.2 - 1772.2 - 66.7 = 383.3 ps
+SYSREF rising edge, pin to flop      941.2 - 330 = 611.2 ps             833.3 - 330 = 503.3 ps
+SYSREF falling edge                  470.6 - 330 - 28.2 = 112.4 ps      416.7 - 330 - 25 = 61.7 ps
+Sample bus, clock to pin             941.2 - 380 - 28.2 = 532.9 ps      833.3 - 380 - 25 = 428.3 ps
+AXI4-Lite inputs and outputs         1882.4 - 940 - 56.5 = 885.9 ps     1666.7 - 940 - 50 = 676.7 ps
+Release decision to the SRAMs        941.2 - 28.2 = 912.9 ps, about     833.3 - 25 = 808.3 ps, about
+                                     870 ps after the 5% derate         770 ps after the 5% derate
+                                     (estimate)                         (estimate)
+``FEC_DETECT``, cfg_clk to core_clk  912.9 ps, about 870 ps after the   808.3 ps, about 770 ps after the
+                                     derate                             derate
+Read pipeline, after the SRAM read   941.2 - 28.2 - 240 = 672.9 ps      833.3 - 25 - 240 = 568.3 ps
+                                     (estimate)                         (estimate)
+Lane clock to core_clk crossings     941.2 ps, one core cycle           833.3 ps, one core cycle
+Partition's share of a crossing      470.6 ps (output delay 2039.2 ps), 416.7 ps (output delay 1805.6 ps),
+                                     395.3 ps after uncertainty         350.0 ps after uncertainty
+Core and cfg reset bounds            941.2 ps and 1882.4 ps             833.3 ps and 1666.7 ps
+Scan ports, 30% of each period       282.4, 564.7 and 752.9 ps          250.0, 500.0 and 666.7 ps
+==================================== ================================== ==================================
+
+The lane data input delays are the lane period less the window (max) and the
+window (min), with the window 25 ps narrower at the partition's pins for the
+top's wiring. The SYSREF falling-edge budget covers the pin to D, the flop's
+setup and the flop's clock against the mean arrival. The AXI4-Lite budget is
+from pin to register for inputs and from clock to pin for outputs. The release
+decision drives the read enables and read clock gates of all four SRAMs, and
+``FEC_DETECT`` is timed from a cfg_clk edge to the next core_clk edge. The read
+pipeline figure is what the SRAM read of 240 ps, with its 10% derate, leaves
+for correction, descrambling and setup. The partition's share of a crossing
+runs from its clock to its ``sts_*`` and ``corr_*`` pins, and the scan ports
+are given for core_clk, cfg_clk and a lane clock.
+
+For lane capture, the setup slack at the fast grade is
+2222.2 - 1772.2 - 66.7 - t_setup + (t_clock - t_data). The first three terms
+leave 383.3 ps, 8.6 ps more than at the base grade, because the window stays
+at 450 ps while the uncertainty shrinks with the period. With t_clock - t_data
+at -150 ps, 233.3 ps remain for setup and the 5% derates. The hold slack is
+450 - 8 - t_hold + (t_data - t_clock) at both grades, over 250 ps in the worst
+matched case. The +/-150 ps match is a difference of two delays in the layout
+and does not depend on the period.
+
+The part of the release path that the cell library times, to the read clock
+gates, kept about 225 ps at 1.0625 GHz by the review's estimate. A cycle that
+is 104.6 ps shorter after uncertainty leaves about 120 ps of it at the fast
+grade on the same layout.
+
+The bounds given in picoseconds are the same at both grades and still fit
+within one lane cycle of 2222.2 ps: 400 ps at the top and 600 ps in the
+partition on each lane reset, 1000 ps from cfg_clk to a lane clock at the top
+and 600 ps in the partition on the lane configuration, and the partition's
+write port at 1200 ps (max) and -60 ps (min).
+
+The latencies are fixed in cycles, so they shorten in time with the period.
+The window of D and the lane skew that it supports stay the same in cycles
+and blocks, because the lane period stays 8/3 of the core period.
+
+================================ ============================ ============ ============
+Latency or lane skew             Cycles                       Base grade   Fast grade
+================================ ============================ ============ ============
+Release decision                 1 core cycle                 941 ps       833 ps
+Read address to first sample     4 core cycles                3.76 ns      3.33 ns
+Read address to last sample      6 core cycles                5.65 ns      5.0 ns
+Lane skew supported, FEC         44 core cycles, stated as    40.2 ns      35.6 ns
+                                 16 blocks
+Lane skew supported, CRC-12      158 core cycles, 59 blocks   148.1 ns     131.1 ns
+================================ ============================ ============ ============
+
+Power at the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power goals of the fast grade are release 1.2's goals scaled by the
+clock, 1.2 / 1.0625, which keeps the energy a delivered bit. They are
+2.29 mW in the partition and 36.0 mW at the top, and the base grade keeps
+2.03 mW and 31.9 mW. Both are judged on the workload at TT as under "Power",
+with each SRAM taken as its Liberty model plus the assumed 2.0 mW.
+
+Dynamic power scales with the clock, and leakage does not. Leakage is
+0.006 mW at the top and 0.001 mW in the partition at TT, so almost all of the
+power scales, except the SRAMs' assumed 8.0 mW, which is held. Scaled in this
+way, release 1.3's 1.837 mW and 28.04 mW (run 028) become about 2.07 mW and
+30.6 mW, an estimate for release 1.3's layout at the fast grade. The layout
+built at the fast grade holds more SLVT cells (4.8% at the top in run 032),
+and its run record gives its measured power.
+
+Static IR drop is judged at the fast grade's currents against the same 0.5% in
+the partition and 2.5% at the top. Scaled by the clock, release 1.3's 0.153%
+and 1.50% (run 028) become about 0.17% and at most 1.69%, both estimates.
+
+Metal-only changes at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is made once, on the one database of its level, so it must close at
+both grades and is signed off with the configurations of both. For a path
+launched and captured by one clock, the same layout has less setup slack at
+the fast grade by the cycle that it loses less the smaller uncertainty:
+104.6 ps on core_clk, 209.2 ps on cfg_clk and 279.0 ps on a lane clock. You
+therefore plan a change's setup from the fast grade's slack. Hold on such a
+path does not depend on the period, so hold is planned once, at FF.
+
+The rules under "Metal-only changes" are figures of cell delay, slew and hold,
+none of which depends on the period. What changes is the setup slack that
+they are weighed against, and the clock power of the spare flops.
+
+========================================= ========================= ========================= =======
+Rule or figure                            Base grade                Fast grade                Changes
+========================================= ========================= ========================= =======
+Slack below which a load is buffered      30 ps                     30 ps, judged on the      no
+                                                                    fast grade's slack
+Reach of an x1 spare                      60 um (about 180 ps of    60 um                     no
+                                          slew at SS)
+Reach of a BUFx4 spare                    120 um                    120 um                    no
+Delay of D of wire at SS, BUFx4 and x1    5.8 to 7.8 ps, 16 to      5.8 to 7.8 ps, 16 to      no
+                                          25 ps                     25 ps
+Hold mended to, at FF                     10 ps partition, 0 ps top 10 ps partition, 0 ps top no
+Hold delay of a BUFx4 on 15 to 20 um      15.7 to 19.7 ps at FF,    15.7 to 19.7 ps at FF,    no
+                                          43 to 51 ps at SS         43 to 51 ps at SS
+Clock power of a spare flop, core, lane   2.2 uW, 0.8 uW            2.5 uW, 0.9 uW            yes
+Spare flops' clock power, partition       0.034 mW                  0.038 mW                  yes
+Spare flops' clock power, top             0.27 mW with the          0.30 mW with the          yes
+                                          partitions                partitions
+========================================= ========================= ========================= =======
+
+The 30 ps rule stays at 30 ps, because the delay that a new load and its wire
+add to a net does not depend on the period. A spare buffer that mends hold
+takes 43 to 51 ps of setup slack at SS on its path, and the plan checks that
+against the fast grade's slack, where it is the smallest.
+
+Closing the fast grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layouts were timed at the fast grade with nothing else
+changed (run 031). Both levels were then laid out afresh to the fast grade's
+constraints with the flow otherwise unchanged (run 032). Hold is met in both
+runs.
+
+==================================== ================================= =================================
+Class, setup at SS                   Release 1.3 layout (run 031)      Fresh layout (run 032)
+==================================== ================================= =================================
+Top, monitors' CRC error counters    -47.4 ps on 15 endpoints, worst   met
+                                     ``u_monitor3/crc_errors[0]`` to
+                                     ``crc_errors[1]``
+Top, ``sysref`` to ``fall_sample``   met                               -39.8 ps
+Partition, ``sts_*`` and ``corr_*``  -33.4 ps on 48 of 124 outputs,    -9.7 ps on 48 endpoints
+                                     worst ``sts_block_lock``
+Every other class, SS and FF         met                               met
+SLVT share                           0.4% in all (run 028)             4.8% top, 0.6% partition
+==================================== ================================= =================================
+
+The top's path from ``sysref`` to ``u_sysref/fall_sample`` in run 032:
+
+=================================================== ==========
+Part of the path at SS                              Time (ps)
+=================================================== ==========
+Budget, 416.7 - 330 - 25                            61.7
+Port buffer (BUFx2, RVT)                            32.0
+Setup of the falling-edge scan flop (SDFLx1, RVT)   33.7
+Flop's clock ahead of core_clk's mean arrival       16.6
+Rest of the path, by difference                     19.2
+Slack                                               -39.8
+=================================================== ==========
+
+Each failing class is fixed at its cause:
+
+================================= ================================= ========================================
+Class                             Cause                             Fix
+================================= ================================= ========================================
+Partition, ``sts_*``, ``corr_*``  the fixed output delay of 2000 ps the output delay becomes the lane period
+                                  left the partition 222.2 ps less  less half a core cycle, in the
+                                  66.7 ps of uncertainty, 155.6 ps, constraints
+                                  at 450 MHz
+CRC error counters and others     release 1.3's layout was repaired the layout is synthesized, placed,
+                                  at 1.0625 GHz                     repaired and routed to the fast grade's
+                                                                    constraints
+SYSREF falling edge               port buffer, flop setup and the   faster buffer and flop, and the flop's
+                                  flop's early clock                clock delayed
+================================= ================================= ========================================
+
+The partition's outputs cross to core_clk within one core cycle, and the
+partition now takes half of it from its clock to its pins at either grade,
+which leaves the top the other half for its wires and the synchronizer's
+setup. At the fast grade the partition has 350.0 ps after uncertainty,
+194.4 ps more than the fixed 2000 ps gave it, against misses of 33.4 ps and
+9.7 ps. At the base grade its share is 395.3 ps.
+
+Repair at 833.3 ps chooses the cells' strength and threshold, and run 032
+shows that it closes the CRC error counters and every class but the two
+above. SLVT stays far below the limit of 28%, and each SLVT cell is weighed
+against its leakage and the power goal.
+
+The SYSREF falling edge is fixed at its three causes:
+
+- The port buffer becomes a BUFx4f in SLVT, and the flop its SLVT twin, which
+  shortens the buffer's delay and the flop's setup.
+- The flop's clock is delayed by one or two BUFx4f stages, to 25 ps after
+  core_clk's mean arrival at SS. The flow's settings for the top give this
+  target. The clock alone moves the flop's edge 41.6 ps later, against the
+  miss of 39.8 ps, and the faster cells add the margin.
+- The next stage, from ``fall_sample`` to ``fall_retimed``, runs from the
+  falling to the rising edge in half a cycle. It had +159 ps at SS in run 032
+  and loses the same 25 to 40 ps.
+
+In functional mode hold on the ``sysref`` input cannot fail, because its
+minimum input delay of 330 ps is checked against the previous falling edge,
+and ``fall_sample`` as a launching flop only gains hold margin from a later
+clock. The sign-off judges the registers on port paths within 5% of the period
+of the mean clock arrival, 41.7 ps at 1.2 GHz and 47.1 ps at 1.0625 GHz. An
+offset of 25 ps stays inside that window, so it needs no timing offset in the
+sign-off configuration. The skew of core_clk then comes to about 45 ps,
+against its limit of 80 ps.
+
+The RTL is not retimed. No report of runs 031 and 032 shows a path that
+placement and sizing cannot close, and the fixed latencies and the locked
+testbench stay as they are.
+
+Synthesis at the fast grade gives a netlist within a few cells of the base's,
+5,902 cells in the partition against 5,913 (runs 032 and 028), so the
+partition and the top start at 56.0% and 51.4% as before. The run records give
+the measured figures.
+
+Release 1.3's repair sized all 72 buffers of the partition's planned reset
+tree down to BUFx2, which left the tree 7 cells deep, with removal at
++30.7 ps at FF (run 024). The repaired sizes are kept, and not the planned
+ones. A lane cycle of 2222.2 ps still leaves recovery a large margin at
+450 MHz, while stronger buffers would release the reset earlier at its
+loads and take from the margin at FF, which is the tighter side. The reset
+report gives recovery and removal at both grades, and the run records give
+its figures.
 
 Floorplan
 ---------
