@@ -93,6 +93,12 @@ reason = "the flow replaces flops by scan flops after the floorplan and stitches
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
 
+# The workload at the grade's clocks. The testbench takes the core period
+# and derives the lane and register clocks from it, and the first
+# +period_ns it is given stands.
+[power]
+workload = "+period_ns=0.833333 +test=workload"
+
 # Power at the 1.2 GHz grade: release 1.2's 2.03 mW scaled by the clock, the same energy a
 # delivered bit
 [[goal]]

@@ -33,6 +33,13 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# The falling-edge SYSREF flop is clocked one stage after the core clock's
+# mean arrival, so that half a cycle less the 330 ps input delay holds its
+# port buffer and setup (Indialite-JRX specification, Closing the fast grade)
+[[timing.offset]]
+name = ["u_sysref/fall_sample*"]
+reason = "useful skew on the falling-edge SYSREF capture: one BUFx4f stage on its clock, about 38 ps past the mean at SS after routing; its input path is timed from the mean arrival, and the next stage to fall_retimed keeps over 100 ps"
+
 # Core and register resets
 [[crossing]]
 scheme = "reset"
@@ -100,6 +107,12 @@ reason = "every response is OKAY, and rdata bits 19 to 29 hold only the ID, whos
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are 32-bit aligned, and no writable field lies in write data bits 9 to 11 or 13 to 31, nor in byte lanes 2 and 3"
+
+# The workload at the grade's clocks. The testbench takes the core period
+# and derives the lane and register clocks from it, and the first
+# +period_ns it is given stands.
+[power]
+workload = "+period_ns=0.833333 +test=workload"
 
 # Power at the 1.2 GHz grade: release 1.2's 31.9 mW scaled by the clock, the same energy a
 # delivered bit, with each SRAM still taken at 2.0 mW
