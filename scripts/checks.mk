@@ -314,6 +314,8 @@ check-own-faults: check-inputs
 	else \
 	  echo "faults: no spare cluster whose removal puts a register beyond D"; status=1; \
 	fi; \
+	$(call expect_fault,a sign-off run without its netlist,timing-classes,\
+	  CLASSES_NETLIST=$(CHECK_FAULTS)/missing.v,timing_classes: cannot run: CLASSES_NETLIST names a missing) \
 	exit $$status
 
 # Per-bit capture tables of the hand-off, committed under doc/capture
@@ -341,3 +343,35 @@ capture-doc:
 	$(if $(CAPTURE_COMMIT),,$(error give CAPTURE_COMMIT, the commit of that run's layouts))
 	@$(PYTHON) scripts/capture_doc.py --run $(CAPTURE_RUN) --commit $(CAPTURE_COMMIT) --out $(CAPTURE_PAGE) \
 	  $(CAPTURE_TABLES)
+
+# Timing by class of one level's sign-off run at one grade: setup at SS and
+# hold at FF, each in a session of its own, then the table. The level is
+# the top when the run's folder is named after it. A report, not a check.
+CLASSES_RUN     ?= $(BUILD)/signoff/full/$(LANE)$(filter-out _base,_$(GRADE))
+CLASSES_LEVEL   ?= $(if $(findstring $(TOP),$(notdir $(CLASSES_RUN))),$(TOP),$(LANE))
+CLASSES_GRADE   ?= $(GRADE)
+CLASSES_VIEWS   ?= $(BUILD)/$(LANE)/views
+CLASSES_OUT     ?= $(CHECK_BUILD)/timing_classes/$(CLASSES_GRADE)/$(notdir $(CLASSES_RUN))
+CLASSES_NETLIST ?= $(CLASSES_RUN)/layout/final.v
+CLASSES_SPEF_slow ?= $(CLASSES_RUN)/parasitics/SS.spef
+CLASSES_SPEF_fast ?= $(CLASSES_RUN)/parasitics/FF.spef
+
+# OpenROAD times it, as sign-off does. The router's own timer took another
+# reference pin for the port budgets and its early latency, which moved the
+# partition's status outputs by 25 ps.
+CLASSES_STA ?= openroad -no_splash -no_init -threads $(THREADS) -exit
+
+classes_env = $(call flow_env,$(CLASSES_LEVEL)) JRX_GRADE=$(CLASSES_GRADE) FLOW_BUILD=$(CLASSES_OUT) \
+  FLOW_VIEWS=$(CLASSES_VIEWS) CLASSES_RUN=$(CLASSES_RUN) CLASSES_NETLIST=$(CLASSES_NETLIST) \
+  CHECK_SDC=constraints/$(CLASSES_LEVEL)_func.sdc
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CLASSES_OUT)/logs
+	@$(foreach corner,slow fast,\
+	  $(classes_env) CLASSES_STEP=$(corner) CLASSES_SPEF=$(CLASSES_SPEF_$(corner)) \
+	    scripts/run_check timing_classes $(CLASSES_OUT)/logs/timing_classes_$(corner).log \
+	    $(CLASSES_STA) scripts/timing_classes.tcl &&) \
+	$(classes_env) CLASSES_STEP=table \
+	  scripts/run_check timing_classes $(CLASSES_OUT)/logs/timing_classes_table.log \
+	  $(CLASSES_STA) scripts/timing_classes.tcl
