@@ -636,3 +636,25 @@ this table give the cause and the fix of each.
      - 1,473.2
      - 172.608 x 70.470
      - 2.45
+   * - 031 release 1.3 at 1.2 GHz
+     - jrx_lane
+     - sign-off timing and power, fast grade
+     - +161.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,245.6
+     - 32.400 x 60.480
+     - 0.54
+   * - 031 release 1.3 at 1.2 GHz
+     - jrx_top
+     - sign-off timing and power, fast grade
+     - -47.4 (core_clk)
+     - -339.3
+     - +9.5
+     - 0
+     - 0
+     - 1,473.2
+     - 172.608 x 70.470
+     - 2.45
