@@ -685,3 +685,156 @@ the layout's parasitics.
        spares and the registers left without a cluster within D, and
        judges only the base.
      - Spare check on the trials (runs 025 and 026).
+
+Release 1.4 review
+------------------
+
+Release 1.4 adds the fast grade, with core_clk at 1.2 GHz, cfg_clk at
+600 MHz and the lane clocks at 450 MHz, on release 1.3's outline, pins and
+floorplan (the specification, Speed grades). The requirements, that section
+with its plan for closing the fast grade, the grade files, both levels'
+constraints and fast configurations, and the top's clock and setup scripts
+were reviewed by a reviewer with no part in them. Two exploratory layouts at
+the fast grade had been built before the review to size the plan, run 032
+with the flow unchanged and run 033 with the plan's fixes. The review comes
+before the release layout. It read run 033's flow reports, its timing-only
+sign-offs at both grades and both levels, and run 032's and release 1.3's
+reports, and ran OpenROAD queries of its own on a copy of run 033's top (the
+SRAM read, release and sample paths at SS, and leakage at TT). Power, IR
+drop, flat timing and the testbench were not run. Figures on paths through
+an SRAM rest on its typical-only model and are estimates.
+
+The periods, uncertainties, lane rate, sample rate, port budgets, crossing
+shares, reset and scan bounds, latencies, power goals and the scaled power
+and IR estimates were recomputed and found sound. In run 033 the lane
+capture holds with a large margin at 450 MHz. The partition's pin-to-D less
+clock-to-CK lies between 12.8 and 16.0 ps at SS and between -2.3 and 0.6 ps
+at FF, capture setup has 297 ps at SS, and no hold buffer lies on a capture
+path. Hold at FF is 11.3 ps at the top and 12.4 ps in the partition in both
+modes, core_clk skew is 47.3 ps, the longest insertion is 237 ps, and SLVT
+is 3.9% of the top's cells and 0.0% of the partition's. The top's standard
+cells leak 6.5 uW at TT, 4.8 uW of it in SLVT cells, which is negligible
+against the power goal. Synthesis and the starting utilization match the
+plan. The RTL is unchanged, so the latencies hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - SYSREF on the falling edge. The setup check takes the flop's early
+       clock against the late clock of the mean register that the input
+       delay counts from, and a port path gets no common-path credit, so
+       the 5% derates take about 35 ps at SS from any offset between mean
+       arrivals. The plan's table put most of this loss under "rest of the
+       path" (run 032's data path has 1.3 ps besides the buffer). In run
+       033 the flop sits 38.1 ps after the mean, not 25 ps, because the
+       flow measures the offset at placement and stops within half a stage.
+       That is 3.6 ps inside the sign-off's window of 41.7 ps at 1.2 GHz
+       (47.1 ps at 1.0625 GHz), while the check sees the flop only 3.0 ps
+       late. The path has 21.8 ps at SS at the fast grade and 72.5 ps at
+       the base grade, mostly from the SLVT cells. At the planned 25 ps it
+       would have had about 9 ps.
+     - serious
+     - The budget carries the derate loss, and the offset is stated as
+       the window measures it. The flow checks the offset after routing
+       against a limit of 30 ps at SS. The flop is listed as a timing
+       offset with its target arrival and reason in both top
+       configurations, as "SYSREF" already provides.
+     - Sign-off timing at both grades, setup and port skew at every
+       corner (``signoff run signoff/jrx_top_fast.toml --only timing`` and
+       the same with ``jrx_top.toml``). Run 033 gives the figures.
+   * - G2
+     - SYSREF in scan shift and at FF. The plan covers hold in functional
+       mode only. In shift the input delay of ``sysref`` is 0, and the SLVT
+       port buffer takes the hold of ``rise_sample`` at FF from 34.7 ps
+       (release 1.3) to 30.6 ps. ``fall_sample`` is flop 4 of chain 0,
+       right after ``rise_sample``. With the delayed clock the half-cycle
+       scan paths into and out of it keep about 5 ns of hold and 4.5 ns of
+       setup in shift, and over 400 ps of hold in functional mode.
+     - minor
+     - The specification states the shift-mode hold of both flops and
+       keeps the port buffer at BUFx4f.
+     - Sign-off hold in shift at FF, and the scan shift simulation
+       (``make check-scan``).
+   * - G3
+     - The release at 833 ps. The same enable also drives the four
+       burst-mask clock gates, which the plan leaves out and which are the
+       tightest endpoints. In run 033 the release has 161.8 ps at SS to
+       ``u_read0/u_mask_gate``, 208.3 ps to the nearest SRAM read clock
+       gate and 323.7 ps to a read enable (estimate), against the plan's
+       120 ps.
+     - minor
+     - "Release" and the fast grade's budget name all 12 endpoints, and
+       the run record gives their slack.
+     - Sign-off timing at the fast grade (run 033 for the figures).
+   * - G4
+     - The gearbox to the sample pins. Fifteen of the 97 output flops
+       lie more than 40 um from their pins, and ``sample_data[72]`` lies
+       123 um away, at (80.4, 33.5) um against its pin at (170.1, 0.1) um.
+       Its path holds six buffers, five of them SLVT, for 197 ps, and has
+       125.8 ps at SS. Release 1.3 had the same spread. Repair spends SLVT
+       where the cause is placement, and the output flops are not at the
+       pins as "Sample and register ports" states.
+     - minor
+     - The floorplan places the 97 output flops in the east column by
+       their pins, and repair runs again without SLVT on those paths.
+     - Sign-off output setup at SS at both grades, and the floorplan check
+       (``make check-floorplan``) with a rule on the output flops' distance
+       to their pins.
+   * - G5
+     - The SRAM read. The read takes 239.8 ps with its 10% derate, as
+       planned, but ``rclk`` arrives 49 ps after the clock of the capturing
+       word register because of the read clock gate. The budget of
+       568.3 ps assumes no skew, so about 520 ps remain. Run 033 has
+       172.0 ps on this path (estimate).
+     - minor
+     - The budget subtracts the read gate's lateness.
+     - Sign-off timing at the fast grade, marked as an estimate.
+   * - G6
+     - A metal-only change at the grade. Half-cycle paths lose 50.7 ps of
+       setup between the grades, not 104.6 ps. The ``sysref`` path goes
+       from 72.5 to 21.8 ps, which is under the 30 ps rule, so a load on
+       its net or on the flop's clock branch needs a buffer, and no
+       hold-mending spare (43 to 51 ps at SS) can go on it.
+     - minor
+     - The table gives the half-cycle loss and names the paths under 30 ps
+       at the fast grade.
+     - The change's sign-off with both top configurations.
+   * - G7
+     - One source per grade. The top's shift constraints keep the lane to
+       core_clk bound as 941.176 ps, the base grade's period, while the
+       functional bound at the fast grade is 833.333 ps.
+     - minor
+     - The shift mode reads the grade file through ``JRX_GRADE`` in both
+       top configurations and takes the bound from it.
+     - Sign-off timing in shift at both grades (the recorded longest
+       max delay).
+   * - G8
+     - The partition's reset tree. Its recovery and removal endpoints are
+       the reset and enable synchronizers' own flops, which the
+       synchronizer's second stage drives through an inverter and the
+       bypass mux (removal 27.4 ps at FF in run 033). The 72 buffers hang
+       on ``u_config/rst_n`` and drive synchronous resets, which are timed
+       as setup and hold on D pins. Where such a path is a register's worst
+       it keeps 1.36 ns or more at SS at 450 MHz. Stronger buffers would
+       therefore not change removal, and the stated reason does not hold.
+       Keeping the repaired sizes is still right, for those setup margins
+       and the D pins' hold at FF.
+     - minor
+     - The reason is restated, and the reset report gives the tree's setup
+       and hold at both grades.
+     - Reset report (``make reset-report``) at both grades, and the
+       sign-off's recovery and removal items.
+   * - G9
+     - Arithmetic. Run 032's port buffer takes 32.4 ps, not 32.0 ps, which
+       leaves 18.8 ps by difference, and the top starts at 51.3%, not
+       51.4%.
+     - wording
+     - Corrected in the specification.
+     - Run 032's reports.
