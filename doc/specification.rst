@@ -694,10 +694,10 @@ The top's path from ``sysref`` to ``u_sysref/fall_sample`` in run 032:
 Part of the path at SS                              Time (ps)
 =================================================== ==========
 Budget, 416.7 - 330 - 25                            61.7
-Port buffer (BUFx2, RVT)                            32.0
+Port buffer (BUFx2, RVT)                            32.4
 Setup of the falling-edge scan flop (SDFLx1, RVT)   33.7
 Flop's clock ahead of core_clk's mean arrival       16.6
-Rest of the path, by difference                     19.2
+Rest of the path, by difference                     18.8
 Slack                                               -39.8
 =================================================== ==========
 
@@ -756,7 +756,7 @@ testbench stay as they are.
 
 Synthesis at the fast grade gives a netlist within a few cells of the base's,
 5,902 cells in the partition against 5,913 (runs 032 and 028), so the
-partition and the top start at 56.0% and 51.4% as before. The run records give
+partition and the top start at 56.0% and 51.3% as before. The run records give
 the measured figures.
 
 Release 1.3's repair sized all 72 buffers of the partition's planned reset
