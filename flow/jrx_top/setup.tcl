@@ -67,7 +67,8 @@ set scan_exclude  {*_sync/stage* *_reset/stage*}
 set boundary_buffer  BUFx2_ASAP7_75t_R
 set unbuffered_ports {core_clk cfg_clk lane_clk* lane_data*}
 
-# Placement
+# Placement, with the sample bus's output flops at their pins
+set pin_registers {sample_data* sample_valid}
 set place_density 0.52
 set place_seed    1
 

@@ -13,6 +13,47 @@ dont_use_cells
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Registers that drive output pins go to their pins, and the rest is placed
+# again around them, because the placer spread the sample bus's output
+# flops up to 123 um from their pins
+if {[info exists pin_registers]} {
+  set moved 0
+  set pinned {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![name_matches [$bterm getName] $pin_registers]} {
+      continue
+    }
+    set cells {}
+    set driver [[$bterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [llength $cells] < 8} {
+      set cell [$driver getInst]
+      lappend cells $cell
+      if {[[$cell getMaster] isSequential] || [$cell findITerm A] eq "NULL"} {
+        break
+      }
+      set driver [[[$cell findITerm A] getNet] getFirstOutput]
+    }
+    if {$cells eq "" || ![[[lindex $cells end] getMaster] isSequential]} {
+      error "flow: no register drives [$bterm getName] through buffers alone"
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [[block] getCoreArea]
+    foreach cell $cells {
+      set width [[$cell getMaster] getWidth]
+      $cell setLocation [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
+        [expr {max($y, [$core yMin])}]
+      $cell setPlacementStatus FIRM
+      lappend pinned $cell
+    }
+    incr moved
+  }
+  global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+  foreach cell $pinned {
+    $cell setPlacementStatus PLACED
+  }
+  puts "flow: $moved registers placed at their output pins"
+}
+
 # Trees of strong buffers on the reset nets, before repair sees them
 build_reset_trees
 
