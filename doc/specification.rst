@@ -581,10 +581,17 @@ at -150 ps, 233.3 ps remain for setup and the 5% derates. The hold slack is
 matched case. The +/-150 ps match is a difference of two delays in the layout
 and does not depend on the period.
 
-The part of the release path that the cell library times, to the read clock
-gates, kept about 225 ps at 1.0625 GHz by the review's estimate. A cycle that
-is 104.6 ps shorter after uncertainty leaves about 120 ps of it at the fast
-grade on the same layout.
+The release register drives twelve endpoints in one cycle: the read enables
+and read clock gates of the four SRAMs, and the burst-mask clock gates of the
+four read sides, which are the tightest. In run 033 the path had 161.8 ps at
+SS to a burst-mask gate (``u_read0/u_mask_gate``), 208.3 ps to the nearest
+read clock gate and 323.7 ps to a read enable (an estimate), at the fast
+grade.
+
+The read clock gate delays ``rclk`` by about 49 ps past the clock of the
+register that captures the word, so about 520 ps of the 568.3 ps remain for
+correction, descrambling and setup at the fast grade. Run 033 had 172.0 ps
+on this path, an estimate.
 
 The bounds given in picoseconds are the same at both grades and still fit
 within one lane cycle of 2222.2 ps: 400 ps at the top and 600 ps in the
@@ -635,9 +642,16 @@ A change is made once, on the one database of its level, so it must close at
 both grades and is signed off with the configurations of both. For a path
 launched and captured by one clock, the same layout has less setup slack at
 the fast grade by the cycle that it loses less the smaller uncertainty:
-104.6 ps on core_clk, 209.2 ps on cfg_clk and 279.0 ps on a lane clock. You
-therefore plan a change's setup from the fast grade's slack. Hold on such a
-path does not depend on the period, so hold is planned once, at FF.
+104.6 ps on core_clk, 209.2 ps on cfg_clk and 279.0 ps on a lane clock. A
+half-cycle path loses half the cycle less the smaller uncertainty, 50.7 ps on
+core_clk. You therefore plan a change's setup from the fast grade's slack.
+Hold on such a path does not depend on the period, so hold is planned once,
+at FF.
+
+At the fast grade the path from ``sysref`` to the falling-edge flop has less
+than 30 ps of setup (run 034). A load on its net or on the flop's clock branch
+is therefore taken through a spare buffer, and no hold-mending spare, which
+costs 43 to 51 ps at SS, can go on it.
 
 The rules under "Metal-only changes" are figures of cell delay, slew and hold,
 none of which depends on the period. What changes is the setup slack that
@@ -671,19 +685,22 @@ Closing the fast grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3's routed layouts were timed at the fast grade with nothing else
-changed (run 031). Both levels were then laid out afresh to the fast grade's
-constraints with the flow otherwise unchanged (run 032). Hold is met in both
-runs.
+changed (run 031, with the partition's crossing share of the next paragraph
+already in the constraints). Both levels were then laid out afresh to the
+fast grade's constraints with the flow otherwise unchanged and the
+partition's old output delay of 2000 ps (run 032). Hold is met in both runs.
 
 ==================================== ================================= =================================
-Class, setup at SS                   Release 1.3 layout (run 031)      Fresh layout (run 032)
+Class, setup at SS, fast grade       Release 1.3 layout (run 031)      Fresh layout (run 032)
 ==================================== ================================= =================================
-Top, monitors' CRC error counters    -47.4 ps on 15 endpoints, worst   met
-                                     ``u_monitor3/crc_errors[0]`` to
+Top, ``u_monitor3`` CRC error        -47.4 ps on 12 endpoints, worst   met
+counter                              ``crc_errors[0]`` to
                                      ``crc_errors[1]``
-Top, ``sysref`` to ``fall_sample``   met                               -39.8 ps
-Partition, ``sts_*`` and ``corr_*``  -33.4 ps on 48 of 124 outputs,    -9.7 ps on 48 endpoints
-                                     worst ``sts_block_lock``
+Top, ``u_regs/offset`` to            -35.7 ps on 2 endpoints           met
+``u_control`` distance
+Top, ``sysref`` to ``fall_sample``   -23.8 ps                          -39.8 ps
+Partition, ``sts_*`` and ``corr_*``  +161.1 ps with the half-cycle     -9.7 ps on 48 endpoints with the
+                                     share                             fixed 2000 ps
 Every other class, SS and FF         met                               met
 SLVT share                           0.4% in all (run 028)             4.8% top, 0.6% partition
 ==================================== ================================= =================================
@@ -697,9 +714,15 @@ Budget, 416.7 - 330 - 25                            61.7
 Port buffer (BUFx2, RVT)                            32.4
 Setup of the falling-edge scan flop (SDFLx1, RVT)   33.7
 Flop's clock ahead of core_clk's mean arrival       16.6
-Rest of the path, by difference                     18.8
+Derates on the two clock paths, and the wire        18.8
 Slack                                               -39.8
 =================================================== ==========
+
+The input delay counts from the mean clock arrival, taken late, and the
+flop's own clock is taken early. Because a port path has no common clock path
+to credit, the 5% derates take about 35 ps at SS from any offset between the
+two arrivals, which accounts for most of the last row (the wire takes
+1.3 ps).
 
 Each failing class is fixed at its cause:
 
@@ -710,63 +733,77 @@ Partition, ``sts_*``, ``corr_*``  the fixed output delay of 2000 ps the output d
                                   left the partition 222.2 ps less  less half a core cycle, in the
                                   66.7 ps of uncertainty, 155.6 ps, constraints
                                   at 450 MHz
-CRC error counters and others     release 1.3's layout was repaired the layout is synthesized, placed,
-                                  at 1.0625 GHz                     repaired and routed to the fast grade's
+CRC error counters, offset        release 1.3's layout was repaired the layout is synthesized, placed,
+distance                          at 1.0625 GHz                     repaired and routed to the fast grade's
                                                                     constraints
 SYSREF falling edge               port buffer, flop setup and the   faster buffer and flop, and the flop's
                                   flop's early clock                clock delayed
+Sample outputs (not failing)      the placer spread the output      the output flops are placed at their
+                                  flops up to 123 um from their     pins, and the rest around them
+                                  pins, and repair spent SLVT
+                                  buffers on the wires
 ================================= ================================= ========================================
 
 The partition's outputs cross to core_clk within one core cycle, and the
 partition now takes half of it from its clock to its pins at either grade,
 which leaves the top the other half for its wires and the synchronizer's
 setup. At the fast grade the partition has 350.0 ps after uncertainty,
-194.4 ps more than the fixed 2000 ps gave it, against misses of 33.4 ps and
-9.7 ps. At the base grade its share is 395.3 ps.
+194.4 ps more than the fixed 2000 ps gave it. At the base grade its share is
+395.3 ps.
 
 Repair at 833.3 ps chooses the cells' strength and threshold, and run 032
 shows that it closes the CRC error counters and every class but the two
-above. SLVT stays far below the limit of 28%, and each SLVT cell is weighed
-against its leakage and the power goal.
+above. SLVT stays far below the limit of 28%. The top's standard cells leak
+about 6.5 uW at TT, 4.8 uW of it in SLVT cells (run 033), which is negligible
+against the power goal.
 
 The SYSREF falling edge is fixed at its three causes:
 
 - The port buffer becomes a BUFx4f in SLVT, and the flop its SLVT twin, which
   shortens the buffer's delay and the flop's setup.
-- The flop's clock is delayed by one or two BUFx4f stages, to 25 ps after
-  core_clk's mean arrival at SS. The flow's settings for the top give this
-  target. The clock alone moves the flop's edge 41.6 ps later, against the
-  miss of 39.8 ps, and the faster cells add the margin.
+- The flop's clock takes one BUFx4f stage. The clock stage adds stages until
+  the flop is clocked at least 12.5 ps past core_clk's mean arrival at SS, as
+  its placement estimates it (the target of 25 ps less half a stage). After
+  routing the sign-off measures the flop 38.1 ps past the mean at SS (run
+  033), of which the derates leave about 3 ps of setup gain. The flop is
+  therefore listed as a timing offset in both top configurations, as
+  "SYSREF" provides, and its input path is judged by its setup alone.
 - The next stage, from ``fall_sample`` to ``fall_retimed``, runs from the
   falling to the rising edge in half a cycle. It had +159 ps at SS in run 032
-  and loses the same 25 to 40 ps.
+  and loses the same delay.
 
 In functional mode hold on the ``sysref`` input cannot fail, because its
 minimum input delay of 330 ps is checked against the previous falling edge,
 and ``fall_sample`` as a launching flop only gains hold margin from a later
-clock. The sign-off judges the registers on port paths within 5% of the period
-of the mean clock arrival, 41.7 ps at 1.2 GHz and 47.1 ps at 1.0625 GHz. An
-offset of 25 ps stays inside that window, so it needs no timing offset in the
-sign-off configuration. The skew of core_clk then comes to about 45 ps,
-against its limit of 80 ps.
+clock. In shift the input delay of ``sysref`` is 0. The faster port buffer
+takes the hold of ``rise_sample`` at FF from 34.7 ps to 30.6 ps, and
+``fall_sample``, fourth in chain 0 after ``rise_sample``, keeps about 5 ns of
+hold and 4.5 ns of setup on its half-cycle scan paths (run 033). The skew of
+core_clk comes to about 42 to 47 ps, against its limit of 80 ps.
 
-The RTL is not retimed. No report of runs 031 and 032 shows a path that
+The sample bus's 97 output flops stand at their pins from global placement
+on, and the rest of the top is placed again around them. In run 033, before
+that change, 15 of them lay more than 40 um from their pins, up to 123 um,
+with six repair buffers, five of them SLVT, on the worst path. Run 034 gives
+the figures after it.
+
+The RTL is not retimed. No report of runs 031 to 034 shows a path that
 placement and sizing cannot close, and the fixed latencies and the locked
 testbench stay as they are.
 
 Synthesis at the fast grade gives a netlist within a few cells of the base's,
 5,902 cells in the partition against 5,913 (runs 032 and 028), so the
-partition and the top start at 56.0% and 51.3% as before. The run records give
-the measured figures.
+partition and the top start at 56.0% and 51.3% as before.
 
-Release 1.3's repair sized all 72 buffers of the partition's planned reset
-tree down to BUFx2, which left the tree 7 cells deep, with removal at
-+30.7 ps at FF (run 024). The repaired sizes are kept, and not the planned
-ones. A lane cycle of 2222.2 ps still leaves recovery a large margin at
-450 MHz, while stronger buffers would release the reset earlier at its
-loads and take from the margin at FF, which is the tighter side. The reset
-report gives recovery and removal at both grades, and the run records give
-its figures.
+Release 1.3's repair sized all 72 buffers of the partition's reset tree down
+to BUFx2 and left the tree 7 cells deep (run 024). The repaired sizes are
+kept, and not the planned ones. The tree hangs on ``u_config/rst_n`` and
+drives synchronous resets, which are timed as setup and hold on D pins, with
+1.36 ns or more of setup at SS at 450 MHz where such a path is a register's
+worst (run 033). Stronger buffers would buy nothing there and cost power. The
+recovery and removal endpoints are the synchronizers' own flops, which the
+tree does not reach, so its sizes do not change removal (+27.4 ps at FF in
+run 033). The reset report gives the tree at both grades.
 
 Floorplan
 ---------
