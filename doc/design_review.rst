@@ -838,3 +838,25 @@ plan. The RTL is unchanged, so the latencies hold.
      - wording
      - Corrected in the specification.
      - Run 032's reports.
+
+What was done with each finding:
+
+- G1: the flop is listed as a timing offset in ``jrx_top.toml`` and
+  ``jrx_top_fast.toml``, and the specification's budget now carries the
+  derate loss and the offset as sign-off measures it. No check of the offset
+  against 30 ps was added to the flow: with the offset listed, the
+  sign-off's setup of the input path and of the next stage judges the delay
+  at every corner (run 034).
+- G2, G3, G5, G6 and G8: the specification states the figures and reasons
+  as the review gives them (Speed grades).
+- G4: the flow places the 97 output flops at their pins after global
+  placement and places the rest again around them. The top then needs 207
+  fewer cells and 58 fewer SLVT cells, and every output flop lies within
+  10.1 um of its pin, against up to 124.6 um in run 032 (run 034). No rule
+  on the distance was added to the floorplan check; run 034 gives the
+  distances.
+- G7: not taken. The shift mode stays as it was, one file for both grades,
+  as the grade's definition asks. Its bound of 941.2 ps on the lane to
+  core_clk crossings is looser than the functional bound of 833.3 ps at the
+  fast grade, which the fast configurations judge on the same paths.
+- G9: corrected in the specification.
