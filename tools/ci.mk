@@ -7,8 +7,8 @@ SIGNOFF_JOBS := 4
 CI_FOLDER    := $(BUILD)/ci
 CI_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CI_STEPS := ci-rules-lane ci-rules-top ci-model ci-locator ci-gates ci-flow ci-placed \
-            ci-spares ci-early-lane ci-early-top ci-eqcheck ci-floorplan
+CI_STEPS := ci-rules-lane ci-rules-top ci-lock-fast ci-model ci-locator ci-gates ci-flow ci-placed \
+            ci-spares ci-early-lane ci-early-top ci-early-lane-fast ci-early-top-fast ci-eqcheck ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -35,6 +35,15 @@ ci-rules-lane:
 
 ci-rules-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top -j $(SIGNOFF_JOBS)
+
+# Lock of the fast grade's configurations. Their design, bench and mutants
+# are the base grade's, judged above.
+ci-lock-fast:
+	@status=0; \
+	for config in $(LANE)_fast $(TOP)_fast; do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock --out $(BUILD)/signoff/ci-$$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	exit $$status
 
 # Reference model and burst locator, each in its own testbench
 # The self-tests print their verdict, and the simulator's exit status alone
@@ -152,6 +161,16 @@ ci-early-top:
 	$(SIGNOFF) run signoff/$(TOP).toml \
 	  --early $(firstword $(wildcard $(BUILD)/$(TOP)/3_place.def) $(BUILD)/$(TOP)/1_synth.v) \
 	  --out $(BUILD)/signoff/early-top -j $(SIGNOFF_JOBS)
+
+# The same at the fast grade
+ci-early-lane-fast:
+	$(SIGNOFF) run signoff/$(LANE)_fast.toml --early $(BUILD)/$(LANE)/3_place.def \
+	  --out $(BUILD)/signoff/early-lane-fast -j $(SIGNOFF_JOBS)
+
+ci-early-top-fast:
+	$(SIGNOFF) run signoff/$(TOP)_fast.toml \
+	  --early $(firstword $(wildcard $(BUILD)/$(TOP)/3_place.def) $(BUILD)/$(TOP)/1_synth.v) \
+	  --out $(BUILD)/signoff/early-top-fast -j $(SIGNOFF_JOBS)
 
 ci-eqcheck: eqcheck-lane
 
