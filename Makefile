@@ -242,4 +242,3 @@ include tools/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/eco.mk
-include scripts/trials.mk

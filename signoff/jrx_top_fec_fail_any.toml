@@ -1,136 +1,0 @@
-include = "signoff/jrx_top.limits.toml"
-name = "jrx_top-fec_fail_any"
-
-# The patched RTL and the bench taught FLAGS bit 2, both copied and patched by the trial's make target
-design = "eco/jrx_top_fec_fail_any.json"
-
-# cfg_clk is core_clk divided by 2 outside the block, with rising edges aligned
-related_clocks = [["cfg_clk", "core_clk"]]
-
-# The partition's views. Give -D lane_views=FOLDER to time the top against another build of them.
-[vars]
-lane_views = "build/jrx_lane/views"
-build = "build/trials/fec_fail_any/jrx_top"
-
-# The patched RTL's netlist, and the layout of the metal-only change
-[files]
-synth = "$build/1_synth.v"
-def = "$build/7_metal.def"
-gds = "$build/7_metal.gds"
-
-# Only the metal and via layers may change from the release 1.3 base
-[frozen]
-start = "build/jrx_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "a metal-only change keeps the base's ports, pins, outline, cells and clock tree, and uses spare flops that the tree already reaches"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/jrx_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jrx_top_shift.sdc"]
-
-# Scan ports in functional mode, at the 30% of the period that the flow gives them
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-# Core and register resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "asynchronous pin, released through jrx_reset_sync u_core_reset on core_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous pin, released through jrx_reset_sync u_cfg_reset on cfg_clk"
-
-# Lane resets
-[[crossing]]
-scheme = "other"
-from = ["lane_rst_n*"]
-reason = "each pin passes straight to its lane partition, whose own sign-off checks the reset synchronizer behind it"
-
-# Lane status into core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.sts_*", "u_lane*.ebuf_waddr[0]", "u_lane*.corr_valid*"]
-reason = "ready, locks, event toggles, the write address bit and the record flags pass jrx_sync in each lane column"
-
-# Correction records into core_clk
-[[crossing]]
-scheme = "qualified"
-from = ["u_lane*.corr_word*", "u_lane*.corr_bit*", "u_lane*.corr_pattern*"]
-reason = "the lane holds a record while its corr_valid bit is 1, and the read side applies it only while the synchronized bit is 1"
-
-# Lane configuration from cfg_clk
-[[crossing]]
-scheme = "other"
-from = ["u_regs*"]
-to = ["u_lane*.cfg_enable", "u_lane*.cfg_fec_mode"]
-reason = "each partition synchronizes cfg_enable and takes cfg_fec_mode only while its synchronized enable is 0"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow replaces flops by scan flops after the floorplan and stitches the chains after global placement"
-
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["model/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "jrx_lane"
-lef = "$lane_views/jrx_lane.lef"
-lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typical.lib", fast = "$lane_views/jrx_lane_fast.lib" }
-gds = "$lane_views/jrx_lane.gds"
-
-# Register port bits that no register uses
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp", "s_axi_rresp", "s_axi_rdata[19]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]"]
-reason = "every response is OKAY, and rdata bits 19 to 29 hold only the ID, whose 0 bits read 0 from every register"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "registers are 32-bit aligned, and no writable field lies in write data bits 9 to 11 or 13 to 31, nor in byte lanes 2 and 3"
-
-# The change's plan: no cell added, removed, moved or resized, and 31 nets
-# rerouted (10 new, 13 design nets, 2 spare flop outputs and 6 tie nets)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 31
-max = 31
-
-# Release 1.2 power, 15% below release 1.1's 37.57 mW (runs 016 and 017),
-# with each SRAM still taken at 2.0 mW
-[[goal]]
-figure = "power_mw"
-max = 31.9
