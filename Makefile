@@ -20,10 +20,13 @@ LANE_PARAMETERS ?=
 SYNTH_STAGES ?=
 
 # Speed grade whose constraints the layout is built to: fast (1.2 GHz), which
-# also closes the base grade (1.0625 GHz) on the same layout. The own checks
-# take CHECK_GRADE (scripts/checks.mk).
+# also closes the base grade (1.0625 GHz) on the same layout. The hand-off
+# constraints are written at every grade, and the own checks that depend on
+# the clock period run at each grade of CHECK_GRADES (scripts/checks.mk).
+GRADES    := $(patsubst constraints/jrx_grade_%.sdc,%,$(sort $(wildcard constraints/jrx_grade_*.sdc)))
 GRADE     ?= fast
 GRADE_SDC := constraints/jrx_grade_$(GRADE).sdc
+GRADE_SDCS = $(addsuffix .sdc,$(addprefix constraints/jrx_grade_,$(GRADES)))
 
 # Spare clusters in both levels; 0 leaves them out, for a comparison run
 SPARES ?= 1
@@ -92,7 +95,7 @@ LANE_VIEWS := $(addprefix $(BUILD)/$(LANE)/views/$(LANE),.lef _slow.lib _fast.li
 VIEWS_$(LANE) :=
 VIEWS_$(TOP)  := $(LANE_VIEWS)
 
-flow_env = JRX_GRADE=$(GRADE) FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
+flow_env = JRX_GRADE=$(or $(2),$(GRADE)) FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
            FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(BUILD)/$(LANE)/views \
            FLOW_HANDOFF=$(HANDOFF) FLOW_SPARES=$(SPARES)
 common   = flow/lib/common.tcl flow/$(1)/setup.tcl
@@ -180,39 +183,47 @@ $(eval $(call stream,7_eco))
 
 # Hand-off views of each level: abstract, netlist and parasitics, timing
 # one corner a session, the constraints of each mode and corner with their
-# port delays resolved, and the GDS. The flow's own constraints are
-# resolved beside the views too, for views-check.
+# port delays resolved, and the GDS. The functional constraints are written
+# at every grade (LEVEL_func_GRADE_CORNER.sdc), and scan shift's, which do
+# not depend on the grade, once. The timing views and the flow's own
+# constraints, resolved beside the views for views-check, are at GRADE.
 MODES        := func shift
 VIEW_CORNERS := slow fast typical
+SDC_VIEWS    := $(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),func:$(grade):$(corner))) \
+                $(foreach corner,$(VIEW_CORNERS),shift::$(corner)) flow::slow flow::fast
+SDC_VIEW_NAMES := $(foreach grade,$(GRADES),$(addprefix func_$(grade)_,$(VIEW_CORNERS))) \
+                  $(addprefix shift_,$(VIEW_CORNERS))
 
 define views
 $(BUILD)/$(1)/stamps/views.hash: $(BUILD)/$(1)/$(HANDOFF).odb $(BUILD)/$(1)/$(HANDOFF).gds $$(call sdc,$(1)) \
-                                 $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) $$(VIEWS_$(1)) FORCE
+                                 $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) $(GRADE_SDCS) $$(VIEWS_$(1)) FORCE
 	@scripts/stamp $$@ $$< $(BUILD)/$(1)/$(HANDOFF).spef $(BUILD)/$(1)/$(HANDOFF).gds $$(call common,$(1)) \
 	  flow/lib/views.tcl flow/lib/sdc_view.tcl $$(call sdc,$(1)) $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) \
-	  $$(VIEWS_$(1)) -- \
-	  $$(PNR_VERSION) $$(THREADS) $(HANDOFF)
+	  $(GRADE_SDCS) $$(VIEWS_$(1)) -- \
+	  $$(PNR_VERSION) $$(THREADS) $(HANDOFF) $(GRADE)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
 	for view in slow fast typical abstract; do \
 	  $$(call flow_env,$(1)) FLOW_VIEW=$$$$view \
 	    scripts/run_stage $(BUILD)/$(1)/logs/views_$$$$view.log $$(PNR_RUN) flow/lib/views.tcl; \
 	done
-	for view in $(foreach mode,$(MODES),$(addprefix $(mode)_,$(VIEW_CORNERS))) flow_slow flow_fast; do \
-	  mode=$$$${view%_*}; corner=$$$${view#*_}; \
+	rm -f $(BUILD)/$(1)/views/$(1)_*.sdc
+	for view in $(SDC_VIEWS); do \
+	  IFS=: read -r mode grade corner <<< "$$$$view"; \
+	  name=$$$$mode$$$${grade:+_$$$$grade}_$$$$corner; \
 	  if [ $$$$mode = flow ]; then \
-	    sdc=$$(call sdc,$(1)); out=$(BUILD)/$(1)/$(HANDOFF)_$$$$view.sdc; \
+	    sdc=$$(call sdc,$(1)); out=$(BUILD)/$(1)/$(HANDOFF)_$$$$name.sdc; \
 	  else \
-	    sdc=constraints/$(1)_$$$$mode.sdc; out=$(BUILD)/$(1)/views/$(1)_$$$$view.sdc; \
+	    sdc=constraints/$(1)_$$$$mode.sdc; out=$(BUILD)/$(1)/views/$(1)_$$$$name.sdc; \
 	  fi; \
-	  $$(call flow_env,$(1)) FLOW_VIEW=sdc FLOW_MODE=$$$$mode FLOW_CORNER=$$$$corner \
+	  $$(call flow_env,$(1),$$$${grade:-$(GRADE)}) FLOW_VIEW=sdc FLOW_MODE=$$$$mode FLOW_GRADE=$$$$grade FLOW_CORNER=$$$$corner \
 	    FLOW_MODE_SDC=$$$$sdc FLOW_SDC_OUT=$$$$out \
-	    scripts/run_stage $(BUILD)/$(1)/logs/views_$$$$view.log $$(PNR_RUN) flow/lib/views.tcl; \
+	    scripts/run_stage $(BUILD)/$(1)/logs/views_$$$$name.log $$(PNR_RUN) flow/lib/views.tcl; \
 	done
 	cp $(BUILD)/$(1)/$(HANDOFF).gds $(BUILD)/$(1)/views/$(1).gds
 
 $(addprefix $(BUILD)/$(1)/views/$(1),_slow.lib _fast.lib _typical.lib .gds) \
-$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc)): \
+$(foreach name,$(SDC_VIEW_NAMES),$(BUILD)/$(1)/views/$(1)_$(name).sdc): \
   $(BUILD)/$(1)/views/$(1).lef ;
 endef
 

@@ -184,8 +184,9 @@ Hand-off views
 ``build/jrx_lane/views/`` and ``build/jrx_top/views/``. The partition's views
 are used to build the top, and the top's views are the ones that you
 integrate. ``LEVEL`` stands for ``jrx_lane`` or ``jrx_top``, ``CORNER`` for
-``slow`` (SS), ``fast`` (FF) or ``typical`` (TT) and ``MODE`` for ``func`` or
-``shift``.
+``slow`` (SS), ``fast`` (FF) or ``typical`` (TT) and ``MODE`` for
+``func_base`` or ``func_fast``, the functional constraints of each speed
+grade, or ``shift``, whose constraints are the same at both grades.
 
 ===================== ========================== ==========================================
 View                  File                       Contents
@@ -203,8 +204,9 @@ SDC                   ``LEVEL_MODE_CORNER.sdc``  constraints of one mode at one 
                                                  every port delay a number
 ===================== ========================== ==========================================
 
-Each Liberty view is written in a session with its corner alone, from
-constraints without driving cells. With the slow libraries loaded beside
+Each Liberty view is written in a session with its corner alone, from the
+flow's constraints at the grade that the layout is built to (fast), without
+driving cells. With the slow libraries loaded beside
 it, the fast view would take their clock-to-output, which would hide hold
 misses. In the views of the run 012 layouts, the top's latest clock-to-output
 at the least load is 574.0 ps in the slow view and 290.9 ps in the fast one.

@@ -5,9 +5,11 @@ source [file dirname [info script]]/check_common.tcl
 
 set corner [flow_env CHECK_CORNER]
 set code [corner_code $corner]
+set grade [need_grade]
 set limit 150.0
-set csv_file capture_$corner.csv
+set csv_file [run_name capture $corner].csv
 
+say "speed grade $grade"
 load_level $design $corner
 set sdc [input_file CHECK_SDC]
 must "reading $sdc" {read_sdc $sdc}
@@ -128,8 +130,9 @@ say "per-bit table in [file tail $build_dir]/reports/$csv_file"
 set table [format_table $rows]
 show_table $table
 set text "Capture budget of $design at $code, pin to D less clock pin to CK\n"
+append text "Constraints $sdc at the $grade grade\n"
 append text "Parasitics [parasitics_source]\n"
 append text "Clocks propagated, no derates. Each bit gives its early and late data delay, over both edges,\n"
 append text "against the mean of the early and late clock arrival.\n\n"
 append text $table
-finish capture_$corner.rpt $text
+finish [run_name capture $corner].rpt $text

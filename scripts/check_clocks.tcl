@@ -5,6 +5,7 @@ source [file dirname [info script]]/check_common.tcl
 
 set corner [flow_env CHECK_CORNER]
 set code [corner_code $corner]
+set grade [need_grade]
 
 # Limits by clock name, skew then insertion, in ps. cfg_clk is balanced to
 # core_clk, so it takes core_clk's insertion limit and the pair is held to
@@ -16,6 +17,7 @@ set limits {
 }
 set balanced_pair {core_clk cfg_clk}
 
+say "speed grade $grade"
 load_level $design $corner
 set sdc [input_file CHECK_SDC]
 must "reading $sdc" {read_sdc $sdc}
@@ -117,9 +119,10 @@ dict for {clock latencies} $all_latencies {
 set table [format_table $rows]
 show_table $table
 set text "Clock trees of $design at $code, from each clock's block pin\n"
+append text "Constraints $sdc at the $grade grade\n"
 append text "Parasitics [parasitics_source]\n"
 append text "No derates. Latency is the mean of the early and late arrival of the rising edge at each register\n"
 append text "clock pin and SRAM clock pin. A leaf of more than $leaf_limit pins means no tree.\n\n"
 append text $table
 append text "\n$details"
-finish clocks_$corner.rpt $text
+finish [run_name clocks $corner].rpt $text

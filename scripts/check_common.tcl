@@ -32,6 +32,37 @@ proc input_file {variable} {
   return $path
 }
 
+# Speed grade of the run, which the reports of a check that reads it carry
+# in their names. A run whose constraints do not read the grade (scan
+# shift) is given none.
+proc check_grade {} {
+  if {![info exists ::env(CHECK_GRADE)] || $::env(CHECK_GRADE) eq ""} {
+    return ""
+  }
+  set grade $::env(CHECK_GRADE)
+  if {![info exists ::env(JRX_GRADE)] || $::env(JRX_GRADE) ne $grade} {
+    give_up "CHECK_GRADE is $grade, but the constraints read JRX_GRADE [expr {[info exists ::env(JRX_GRADE)] ? $::env(JRX_GRADE) : {unset}}]"
+  }
+  return $grade
+}
+
+proc need_grade {} {
+  set grade [check_grade]
+  if {$grade eq ""} {
+    give_up "CHECK_GRADE names no speed grade"
+  }
+  return $grade
+}
+
+# Report name of a run, such as capture_base_slow
+proc run_name {stem corner} {
+  set grade [check_grade]
+  if {$grade eq ""} {
+    return ${stem}_$corner
+  }
+  return ${stem}_${grade}_$corner
+}
+
 proc corner_code {corner} {
   if {![dict exists $::corner_codes $corner]} {
     give_up "unknown corner $corner"

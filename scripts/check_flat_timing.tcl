@@ -7,8 +7,15 @@ set corner [flow_env CHECK_CORNER]
 set code [corner_code $corner]
 set mode [flow_env CHECK_MODE]
 set sdc [input_file CHECK_SDC]
+set grade [check_grade]
 if {$design ne "jrx_top"} {
   give_up "flat timing is run at the top, not on $design"
+}
+if {$mode eq "func" && $grade eq ""} {
+  give_up "the functional constraints need CHECK_GRADE"
+}
+if {$grade ne ""} {
+  say "speed grade $grade"
 }
 
 # Keep what the timer says of the constraints: exceptions that name the
@@ -94,10 +101,10 @@ with_output_to_variable paths {
 set table [format_table $rows]
 show_table $table
 set text "Flat timing of $design with its partitions, $mode mode, $code\n"
-append text "Constraints $sdc, read unchanged\n"
+append text "Constraints $sdc, read unchanged[expr {$grade eq {} ? {} : " at the $grade grade"}]\n"
 append text "Parasitics [parasitics_source]\n"
 append text "Clocks $clocking\n\n"
 append text $table
 append text "\nThe timer on the constraints:\n[string trim $remarks]\n"
 append text "\n$paths"
-finish flat_timing_${mode}_$corner.rpt $text
+finish [run_name flat_timing_$mode $corner].rpt $text

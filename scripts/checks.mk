@@ -4,6 +4,7 @@ PYTHON        ?= python3 -B
 CHECK_LEVELS  := $(LANE) $(TOP)
 CHECK_CORNERS := slow fast
 CHECK_MODES   := func shift
+CHECK_GRADES  ?= $(GRADES)
 CHECK_BUILD   ?= $(BUILD)
 CHECK_FAULTS  ?= $(BUILD)/faults
 CELL_MODELS   ?= $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
@@ -40,16 +41,39 @@ check_source     = $(if $(call check_exported,$(1)),estimated from the placement
 check_parasitics = $(strip $(if $(filter $(LANE),$(1)),$(call check_source,$(LANE)),\
                      top $(call check_source,$(TOP)); partition $(call check_source,$(LANE))))
 
-# Settings of a level and corner for the timing checks
-check_env = $(call flow_env,$(1)) FLOW_BUILD=$(CHECK_BUILD)/$(1) CHECK_CORNER=$(2) \
+# Settings of a level, corner and speed grade for the timing checks. A run
+# given no grade reads constraints that do not depend on it.
+check_env = $(call flow_env,$(1),$(3)) CHECK_GRADE=$(3) FLOW_BUILD=$(CHECK_BUILD)/$(1) CHECK_CORNER=$(2) \
   CHECK_LANE_NETLIST=$(CHECK_NETLIST_$(LANE)) CHECK_LANE_SPEF=$(CHECK_SPEF_$(LANE)_$(2)) \
   CHECK_TOP_NETLIST=$(CHECK_NETLIST_$(TOP)) CHECK_TOP_SPEF=$(CHECK_SPEF_$(TOP)_$(2)) \
   CHECK_PARASITICS="$(call check_parasitics,$(1))"
 
-CHECK_OWN := check-capture check-clocks check-utilization check-slvt check-flat-timing check-scan check-reset-states \
+# Lines of check-own and of the sign-off summary. A check whose figures
+# depend on the clock period has a line for each grade, and flat timing a
+# line for scan shift, whose constraints hold at every grade.
+graded    = $(addprefix $(1)-,$(CHECK_GRADES))
+CHECK_OWN := $(call graded,check-capture) $(call graded,check-clocks) check-utilization check-slvt \
+             $(call graded,check-flat-timing) check-flat-timing-shift check-scan check-reset-states \
              check-spares check-gates
 
-.PHONY: check-own check-own-faults check-inputs $(CHECK_OWN)
+.PHONY: check-own check-own-faults check-inputs check-capture check-clocks check-utilization check-slvt \
+        check-flat-timing check-scan check-reset-states check-spares check-gates check-flat-timing-shift
+
+# One grade of a check that depends on the clock period
+define graded_check
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	@$$(MAKE) --no-print-directory $(1) CHECK_GRADES=$(2) $(3)
+endef
+
+$(foreach grade,$(GRADES),\
+  $(eval $(call graded_check,check-capture,$(grade)))\
+  $(eval $(call graded_check,check-clocks,$(grade)))\
+  $(eval $(call graded_check,check-flat-timing,$(grade),CHECK_MODES=func))\
+  $(eval $(call graded_check,reset-report,$(grade))))
+
+check-flat-timing-shift:
+	@$(MAKE) --no-print-directory check-flat-timing CHECK_MODES=shift
 
 # Run every check, so that one failure still shows the others
 check-own:
@@ -80,19 +104,19 @@ check-inputs:
 # Capture budget of every lane data bit
 check-capture: check-inputs
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_env,$(level),$(corner)) CHECK_SDC=constraints/$(level)_func.sdc \
-	    scripts/run_check capture $(CHECK_BUILD)/$(level)/logs/check_capture_$(corner).log \
-	    $(PNR_RUN) scripts/check_capture.tcl || status=1;)) \
+	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(level)_func.sdc \
+	    scripts/run_check capture $(CHECK_BUILD)/$(level)/logs/check_capture_$(grade)_$(corner).log \
+	    $(PNR_RUN) scripts/check_capture.tcl || status=1;))) \
 	exit $$status
 
 # Skew and insertion of every clock
 check-clocks: check-inputs
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_env,$(level),$(corner)) CHECK_SDC=constraints/$(level)_func.sdc \
-	    scripts/run_check clocks $(CHECK_BUILD)/$(level)/logs/check_clocks_$(corner).log \
-	    $(PNR_RUN) scripts/check_clocks.tcl || status=1;)) \
+	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(level)_func.sdc \
+	    scripts/run_check clocks $(CHECK_BUILD)/$(level)/logs/check_clocks_$(grade)_$(corner).log \
+	    $(PNR_RUN) scripts/check_clocks.tcl || status=1;))) \
 	exit $$status
 
 # Utilization and channels. The floorplan check reads 3_place.odb of its
@@ -121,13 +145,18 @@ check-slvt: check-inputs
 	  $(PYTHON) scripts/check_slvt.py --lane-netlist $(CHECK_NETLIST_$(LANE)) \
 	  --top-netlist $(CHECK_NETLIST_$(TOP)) --build $(CHECK_BUILD)
 
-# Flat timing of the top with its partitions, each mode and corner
+# Flat timing of the top with its partitions, each mode and corner, the
+# functional mode at each grade
+flat_grades = $(if $(filter func,$(1)),$(CHECK_GRADES),none)
+flat_grade  = $(filter-out none,$(1))
+
 check-flat-timing: check-inputs
 	@status=0; \
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_env,$(TOP),$(corner)) CHECK_MODE=$(mode) CHECK_SDC=$(CHECK_SDC_$(mode)) \
-	    scripts/run_check flat_timing $(CHECK_BUILD)/$(TOP)/logs/check_flat_timing_$(mode)_$(corner).log \
-	    $(PNR_RUN) scripts/check_flat_timing.tcl || status=1;)) \
+	$(foreach mode,$(CHECK_MODES),$(foreach grade,$(call flat_grades,$(mode)),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call check_env,$(TOP),$(corner),$(call flat_grade,$(grade))) CHECK_MODE=$(mode) CHECK_SDC=$(CHECK_SDC_$(mode)) \
+	    scripts/run_check flat_timing \
+	    $(CHECK_BUILD)/$(TOP)/logs/check_flat_timing_$(mode)$(addprefix _,$(call flat_grade,$(grade)))_$(corner).log \
+	    $(PNR_RUN) scripts/check_flat_timing.tcl || status=1;))) \
 	exit $$status
 
 # Scan chains: traced through the netlist, then shifted in simulation
@@ -166,16 +195,16 @@ check-reset-states:
 	    +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_synthesized.rpt) || status=1;) \
 	exit $$status
 
-# Reset distribution of each level and corner, reported and not judged
+# Reset distribution of each level, grade and corner, reported and not judged
 .PHONY: reset-report
 reset-report: check-inputs
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call flow_env,$(level)) FLOW_BUILD=$(CHECK_BUILD)/$(level) CHECK_CORNER=$(corner) \
+	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
+	  $(call flow_env,$(level),$(grade)) CHECK_GRADE=$(grade) FLOW_BUILD=$(CHECK_BUILD)/$(level) CHECK_CORNER=$(corner) \
 	    CHECK_DB=$(CHECK_DB_$(level)) CHECK_SPEF=$(CHECK_SPEF_$(level)_$(corner)) \
 	    CHECK_SDC=constraints/$(level)_func.sdc CHECK_PARASITICS="$(call check_source,$(level))" \
-	    scripts/run_check reset $(CHECK_BUILD)/$(level)/logs/reset_report_$(corner).log \
-	    $(PNR_RUN) scripts/reset_report.tcl || status=1;)) \
+	    scripts/run_check reset $(CHECK_BUILD)/$(level)/logs/reset_report_$(grade)_$(corner).log \
+	    $(PNR_RUN) scripts/reset_report.tcl || status=1;))) \
 	exit $$status
 
 # Spare cells of each level, measured on its routed DEF. D is the largest
@@ -223,7 +252,7 @@ check-gates: $(if $(filter routed,$(GATE_SOURCES)),check-inputs)
 # Hand-off views of each level, timed from their own files against the
 # flow: the sign-off modes against the figures that the view writer took
 # on the layout, and the flow's own constraints against the final report
-VIEWS_CHECK_MODES   ?= func shift flow
+VIEWS_CHECK_MODES   ?= $(addprefix func_,$(CHECK_GRADES)) shift flow
 VIEWS_CHECK_CORNERS ?= slow fast
 
 $(foreach level,$(LANE) $(TOP),\
@@ -233,7 +262,7 @@ $(foreach level,$(LANE) $(TOP),\
     $(eval CHECK_VIEW_SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/views/$(level)_$(corner).spef)\
     $(eval CHECK_VIEW_SDC_$(level)_flow_$(corner) ?= $(BUILD)/$(level)/$(HANDOFF)_flow_$(corner).sdc)\
     $(eval CHECK_VIEW_REFERENCE_$(level)_flow_$(corner) ?= $(BUILD)/$(level)/reports/$(HANDOFF)_timing.rpt)\
-    $(foreach mode,func shift,\
+    $(foreach mode,$(addprefix func_,$(GRADES)) shift,\
       $(eval CHECK_VIEW_SDC_$(level)_$(mode)_$(corner) ?= $(BUILD)/$(level)/views/$(level)_$(mode)_$(corner).sdc)\
       $(eval CHECK_VIEW_REFERENCE_$(level)_$(mode)_$(corner) ?= \
         $(BUILD)/$(level)/reports/$(HANDOFF)_timing_$(mode)_$(corner).tsv))))
@@ -270,13 +299,13 @@ check-own-faults: check-inputs
 	spef=$(CHECK_SPEF_$(LANE)_slow); \
 	head -c $$(( $$(stat -c %s $$spef) / 2 )) $$spef > $(CHECK_FAULTS)/half.spef; \
 	$(call expect_fault,the partition's parasitics cut off half-way,check-capture,\
-	  CHECK_LEVELS=$(LANE) CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_FAULTS)/half.spef,\
+	  CHECK_LEVELS=$(LANE) CHECK_GRADES=fast CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_FAULTS)/half.spef,\
 	  capture: cannot run\|capture: MISS .*parasitics) \
 	$(call flow_env,$(LANE)) CHECK_DB=$(BUILD)/$(LANE)/3_place.odb CHECK_SDC=constraints/$(LANE)_func.sdc \
 	  CHECK_NETLIST_OUT=$(CHECK_FAULTS)/placed.v CHECK_SPEF_OUT=$(CHECK_FAULTS)/placed.spef \
 	  scripts/run_check export $(CHECK_FAULTS)/export.log $(PNR_RUN) scripts/export_level.tcl; \
 	$(call expect_fault,the partition before its clock tree,check-clocks,\
-	  CHECK_LEVELS=$(LANE) CHECK_CORNERS=fast CHECK_NETLIST_$(LANE)=$(CHECK_FAULTS)/placed.v \
+	  CHECK_LEVELS=$(LANE) CHECK_GRADES=base CHECK_CORNERS=fast CHECK_NETLIST_$(LANE)=$(CHECK_FAULTS)/placed.v \
 	  CHECK_SPEF_$(LANE)_fast=$(CHECK_FAULTS)/placed.spef,clocks: MISS .*lane_clk FF: no clock tree) \
 	$(call expect_fault,a database that does not exist,check-utilization,\
 	  CHECK_LEVELS=$(LANE) CHECK_DB_$(LANE)=$(CHECK_FAULTS)/missing.odb,utilization: cannot run) \
@@ -287,10 +316,13 @@ check-own-faults: check-inputs
 	sed -E 's/^(\s*\w+)_ASAP7_75t_(R|L)(\s)/\1_ASAP7_75t_SL\3/' $(CHECK_NETLIST_$(LANE)) > $(CHECK_FAULTS)/slvt.v; \
 	$(call expect_fault,a partition built in SLVT alone,check-slvt,\
 	  CHECK_NETLIST_$(LANE)=$(CHECK_FAULTS)/slvt.v,slvt: MISS .*partition) \
-	sed 's/-period 1882.353/-period 300.000/' $(CHECK_SDC_func) > $(CHECK_FAULTS)/fast_cfg_clk.sdc; \
-	cmp -s $(CHECK_SDC_func) $(CHECK_FAULTS)/fast_cfg_clk.sdc && { echo "faults: no cfg_clk period to change"; status=1; }; \
-	$(call expect_fault,cfg_clk at 300 ps,check-flat-timing,\
-	  CHECK_MODES=func CHECK_CORNERS=slow CHECK_SDC_func=$(CHECK_FAULTS)/fast_cfg_clk.sdc,\
+	mkdir -p $(CHECK_FAULTS)/constraints; cp $(CHECK_SDC_func) $(CHECK_FAULTS)/constraints/top_func.sdc; \
+	sed 's/^set ::jrx_grade(cfg_period) .*/set ::jrx_grade(cfg_period) 300.000/' constraints/jrx_grade_base.sdc \
+	  > $(CHECK_FAULTS)/constraints/jrx_grade_base.sdc; \
+	cmp -s constraints/jrx_grade_base.sdc $(CHECK_FAULTS)/constraints/jrx_grade_base.sdc \
+	  && { echo "faults: no cfg_clk period to change"; status=1; }; \
+	$(call expect_fault,cfg_clk at 300 ps in a copy of the base grade,check-flat-timing,\
+	  CHECK_MODES=func CHECK_GRADES=base CHECK_CORNERS=slow CHECK_SDC_func=$(CHECK_FAULTS)/constraints/top_func.sdc,\
 	  flat_timing: MISS .*func SS cfg_clk setup) \
 	perl -0pe "s/(SDFH\w+ [^;]*?\.SE\()[^)]*\)/\$${1}1'b0)/" $(CHECK_NETLIST_$(LANE)) > $(CHECK_FAULTS)/scan_enable.v; \
 	cmp -s $(CHECK_NETLIST_$(LANE)) $(CHECK_FAULTS)/scan_enable.v && { echo "faults: no scan enable to tie"; status=1; }; \
@@ -299,13 +331,16 @@ check-own-faults: check-inputs
 	sed "0,/s_axi_bvalid <= 1'b0;/s//s_axi_bvalid <= s_axi_bvalid;/" rtl/jrx_axi_regs.sv > $(CHECK_FAULTS)/jrx_axi_regs.sv; \
 	cmp -s rtl/jrx_axi_regs.sv $(CHECK_FAULTS)/jrx_axi_regs.sv && { echo "faults: no bvalid reset to remove"; status=1; }; \
 	$(call expect_fault,the partition's SS constraints view read at FF,views-check,\
-	  CHECK_LEVELS=$(LANE) VIEWS_CHECK_MODES=func VIEWS_CHECK_CORNERS=fast \
-	  CHECK_VIEW_SDC_$(LANE)_func_fast=$(CHECK_VIEW_SDC_$(LANE)_func_slow),views: MISS .*func FF) \
+	  CHECK_LEVELS=$(LANE) VIEWS_CHECK_MODES=func_base VIEWS_CHECK_CORNERS=fast \
+	  CHECK_VIEW_SDC_$(LANE)_func_base_fast=$(CHECK_VIEW_SDC_$(LANE)_func_base_slow),views: MISS .*func_base FF) \
+	$(call expect_fault,the partition's base grade view read as the fast one,views-check,\
+	  CHECK_LEVELS=$(LANE) VIEWS_CHECK_MODES=func_fast VIEWS_CHECK_CORNERS=slow \
+	  CHECK_VIEW_SDC_$(LANE)_func_fast_slow=$(CHECK_VIEW_SDC_$(LANE)_func_base_slow),views: MISS .*func_fast SS) \
 	$(call expect_fault,s_axi_bvalid without its reset,check-reset-states,\
 	  CHECK_RESET_SOURCES=rtl "CHECK_RTL=$(filter-out rtl/jrx_axi_regs.sv,$(RTL)) $(CHECK_FAULTS)/jrx_axi_regs.sv",\
 	  reset_states: MISS s_axi_bvalid) \
 	$(call expect_fault,the partition timed with the top's parasitics,reset-report,\
-	  CHECK_LEVELS=$(LANE) CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_SPEF_$(TOP)_slow),\
+	  CHECK_LEVELS=$(LANE) CHECK_GRADES=fast CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_SPEF_$(TOP)_slow),\
 	  reset: cannot run: .*no parasitics) \
 	if $(PYTHON) scripts/drop_spare_cluster.py $(call spare_inputs,$(LANE)) --out $(CHECK_FAULTS)/spare_cluster.def; then \
 	  $(call expect_fault,the partition without the spare cluster nearest its farthest register,check-spares,\
@@ -316,12 +351,16 @@ check-own-faults: check-inputs
 	fi; \
 	exit $$status
 
-# Per-bit capture tables of the hand-off, committed under doc/capture
+# Per-bit capture tables of the hand-off, committed under doc/capture. The
+# budget does not depend on the clock period, so one grade's tables serve
+# both.
+CAPTURE_GRADE ?= $(GRADE)
+
 .PHONY: capture-tables
-capture-tables: check-capture
+capture-tables: check-capture-$(CAPTURE_GRADE)
 	@mkdir -p doc/capture
 	@for corner in slow:SS fast:FF; do \
-	  file=$${corner%%:*}; name=$${corner##*:}; \
+	  file=$(CAPTURE_GRADE)_$${corner%%:*}; name=$${corner##*:}; \
 	  { echo "# Capture budget of every lane data bit at $$name, written by scripts/check_capture.tcl (make check-capture) from the routed layouts"; \
 	    cat $(CHECK_BUILD)/jrx_top/reports/capture_$$file.csv; } > doc/capture/jrx_top_$$name.csv; \
 	  { echo "# Capture budget of the partition's data bits at $$name, written by scripts/check_capture.tcl (make check-capture) from the routed layout"; \

@@ -5,12 +5,13 @@ source [file dirname [info script]]/check_common.tcl
 
 set corner [flow_env CHECK_CORNER]
 set code [corner_code $corner]
+set grade [need_grade]
 set database [input_file CHECK_DB]
 set spef [input_file CHECK_SPEF]
 set sdc [input_file CHECK_SDC]
 
 # Load the level at one corner
-say "reading $database at $code"
+say "reading $database at $code, $grade grade"
 must "reading the views" {
   read_layouts
   read_views $corner
@@ -225,7 +226,7 @@ set sections [list \
 set text "Reset distribution of $design at $code\n"
 append text "Database $database\n"
 append text "Parasitics $spef, [parasitics_source]\n"
-append text "Constraints $sdc, clocks propagated, with their derates\n"
+append text "Constraints $sdc at the $grade grade, clocks propagated, with their derates\n"
 if {[llength $hard_blocks] > 0} {
   append text "Partitions timed from their views ([join [dict keys $hard_blocks] {, }])\n"
 }
@@ -239,5 +240,5 @@ foreach {title table} $sections {
 if {[string trim $remarks] ne ""} {
   append text "\nThe timer on the constraints:\n[string trim $remarks]\n"
 }
-write_report reset_$corner.rpt $text
-say "report in [file tail $build_dir]/reports/reset_$corner.rpt"
+write_report [run_name reset $corner].rpt $text
+say "report in [file tail $build_dir]/reports/[run_name reset $corner].rpt"

@@ -6,6 +6,11 @@ set mode_sdc [flow_env FLOW_MODE_SDC]
 set sdc_out [flow_env FLOW_SDC_OUT]
 set code [dict get {slow SS fast FF typical TT} $corner]
 
+# Name the view by its grade where the mode's constraints read one
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+set name [expr {$grade eq "" ? $mode : "${mode}_$grade"}]
+set grade_text [expr {$grade eq "" ? "" : ", $grade grade"}]
+
 # Read the layout and its parasitics before the constraints, as sign-off
 # does, so that the reference pins are chosen on the extracted clock trees.
 # at_mean_arrival picks one reference pin for all the corners loaded, so a
@@ -35,7 +40,7 @@ proc worst_slack_of {group side} {
 
 set groups [lmap clock [all_clocks] {get_name $clock}]
 lappend groups {path delay} asynchronous {gated clock}
-set figures "# group\tsetup\thold, ps, $design $mode mode at $code, [file tail $mode_sdc] on $source\n"
+set figures "# group\tsetup\thold, ps, $design $mode mode$grade_text at $code, [file tail $mode_sdc] on $source\n"
 foreach group $groups {
   set setup [worst_slack_of $group max]
   set hold [worst_slack_of $group min]
@@ -43,7 +48,7 @@ foreach group $groups {
     append figures "$group\t$setup\t$hold\n"
   }
 }
-set figures_file $report_dir/${source}_timing_${mode}_$corner.tsv
+set figures_file $report_dir/${source}_timing_${name}_$corner.tsv
 set channel [open $figures_file w]
 puts -nonewline $channel $figures
 close $channel
@@ -70,7 +75,7 @@ proc port_credit {port direction side} {
 }
 
 # Write the constraints as the timer holds them
-set scratch $build_dir/sdc_view_${mode}_$corner.sdc
+set scratch $build_dir/sdc_view_${name}_$corner.sdc
 write_sdc -digits 6 $scratch
 set channel [open $scratch]
 set lines [split [read $channel] \n]
@@ -138,7 +143,7 @@ foreach word {reference_pin at_mean_arrival mean_clock_arrival source} {
   }
 }
 
-set title "# $design constraints, $mode mode at $code, port delays resolved on the $source layout\n"
+set title "# $design constraints, $mode mode$grade_text at $code, port delays resolved on the $source layout\n"
 set channel [open $sdc_out w]
 puts -nonewline $channel "$title$text"
 close $channel

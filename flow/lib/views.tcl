@@ -119,4 +119,4 @@ set timing_views 1
 read_constraints $sdc
 read_spef $build_dir/$source.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
-puts "flow: wrote views/${design}_$view.lib"
+puts "flow: wrote views/${design}_$view.lib from [file tail $flow_sdc] at the [flow_env JRX_GRADE] grade"
