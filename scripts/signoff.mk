@@ -1,4 +1,4 @@
-# Full sign-off of both levels
+# Full sign-off of both levels at both speed grades
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -8,7 +8,12 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff/full
 # and the partition's views, which the top's configuration takes as its
 # macro) and the top's hand-off views
 SIGNOFF_BUILD  := lane-gds lane-views top-gds top-views
-SIGNOFF_LEVELS := $(LANE) $(TOP)
+
+# Configurations, each partition's before its top. Both grades judge the
+# same layout. The base top's levels check finds its partition's run beside
+# its own, and the fast top is given its partition's run.
+SIGNOFF_LEVELS := $(LANE) $(LANE)_fast $(TOP) $(TOP)_fast
+SIGNOFF_DEFINES_$(TOP)_fast := -D lane_run=$(SIGNOFF_OUT)/$(LANE)_fast
 
 # Own checks, each a make target, run after the sign-off runs
 SIGNOFF_CHECKS := $(CHECK_OWN) views-check
@@ -33,7 +38,7 @@ signoff_step = \
   echo "signoff: $(1) ended with exit $$status after $$(cat $(SIGNOFF_OUT)/steps/$(1).seconds) s";
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) \
-  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+  $(SIGNOFF_DEFINES_$(1)) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
 # Every step runs even after a failure. Only the build stops the rest,
 # because a sign-off run or check on an older layout would judge the wrong
@@ -58,9 +63,13 @@ signoff-summary:
 	@$(PYTHON) scripts/signoff_summary.py --folder $(SIGNOFF_OUT) \
 	  --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_CHECKS)
 
-# Power of both levels by unit, from the instance power of the last
-# sign-off runs in SIGNOFF_OUT
+# Power of both levels by unit at each grade, from the instance power of
+# the last sign-off runs in SIGNOFF_OUT
 .PHONY: power-units
 power-units:
+	@echo "power-units: base grade"
 	$(PYTHON) scripts/power_units.py --level $(LANE) --out $(SIGNOFF_OUT)/$(LANE)
 	$(PYTHON) scripts/power_units.py --level $(TOP) --out $(SIGNOFF_OUT)/$(TOP) --lane-out $(SIGNOFF_OUT)/$(LANE)
+	@echo "power-units: fast grade"
+	$(PYTHON) scripts/power_units.py --level $(LANE) --out $(SIGNOFF_OUT)/$(LANE)_fast
+	$(PYTHON) scripts/power_units.py --level $(TOP) --out $(SIGNOFF_OUT)/$(TOP)_fast --lane-out $(SIGNOFF_OUT)/$(LANE)_fast

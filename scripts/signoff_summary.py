@@ -24,6 +24,14 @@ PREFIXES = {
 }
 
 
+def check_of(name):
+    """Own check of a summary line, such as check-capture for check-capture-fast"""
+    if name in PREFIXES:
+        return name
+    stem = name.rsplit("-", 1)[0]
+    return stem if stem in PREFIXES else name
+
+
 class NoFigure(Exception):
     pass
 
@@ -183,7 +191,7 @@ def flat_timing_figure(lines):
         match = re.match(r"^flat_timing: report in .*flat_timing_(\w+)_(slow|fast)\.rpt", line)
         if not match:
             continue
-        session = "%s %s" % (match.group(1), CORNERS[match.group(2)])
+        session = "%s %s" % (match.group(1).replace("_", " "), CORNERS[match.group(2)])
         sessions.append(session)
         for group, setup_slack, hold_slack, _ in rows:
             if setup is None or float(setup_slack) < setup[0]:
@@ -284,7 +292,8 @@ FIGURES = {
 
 def judge_check(name, lines, code):
     """PASS or FAIL and the key figure of an own check"""
-    prefix = PREFIXES.get(name)
+    check = check_of(name)
+    prefix = PREFIXES.get(check)
     problems = []
     faults = []
     if prefix:
@@ -302,9 +311,9 @@ def judge_check(name, lines, code):
     if code != 0 and not faults:
         problems.append(exit_text(code))
     figure = ""
-    if name in FIGURES:
+    if check in FIGURES:
         try:
-            figure = FIGURES[name](lines)
+            figure = FIGURES[check](lines)
         except NoFigure as error:
             problems.append(str(error))
     else:
