@@ -21,27 +21,52 @@ and a report with nothing judged all count as failures.
 ======================= =================================================================
 Target                  What it does
 ======================= =================================================================
-``check-capture``       capture budget of every lane data bit, at each level and corner
-``check-clocks``        skew and insertion of every clock from its block pin
+``check-capture``       capture budget of every lane data bit, at each level, grade and
+                        corner
+``check-clocks``        skew and insertion of every clock from its block pin, at each grade
 ``check-utilization``   utilization of each level and region, channel widths
 ``check-slvt``          SLVT share of the cells at each level
-``check-flat-timing``   flat timing of the top with its partitions, each mode and corner
+``check-flat-timing``   flat timing of the top with its partitions, the functional mode at
+                        each grade and scan shift, at each corner
 ``check-scan``          scan chains traced through the netlists and shifted in simulation
 ``check-reset-states``  output states after reset, on the RTL and the synthesized netlists
 ``check-spares``        spare cells of each level, their clusters, area and distance
 ``check-gates``         clock gates against their enables in every testbench run, on the
                         RTL and the netlists
-``check-own``           all of the above, each run even if one before it fails
+``check-own``           all of the above, a line for each grade where the check depends on
+                        it, each run even if one before it fails
 ``check-own-faults``    each check on a bad input, which it must fail
-``views-check``         the hand-off views of each level and mode, timed at SS and FF
-``reset-report``        recovery, removal and reset tree figures of each level, not judged
+``views-check``         the hand-off views of each level, mode and grade, timed at SS and FF
+``reset-report``        recovery, removal and reset tree figures of each level and grade,
+                        not judged
 ``capture-doc``         the capture budget page from the committed per-bit tables
-``signoff``             both levels built and signed off, then every check above
+``signoff``             both levels built and signed off at both grades, then every check
+                        above
 ======================= =================================================================
 
-``check-own`` ends with a line such as ``5 passed, 2 failed``. A full run
-takes about a minute and a half on 4 threads, of which ``check-gates`` takes
-50 s. Each corner is timed in a session of its own, at SS and FF.
+Indialite-JRX has two speed grades, base (1.0625 GHz) and fast (1.2 GHz),
+signed off on one layout, which is built at the fast grade (``GRADE``). The
+constraints of each grade are given by ``constraints/jrx_grade_GRADE.sdc``,
+which the functional constraints of both levels read by the environment
+variable ``JRX_GRADE``. The checks whose figures depend on the clock run at
+each grade of ``CHECK_GRADES`` in turn, with ``JRX_GRADE`` set to that grade
+and not to the layout's. These are the capture budget, the clock trees, flat
+timing in the functional mode and the reset report. Their logs and reports
+carry the grade in their names, such as ``check_capture_base_slow.log`` and
+``capture_fast_slow.csv``. Scan shift constraints do not read the grade and
+are timed once. The other checks judge the layout or the netlists alone and
+run once.
+
+Each grade of such a check is also a target of its own, which ``check-own``
+and ``make signoff`` run as one line each: ``check-capture-GRADE``,
+``check-clocks-GRADE``, ``check-flat-timing-GRADE`` (functional mode only)
+and ``check-flat-timing-shift``. The reset report has ``reset-report-GRADE``
+in the same way, outside ``check-own``.
+
+``check-own`` runs 13 lines at the two grades and ends with a line such as
+``12 passed, 1 failed``. A full run takes under two minutes on 4 threads, of
+which ``check-gates`` takes about 50 s. Each corner is timed in a session of
+its own, at SS and FF.
 
 Inputs
 ------
@@ -71,6 +96,7 @@ Variable                    Default
 ``CHECK_LEVELS``            ``jrx_lane jrx_top``
 ``CHECK_CORNERS``           ``slow fast``
 ``CHECK_MODES``             ``func shift``
+``CHECK_GRADES``            ``base fast``, the grades of every ``jrx_grade_GRADE.sdc``
 ``CHECK_BUILD``             ``build``, where reports and logs go
 =========================== ============================================================
 
@@ -98,12 +124,23 @@ partition, and in the partition alone ``lane_data``. The data delay is
 taken early and late, over both edges, and the clock arrival as the mean of
 early and late, all without derates, because the budget of +/-150 ps is set
 before them. Both ends of each bit's range must lie within the budget.
-``capture_CORNER.csv`` holds every bit, and the report gives the range of
-each lane.
+``capture_GRADE_CORNER.csv`` holds every bit, and the report gives the range
+of each lane.
 
-``make capture-tables`` copies the tables of the routed layouts to
-``doc/capture/``, and ``make capture-doc`` writes the capture budget page
-from them. You give the run that made the tables and the commit of its
+The budget does not depend on the clock period. The data delay is the
+path's arrival at D less the input delay at the pin, so the input delay,
+which is the only figure of the grade on that path, cancels. The clock delay
+is the difference of two arrivals of the same edge, and the derates are set
+to 1 and the uncertainty does not enter an arrival. One layout therefore
+gives one set of tables for both grades. On one build of the layouts at the
+fast grade, which is not a recorded run, the tables of the two grades agreed
+in every bit and register and in all but 4 of their 3,300 figures, which
+differed by 0.1 ps in the last digit, as rounding of the same delay counted
+from two input delays.
+
+``make capture-tables`` copies the tables of the routed layouts at one grade
+(``CAPTURE_GRADE``, by default the layout's ``GRADE``) to ``doc/capture/``,
+and ``make capture-doc`` writes the capture budget page from them. You give the run that made the tables and the commit of its
 layouts on the command line:
 
 .. code-block:: sh
@@ -123,6 +160,8 @@ rising edge at its clock pin, counted from the clock's own block pin without
 derates. Sinks are register clock pins and the SRAMs' ``rclk`` and ``wclk``.
 Clock gates belong to the tree. At the top a lane clock is traced from the
 top's pin through the partition to its registers and to its SRAM's ``wclk``.
+The check reads the functional constraints of each grade and holds both to
+the limits below.
 
 ============= ========= ==============
 Clock         Skew      Insertion
@@ -170,7 +209,9 @@ and hold are reported by path group, and any negative slack fails. Note
 that the constraints' exceptions on the partitions' pins (``lane_rst_n``,
 ``cfg_enable``, ``cfg_fec_mode``) find no path end once the partitions are
 flat, so those crossings are timed as ordinary paths. The report lists
-what the timer said of the constraints.
+what the timer said of the constraints. The functional mode is timed at each
+grade (``flat_timing_func_GRADE_CORNER.rpt``), and scan shift once
+(``flat_timing_shift_CORNER.rpt``).
 
 Scan chains
 ~~~~~~~~~~~
@@ -331,15 +372,20 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``views-check`` is run on its own, once ``make`` has written the views. It
-times each level from its views alone, in both modes and the flow's own
-constraints at SS and FF, and holds every path group's worst setup and hold
-slack to the flow's figures within 2 ps (``CHECK_VIEWS_TOLERANCE``). Its
-inputs can be given as ``CHECK_VIEW_SDC_LEVEL_MODE_CORNER``,
+times each level from its views alone at SS and FF, in the functional mode at
+each grade (``func_base`` and ``func_fast``), in scan shift and with the
+flow's own constraints, and holds every path group's worst setup and hold
+slack to the flow's figures within 2 ps (``CHECK_VIEWS_TOLERANCE``). The
+Liberty views are written from the flow's constraints at the layout's grade
+(``GRADE``), and the functional SDC views at each grade, so each grade's
+figures are those that the view writer took with that grade's constraints.
+Scan shift has one set of views, because its constraints do not read the
+grade. Its inputs can be given as ``CHECK_VIEW_SDC_LEVEL_MODE_CORNER``,
 ``CHECK_VIEW_SPEF_LEVEL_CORNER``, ``CHECK_VIEW_LIB_LEVEL_CORNER`` and
 ``CHECK_VIEW_NETLIST_LEVEL``, and the sessions chosen with
 ``VIEWS_CHECK_MODES`` and ``VIEWS_CHECK_CORNERS``. What it compares is
 described in the Indialite-JRX integration notes, Hand-off views. It ends
-with a line such as ``views: 12 passed, 0 failed``.
+with a line such as ``views: 16 passed, 0 failed``.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -353,8 +399,9 @@ output reaches no end pin. It is not part of ``check-own`` or ``make
 signoff``.
 
 Each level is read from its database (``CHECK_DB_LEVEL``) with the SPEF of
-each corner (``CHECK_SPEF_LEVEL_CORNER``) and its functional constraints,
-with the clocks propagated and the constraints' derates, at SS and FF. At
+each corner (``CHECK_SPEF_LEVEL_CORNER``) and its functional constraints at
+each grade, with the clocks propagated and the constraints' derates, at SS
+and FF. At
 the top the partitions are timed from their views, so each level reports
 its own synchronizers only.
 
@@ -375,7 +422,7 @@ synchronous reset logic of a register. The report gives:
 
 The release is the rise at the synchronizer's output, and so a fall at an
 end pin behind an odd number of inverters. The report is written to
-``build/LEVEL/reports/reset_CORNER.rpt``.
+``build/LEVEL/reports/reset_GRADE_CORNER.rpt``.
 
 The report was first run on the routed layouts of release 1.2, from a copy
 of their build folder, with ``make reset-report``. Reset pins are the
@@ -433,12 +480,19 @@ Check                  Bad input                                             Exp
 ``check-utilization``  the top's first outline, 169.8 x 82.9 um at 37.6%      top start under 51%
 ``check-slvt``         the partition with every cell in SLVT                 partition over 28%
 ``check-flat-timing``  the functional constraints with ``cfg_clk`` at 300 ps ``cfg_clk`` setup at SS
+                       in a copy of the base grade's file
 ``check-scan``         one scan flop of the partition with its enable tied 0 a chain shifts wrong bits
 ``check-reset-states`` ``s_axi_bvalid`` without its reset                    ``s_axi_bvalid`` unknown
 ``check-spares``       the partition without one spare cluster               a register beyond D
 ``views-check``        the partition's SS constraints view read at FF        hold at FF off the reference
+``views-check``        the partition's base grade view read as the fast one  setup at SS off the reference
 ``reset-report``       the partition with the top's SPEF at SS               cannot run
 ====================== ===================================================== =============================
+
+The functional constraints find their grade's file beside themselves, so the
+``cfg_clk`` fault copies the top's functional constraints and the base
+grade's file to ``build/faults/constraints/`` and sets the period in the
+copy of the grade's file.
 
 The spare fault takes the register whose second-nearest complete cluster
 with a spare flop on its clock domain is farthest, and removes its nearest
@@ -461,8 +515,9 @@ Signing off both levels
 -----------------------
 
 ``make signoff`` takes both levels from the RTL to GDS with their hand-off
-views, runs the sign-off command on the partition and then on the top, and
-then runs every check of ``check-own`` and ``views-check`` on both levels.
+views, runs the sign-off command on four configurations, the partition and
+the top at each grade, and then runs every check of ``check-own`` and
+``views-check`` on both levels.
 It ends with one line for each step, with PASS or FAIL and the step's key
 figure, and exits with 1 if any line says FAIL.
 
@@ -476,48 +531,56 @@ The steps run in this order:
    The flow's stamps redo every stage whose inputs changed, so the layouts
    always match the checkout. You run ``make clean signoff`` to build from
    nothing.
-#. ``signoff run signoff/jrx_lane.toml`` and then ``signoff/jrx_top.toml``,
-   each with ``--out build/signoff/full/LEVEL``. The top's levels check
-   finds the partition's run in the folder beside its own.
+#. ``signoff run`` on ``signoff/jrx_lane.toml``, ``jrx_lane_fast.toml``,
+   ``jrx_top.toml`` and ``jrx_top_fast.toml``, in that order, each with
+   ``--out build/signoff/full/NAME``. All four judge the same layout. The
+   base top's levels check finds the partition's run in the folder beside
+   its own, and the fast top is given the fast partition's run with ``-D
+   lane_run=build/signoff/full/jrx_lane_fast``, which follows
+   ``SIGNOFF_OUT``.
 #. The own checks, each as its make target and each on both levels: every
-   check of ``check-own``, then ``views-check``.
+   line of ``check-own``, a check that depends on the grade once for each,
+   then ``views-check``.
 
 Every step runs even when one before it has failed, and the summary is
 printed at the end. Only a failed build stops the rest, because the sign-off
 runs and checks would then judge an older layout. They are reported as not
 run, which fails.
 
-The ECO stage is not run. Both sign-off configurations read
+The ECO stage is not run. All four sign-off configurations read
 ``6_final.def`` and ``6_final.gds``, and no ECO has been accepted
 (``HANDOFF=6_final``). The target stops at once if ``HANDOFF`` names
 another stage. Note that the ECO stage takes the sign-off parasitics from
 ``build/signoff/LEVEL/``, the sign-off command's own default folder, which
 ``make signoff`` does not write.
 
-========================== =======================================================
-Line                       PASS when, and the key figure
-========================== =======================================================
-``build``                  every stage was built, with the count of stages run
-``jrx_lane``, ``jrx_top``  the verdict is SIGNOFF PASS, with the checks passed,
-                           failed or open and the setup and hold slack
-``check-capture``          the worst early and late budget at SS and FF and the
-                           count of bits outside
-``check-clocks``           the skew and insertion nearest their limits, with the
-                           clock and corner
-``check-utilization``      each level's start against its target, the top's
-                           aspect and the widest channel
-``check-slvt``             the SLVT share of the partition and of the top with
-                           its partitions
-``check-flat-timing``      the worst setup and hold slack over both modes and
-                           corners, with the session and path group
-``check-scan``             the chains shifted at each level and the mismatches
-``check-reset-states``     unknown output samples on the RTL and the netlists
-``check-spares``           complete clusters, spare area and largest distance
-                           against D at each level
-``check-gates``            misses in the cycles judged on the RTL and the netlists
-``views-check``            the last line of its log, such as ``views: 12 passed,
-                           0 failed``
-========================== =======================================================
+============================= =======================================================
+Line                          PASS when, and the key figure
+============================= =======================================================
+``build``                     every stage was built, with the count of stages run
+each configuration            the verdict of ``jrx_lane``, ``jrx_lane_fast``,
+                              ``jrx_top`` or ``jrx_top_fast`` is SIGNOFF PASS, with
+                              the checks passed, failed or open and the setup and
+                              hold slack
+``check-capture-GRADE``       the worst early and late budget at SS and FF and the
+                              count of bits outside
+``check-clocks-GRADE``        the skew and insertion nearest their limits, with the
+                              clock and corner
+``check-utilization``         each level's start against its target, the top's aspect
+                              and the widest channel
+``check-slvt``                the SLVT share of the partition and of the top with its
+                              partitions
+``check-flat-timing-GRADE``   the worst setup and hold slack of the functional mode
+                              at both corners, with the session and path group
+``check-flat-timing-shift``   the same for scan shift
+``check-scan``                the chains shifted at each level and the mismatches
+``check-reset-states``        unknown output samples on the RTL and the netlists
+``check-spares``              complete clusters, spare area and largest distance
+                              against D at each level
+``check-gates``               misses in the cycles judged on the RTL and the netlists
+``views-check``               the last line of its log, such as ``views: 16 passed, 0
+                              failed``
+============================= =======================================================
 
 A level passes only with SIGNOFF PASS. SIGNOFF OPEN is not signed off, so it
 fails the line although the sign-off command exits with 0, and so does
@@ -528,8 +591,10 @@ A failing line shows the first miss or the reason it could not run ahead of
 the figure.
 
 The logs are kept in ``build/signoff/full/steps/``, one for each step, and
-the sign-off reports in ``build/signoff/full/LEVEL/``. ``make
-signoff-summary`` prints the summary of the last run again.
+the sign-off reports in ``build/signoff/full/NAME/``. ``make
+signoff-summary`` prints the summary of the last run again, and ``make
+power-units`` gives the power of each level by unit at both grades, from the
+``_fast`` runs for the fast grade.
 
 =========================== ======================================================
 Variable                    Default
