@@ -603,8 +603,8 @@ the layout's parasitics.
      - serious
      - The change's script clears dont_touch on exactly the spares and tie
        nets it edits.
-     - The trials' scripts (``eco/emb_loss3.tcl``, ``eco/fec_fail_any.tcl``),
-       runs 025 and 026.
+     - The trials' scripts (``eco/emb_loss3.tcl``, ``eco/fec_fail_any.tcl``
+       at commit ``50ecb5e``), runs 025 and 026.
    * - S8
      - Antenna on a reconnected pin: the kit's LEFs hold no antenna figures.
      - wording

@@ -1447,10 +1447,11 @@ Trial changes
 ~~~~~~~~~~~~~
 
 Two changes prove the flow on the release 1.3 base, one at each level. They
-are trials, kept in the repository's ``eco`` folder as patches of the RTL,
-the reference model and the testbench, with a script of edits and a sign-off
-configuration each, and never released. ``make signoff`` builds and signs off
-the base alone, and make targets of their own build and sign off the trials.
+are trials and are never released. Each is a set of patches of the RTL, the
+reference model and the testbench, with a script of edits and a sign-off
+configuration, which stay with release 1.3's commit ``50ecb5e`` together
+with the make targets that build and sign off the trials. ``make signoff``
+builds and signs off the base alone.
 
 - Top: ``FLAGS`` bit 2, ``FEC_FAIL_ANY``, is set by the core_clk edge at
   which any lane's ``FEC_FAILED`` counter counts, that is, increments by

@@ -6,8 +6,24 @@ specification's section on spare cells and metal-only changes gives the
 rules by which a change uses them. Two trial changes, one at each level,
 prove those rules and the flow that applies them on the routed release 1.3
 base. Each section below is the trial's plan, written before its first run,
-and the run records set the results against it. You rebuild a trial with
-``make trial-NAME`` and sign it off with ``make trial-signoff-NAME``.
+and the run records set the results against it.
+
+The trials are not on main. Their patches, scripts of edits, sign-off
+configurations and make targets stay with release 1.3's commit ``50ecb5e``.
+To rebuild them, you check that commit out into a clean folder, run ``make
+signoff`` for the base, and then run the trial targets, as run 030 did:
+
+.. code-block:: sh
+
+   make trial-signoff-emb_loss3
+   make trial-signoff-fec_fail_any
+   make trial-signoff-top-emb_loss3
+   make trial-spares
+
+``make trial-NAME`` builds a trial without signing it off. The sign-off of
+``fec_fail_any`` finds the partition's run of ``make signoff`` beside it only
+from commit ``77947a2`` on, so you move the checkout to that commit, with
+its build kept, before that target.
 
 Three disagreeing multiblocks in the partition
 ----------------------------------------------
