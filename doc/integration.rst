@@ -2,7 +2,8 @@ Indialite-JRX integration notes
 ===============================
 
 Indialite-JRX (``jrx_top``) receives one four-lane JESD204C link and delivers
-three complex 16-bit samples in every core_clk cycle at 1.0625 GHz. It
+three complex 16-bit samples in every core_clk cycle, at 1.0625 GHz in the
+base grade and 1.2 GHz in the fast grade. One layout serves both grades. It
 contains four placements of the hardened lane partition ``jrx_lane`` and four
 64 x 64 two-clock SRAMs, about 38,000 placed cells in ASAP7 (4 x 7,219 in the
 partitions and 9,418 in the top, run 012). The block sits in
@@ -46,17 +47,23 @@ reach it on the same tracks, without jogs.
 Clocks and resets
 -----------------
 
-You must supply the clocks below at the block's pins.
+You must supply the clocks below at the block's pins, at the frequencies of
+the grade that you use.
 
-============== ================= ================================================
-Clock          Frequency         Requirement at the pins
-============== ================= ================================================
-``core_clk``   1.0625 GHz        main clock
-``cfg_clk``    531.25 MHz        ``core_clk`` divided by 2, rising edges aligned
-``lane_clkK``  398.4375 MHz      forwarded by SerDes lane K, data valid from
-                                 450 ps before to 450 ps after each rising edge
-All            100 MHz           scan shift
-============== ================= ================================================
+============== ============== ============== ==========================================
+Clock          Base grade     Fast grade     Requirement at the pins
+============== ============== ============== ==========================================
+``core_clk``   1.0625 GHz     1.2 GHz        main clock
+``cfg_clk``    531.25 MHz     600 MHz        ``core_clk`` divided by 2, rising edges
+                                             aligned
+``lane_clkK``  398.4375 MHz   450 MHz        forwarded by SerDes lane K, data valid
+                                             from 450 ps before to 450 ps after each
+                                             rising edge
+All            100 MHz        100 MHz        scan shift
+============== ============== ============== ==========================================
+
+The lanes run at 26.297 Gbps in the base grade and 29.7 Gbps in the fast
+grade, and the lane clock is always 3/8 of core_clk.
 
 The block times core_clk and cfg_clk as one synchronous pair and balances their
 trees to each other from the pins, so you must deliver them with their rising
@@ -204,6 +211,35 @@ SDC                   ``LEVEL_MODE_CORNER.sdc``  constraints of one mode at one 
                                                  every port delay a number
 ===================== ========================== ==========================================
 
+Views at each speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades use the same layout, so one GDS, one LEF, one netlist and one
+set of SPEF serve both. Only the functional constraints differ by grade. For
+the top you load the views below, at the corner that you time.
+
+====================== ================================ ================================
+View                   Base grade                       Fast grade
+====================== ================================ ================================
+SDC, functional        ``jrx_top_func_base_CORNER.sdc`` ``jrx_top_func_fast_CORNER.sdc``
+SDC, scan shift        ``jrx_top_shift_CORNER.sdc``     ``jrx_top_shift_CORNER.sdc``
+Liberty, top           ``jrx_top_CORNER.lib``           ``jrx_top_CORNER.lib``
+Liberty, partition     ``jrx_lane_CORNER.lib``          ``jrx_lane_CORNER.lib``
+LEF and GDS            ``jrx_top.lef``, ``jrx_top.gds`` ``jrx_top.lef``, ``jrx_top.gds``
+====================== ================================ ================================
+
+The partition's Liberty views are needed only where you time the top's
+netlist, in which the four partitions are instances. Where the block is a
+macro in your design, the top's Liberty view stands for all of it.
+
+The Liberty views of both levels are written once, from the constraints of
+the fast grade that the layout is built to, and you use the same files at
+both grades. Their arcs are the layout's delays and its setup and hold
+times, which do not depend on the clock period. The periods, the port
+budgets and the clock uncertainties of a grade come from that grade's SDC
+view. Scan shift runs at 100 MHz in both grades, so its SDC views carry no
+grade.
+
 Each Liberty view is written in a session with its corner alone, from the
 flow's constraints at the grade that the layout is built to (fast), without
 driving cells. With the slow libraries loaded beside
@@ -227,7 +263,8 @@ Release 1.1 views
 Release 1.1 changed the top alone and was made as an ECO on the routed top
 of release 1.0. The ECO's script, patches and sign-off configuration stay
 with commit ``feccdad``, where ``make eco-views`` wrote the top's views into
-``build/eco/jrx_top/views/`` under the same names as above. To rebuild them,
+``build/eco/jrx_top/views/``, with one functional SDC view a corner
+(``jrx_top_func_CORNER.sdc``) at the base grade's clocks. To rebuild them,
 you check out ``feccdad`` and run ``make signoff``, as run 017 did. In
 release 1.1 the partition's views were release 1.0's, and the top kept
 release 1.0's ports, pins, outline and supply pins (the frozen check of run
@@ -235,15 +272,14 @@ release 1.0's ports, pins, outline and supply pins (the frozen check of run
 netlist gained the ``FEC_DETECT`` register on chain 3, which grew from 70 to
 71 flops.
 
-The sources on main carry the change since commit ``223b994``. ``make``
-builds the views of both levels from them, into ``build/jrx_lane/views/``
-and ``build/jrx_top/views/``, as described above.
+The sources on main carry the change since commit ``223b994``, and ``make``
+builds the views of both levels from them as described above.
 
 Constraints
 ~~~~~~~~~~~
 
-You load the SDC views. The committed constraints (``constraints/LEVEL_MODE.sdc``)
-are the ones that sign-off reads. They count each port budget from the clock
+You load the SDC views of your grade. The committed constraints
+(``constraints/LEVEL_MODE.sdc``) are the ones that sign-off reads. They count each port budget from the clock
 arrival at the register nearest the mean of the tree, which a procedure of
 the sign-off command finds on the layout, so they cannot be read without it.
 The SDC views hold the same constraints with every such budget resolved to a
@@ -268,10 +304,10 @@ SPEF of that corner. The views are written as follows:
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
-``make views-check`` times every level in both modes at SS and FF, each in a
-fresh session that reads only the views: the Liberty of the cells, the SRAM
-and, at the top, the partition, then the netlist, the SDC view and the SPEF
-of the corner. It needs the views built and never builds them. For each path
+``make views-check`` times every level in functional mode at each grade and
+in scan shift, at SS and FF, each in a fresh session that reads only the
+views: the Liberty of the cells, the SRAM and, at the top, the partition,
+then the netlist, the SDC view and the SPEF of the corner. It needs the views built and never builds them. For each path
 group it compares the worst setup and hold slack with the figures that the
 view writer took on the final layout with the committed constraints, and
 fails on any difference over 2 ps. It also times the flow's own constraints,
@@ -350,7 +386,13 @@ routed base, rerouting only the changed nets. Its sign-off holds the ports,
 pins, outline, base layers and clock tree of the base and counts the nets
 rerouted against the plan. The two trial changes of release 1.3 show the
 whole procedure, with their plans and results (the guide Trial metal-only
-changes, and runs 025 to 027).
+changes, and runs 025 to 027). Their patches, scripts of edits and make
+targets are not on main and stay with commit ``50ecb5e``.
+
+Both grades share the one layout, so a change is made once and must close
+at both. It is signed off with the configurations of both grades, and its
+setup is planned from the fast grade's slack (Indialite-JRX specification,
+Metal-only changes at both grades).
 
 A change of the partition reaches all four lanes and keeps the partition's
 pins and obstruction. You then reload its netlist, timing views, SPEF and
@@ -382,6 +424,24 @@ the top, so an SRAM is clocked only in the cycles that read or write it: a
 port reads in 3 of 8 core cycles once the link is released, and writes in
 every lane cycle once its lane is ready. A disabled lane's SRAM gets no write
 clock at all. The energy is 0.313 pJ for each delivered bit.
+
+At the fast grade the block draws more power in proportion to the clock,
+because almost all of its power is dynamic. Leakage does not depend on the
+clock, so the same figure holds at both grades, and it is negligible at
+either. The figures below are on the workload at TT, simulated at each
+grade's clocks.
+
+===================================== ============== ============== =======
+Figure, workload at TT                Base grade     Fast grade     Run
+===================================== ============== ============== =======
+Power, each partition                 1.828 mW       2.065 mW       034
+Leakage, each partition               about 0.001 mW about 0.001 mW 031
+Leakage, the top's own cells          about 0.006 mW about 0.006 mW 033
+===================================== ============== ============== =======
+
+The partition's power grows by 13%, as the clock does (1.2 / 1.0625), so the
+energy for each delivered bit is the same at both grades. The power goals of
+both grades are given in the Indialite-JRX specification, Speed grades.
 
 Estimates
 ---------

@@ -65,6 +65,16 @@ description, models of the three kit cells that the RTL instantiates (ICGx1,
 INVx1 and AO22x1), the SRAM model and the run as a plusarg, for example
 ``+test=lock``.
 
+The locked testbench runs unchanged at both speed grades. It takes the
+core_clk period from ``+period_ns`` (0.941176 ns unless given) and derives
+cfg_clk at twice that period and the lane clocks at 8/3 of it. The sign-off
+simulates the twelve runs at the base grade's periods in every configuration,
+because the function does not depend on the period. The power workload of
+the fast configurations (``jrx_lane_fast`` and ``jrx_top_fast``) is the same
+``workload`` run at ``+period_ns=0.833333``, so that its activity is counted
+at the fast grade's clocks. Sign-off's power check fails a workload whose
+clocks differ from the periods that the configuration signs off.
+
 Runs
 ----
 
@@ -499,47 +509,28 @@ Trial changes
 -------------
 
 The two trial changes of release 1.3 change the function, so the locked
-testbench, which describes release 1.2, cannot judge them. Each trial keeps
-a patch of the bench and the reference model beside its RTL patch in the
-``eco`` folder, applied to a copy of the sources with the RTL patch by
-``make trial-NAME``, and its own design description, which its sign-off
-configuration names. The patched bench keeps twelve runs: the directed test
-of each trial follows a run as a ``+then=`` step.
+testbench, which describes release 1.2, cannot judge them. Each trial has a
+patch of the testbench and the reference model beside its RTL patch, with a
+directed test that follows one of the twelve runs as a ``+then=`` step, and
+a design description of its own. These patches and the make targets that
+apply them are not on main. They stay with commit ``50ecb5e``, and you check
+that commit out to rebuild the trials (the guide Trial metal-only changes).
 
 ============================== ================================================================
 Test                           What it checks
 ============================== ================================================================
-``fec_fail_any``, after        bit 2 of ``FLAGS`` set by an uncorrectable multiblock on each
-``reset_core`` (top)           lane; writes of 0, of other flags and without byte 0 leave it;
-                               ``COUNT_CLEAR`` leaves it; a core reset alone keeps it, set or
-                               clear; a cfg reset clears it while ``SYSREF_PHASE`` and the
-                               counters stay; reads, ``FLAGS`` writes and ``COUNT_CLEAR``
-                               writes swept across each lane's count one core cycle at a time,
-                               with a count in the cycle of a ``FLAGS`` write (the bit stays
-                               set) and in the cycle after
-``emb_loss3``, after ``lock``  runs of exactly 2 wrong EoEMB multiblocks, alone or around an
-(partition and top)            agreeing one, keep ``MB_LOCK`` on all four lanes; each lane
-                               loses it at a third wrong multiblock, three in a row, across
-                               the boundary, and after two plus an agreeing one, between the
-                               third wrong EoEMB and the next
+``fec_fail_any``, after        bit 2 of ``FLAGS``, set by an uncorrectable multiblock on each
+``reset_core`` (top)           lane, and how writes, ``COUNT_CLEAR`` and both resets act on it,
+                               swept across each lane's count one core cycle at a time
+``emb_loss3``, after ``lock``  ``MB_LOCK`` kept through 2 wrong EoEMB multiblocks in a row
+(partition and top)            and lost at the third, on all four lanes
 ============================== ================================================================
 
-The model also predicts bit 2 of ``FLAGS`` in every other run for the top's
-trial, and the loss after 3 wrong multiblocks in the lock test for the
-partition's. Each directed test was seen to fail on the release 1.2 RTL:
-``fec_fail_any`` with 29 failing checks and ``emb_loss3`` with 14. On the
-release 1.2 RTL the patched top bench also fails ``fec`` and ``lock``, and
-the patched partition bench fails ``lock``. Nine wrong variants of the top's
-change (flag a cycle late or early, set by an event that ``COUNT_CLEAR``
-lost, cleared by the core reset, kept by the cfg reset, strobe ignored,
-clear in both core cycles, clear winning over a new event, set by corrected
-bursts) and two of the partition's (loss after 4, a count that an agreeing
-multiblock does not restart) each failed the directed test.
-
-A saturated ``FEC_FAILED`` counter, which does not count and so must not set
-the bit, needs 5.6 million core cycles, 70 s in the simulator. It runs
-alone as ``+test=fec_fail_any_saturate +watchdog_ns=7000000``, outside the
-sign-off's twelve runs, and passed on the patched RTL and failed on the
-release 1.2 RTL when it was written. The two bench patches apply one at a
-time and not together, and a count left over across a loss of multiblock
-alignment is not tested directly.
+Each directed test was seen to fail on the release 1.2 RTL, ``fec_fail_any``
+with 29 failing checks and ``emb_loss3`` with 14, and on every wrong variant
+of its change that was tried (nine of the top's and two of the partition's).
+A saturated ``FEC_FAILED`` counter, which must not set the bit, takes 70 s
+in the simulator and runs alone as ``+test=fec_fail_any_saturate
++watchdog_ns=7000000``, outside the twelve runs. The two bench patches apply
+one at a time and not together. Run 030 rebuilt and signed off both trials
+on the release checkout.
