@@ -10,9 +10,10 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff/full
 SIGNOFF_BUILD  := lane-gds lane-views top-gds top-views
 
 # Configurations, each partition's before its top. Both grades judge the
-# same layout. The base top's levels check finds its partition's run beside
-# its own, and the fast top is given its partition's run.
+# same layout. Each top is given its own grade's partition run, because the
+# levels check otherwise takes whichever run of the partition it finds.
 SIGNOFF_LEVELS := $(LANE) $(LANE)_fast $(TOP) $(TOP)_fast
+SIGNOFF_DEFINES_$(TOP)      := -D lane_run=$(SIGNOFF_OUT)/$(LANE)
 SIGNOFF_DEFINES_$(TOP)_fast := -D lane_run=$(SIGNOFF_OUT)/$(LANE)_fast
 
 # Own checks, each a make target, run after the sign-off runs

@@ -7,6 +7,8 @@ related_clocks = [["cfg_clk", "core_clk"]]
 # The partition's views. Give -D lane_views=FOLDER to time the top against another build of them.
 [vars]
 lane_views = "build/jrx_lane/views"
+# The partition's own sign-off, which the levels check reads. Give -D lane_run=FOLDER for another.
+lane_run = "build/signoff/full/jrx_lane"
 build = "build/jrx_top"
 
 [files]
@@ -93,6 +95,7 @@ name = "jrx_lane"
 lef = "$lane_views/jrx_lane.lef"
 lib = { slow = "$lane_views/jrx_lane_slow.lib", typical = "$lane_views/jrx_lane_typical.lib", fast = "$lane_views/jrx_lane_fast.lib" }
 gds = "$lane_views/jrx_lane.gds"
+report = "$lane_run/report.json"
 
 # Register port bits that no register uses
 [[allow]]
