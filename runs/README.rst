@@ -658,3 +658,69 @@ this table give the cause and the fix of each.
      - 1,473.2
      - 172.608 x 70.470
      - 2.45
+   * - 032 first layout at 1.2 GHz
+     - jrx_lane
+     - routed, flow timing, fast grade
+     - -9.7 (outputs)
+     - -266.1
+     - +13.4
+     - 0
+     - 0
+     - 1,247.5
+     - 32.400 x 60.480
+     - 0.54
+   * - 032 first layout at 1.2 GHz
+     - jrx_top
+     - routed, flow timing, fast grade
+     - -39.8 (sysref)
+     - -39.8
+     - +5.0
+     - 0
+     - 0
+     - 1,470.0
+     - 172.608 x 70.470
+     - 2.45
+   * - 033 status budget, SYSREF
+     - jrx_lane
+     - sign-off timing, fast grade
+     - +184.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,247.0
+     - 32.400 x 60.480
+     - 0.54
+   * - 033 status budget, SYSREF
+     - jrx_top
+     - sign-off timing, fast grade
+     - +21.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,478.4
+     - 172.608 x 70.470
+     - 2.45
+   * - 034 output flops at pins
+     - jrx_lane
+     - whole sign-off, fast grade
+     - +184.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,247.0
+     - 32.400 x 60.480
+     - 0.54
+   * - 034 output flops at pins
+     - jrx_top
+     - whole sign-off, fast grade
+     - +16.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,446.5
+     - 172.608 x 70.470
+     - 2.45
