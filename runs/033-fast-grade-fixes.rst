@@ -49,6 +49,19 @@ Recovery, func SS               +485.7 ps    +485.7 ps    +628.3 ps    +523.7 ps
 Removal, func FF                +27.4 ps     +27.4 ps     +55.5 ps     +55.5 ps
 =============================== ============ ============ ============ ============
 
+Against release 1.3's layouts at the fast grade (run 031), in sign-off's
+timing:
+
+=============================== =============== =============== =============== ===============
+Figure, fast grade              jrx_lane, 031   jrx_lane, 033   jrx_top, 031    jrx_top, 033
+=============================== =============== =============== =============== ===============
+Setup WNS at SS                 +161.1 ps       +184.6 ps       -47.4 ps        +21.8 ps
+Setup TNS, failing endpoints    0, 0            0, 0            -339.3 ps, 15   0, 0
+Hold WNS at FF                  +11.2 ps        +12.4 ps        +9.5 ps         +11.3 ps
+Recovery at SS                  +488.2 ps       +485.7 ps       +495.4 ps       +523.7 ps
+Removal at FF                   +30.7 ps        +27.4 ps        +70.7 ps        +55.5 ps
+=============================== =============== =============== =============== ===============
+
 Against run 032, in the flow's timing after extraction:
 
 =============================== =============== =============== =============== ===============

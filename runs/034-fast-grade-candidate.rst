@@ -1,5 +1,5 @@
 Fast grade: output flops at their pins, and the first whole sign-off
-===================================================================
+====================================================================
 
 After the plan's review (Indialite-JRX design review, Release 1.4 review)
 the top was laid out again with the review's fix for the sample outputs
@@ -60,24 +60,31 @@ records and of the runs' wiring:
   (setup +67.3 ps against +26.8 ps, wire length 72,090 um against
   76,620 um). The next runs write the rows with ``--record``.
 - ``levels`` at the base top read the fast partition's run, which had
-  failed its record, and not the base partition's. With both partition runs
+  failed its record, and not the base partition's. Its power therefore
+  counted the four partitions at 2.065 mW each, so the base top's 29.084 mW
+  below is 0.946 mW too high (run 035 gives 28.138 mW). With both partition runs
   side by side, the check takes whichever it finds, so both top
   configurations now name their partition's run (``lane_run``), and
   ``make signoff`` passes it.
 
-=============================== ============ ============ ============ ============
-Figure                          jrx_lane     jrx_lane     jrx_top      jrx_top
-                                1.0625 GHz   1.2 GHz      1.0625 GHz   1.2 GHz
-=============================== ============ ============ ============ ============
-Setup WNS                       +229.9 ps    +184.6 ps    +67.3 ps     +16.6 ps
-Hold WNS                        +12.4 ps     +12.4 ps     +8.3 ps      +8.3 ps
-Power at TT on the workload     1.828 mW     2.065 mW     29.084 mW    30.676 mW
-Goal                            2.03 mW      2.29 mW      31.9 mW      36.0 mW
-Internal, switching             1.289, 0.538 1.455, 0.608 10.737,      12.126,
-                                                          1.566        1.769
-Leakage at TT                   0.0013 mW    0.0013 mW    0.522 mW     0.522 mW
-Static IR drop                  0.152%       0.172%       1.611%       1.785%
-=============================== ============ ============ ============ ============
+The first column of each level is release 1.3's layout at the fast grade
+(run 031): its timing is at the fast grade, its power an estimate scaled by
+the clock, and its leakage that of its run at the base grade.
+
+=============================== ============ ============ ============ ============ ============ ============
+Figure                          jrx_lane,    jrx_lane     jrx_lane     jrx_top,     jrx_top      jrx_top
+                                031, 1.2 GHz 1.0625 GHz   1.2 GHz      031, 1.2 GHz 1.0625 GHz   1.2 GHz
+=============================== ============ ============ ============ ============ ============ ============
+Setup WNS                       +161.1 ps    +229.9 ps    +184.6 ps    -47.4 ps     +67.3 ps     +16.6 ps
+Hold WNS                        +11.2 ps     +12.4 ps     +12.4 ps     +9.5 ps      +8.3 ps      +8.3 ps
+Power at TT on the workload     about 2.07   1.828 mW     2.065 mW     about 30.6   29.084 mW    30.676 mW
+                                mW                                     mW
+Goal                            2.29 mW      2.03 mW      2.29 mW      36.0 mW      31.9 mW      36.0 mW
+Internal, switching             not run      1.289, 0.538 1.455, 0.608 not run      10.737,      12.126,
+                                                                                    1.566        1.769
+Leakage at TT                   0.001 mW     0.0013 mW    0.0013 mW    0.520 mW     0.522 mW     0.522 mW
+Static IR drop                  not run      0.152%       0.172%       not run      1.611%       1.785%
+=============================== ============ ============ ============ ============ ============ ============
 
 The top's power counts the four partitions at their own runs' figures and
 each SRAM at its Liberty model plus the assumed 2.0 mW, so its leakage

@@ -724,3 +724,25 @@ this table give the cause and the fix of each.
      - 1,446.5
      - 172.608 x 70.470
      - 2.45
+   * - 035 records and own checks
+     - jrx_lane
+     - whole sign-off --record, both grades
+     - +184.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,247.0
+     - 32.400 x 60.480
+     - 0.54
+   * - 035 records and own checks
+     - jrx_top
+     - whole sign-off --record, both grades
+     - +16.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,446.5
+     - 172.608 x 70.470
+     - 2.45

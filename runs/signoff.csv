@@ -3,19 +3,19 @@ jrx_lane,bench_cycles,34828
 jrx_lane,bench_sample_bits_per_cycle,96
 jrx_lane,bench_window_end_ns,32779.7
 jrx_lane,bench_window_start_ns,4544.5
-jrx_lane,cell_area_um2,1245.57
+jrx_lane,cell_area_um2,1246.97
 jrx_lane,core_area_um2,1873.24
 jrx_lane,die_area_um2,1959.55
 jrx_lane,excepted_endpoints,14
 jrx_lane,exceptions,10
-jrx_lane,hold_slack_ns,0.011187
+jrx_lane,hold_slack_ns,0.012365
 jrx_lane,max_delays_ns,0.6
 jrx_lane,period_ns,2.5098
-jrx_lane,power_mw,1.83683
-jrx_lane,setup_slack_ns,0.245587
-jrx_lane,synth_cells,5913
+jrx_lane,power_mw,1.82818
+jrx_lane,setup_slack_ns,0.229851
+jrx_lane,synth_cells,5904
 jrx_lane,timed_endpoints,7823
-jrx_lane,wire_length_um,25580.5
+jrx_lane,wire_length_um,25542.4
 jrx_lane-emb_loss3,bench_cycles,34828
 jrx_lane-emb_loss3,bench_sample_bits_per_cycle,96
 jrx_lane-emb_loss3,bench_window_end_ns,32779.7
@@ -33,23 +33,40 @@ jrx_lane-emb_loss3,setup_slack_ns,0.24541
 jrx_lane-emb_loss3,synth_cells,5928
 jrx_lane-emb_loss3,timed_endpoints,7825
 jrx_lane-emb_loss3,wire_length_um,25625.1
+jrx_lane_fast,bench_cycles,34828
+jrx_lane_fast,bench_sample_bits_per_cycle,96
+jrx_lane_fast,bench_window_end_ns,32779.7
+jrx_lane_fast,bench_window_start_ns,4544.5
+jrx_lane_fast,cell_area_um2,1246.97
+jrx_lane_fast,core_area_um2,1873.24
+jrx_lane_fast,die_area_um2,1959.55
+jrx_lane_fast,excepted_endpoints,14
+jrx_lane_fast,exceptions,10
+jrx_lane_fast,hold_slack_ns,0.012365
+jrx_lane_fast,max_delays_ns,0.6
+jrx_lane_fast,period_ns,2.22222
+jrx_lane_fast,power_mw,2.0646
+jrx_lane_fast,setup_slack_ns,0.184556
+jrx_lane_fast,synth_cells,5904
+jrx_lane_fast,timed_endpoints,7823
+jrx_lane_fast,wire_length_um,25542.4
 jrx_top,bench_cycles,34828
 jrx_top,bench_sample_bits_per_cycle,96
 jrx_top,bench_window_end_ns,32779.7
 jrx_top,bench_window_start_ns,4544.5
-jrx_top,cell_area_um2,1473.16
+jrx_top,cell_area_um2,1446.47
 jrx_top,core_area_um2,11915.7
 jrx_top,die_area_um2,12163.7
 jrx_top,excepted_endpoints,1508
 jrx_top,exceptions,21
-jrx_top,hold_slack_ns,0.009466
+jrx_top,hold_slack_ns,0.008332
 jrx_top,max_delays_ns,4.22353
 jrx_top,period_ns,0.941176
-jrx_top,power_mw,28.0413
-jrx_top,setup_slack_ns,0.026844
-jrx_top,synth_cells,6085
-jrx_top,timed_endpoints,8196
-jrx_top,wire_length_um,76620.4
+jrx_top,power_mw,28.1382
+jrx_top,setup_slack_ns,0.067295
+jrx_top,synth_cells,6058
+jrx_top,timed_endpoints,8184
+jrx_top,wire_length_um,72090.1
 jrx_top-emb_loss3,bench_cycles,34828
 jrx_top-emb_loss3,bench_sample_bits_per_cycle,96
 jrx_top-emb_loss3,bench_window_end_ns,32779.7
@@ -84,3 +101,20 @@ jrx_top-fec_fail_any,setup_slack_ns,0.02673
 jrx_top-fec_fail_any,synth_cells,6085
 jrx_top-fec_fail_any,timed_endpoints,8200
 jrx_top-fec_fail_any,wire_length_um,76895.7
+jrx_top_fast,bench_cycles,34828
+jrx_top_fast,bench_sample_bits_per_cycle,96
+jrx_top_fast,bench_window_end_ns,32779.7
+jrx_top_fast,bench_window_start_ns,4544.5
+jrx_top_fast,cell_area_um2,1446.47
+jrx_top_fast,core_area_um2,11915.7
+jrx_top_fast,die_area_um2,12163.7
+jrx_top_fast,excepted_endpoints,1508
+jrx_top_fast,exceptions,21
+jrx_top_fast,hold_slack_ns,0.008332
+jrx_top_fast,max_delays_ns,4.84118
+jrx_top_fast,period_ns,0.833333
+jrx_top_fast,power_mw,30.6761
+jrx_top_fast,setup_slack_ns,0.016608
+jrx_top_fast,synth_cells,6058
+jrx_top_fast,timed_endpoints,8184
+jrx_top_fast,wire_length_um,72090.1
