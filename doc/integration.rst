@@ -411,15 +411,16 @@ M5 straps. Connect the chip grid to the M9 straps, which run every 21.6 um.
 The static IR drop is limited to 3% per rail, 2.5% in the top's grid and 0.5%
 in each partition, and the sign-off feeds the top over its top straps, which
 stand for the chip grid. The chip grid's own drop down to the block's pins is
-not part of this budget. The sign-off measured 0.15% in the partition and
-1.50% in the top's grid (run 028), on the workload's power with each SRAM
-taken at its model plus 2.0 mW.
+not part of this budget. The sign-off measured 0.152% in the partition and
+1.61% in the top's grid at the base grade, and 0.172% and 1.79% at the fast
+grade (run 036), on the workload's power with each SRAM taken at its model
+plus 2.0 mW.
 
-The workload draws 28.04 mW in the whole block at TT (run 028), against
-27.74 mW in release 1.2 and 37.57 mW in release 1.1. Of that, the four
-partitions take 1.84 mW each, the SRAMs about 2.1 mW each by their model and
-2.0 mW each assumed, and the top's own cells about 4.3 mW, the spare cells
-0.24 mW in all. Each SRAM's read and write clocks pass clock gates inside
+At the base grade the workload draws 28.14 mW in the whole block at TT (run
+036), against 28.04 mW in release 1.3, 27.74 mW in release 1.2 and 37.57 mW
+in release 1.1. Of that, the four partitions take 1.83 mW each, the SRAMs
+about 2.1 mW each by their model and 2.0 mW each assumed, and the top's own
+cells about 4.4 mW. Each SRAM's read and write clocks pass clock gates inside
 the top, so an SRAM is clocked only in the cycles that read or write it: a
 port reads in 3 of 8 core cycles once the link is released, and writes in
 every lane cycle once its lane is ready. A disabled lane's SRAM gets no write
@@ -434,13 +435,18 @@ grade's clocks.
 ===================================== ============== ============== =======
 Figure, workload at TT                Base grade     Fast grade     Run
 ===================================== ============== ============== =======
-Power, each partition                 1.828 mW       2.065 mW       034
+Power, whole block (estimate)         28.14 mW       30.68 mW       036
+Power, each partition                 1.828 mW       2.065 mW       036
+Leakage, whole block with the SRAM    0.52 mW        0.52 mW        036
+models
 Leakage, each partition               about 0.001 mW about 0.001 mW 031
 Leakage, the top's own cells          about 0.006 mW about 0.006 mW 033
 ===================================== ============== ============== =======
 
 The partition's power grows by 13%, as the clock does (1.2 / 1.0625), so the
-energy for each delivered bit is the same at both grades. The power goals of
+energy for each delivered bit is the same at both grades. The whole block's
+grows by 9%, because each SRAM's assumed 2.0 mW is held, and takes 0.314 pJ
+a delivered bit at the base grade and 0.303 pJ at the fast grade. The power goals of
 both grades are given in the Indialite-JRX specification, Speed grades.
 
 Estimates

@@ -777,8 +777,11 @@ minimum input delay of 330 ps is checked against the previous falling edge,
 and ``fall_sample`` as a launching flop only gains hold margin from a later
 clock. In shift the input delay of ``sysref`` is 0. The faster port buffer
 takes the hold of ``rise_sample`` at FF from 34.7 ps to 30.6 ps, and
-``fall_sample``, fourth in chain 0 after ``rise_sample``, keeps about 5 ns of
-hold and 4.5 ns of setup on its half-cycle scan paths (run 033). The skew of
+``fall_sample`` keeps about 5 ns of hold and 4.5 ns of setup on its
+half-cycle scan paths (run 033, where it was fourth in chain 0 after
+``rise_sample``). In run 034 it is sixth in chain 0, after
+``u_demapper/sample_data[4]``, since the output flops now stand beside it,
+and the worst paths of the shift mode lie elsewhere (run 035). The skew of
 core_clk comes to about 42 to 47 ps, against its limit of 80 ps.
 
 The sample bus's 97 output flops stand at their pins from global placement
