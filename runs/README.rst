@@ -746,3 +746,25 @@ this table give the cause and the fix of each.
      - 1,446.5
      - 172.608 x 70.470
      - 2.45
+   * - 036 release 1.4, make signoff
+     - jrx_lane
+     - sign-off at both grades
+     - +229.9, +184.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,247.0
+     - 32.400 x 60.480
+     - 0.54
+   * - 036 release 1.4, make signoff
+     - jrx_top
+     - sign-off at both grades
+     - +67.3, +16.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,446.5
+     - 172.608 x 70.470
+     - 2.45
