@@ -209,3 +209,20 @@ Flat timing across the hierarchy, the capture budget and the clock checks
 were not run at the fast grade. Power at 1.2 GHz waits for a workload at the
 fast periods in the fast configurations. The SRAM's timing view is typical
 only, so its paths are estimates at both corners.
+
+Power at 1.2 GHz, measured later
+--------------------------------
+
+Once the fast configurations ran the workload at ``+period_ns=0.833333``
+(commit ``ca36355``), the power group alone ran again on release 1.3's
+layouts with the same ``-D`` settings, the partition first:
+
+.. code-block:: text
+
+   jrx_lane_fast  PASS  power  3 of 3 items passed    power_mw=2.0744
+   jrx_top_fast   PASS  power  8 of 8 items passed    power_mw=22.269
+
+As at the base grade, the top's figure leaves out the partitions' own runs,
+so release 1.3 takes 22.269 + 4 x 2.0744 = 30.567 mW at the fast grade,
+against the goal of 36.0 mW, and its partition 2.074 mW against 2.29 mW.
+These replace the estimates above as the first column of the power tables.
