@@ -68,8 +68,9 @@ records and of the runs' wiring:
   ``make signoff`` passes it.
 
 The first column of each level is release 1.3's layout at the fast grade
-(run 031): its timing is at the fast grade, its power an estimate scaled by
-the clock, and its leakage that of its run at the base grade.
+(run 031): its timing and power are at the fast grade (the power measured
+later, as run 031's record adds), and its leakage that of its run at the
+base grade.
 
 =============================== ============ ============ ============ ============ ============ ============
 Figure                          jrx_lane,    jrx_lane     jrx_lane     jrx_top,     jrx_top      jrx_top
@@ -77,8 +78,7 @@ Figure                          jrx_lane,    jrx_lane     jrx_lane     jrx_top, 
 =============================== ============ ============ ============ ============ ============ ============
 Setup WNS                       +161.1 ps    +229.9 ps    +184.6 ps    -47.4 ps     +67.3 ps     +16.6 ps
 Hold WNS                        +11.2 ps     +12.4 ps     +12.4 ps     +9.5 ps      +8.3 ps      +8.3 ps
-Power at TT on the workload     about 2.07   1.828 mW     2.065 mW     about 30.6   29.084 mW    30.676 mW
-                                mW                                     mW
+Power at TT on the workload     2.074 mW     1.828 mW     2.065 mW     30.567 mW    29.084 mW    30.676 mW
 Goal                            2.29 mW      2.03 mW      2.29 mW      36.0 mW      31.9 mW      36.0 mW
 Internal, switching             not run      1.289, 0.538 1.455, 0.608 not run      10.737,      12.126,
                                                                                     1.566        1.769
