@@ -1,6 +1,136 @@
 Indialite-JRX releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a fast speed grade to release 1.3: core_clk at 1.2 GHz,
+cfg_clk at 600 MHz and the lane clocks at 450 MHz, for lanes at 29.7 Gbps
+and 3.6 GSa/s. The function, the register map, the outline, the pins and
+their order, the floorplan and the die corner are release 1.3's. Each level
+has one routed database, built to the fast grade's constraints and signed
+off at both grades, so one set of views serves a product at either clock
+(Indialite-JRX specification, Speed grades).
+
+Release 1.3's layouts missed the fast grade by 47.4 ps at the top (run 031).
+Four changes closed it, each at its cause:
+
+- The constraints take each grade's periods, setup uncertainties and lane
+  data window from one file for each grade, and the layout is synthesized,
+  placed, repaired and routed to the fast grade. That alone closed the CRC
+  error counters and the offset distance (run 032).
+- The partition's status and record outputs take half of the one-cycle
+  crossing bound at either grade, in place of a fixed output delay that left
+  them 155.6 ps at 450 MHz (run 033).
+- The falling-edge SYSREF flop and its port buffer are SLVT, and the flop is
+  clocked one stage after the core clock's mean, listed as a timing offset in
+  both top configurations (runs 033 and 034).
+- The sample bus's 97 output flops stand at their pins, where the placer had
+  spread them up to 124.6 um away, which saves 207 cells at the top (run
+  034).
+
+The RTL and the locked testbench did not change. A review of the plan before
+the release layout found one serious and seven minor points (Indialite-JRX
+design review, Release 1.4 review).
+
+Release 1.4 is commit ``84a9eaf``. Later commits change only documents
+and run records.
+
+=============================== ============== ============== ============== ==============
+Figure                          Release 1.3    Release 1.4,   Release 1.4,   Goal, base
+                                               base           fast           and fast
+=============================== ============== ============== ============== ==============
+Top setup at SS                 +26.8 ps       +67.3 ps       +16.6 ps       >= 0
+Top hold at FF                  +9.5 ps        +8.3 ps        +8.3 ps        >= 0
+Partition setup at SS           +245.6 ps      +229.9 ps      +184.6 ps      >= 0
+Top power at TT                 28.04 mW       28.14 mW       30.68 mW       31.9, 36.0 mW
+Partition power at TT           1.837 mW       1.828 mW       2.065 mW       2.03, 2.29 mW
+Top cells placed                9,853          9,785          9,785          none
+SLVT share, all                 0.4%           0.8%           0.8%           <= 28%
+=============================== ============== ============== ============== ==============
+
+Release 1.3's figures are those of run 028, and release 1.4's those of run
+036.
+
+What to reload
+~~~~~~~~~~~~~~
+
+Reload the views of both levels, from ``build/jrx_top/views/`` and
+``build/jrx_lane/views/``. The ports, pins, outline and register map did not
+change, but both netlists, both timing views and both GDS did, since both
+levels were laid out again. The functional SDC views now carry the grade in
+their names, and you load those of your grade. The Liberty views, LEF, GDS,
+netlist and SPEF are the same files at both grades. The Indialite-JRX
+integration notes, Views at each speed grade, give the detail.
+
+=========== ======================================= ======================================
+View        Base grade, 1.0625 GHz                  Fast grade, 1.2 GHz
+=========== ======================================= ======================================
+SDC, func   ``LEVEL_func_base_CORNER.sdc``          ``LEVEL_func_fast_CORNER.sdc``
+SDC, shift  ``LEVEL_shift_CORNER.sdc``              ``LEVEL_shift_CORNER.sdc``
+Liberty     ``LEVEL_slow.lib``, ``_typical``,       the same files
+            ``_fast``
+LEF, GDS    ``LEVEL.lef``, ``LEVEL.gds``            the same files
+Netlist,    ``LEVEL.v``, ``LEVEL_CORNER.spef``      the same files
+SPEF
+=========== ======================================= ======================================
+
+The scan chains are as long as in release 1.3 save for the spare flops,
+whose count follows the spare cover: the top has 17 clusters in place of 20.
+Software for release 1.3 runs unchanged at either grade.
+
+The trial changes of release 1.3 stay with commit ``50ecb5e`` and are not
+on this release's commit.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once on a clean checkout of ``84a9eaf`` with an empty
+build folder (run 036). It built both levels once, signed off the four
+configurations, each into its own folder, and ran every own check, at both
+grades where the figure depends on the clock:
+
+.. code-block:: text
+
+   summary of build/signoff/full
+     build                    PASS  52 stages run, 2 min 29 s
+     jrx_lane                 PASS  SIGNOFF PASS, 29 passed, setup +229.9 ps, hold +12.4 ps, 8 min 37 s
+     jrx_lane_fast            PASS  SIGNOFF PASS, 29 passed, setup +184.6 ps, hold +12.4 ps, 8 min 11 s
+     jrx_top                  PASS  SIGNOFF PASS, 31 passed, setup +67.3 ps, hold +8.3 ps, 11 min 05 s
+     jrx_top_fast             PASS  SIGNOFF PASS, 31 passed, setup +16.6 ps, hold +8.3 ps, 10 min 36 s
+     check-capture-base       PASS  SS -4.1 to +28.6 ps, FF -1.7 to +6.8 ps, 0 bits outside
+     check-capture-fast       PASS  SS -4.1 to +28.6 ps, FF -1.7 to +6.8 ps, 0 bits outside
+     check-clocks-base        PASS  skew 65.3 of 100 ps (lane_clk1 SS), insertion 217.1 of 350 ps (core_clk SS)
+     check-clocks-fast        PASS  skew 65.3 of 100 ps (lane_clk1 SS), insertion 217.1 of 350 ps (core_clk SS)
+     check-utilization        PASS  jrx_lane start 56.0% (56% +/- 1), jrx_top start 51.3% (52% +/- 1), aspect 2.45 (2.4 to 2.6), channels up to 9.024 of 10 um
+     check-slvt               PASS  partition 0.0% of 28%, top with 4 partitions 0.8% of 28%
+     check-flat-timing-base   PASS  setup +65.7 ps (func base SS core_clk), hold +5.8 ps (func base FF core_clk), 2 sessions
+     check-flat-timing-fast   PASS  setup +15.0 ps (func fast SS core_clk), hold +5.8 ps (func fast FF core_clk), 2 sessions
+     check-flat-timing-shift  PASS  setup +414.3 ps (shift SS path delay), hold +5.8 ps (shift FF core_clk), 2 sessions
+     check-scan               PASS  jrx_lane 4 chains, jrx_top 20 chains shifted, 0 mismatches
+     check-reset-states       PASS  RTL and synthesized: 0 unknown in 5068 samples
+     check-spares             PASS  jrx_lane 14 of 14 clusters complete, area 3.05%, largest distance 13.23 of 15 um, jrx_top 17 of 17 clusters complete, area 3.20%, largest distance 17.09 of 20 um
+     check-gates              PASS  rtl, synthesized, routed: 0 misses in 5194647 cycles judged
+     views-check              PASS  views: 16 passed, 0 failed
+   finished in 43 min 09 s
+
+The release bars then passed on all four configurations (run 037). CI
+passed all its steps on ``84a9eaf`` in a clean clone with an empty HOME
+(15 of 15 steps in 9 min 34 s, beside the running ``make signoff``).
+
+Known misses and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No target is missed at either grade, and ``signoff/pending`` is empty. Every
+SRAM timing arc, the power and the static IR drop rest on the SRAM's
+typical-only model and the assumed 2.0 mW, and are estimates. The fast
+grade's smallest margins are +16.6 ps of setup on ``sysref`` to the
+falling-edge flop and +8.3 ps of hold at the top (+5.8 ps in flat timing).
+The testbench runs at the base grade's clocks, except the power workload of
+the fast configurations. The shift mode's bound on the lane to core_clk
+crossings stays the base grade's core cycle (review finding G7). The
+gated-clock check and the detect-only cases stand as in release 1.3.
+
 Release 1.3
 -----------
 

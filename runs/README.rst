@@ -768,3 +768,25 @@ this table give the cause and the fix of each.
      - 1,446.5
      - 172.608 x 70.470
      - 2.45
+   * - 037 release bars
+     - jrx_lane
+     - signoff --release, both grades
+     - +229.9, +184.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,247.0
+     - 32.400 x 60.480
+     - 0.54
+   * - 037 release bars
+     - jrx_top
+     - signoff --release, both grades
+     - +67.3, +16.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,446.5
+     - 172.608 x 70.470
+     - 2.45
