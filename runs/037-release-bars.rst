@@ -23,8 +23,6 @@ jrx_top_fast    SIGNOFF PASS 10 min 10 s
 =============== ============ ============
 
 Nothing was open: ``signoff/pending`` holds no row, the testbench lists no
-pending item, and
-every figure matched ``runs/signoff.csv``. After these runs ``make
-reset-report`` gave run 035's recovery and removal on the same build. CI
-passed all 15 steps on ``84a9eaf`` in a clean clone with an empty HOME, in
-9 min 34 s, beside the running ``make signoff``.
+pending item, and every figure matched ``runs/signoff.csv``. CI passed all
+15 steps on ``84a9eaf`` in a clean clone with an empty HOME, in 9 min 34 s,
+beside the running ``make signoff``.
