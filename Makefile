@@ -10,8 +10,27 @@ BUILD    ?= build
 THREADS  ?= 4
 RTL      ?= $(sort $(wildcard rtl/*.sv))
 
-LANE := jrx_lane
-TOP  := jrx_top
+# Variants of both levels: base (release 1.4's outline, lanes on the
+# south edge) and west (lanes on the west edge, samples on the east). A
+# variant's levels are named after it, and their layouts keep the RTL's
+# module names, which only the hand-off views change (scripts/handoff.mk).
+VARIANTS := base west
+VARIANT  ?= base
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT=$(VARIANT) is none of $(VARIANTS))
+endif
+variant_level = $(1)$(if $(filter-out base,$(2)),_$(2))
+LANE_MODULE := jrx_lane
+TOP_MODULE  := jrx_top
+LANE := $(call variant_level,$(LANE_MODULE),$(VARIANT))
+TOP  := $(call variant_level,$(TOP_MODULE),$(VARIANT))
+module_of = $(if $(filter $(LANE),$(1)),$(LANE_MODULE),$(TOP_MODULE))
+
+# Views that a level's layout is signed off with, under its module's name.
+# Where the level has another name, the hand-off views in views/ are
+# renamed copies of these.
+renamed      = $(filter-out $(call module_of,$(1)),$(1))
+layout_views = $(BUILD)/$(1)/$(if $(call renamed,$(1)),layout_views,views)
 
 # Lane parameter overrides, for trials in the build folder only
 LANE_PARAMETERS ?=
@@ -65,7 +84,8 @@ top-eco:        $(BUILD)/$(TOP)/7_eco.gds
 
 # Constraints: the flow SDC, with scan_en and test_mode free, else the
 # functional one, else a scratch one until the committed files exist
-sdc = $(firstword $(wildcard constraints/$(1)_flow.sdc constraints/$(1)_func.sdc) $(BUILD)/$(1)/scratch.sdc)
+sdc = $(firstword $(wildcard constraints/$(call module_of,$(1))_flow.sdc constraints/$(call module_of,$(1))_func.sdc) \
+        $(BUILD)/$(1)/scratch.sdc)
 SDC_INCLUDES := /opt/signoff
 
 $(BUILD)/%/scratch.sdc: scripts/scratch_sdc
@@ -84,21 +104,24 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Per level: the top holds the partition as a black box
 SYNTH_BLACKBOXES_$(LANE) :=
-SYNTH_BLACKBOXES_$(TOP)  := $(LANE)
+SYNTH_BLACKBOXES_$(TOP)  := $(LANE_MODULE)
 SYNTH_MACRO_LIBS_$(LANE) :=
 SYNTH_MACRO_LIBS_$(TOP)  := $(SRAM_LIB)
 SYNTH_PARAMETERS_$(LANE) := $(LANE_PARAMETERS)
 SYNTH_PARAMETERS_$(TOP)  :=
 
 # The top is placed and routed around the routed partition's views
-LANE_VIEWS := $(addprefix $(BUILD)/$(LANE)/views/$(LANE),.lef _slow.lib _fast.lib _typical.lib)
+LANE_VIEW_DIR := $(call layout_views,$(LANE))
+LANE_VIEWS    := $(addprefix $(LANE_VIEW_DIR)/$(LANE_MODULE),.lef _slow.lib _fast.lib _typical.lib)
 VIEWS_$(LANE) :=
 VIEWS_$(TOP)  := $(LANE_VIEWS)
 
-flow_env = JRX_GRADE=$(or $(2),$(GRADE)) FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PLATFORM=$(PLATFORM) \
-           FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(BUILD)/$(LANE)/views \
+flow_env = JRX_GRADE=$(or $(2),$(GRADE)) FLOW_DESIGN=$(1) FLOW_MODULE=$(call module_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) \
+           FLOW_PLATFORM=$(PLATFORM) FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(LANE_VIEW_DIR) \
            FLOW_HANDOFF=$(HANDOFF) FLOW_SPARES=$(SPARES)
-common   = flow/lib/common.tcl flow/$(1)/setup.tcl
+# A level's own settings, and its module's where it has none of its own
+level_file = $(firstword $(wildcard flow/$(1)/$(2)) flow/$(call module_of,$(1))/$(2))
+common     = flow/lib/common.tcl flow/$(1)/setup.tcl $(if $(call renamed,$(1)),flow/$(call module_of,$(1))/setup.tcl)
 reports  = flow/lib/reports.tcl flow/lib/timing.tcl flow/lib/regions.tcl
 
 .SECONDEXPANSION:
@@ -110,7 +133,7 @@ $(BUILD)/%/stamps/synth.hash: $$(call sdc,$$*) $(GRADE_SDC) FORCE
 	  $(SYNTH_VERSION) $(SLOW_LIBS) $(DONT_USE) $(SYNTH_PARAMETERS_$*) $(SYNTH_BLACKBOXES_$*) $(SYNTH_STAGES)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.hash
-	JRX_GRADE=$(GRADE) SYNTH_TOP=$* SYNTH_OUT=$@ SYNTH_REPORTS=$(BUILD)/$*/reports \
+	JRX_GRADE=$(GRADE) SYNTH_TOP=$(call module_of,$*) SYNTH_OUT=$@ SYNTH_REPORTS=$(BUILD)/$*/reports \
 	SYNTH_SDC=$(call sdc,$*) SYNTH_SDC_DIR=$(SDC_INCLUDES) SYNTH_RTL="$(RTL)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
@@ -126,14 +149,14 @@ $(BUILD)/%/$(4): $(BUILD)/%/stamps/$(1).hash
 	$$(call flow_env,$$*) scripts/run_stage $(BUILD)/$$*/logs/$(1).log $$(PNR_RUN) flow/lib/$(1).tcl
 endef
 
-$(eval $(call stage,floorplan,1_synth.v,flow/lib/floorplan.tcl flow/$$*/floorplan.tcl,2_1_floorplan.odb))
+$(eval $(call stage,floorplan,1_synth.v,flow/lib/floorplan.tcl $$(call level_file,$$*,floorplan.tcl),2_1_floorplan.odb))
 $(eval $(call stage,scan_swap,2_1_floorplan.odb,flow/lib/scan_swap.tcl,2_2_scan.odb))
-$(eval $(call stage,pdn,2_2_scan.odb,flow/lib/pdn.tcl flow/$$*/pdn.tcl,2_floorplan.odb))
+$(eval $(call stage,pdn,2_2_scan.odb,flow/lib/pdn.tcl $$(call level_file,$$*,pdn.tcl),2_floorplan.odb))
 $(eval $(call stage,global_place,2_floorplan.odb,flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/port_buffers.tcl \
   flow/lib/reset_tree.tcl flow/lib/spares.tcl flow/lib/spare_sites.py,3_1_global.odb))
 $(eval $(call stage,repair,3_1_global.odb,flow/lib/repair.tcl,3_place.odb))
 $(eval $(call stage,report,3_place.odb,flow/lib/report.tcl $(reports),reports/3_place_timing.rpt))
-$(eval $(call stage,cts,3_place.odb,flow/lib/cts.tcl flow/$$*/clock.tcl $(reports),4_cts.odb))
+$(eval $(call stage,cts,3_place.odb,flow/lib/cts.tcl $$(call level_file,$$*,clock.tcl) $(reports),4_cts.odb))
 $(eval $(call stage,global_route,4_cts.odb,flow/lib/global_route.tcl $(reports),5_1_grt.odb))
 $(eval $(call stage,detail_route,5_1_grt.odb,flow/lib/detail_route.tcl $(reports),5_2_route.odb))
 $(eval $(call stage,final,5_2_route.odb,flow/lib/final.tcl $(reports),6_final.odb))
@@ -145,7 +168,7 @@ $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/
 signoff_spef = $(wildcard $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef)
 
 $(BUILD)/%/stamps/eco.hash: $(BUILD)/%/6_final.odb $$(call sdc,$$*) $(GRADE_SDC) $$(VIEWS_$$*) FORCE
-	@scripts/stamp $@ $< $(call common,$*) flow/lib/eco.tcl flow/$*/eco.tcl $(reports) $(call sdc,$*) $(GRADE_SDC) \
+	@scripts/stamp $@ $< $(call common,$*) flow/lib/eco.tcl $(call level_file,$*,eco.tcl) $(reports) $(call sdc,$*) $(GRADE_SDC) \
 	  $(VIEWS_$*) $(call signoff_spef,$*) -- $(PNR_VERSION) $(THREADS)
 
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/stamps/eco.hash
@@ -162,9 +185,9 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 STREAM_LEFS_$(LANE) := $(KIT_LEFS)
-STREAM_LEFS_$(TOP)  := $(KIT_LEFS) $(BUILD)/$(LANE)/views/$(LANE).lef
+STREAM_LEFS_$(TOP)  := $(KIT_LEFS) $(LANE_VIEW_DIR)/$(LANE_MODULE).lef
 STREAM_GDS_$(LANE)  := $(KIT_GDS)
-STREAM_GDS_$(TOP)   := $(BUILD)/$(LANE)/views/$(LANE).gds $(KIT_GDS)
+STREAM_GDS_$(TOP)   := $(LANE_VIEW_DIR)/$(LANE_MODULE).gds $(KIT_GDS)
 
 define stream
 $(BUILD)/%/stamps/gds_$(1).hash: $(BUILD)/%/$(1).def $$$$(STREAM_LEFS_$$$$*) $$$$(STREAM_GDS_$$$$*) FORCE
@@ -173,7 +196,7 @@ $(BUILD)/%/stamps/gds_$(1).hash: $(BUILD)/%/$(1).def $$$$(STREAM_LEFS_$$$$*) $$$
 
 $(BUILD)/%/$(1).gds: $(BUILD)/%/stamps/gds_$(1).hash
 	scripts/run_stage $(BUILD)/$$*/logs/gds_$(1).log $$(STREAM_RUN) scripts/stream_gds.py \
-	  -rd design=$$* -rd def_file=$(BUILD)/$$*/$(1).def -rd out_file=$$@ \
+	  -rd design=$$(call module_of,$$*) -rd def_file=$(BUILD)/$$*/$(1).def -rd out_file=$$@ \
 	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
 	  -rd lef_files="$$(STREAM_LEFS_$$*)" -rd gds_files="$$(STREAM_GDS_$$*)"
 endef
@@ -196,11 +219,12 @@ SDC_VIEW_NAMES := $(foreach grade,$(GRADES),$(addprefix func_$(grade)_,$(VIEW_CO
 
 define views
 $(BUILD)/$(1)/stamps/views.hash: $(BUILD)/$(1)/$(HANDOFF).odb $(BUILD)/$(1)/$(HANDOFF).gds $$(call sdc,$(1)) \
-                                 $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) $(GRADE_SDCS) $$(VIEWS_$(1)) FORCE
+                                 $(foreach mode,$(MODES),constraints/$(call module_of,$(1))_$(mode).sdc) $(GRADE_SDCS) \
+                                 $$(VIEWS_$(1)) FORCE
 	@scripts/stamp $$@ $$< $(BUILD)/$(1)/$(HANDOFF).spef $(BUILD)/$(1)/$(HANDOFF).gds $$(call common,$(1)) \
-	  flow/lib/views.tcl flow/lib/sdc_view.tcl $$(call sdc,$(1)) $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) \
-	  $(GRADE_SDCS) $$(VIEWS_$(1)) -- \
-	  $$(PNR_VERSION) $$(THREADS) $(HANDOFF) $(GRADE)
+	  flow/lib/views.tcl flow/lib/sdc_view.tcl $$(call sdc,$(1)) \
+	  $(foreach mode,$(MODES),constraints/$(call module_of,$(1))_$(mode).sdc) $(GRADE_SDCS) $$(VIEWS_$(1)) \
+	  $(if $(call renamed,$(1)),$(HANDOFF_SCRIPTS)) -- $$(PNR_VERSION) $$(THREADS) $(HANDOFF) $(GRADE)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
 	for view in slow fast typical abstract; do \
@@ -214,15 +238,17 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
 	  if [ $$$$mode = flow ]; then \
 	    sdc=$$(call sdc,$(1)); out=$(BUILD)/$(1)/$(HANDOFF)_$$$$name.sdc; \
 	  else \
-	    sdc=constraints/$(1)_$$$$mode.sdc; out=$(BUILD)/$(1)/views/$(1)_$$$$name.sdc; \
+	    sdc=constraints/$(call module_of,$(1))_$$$$mode.sdc; out=$(BUILD)/$(1)/views/$(1)_$$$$name.sdc; \
 	  fi; \
 	  $$(call flow_env,$(1),$$$${grade:-$(GRADE)}) FLOW_VIEW=sdc FLOW_MODE=$$$$mode FLOW_GRADE=$$$$grade FLOW_CORNER=$$$$corner \
 	    FLOW_MODE_SDC=$$$$sdc FLOW_SDC_OUT=$$$$out \
 	    scripts/run_stage $(BUILD)/$(1)/logs/views_$$$$name.log $$(PNR_RUN) flow/lib/views.tcl; \
 	done
-	cp $(BUILD)/$(1)/$(HANDOFF).gds $(BUILD)/$(1)/views/$(1).gds
+	cp $(BUILD)/$(1)/$(HANDOFF).gds $(call layout_views,$(1))/$(call module_of,$(1)).gds
+	$(if $(call renamed,$(1)),$$(call handoff_rename,$(1)))
 
 $(addprefix $(BUILD)/$(1)/views/$(1),_slow.lib _fast.lib _typical.lib .gds) \
+$(if $(call renamed,$(1)),$(addprefix $(call layout_views,$(1))/$(call module_of,$(1)),.lef _slow.lib _fast.lib _typical.lib .gds)) \
 $(foreach name,$(SDC_VIEW_NAMES),$(BUILD)/$(1)/views/$(1)_$(name).sdc): \
   $(BUILD)/$(1)/views/$(1).lef ;
 endef
@@ -253,3 +279,4 @@ include tools/ci.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 include scripts/eco.mk
+include scripts/handoff.mk

@@ -11,7 +11,8 @@ proc flow_env {name {default ""}} {
 }
 
 set flow_dir   [file normalize [file dirname [info script]]/..]
-set design     [flow_env FLOW_DESIGN]
+set level      [flow_env FLOW_DESIGN]
+set design     [flow_env FLOW_MODULE $level]
 set build_dir  [file normalize [flow_env FLOW_BUILD]]
 set report_dir $build_dir/reports
 set platform   [flow_env FLOW_PLATFORM]
@@ -19,8 +20,17 @@ file mkdir $report_dir
 
 set_thread_count [flow_env FLOW_THREADS 4]
 
+# A level's own file of a stage, else its module's
+proc level_file {name} {
+  set own $::flow_dir/$::level/$name
+  if {[file exists $own]} {
+    return $own
+  }
+  return $::flow_dir/$::design/$name
+}
+
 # Level settings; the floorplan check may be given a copy to judge
-source [flow_env FLOW_SETTINGS $flow_dir/$design/setup.tcl]
+source [flow_env FLOW_SETTINGS $flow_dir/$level/setup.tcl]
 
 # Kit views
 set lib_dir $platform/lib/NLDM

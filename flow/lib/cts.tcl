@@ -83,7 +83,7 @@ dont_use_cells
 estimate_parasitics -placement
 
 # Build the trees, with the level's own branches
-source $flow_dir/$design/clock.tcl
+source [level_file clock.tcl]
 buffer_bare_clock_ports
 
 # Read the constraints again, so that the port budgets count from the

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/lib/reports.tcl
-source $flow_dir/$design/eco.tcl
+source [level_file eco.tcl]
 
 set clock_tree_built 1
 open_stage 6_final $corners

@@ -8,6 +8,6 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 read_constraints
 
-source $flow_dir/$design/floorplan.tcl
+source [level_file floorplan.tcl]
 
 save_stage 2_1_floorplan

@@ -9,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-source $flow_dir/$design/pdn.tcl
+source [level_file pdn.tcl]
 pdngen
 
 save_stage 2_floorplan

@@ -5,7 +5,7 @@ source [file dirname [info script]]/common.tcl
 set clock_tree_built 1
 set view [flow_env FLOW_VIEW]
 set source [flow_env FLOW_HANDOFF 6_final]
-set view_dir $build_dir/views
+set view_dir [expr {$level eq $design ? "$build_dir/views" : "$build_dir/layout_views"}]
 file mkdir $view_dir
 
 # Find the extent of the metal on some layers, in microns: wires, grid and cells
