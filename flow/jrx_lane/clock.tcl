@@ -17,24 +17,38 @@ foreach inst [[block] getInsts] {
 puts "flow: [llength $capture] capture flops off the tree, [remove_idle_buffers] idle tree buffers removed"
 
 # Hang them on a branch of their own from the pin: one stage at the pin,
-# then leaves along the south edge, each for a share of the flops
+# then leaves along the pin's edge of the core (south unless capture_edge
+# says west), each for a share of the flops
 set clock_bterm [[block] findBTerm $capture_clock]
 set port_net [$clock_bterm getNet]
 lassign [$clock_bterm getFirstPinLocation] found pin_x pin_y
-set row_y [um [[[block] getCoreArea] yMin]]
+set core [[block] getCoreArea]
+if {[info exists capture_edge] && $capture_edge eq "west"} {
+  set along 2
+  set branch_x [um [$core xMin]]
+  set branch_y [um $pin_y]
+} else {
+  set along 1
+  set branch_x [um $pin_x]
+  set branch_y [um [$core yMin]]
+}
 set branch [new_clock_net ${capture_clock}_capture]
-set stage [new_cell $capture_stage ${capture_clock}_capture_stage [um $pin_x] $row_y]
+set stage [new_cell $capture_stage ${capture_clock}_capture_stage $branch_x $branch_y]
 [$stage findITerm A] connect $port_net
 [$stage findITerm Y] connect $branch
 set branch_cells [list $stage]
 set branch_nets [list $branch]
 
-set capture [lsort -real -index 1 $capture]
+set capture [lsort -real -index $along $capture]
 set share [expr {int(ceil([llength $capture] / double($capture_leaves)))}]
 for {set leaf 0} {$leaf < $capture_leaves} {incr leaf} {
   set members [lrange $capture [expr {$leaf * $share}] [expr {($leaf + 1) * $share - 1}]]
-  set x [mean [lmap member $members {lindex $member 1}]]
-  set cell [new_cell $capture_leaf ${capture_clock}_capture_leaf$leaf $x $row_y]
+  set middle [mean [lmap member $members {lindex $member $along}]]
+  if {$along == 1} {
+    set cell [new_cell $capture_leaf ${capture_clock}_capture_leaf$leaf $middle $branch_y]
+  } else {
+    set cell [new_cell $capture_leaf ${capture_clock}_capture_leaf$leaf $branch_x $middle]
+  }
   set net [new_clock_net ${capture_clock}_capture_net$leaf]
   [$cell findITerm A] connect $branch
   [$cell findITerm Y] connect $net
@@ -48,7 +62,7 @@ for {set leaf 0} {$leaf < $capture_leaves} {incr leaf} {
 # Drive the tree, the clock gate and the branch from one buffer at the
 # pin, so that the pin sees a load like that of a data pin and the top's
 # matched port buffers stay matched
-set pin_buffer [insert_buffer -buffer_cell $capture_stage -net [$port_net getName] -location [list [um $pin_x] $row_y] \
+set pin_buffer [insert_buffer -buffer_cell $capture_stage -net [$port_net getName] -location [list $branch_x $branch_y] \
                   -buffer_name ${capture_clock}_pin -net_name ${capture_clock}_pin]
 set pin_buffer [sta::sta_to_db_inst $pin_buffer]
 lappend branch_cells $pin_buffer
@@ -76,7 +90,7 @@ for {set stages 1} {$stages < 8} {incr stages} {
     break
   }
   set net [lindex $branch_nets 0]
-  set cell [insert_buffer -buffer_cell $capture_stage -net [$net getName] -location [list [um $pin_x] $row_y] \
+  set cell [insert_buffer -buffer_cell $capture_stage -net [$net getName] -location [list $branch_x $branch_y] \
               -buffer_name ${capture_clock}_capture_stage -net_name ${capture_clock}_capture]
   set cell [sta::sta_to_db_inst $cell]
   lappend branch_cells $cell
