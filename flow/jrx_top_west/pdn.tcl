@@ -1,8 +1,8 @@
 # West-entry top power grid
 
-# Choose the M5 strap pairs' offset from the core's west edge: the first
-# that keeps every pair strap_clearance from the blocks' west and east
-# edges and puts one in the strip of port buffers
+# Choose the M5 strap pairs' offset from the core's west edge: the
+# middle of the offsets that keep every pair strap_clearance from the
+# blocks' west and east edges and put one in the strip of port buffers
 set core_x0 [um [[[block] getCoreArea] xMin]]
 set block_edges {}
 foreach inst [[block] getInsts] {
@@ -11,26 +11,27 @@ foreach inst [[block] getInsts] {
     lappend block_edges [expr {[um [$box xMin]] - $core_x0}] [expr {[um [$box xMax]] - $core_x0}]
   }
 }
-set pair_width [expr {$strap_span - 0.0}]
-set strap_offset ""
-for {set step 0} {$step < 200} {incr step} {
+set last_edge [tcl::mathfunc::max {*}$block_edges]
+set clear_offsets {}
+for {set step 0} {$step < 450} {incr step} {
   set offset [expr {0.3 + $step * 0.012}]
-  set clear [expr {$offset + $pair_width + $strap_clearance < $west_strip}]
-  for {set x $offset} {$clear && $x < [tcl::mathfunc::max {*}$block_edges] + $strap_pitch} {set x [expr {$x + $strap_pitch}]} {
+  set clear [expr {$offset - 0.06 + $strap_span + $strap_clearance <= $west_strip}]
+  for {set x $offset} {$clear && $x < $last_edge + $strap_pitch} {set x [expr {$x + $strap_pitch}]} {
     foreach edge $block_edges {
-      if {$edge > $x - 0.06 - $strap_clearance && $edge < $x - 0.06 + $pair_width + $strap_clearance} {
+      if {$edge > $x - 0.06 - $strap_clearance && $edge < $x - 0.06 + $strap_span + $strap_clearance} {
         set clear 0
       }
     }
   }
   if {$clear} {
-    set strap_offset $offset
-    break
+    lappend clear_offsets $offset
   }
 }
-if {$strap_offset eq ""} {
+if {[llength $clear_offsets] == 0} {
   error "flow: no M5 strap offset clears the blocks' edges"
 }
-puts [format "flow: M5 strap pairs from %.3f um, every %.1f um" $strap_offset $strap_pitch]
+set strap_offset [lindex $clear_offsets [expr {[llength $clear_offsets] / 2}]]
+puts [format "flow: M5 strap pairs from %.3f um, every %.1f um, %d offsets clear from %.3f to %.3f um" \
+  $strap_offset $strap_pitch [llength $clear_offsets] [lindex $clear_offsets 0] [lindex $clear_offsets end]]
 
 source [file dirname [info script]]/../jrx_top/pdn.tcl

@@ -7,7 +7,7 @@ source [file dirname [info script]]/../jrx_top/setup.tcl
 # fills the east column.
 unset south_rows band_rows channel outline_step
 set south_rows     6
-set west_strip     2.160
+set west_strip     3.024
 set lane_step      0.192
 set sram_stack_gap 0.960
 set east_gap       0.600
