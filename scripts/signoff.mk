@@ -1,4 +1,4 @@
-# Full sign-off of both levels at both speed grades
+# Full sign-off of both levels of every variant at both speed grades
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -9,15 +9,29 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff/full
 # macro) and the top's hand-off views
 SIGNOFF_BUILD  := lane-gds lane-views top-gds top-views
 
-# Configurations, each partition's before its top. Both grades judge the
-# same layout. Each top is given its own grade's partition run, because the
-# levels check otherwise takes whichever run of the partition it finds.
-SIGNOFF_LEVELS := $(LANE) $(LANE)_fast $(TOP) $(TOP)_fast
-SIGNOFF_DEFINES_$(TOP)      := -D lane_run=$(SIGNOFF_OUT)/$(LANE)
-SIGNOFF_DEFINES_$(TOP)_fast := -D lane_run=$(SIGNOFF_OUT)/$(LANE)_fast
+# Configurations of each variant, each partition's before its top. Both
+# grades judge the same layout. Each top is given its own grade's partition
+# run, because the levels check otherwise takes whichever run of the
+# partition it finds.
+SIGNOFF_VARIANTS ?= $(VARIANTS)
+signoff_lane = $(call variant_level,$(LANE_MODULE),$(1))
+signoff_top  = $(call variant_level,$(TOP_MODULE),$(1))
+SIGNOFF_LEVELS := $(foreach variant,$(SIGNOFF_VARIANTS),\
+  $(call signoff_lane,$(variant)) $(call signoff_lane,$(variant))_fast \
+  $(call signoff_top,$(variant)) $(call signoff_top,$(variant))_fast)
+$(foreach variant,$(SIGNOFF_VARIANTS),\
+  $(eval SIGNOFF_DEFINES_$(call signoff_top,$(variant)) := -D lane_run=$(SIGNOFF_OUT)/$(call signoff_lane,$(variant)))\
+  $(eval SIGNOFF_DEFINES_$(call signoff_top,$(variant))_fast := \
+    -D lane_run=$(SIGNOFF_OUT)/$(call signoff_lane,$(variant))_fast))
 
-# Own checks, each a make target, run after the sign-off runs
-SIGNOFF_CHECKS := $(CHECK_OWN) views-check
+# Own checks of each variant, each a make target, run after the sign-off
+# runs. A step of a variant other than the base is named with its variant
+# first, such as west-check-scan.
+variant_step  = $(if $(filter-out base,$(1)),$(1)-)$(2)
+step_variant  = $(or $(filter $(firstword $(subst -, ,$(1))),$(filter-out base,$(VARIANTS))),base)
+step_target   = $(patsubst $(call step_variant,$(1))-%,%,$(1))
+SIGNOFF_CHECKS := $(foreach variant,$(SIGNOFF_VARIANTS),\
+  $(foreach check,$(CHECK_OWN) views-check,$(call variant_step,$(variant),$(check))))
 
 # Groups for a trial run, such as SIGNOFF_ONLY=lock,design. Any value
 # makes the verdict PARTIAL, which fails.
@@ -47,13 +61,15 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SI
 signoff:
 	$(if $(filter 6_final,$(HANDOFF)),,$(error the sign-off configurations read 6_final, not HANDOFF=$(HANDOFF)))
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)/steps; started=$$(date +%s); \
-	$(call signoff_step,build,$(SIGNOFF_BUILD_LIMIT),$(MAKE) --no-print-directory $(SIGNOFF_BUILD)) \
+	$(call signoff_step,build,$(SIGNOFF_BUILD_LIMIT),$(foreach variant,$(SIGNOFF_VARIANTS),\
+	  $(MAKE) --no-print-directory VARIANT=$(variant) $(SIGNOFF_BUILD) &&) true) \
 	if [ $$status -eq 0 ]; then \
 	  $(foreach level,$(SIGNOFF_LEVELS),\
 	    $(call signoff_step,$(level),$(SIGNOFF_LEVEL_LIMIT),$(call signoff_run,$(level))) \
 	    grep -h "^SIGNOFF " $(SIGNOFF_OUT)/steps/$(level).log | sed 's/^/signoff:   /' || true;) \
 	  $(foreach check,$(SIGNOFF_CHECKS),\
-	    $(call signoff_step,$(check),$(SIGNOFF_CHECK_LIMIT),$(MAKE) --no-print-directory $(check))) \
+	    $(call signoff_step,$(check),$(SIGNOFF_CHECK_LIMIT),\
+	      $(MAKE) --no-print-directory VARIANT=$(call step_variant,$(check)) $(call step_target,$(check)))) \
 	  true; \
 	fi; \
 	$(PYTHON) scripts/signoff_summary.py --folder $(SIGNOFF_OUT) --seconds $$(( $$(date +%s) - started )) \

@@ -25,7 +25,9 @@ PREFIXES = {
 
 
 def check_of(name):
-    """Own check of a summary line, such as check-capture for check-capture-fast"""
+    """Own check of a summary line, such as check-capture for check-capture-fast
+    or west-check-capture-fast"""
+    name = re.sub(r"^[a-z]+-(?=check-)", "", name)
     if name in PREFIXES:
         return name
     stem = name.rsplit("-", 1)[0]
@@ -365,7 +367,7 @@ def judge_build(lines, code):
     if code != 0:
         failed = [line for line in lines if re.match(r"^run_stage: \S+ failed", line)]
         return "FAIL", failed[0] if failed else exit_text(code)
-    return "PASS", "%d stages run" % stages if stages else "both levels up to date"
+    return "PASS", "%d stages run" % stages if stages else "every level up to date"
 
 
 def main():
