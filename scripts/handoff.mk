@@ -14,3 +14,25 @@ handoff_inputs  = -rd level=$(1) -rd module=$(call module_of,$(1)) -rd names="$(
 
 handoff_rename = scripts/run_stage $(BUILD)/$(1)/logs/views_rename.log $(STREAM_RUN) scripts/rename_views.py \
   $(call handoff_inputs,$(1)) -rd layout_views=$(call layout_views,$(1)) -rd views=$(BUILD)/$(1)/views
+
+# Renamed views against the layout's own, and the GDS against the
+# release's hand-off GDS, whose structures it must not redefine
+RELEASE_GDS ?= $(BUILD)/$(TOP_MODULE)/views/$(TOP_MODULE).gds $(BUILD)/$(LANE_MODULE)/views/$(LANE_MODULE).gds
+
+$(foreach level,$(LANE) $(TOP),\
+  $(eval CHECK_RENAMED_VIEWS_$(level) ?= $(BUILD)/$(level)/views)\
+  $(eval CHECK_LAYOUT_VIEWS_$(level) ?= $(call layout_views,$(level)))\
+  $(eval CHECK_LAYOUT_GDS_$(level) ?= $(BUILD)/$(level)/$(HANDOFF).gds))
+
+RENAMED_LEVELS = $(strip $(foreach level,$(CHECK_LEVELS),$(if $(call renamed,$(level)),$(level))))
+
+.PHONY: views-names
+views-names:
+	@$(if $(RENAMED_LEVELS),,echo "views: cannot run: no renamed level among $(CHECK_LEVELS)"; exit 2;) \
+	status=0; \
+	$(foreach level,$(RENAMED_LEVELS),\
+	  scripts/run_check views $(CHECK_BUILD)/$(level)/logs/check_view_names.log \
+	    $(STREAM_RUN) scripts/check_view_names.py $(call handoff_inputs,$(level)) \
+	    -rd layout_views=$(CHECK_LAYOUT_VIEWS_$(level)) -rd views=$(CHECK_RENAMED_VIEWS_$(level)) \
+	    -rd layout_gds=$(CHECK_LAYOUT_GDS_$(level)) -rd release_gds="$(RELEASE_GDS)" || status=1;) \
+	exit $$status
