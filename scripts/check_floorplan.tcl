@@ -4,8 +4,9 @@ source [file dirname [info script]]/../flow/lib/common.tcl
 source $flow_dir/lib/regions.tcl
 source $flow_dir/lib/port_buffers.tcl
 
-# Floorplan and scan targets. Each level starts within one point of
-# its utilization target, and the top's outline has the chip's aspect.
+# Floorplan and scan targets of each level. Each level starts within one
+# point of its utilization target, and the top's outline has the chip's
+# aspect.
 set targets {
   jrx_lane {
     start_utilization {core {0.55 0.57}}
@@ -23,8 +24,21 @@ set targets {
     sram_orient R0
     chains {core_clk {0 1 2} cfg_clk {3}}
   }
+  jrx_lane_west {
+    start_utilization {core {0.55 0.57}}
+    top_layer M6 supply_layers {M6} grid_top M6
+    west_pins {lane_clk lane_rst_n lane_data*} east_pins {ebuf_*}
+    pin_layers {west M4 north M5 east M4}
+    west_order {lane_rst_n {lane_data 0 32} lane_clk {lane_data 33 65}}
+    north_span 32 write_offset -0.768
+    chains {lane_clk {0 1 2 3}}
+  }
 }
-set target [dict get $targets $design]
+if {![dict exists $targets $level]} {
+  puts "check: $level: no targets for this level"
+  exit 2
+}
+set target [dict get $targets $level]
 set misses 0
 
 proc check {name ok detail} {
@@ -40,7 +54,7 @@ proc layer_level {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
 
-puts "check: $design, settings [flow_env FLOW_SETTINGS flow/$design/setup.tcl]"
+puts "check: $level, module $design, settings [flow_env FLOW_SETTINGS flow/$level/setup.tcl]"
 open_stage 3_place
 
 # Settings
@@ -139,6 +153,37 @@ proc pin_x {name} {
   return [expr {($x0 + $x1) / 2}]
 }
 
+proc pin_y {name} {
+  lassign [pin_box $name] x0 y0 x1 y1
+  return [expr {($y0 + $y1) / 2}]
+}
+
+proc compare_y {a b} {
+  return [expr {[pin_y $a] < [pin_y $b] ? -1 : [pin_y $a] > [pin_y $b]}]
+}
+
+# Signal pins on one edge of the die
+proc pins_on_edge {edge} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [pin_edge [$bterm getName]] eq $edge} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Index of the first place where two lists differ, -1 where they agree
+proc first_difference {found planned} {
+  set length [expr {max([llength $found], [llength $planned])}]
+  for {set index 0} {$index < $length} {incr index} {
+    if {[lindex $found $index] ne [lindex $planned $index]} {
+      return $index
+    }
+  }
+  return -1
+}
+
 # Scan chains: follow each one from its scan-in port, through the
 # buffers and inverters that repair put on the way
 proc next_scan_input {net} {
@@ -227,9 +272,15 @@ set bare [lmap bterm [bare_ports $unbuffered_ports] {$bterm getName}]
 check "port buffers" [expr {[llength $bare] == 0}] \
   "[llength $bare] ports meet logic[expr {[llength $bare] ? ": [lrange $bare 0 4]" : ""}], $unbuffered_ports left to later steps"
 
-# Partition: lane pins south, write port and records east, every other
+# Partition: lane pins on one edge, the write port east, every other
 # pin north
 if {$design eq "jrx_lane"} {
+  set sides {}
+  foreach edge {south west east} {
+    if {[dict exists $target ${edge}_pins]} {
+      dict set sides $edge [dict get $target ${edge}_pins]
+    }
+  }
   set wrong {}
   foreach bterm [[block] getBTerms] {
     set name [$bterm getName]
@@ -237,27 +288,93 @@ if {$design eq "jrx_lane"} {
       continue
     }
     set want north
-    if {[name_matches $name [dict get $target south_pins]]} {
-      set want south
-    } elseif {[name_matches $name [dict get $target east_pins]]} {
-      set want east
+    dict for {edge patterns} $sides {
+      if {[name_matches $name $patterns]} {
+        set want $edge
+        break
+      }
     }
     if {[pin_edge $name] ne $want || [lindex [pin_box $name] 4] ne [dict get $target pin_layers $want]} {
       lappend wrong $name
     }
   }
+  set plan [lmap {edge patterns} $sides {format "%s on %s %s" $patterns $edge [dict get $target pin_layers $edge]}]
   check "pin sides and layers" [expr {[llength $wrong] == 0}] \
-    "lane pins south, write port and records east, the rest north; [llength $wrong] wrong"
-  set data_x {}
-  foreach port [get_ports lane_data*] {
-    lappend data_x [pin_x [get_name $port]]
+    "[join $plan {, }], the rest north on [dict get $target pin_layers north]; [llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
+
+  # Lane clock amid its data on the south edge
+  if {[dict exists $sides south]} {
+    set data_x {}
+    foreach port [get_ports lane_data*] {
+      lappend data_x [pin_x [get_name $port]]
+    }
+    set data_x [lsort -real $data_x]
+    set middle [lindex $data_x [expr {[llength $data_x] / 2}]]
+    set below [lindex $data_x [expr {[llength $data_x] / 2 - 1}]]
+    set clock_x [pin_x lane_clk]
+    check "lane clock amid its data" [expr {$clock_x > $below && $clock_x < $middle}] \
+      [format "clock at %.3f um, between data pins at %.3f and %.3f um" $clock_x $below $middle]
   }
-  set data_x [lsort -real $data_x]
-  set middle [lindex $data_x [expr {[llength $data_x] / 2}]]
-  set below [lindex $data_x [expr {[llength $data_x] / 2 - 1}]]
-  set clock_x [pin_x lane_clk]
-  check "lane clock amid its data" [expr {$clock_x > $below && $clock_x < $middle}] \
-    [format "clock at %.3f um, between data pins at %.3f and %.3f um" $clock_x $below $middle]
+
+  # Lane pins on the west edge in their planned order from the south
+  if {[dict exists $target west_order]} {
+    set planned {}
+    foreach item [dict get $target west_order] {
+      if {[llength $item] == 3} {
+        lassign $item bus first last
+        for {set bit $first} {$bit <= $last} {incr bit} {
+          lappend planned "$bus\[$bit\]"
+        }
+      } else {
+        lappend planned $item
+      }
+    }
+    set found [lmap name [lsort -command compare_y [pins_on_edge west]] {plain_name $name}]
+    set first_wrong [first_difference $found $planned]
+    set detail "[llength $found] pins on the west edge, [llength $planned] planned"
+    if {$first_wrong >= 0} {
+      append detail ", pin [expr {$first_wrong + 1}] from the south is [lindex $found $first_wrong], planned [lindex $planned $first_wrong]"
+    }
+    check "lane pins in order from the south" [expr {$first_wrong < 0}] $detail
+  }
+
+  # Write port level with the SRAM's pins, less the planned offset
+  if {[dict exists $target write_offset]} {
+    set offset [dict get $target write_offset]
+    set sram_master [[ord::get_db] findMaster $sram_name]
+    set unlevel {}
+    set matched 0
+    foreach mterm [$sram_master getMTerms] {
+      if {![regexp {^(wdata|waddr|wen)_in(.*)$} [$mterm getName] -> kind bit]} {
+        continue
+      }
+      set port "ebuf_$kind$bit"
+      if {[[block] findBTerm $port] eq "NULL"} {
+        lappend unlevel $port
+        continue
+      }
+      incr matched
+      set box [$mterm getBBox]
+      set want [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]] + $offset}]
+      lassign [pin_box $port] x0 y0 x1 y1
+      if {abs(($y0 + $y1) / 2 - $want) > 0.0005} {
+        lappend unlevel $port
+      }
+    }
+    set ports [llength [get_ports ebuf_*]]
+    check "write port level with the SRAM's pins" [expr {[llength $unlevel] == 0 && $matched == $ports}] \
+      [format "%d of %d ports matched, %d not %.3f um from their SRAM pin's height%s" $matched $ports \
+        [llength $unlevel] $offset [expr {[llength $unlevel] ? ": [lrange $unlevel 0 4]" : ""}]]
+  }
+
+  # North pins over the east end of the edge
+  if {[dict exists $target north_span]} {
+    set span [dict get $target north_span]
+    set die_x [um [[[block] getDieArea] xMax]]
+    set west_most [tcl::mathfunc::min {*}[lmap name [pins_on_edge north] {pin_x $name}]]
+    check "north pins within the east [format %g $span] um" [expr {$west_most >= $die_x - $span - 0.0005}] \
+      [format "westmost at %.3f um, %.3f um from the east edge" $west_most [expr {$die_x - $west_most}]]
+  }
 }
 
 # Top: partitions, channels, SRAMs, pins and port buffers
@@ -456,7 +573,7 @@ if {$design eq "jrx_top"} {
 }
 
 if {$misses > 0} {
-  puts "check: $design: $misses missed"
+  puts "check: $level: $misses missed"
   exit 1
 }
-puts "check: $design: all met"
+puts "check: $level: all met"
