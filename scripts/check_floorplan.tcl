@@ -20,7 +20,7 @@ set targets {
     aspect {2.4 2.6}
     top_layer M7 supply_layers {M7 M8 M9} grid_top M9
     pin_layers {M5 M7}
-    lanes 4 channel {0 10} south_rows {1.6 1.7}
+    lanes 4 stack east channel {0 10} south_rows {1.6 1.7}
     sram_orient R0
     chains {core_clk {0 1 2} cfg_clk {3}}
   }
@@ -32,6 +32,16 @@ set targets {
     west_order {lane_rst_n {lane_data 0 32} lane_clk {lane_data 33 65}}
     north_span 32 write_offset -0.768
     chains {lane_clk {0 1 2 3}}
+  }
+  jrx_top_west {
+    start_utilization {top {0.51 0.53}}
+    aspect {0.8 1.25}
+    top_layer M7 supply_layers {M7 M8 M9} grid_top M9
+    pin_layers {west M4 east M4 north {M5 M7}}
+    east_order {{sample_data 0 47} core_clk sysref core_rst_n {sample_data 48 95} sample_valid}
+    lanes 4 stack north lane_pitch 28.992 channel {0 10} south_rows {1.6 1.7}
+    sram_orient R0 sram_gap 0.6 column_gap 0.6 west_strip 3.024
+    chains {core_clk {0 1 2} cfg_clk {3}}
   }
 }
 if {![dict exists $targets $level]} {
@@ -86,7 +96,7 @@ if {[dict exists $target aspect]} {
   lassign [dict get $record die] die_width die_height
   set aspect [expr {$die_width / $die_height}]
   check "outline aspect" [expr {$aspect >= $low && $aspect <= $high}] \
-    [format "%.3f x %.3f um, %.2f:1, target %.1f to %.1f" $die_width $die_height $aspect $low $high]
+    [format "%.3f x %.3f um, %.2f:1, target %g to %g" $die_width $die_height $aspect $low $high]
 }
 
 # Placed design
@@ -171,6 +181,34 @@ proc pins_on_edge {edge} {
     }
   }
   return $names
+}
+
+# Pin names of a planned order, each bus given as {name first last}
+proc planned_order {items} {
+  set names {}
+  foreach item $items {
+    if {[llength $item] == 3} {
+      lassign $item bus first last
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$bus\[$bit\]"
+      }
+    } else {
+      lappend names $item
+    }
+  }
+  return $names
+}
+
+# Check the pins of one edge against their planned order from the south
+proc check_order {name edge items} {
+  set planned [planned_order $items]
+  set found [lmap pin [lsort -command compare_y [pins_on_edge $edge]] {plain_name $pin}]
+  set first_wrong [first_difference $found $planned]
+  set detail "[llength $found] pins on the $edge edge, [llength $planned] planned"
+  if {$first_wrong >= 0} {
+    append detail ", pin [expr {$first_wrong + 1}] from the south is [lindex $found $first_wrong], planned [lindex $planned $first_wrong]"
+  }
+  check $name [expr {$first_wrong < 0}] $detail
 }
 
 # Index of the first place where two lists differ, -1 where they agree
@@ -318,24 +356,7 @@ if {$design eq "jrx_lane"} {
 
   # Lane pins on the west edge in their planned order from the south
   if {[dict exists $target west_order]} {
-    set planned {}
-    foreach item [dict get $target west_order] {
-      if {[llength $item] == 3} {
-        lassign $item bus first last
-        for {set bit $first} {$bit <= $last} {incr bit} {
-          lappend planned "$bus\[$bit\]"
-        }
-      } else {
-        lappend planned $item
-      }
-    }
-    set found [lmap name [lsort -command compare_y [pins_on_edge west]] {plain_name $name}]
-    set first_wrong [first_difference $found $planned]
-    set detail "[llength $found] pins on the west edge, [llength $planned] planned"
-    if {$first_wrong >= 0} {
-      append detail ", pin [expr {$first_wrong + 1}] from the south is [lindex $found $first_wrong], planned [lindex $planned $first_wrong]"
-    }
-    check "lane pins in order from the south" [expr {$first_wrong < 0}] $detail
+    check_order "lane pins in order from the south" west [dict get $target west_order]
   }
 
   # Write port level with the SRAM's pins, less the planned offset
@@ -386,29 +407,56 @@ if {$design eq "jrx_top"} {
     lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $name]
   }
   check "partitions" [expr {[llength $boxes] == [dict get $target lanes]}] "[llength $boxes] placed"
-  set sorted [lsort -real -index 0 $boxes]
-  check "partitions west to east" [expr {[lmap box $sorted {lindex $box 4}] eq $lanes}] \
-    "[lmap box $sorted {lindex $box 4}]"
+
+  # Partitions in a row from the west, or stacked from the south, with
+  # the channel after each one
+  set stack [dict get $target stack]
+  set low_side [expr {$stack eq "east" ? 0 : 1}]
+  set high_side [expr {$low_side + 2}]
+  set sorted [lsort -real -index $low_side $boxes]
+  check "partitions [expr {$stack eq "east" ? "west to east" : "south to north"}]" \
+    [expr {[lmap box $sorted {lindex $box 4}] eq $lanes}] "[lmap box $sorted {lindex $box 4}]"
   lassign [dict get $target channel] low high
-  set pitch [expr {[lindex [lindex $sorted 1] 0] - [lindex [lindex $sorted 0] 0]}]
+  set pitch [expr {[lindex [lindex $sorted 1] $low_side] - [lindex [lindex $sorted 0] $low_side]}]
   for {set index 0} {$index < [llength $sorted]} {incr index} {
-    set gap [expr {$pitch - ([lindex [lindex $sorted $index] 2] - [lindex [lindex $sorted $index] 0])}]
+    set gap [expr {$pitch - ([lindex [lindex $sorted $index] $high_side] - [lindex [lindex $sorted $index] $low_side])}]
     if {$index + 1 < [llength $sorted]} {
-      set gap [expr {[lindex [lindex $sorted [expr {$index + 1}]] 0] - [lindex [lindex $sorted $index] 2]}]
+      set gap [expr {[lindex [lindex $sorted [expr {$index + 1}]] $low_side] - [lindex [lindex $sorted $index] $high_side]}]
     }
     check "channel $index" [expr {$gap > $low && $gap <= $high}] [format "%.3f um, at most %.0f um" $gap $high]
+  }
+  if {[dict exists $target lane_pitch]} {
+    set step [dict get $target lane_pitch]
+    set x0 [lindex [lindex $sorted 0] 0]
+    set astray 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set box [lindex $sorted $index]
+      set below [lindex $sorted [expr {$index - 1}]]
+      if {abs([lindex $box 0] - $x0) > 0.0005 || abs([lindex $box 1] - [lindex $below 1] - $step) > 0.0005} {
+        incr astray
+      }
+    }
+    check "partitions at one x, $step um apart" [expr {$astray == 0}] \
+      [format "x %.3f um, y %s um, %d astray" $x0 [join [lmap box $sorted {format %.3f [lindex $box 1]}]] $astray]
   }
   set core [[block] getCoreArea]
   set rows_height [expr {[lindex [lindex $sorted 0] 1] - [um [$core yMin]]}]
   lassign [dict get $target south_rows] low high
   check "rows under the partitions" [expr {$rows_height >= $low && $rows_height <= $high}] \
     [format "%.2f um high" $rows_height]
-  set lane_y [lindex [lindex $sorted 0] 1]
-  set steps [expr {$lane_y / 0.048}]
-  check "partitions on the M4 pitch" [expr {abs($steps - round($steps)) < 1e-6}] [format "y %.3f um" $lane_y]
+  set off_pitch 0
+  foreach box $sorted {
+    set steps [expr {[lindex $box 1] / 0.048}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      incr off_pitch
+    }
+  }
+  set heights [lsort -unique -real [lmap box $sorted {lindex $box 1}]]
+  check "partitions on the M4 pitch" [expr {$off_pitch == 0}] \
+    "y [join [lmap y $heights {format %.3f $y}]] um[expr {$off_pitch ? ", $off_pitch off the pitch" : ""}]"
 
-  # SRAMs: each in the channel east of its partition, unturned, pins
-  # west on the M4 tracks, write pins level with the partition's
+  # SRAMs: each east of its partition, unturned, pins west on the M4
+  # tracks, write pins level with the partition's
   set lane_master [[ord::get_db] findMaster jrx_lane]
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ne $sram_name} {
@@ -423,10 +471,16 @@ if {$design eq "jrx_top"} {
     set orient [$inst getOrient]
     check "$name orientation" [expr {$orient eq [dict get $target sram_orient]}] \
       "$orient, planned [dict get $target sram_orient]"
-    check "$name in the channel east of its partition" \
-      [expr {$x0 >= [lindex $lane_box 2] && $x1 <= [lindex $lane_box 2] + $pitch - ([lindex $lane_box 2] - [lindex $lane_box 0])
-             && [um [$box yMin]] >= [lindex $lane_box 1] && [um [$box yMax]] <= [lindex $lane_box 3]}] \
-      [format "x %.3f to %.3f um" $x0 $x1]
+    if {[dict exists $target sram_gap]} {
+      set gap [expr {$x0 - [lindex $lane_box 2]}]
+      check "$name east of its partition" [expr {abs($gap - [dict get $target sram_gap]) < 0.0005}] \
+        [format "x %.3f to %.3f um, %.3f um from the partition, planned %.3f um" $x0 $x1 $gap [dict get $target sram_gap]]
+    } else {
+      check "$name in the channel east of its partition" \
+        [expr {$x0 >= [lindex $lane_box 2] && $x1 <= [lindex $lane_box 2] + $pitch - ([lindex $lane_box 2] - [lindex $lane_box 0])
+               && [um [$box yMin]] >= [lindex $lane_box 1] && [um [$box yMax]] <= [lindex $lane_box 3]}] \
+        [format "x %.3f to %.3f um" $x0 $x1]
+    }
     set off_track 0
     set facing 0
     set signals 0
@@ -473,59 +527,204 @@ if {$design eq "jrx_top"} {
     }
     check "$name has no rows beside it" [expr {$beside == 0}] "$beside rows"
   }
+  set sram_boxes {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_name} {
+      set box [$inst getBBox]
+      lappend sram_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set column_x1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
 
-  # Pins
-  set wrong 0
-  set buffered 0
-  for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
-    set lane_box [lindex $boxes $lane]
-    set inst [[block] findInst [lindex $lanes $lane]]
-    foreach port [get_ports [list lane_clk$lane lane_rst_n$lane lane_data$lane*]] {
-      set name [get_name $port]
-      set x [pin_x $name]
-      if {[pin_edge $name] ne "south" || $x < [lindex $lane_box 0] || $x > [lindex $lane_box 2]} {
-        incr wrong
+  # Keep-outs of the stack: the strip of port buffers under a soft
+  # blockage, no rows under the blocks, and the rows split at the SRAM
+  # column
+  if {[dict exists $target west_strip]} {
+    set core_x0 [um [[[block] getCoreArea] xMin]]
+    lassign [lindex $sorted 0] lane_x0 stack_y0 lane_x1
+    set stack_y1 [lindex [lindex $sorted end] 3]
+    set strip [expr {$lane_x0 - $core_x0}]
+    check "strip west of the partitions" [expr {abs($strip - [dict get $target west_strip]) < 0.0005}] \
+      [format "%.3f um wide, planned %.3f um" $strip [dict get $target west_strip]]
+    set covering 0
+    foreach blockage [[block] getBlockages] {
+      set box [$blockage getBBox]
+      if {[$blockage isSoft] && abs([um [$box xMin]] - $core_x0) < 0.0005 && abs([um [$box xMax]] - $lane_x0) < 0.0005
+          && [um [$box yMin]] <= $stack_y0 + 0.0005 && [um [$box yMax]] >= $stack_y1 - 0.0005} {
+        incr covering
       }
     }
-  }
-  check "lane pins under their partitions" [expr {$wrong == 0}] "$wrong elsewhere"
-  set east_x [lindex [lindex $sorted end] 2]
-  set sample_wrong 0
-  foreach port [get_ports {sample_data* sample_valid sysref}] {
-    set name [get_name $port]
-    if {[pin_edge $name] ne "south" || [pin_x $name] < $east_x} {
-      incr sample_wrong
-    }
-  }
-  check "sysref and sample pins south-east" [expr {$sample_wrong == 0}] "$sample_wrong elsewhere"
-  set die_x [um [[[block] getDieArea] xMax]]
-  set clock_offset [expr {abs([pin_x core_clk] - $die_x / 2)}]
-  check "core clock north near the middle" [expr {[pin_edge core_clk] eq "north" && $clock_offset < 0.1 * $die_x}] \
-    [format "%.1f um from the middle" $clock_offset]
-  set axi_wrong 0
-  foreach port [get_ports $axi_pins] {
-    set name [get_name $port]
-    if {[pin_edge $name] ne "north" || [pin_x $name] < [lindex [lindex $sorted end] 0]} {
-      incr axi_wrong
-    }
-  }
-  check "register port north at the east end" [expr {$axi_wrong == 0}] "$axi_wrong elsewhere"
-  set test_wrong 0
-  foreach port [get_ports $test_pins] {
-    if {[pin_edge [get_name $port]] ne "north"} {
-      incr test_wrong
-    }
-  }
-  check "test ports north" [expr {$test_wrong == 0}] "$test_wrong elsewhere"
-  set off_layer 0
-  foreach bterm [[block] getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [lindex [pin_box [$bterm getName]] 4] ni [dict get $target pin_layers]} {
-      incr off_layer
-    }
-  }
-  check "pin layers" [expr {$off_layer == 0}] "[dict get $target pin_layers]; $off_layer elsewhere"
+    check "soft blockage over the strip" [expr {$covering > 0}] \
+      "$covering of [llength [[block] getBlockages]] blockages cover it"
 
-  # Port buffers: one on each data bit and clock, in the rows under the partitions
+    set blocks [concat [lmap box $boxes {lrange $box 0 3}] $sram_boxes]
+    set clear_x1 [expr {$column_x1 + [dict get $target column_gap]}]
+    set column_y0 [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
+    set column_y1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
+    set under 0
+    set crossing 0
+    set west_rows 0
+    set east_rows 0
+    foreach row [[block] getRows] {
+      set box [$row getBBox]
+      set row_box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      lassign $row_box x0 y0 x1 y1
+      foreach block_box $blocks {
+        if {[overlap $row_box $block_box] > 0} {
+          incr under
+          break
+        }
+      }
+      if {$y1 <= $column_y0 || $y0 >= $column_y1} {
+        continue
+      }
+      if {$x1 > $lane_x1 + 0.0005 && $x0 < $clear_x1 - 0.0005} {
+        incr crossing
+      } elseif {$x1 <= $lane_x1 + 0.0005} {
+        incr west_rows
+      } else {
+        incr east_rows
+      }
+    }
+    check "no rows under the partitions and SRAMs" [expr {$under == 0}] "$under rows"
+    check "rows split at the SRAM column" [expr {$crossing == 0 && $west_rows > 0 && $east_rows > 0}] \
+      [format "x %.3f to %.3f um clear; %d rows cross it, %d end west of it, %d start east of it" \
+        $lane_x1 $clear_x1 $crossing $west_rows $east_rows]
+  }
+
+  # Pins of the stacked top: lanes west, samples east, the register
+  # port and test pins north
+  if {$stack eq "north"} {
+    set count 0
+    set unlevel 0
+    set spans {}
+    for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+      set lane_y [lindex [lindex $boxes $lane] 1]
+      set heights {}
+      foreach port [get_ports [list lane_clk$lane lane_rst_n$lane lane_data$lane*]] {
+        set name [get_name $port]
+        incr count
+        lappend heights [pin_y $name]
+        if {![regexp {^lane_(clk|rst_n|data)(\d+)(\[\d+\])?$} $name -> kind number bit] || $number != $lane} {
+          incr unlevel
+          continue
+        }
+        set mterm [$lane_master findMTerm lane_$kind$bit]
+        if {$mterm eq "NULL" || [pin_edge $name] ne "west"} {
+          incr unlevel
+          continue
+        }
+        set box [$mterm getBBox]
+        if {abs([pin_y $name] - $lane_y - [um [expr {([$box yMin] + [$box yMax]) / 2}]]) > 0.0005} {
+          incr unlevel
+        }
+      }
+      lappend spans [list [tcl::mathfunc::min {*}$heights] [tcl::mathfunc::max {*}$heights]]
+    }
+    check "lane pins west, level with their partitions' pins" [expr {$count > 0 && $unlevel == 0}] \
+      "$count pins, $unlevel not level"
+    set overlapping 0
+    for {set lane 1} {$lane < [llength $spans]} {incr lane} {
+      if {[lindex [lindex $spans $lane] 0] <= [lindex [lindex $spans [expr {$lane - 1}]] 1]} {
+        incr overlapping
+      }
+    }
+    check "lanes in order from the south" [expr {$overlapping == 0}] \
+      "[join [lmap span $spans {format "%.3f to %.3f" {*}$span}] {, }] um"
+
+    check_order "east pins in order from the south" east [dict get $target east_order]
+
+    set axi_wrong 0
+    set axi_x {}
+    foreach port [get_ports $axi_pins] {
+      set name [get_name $port]
+      lappend axi_x [pin_x $name]
+      if {[pin_edge $name] ne "north" || [pin_x $name] < $column_x1} {
+        incr axi_wrong
+      }
+    }
+    check "register port north over the east column" [expr {$axi_wrong == 0}] \
+      [format "east of %.3f um, %d elsewhere" $column_x1 $axi_wrong]
+    set axi_x0 [tcl::mathfunc::min {*}$axi_x]
+    set test_wrong 0
+    foreach port [get_ports $test_pins] {
+      set name [get_name $port]
+      if {[pin_edge $name] ne "north" || [pin_x $name] >= $axi_x0} {
+        incr test_wrong
+      }
+    }
+    check "test ports north, west of the register port" [expr {$test_wrong == 0}] "$test_wrong elsewhere"
+
+    set off_layer {}
+    foreach bterm [[block] getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set edge [pin_edge $name]
+      if {![dict exists $target pin_layers $edge] || [lindex [pin_box $name] 4] ni [dict get $target pin_layers $edge]} {
+        lappend off_layer $name
+      }
+    }
+    check "pin layers" [expr {[llength $off_layer] == 0}] \
+      "[join [lmap {edge layers} [dict get $target pin_layers] {format "%s %s" $edge $layers}] {, }]; [llength $off_layer] elsewhere[expr {[llength $off_layer] ? ": [lrange $off_layer 0 4]" : ""}]"
+  }
+
+  # Pins of the top in a row
+  if {$stack eq "east"} {
+    set wrong 0
+    set buffered 0
+    for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+      set lane_box [lindex $boxes $lane]
+      set inst [[block] findInst [lindex $lanes $lane]]
+      foreach port [get_ports [list lane_clk$lane lane_rst_n$lane lane_data$lane*]] {
+        set name [get_name $port]
+        set x [pin_x $name]
+        if {[pin_edge $name] ne "south" || $x < [lindex $lane_box 0] || $x > [lindex $lane_box 2]} {
+          incr wrong
+        }
+      }
+    }
+    check "lane pins under their partitions" [expr {$wrong == 0}] "$wrong elsewhere"
+    set east_x [lindex [lindex $sorted end] 2]
+    set sample_wrong 0
+    foreach port [get_ports {sample_data* sample_valid sysref}] {
+      set name [get_name $port]
+      if {[pin_edge $name] ne "south" || [pin_x $name] < $east_x} {
+        incr sample_wrong
+      }
+    }
+    check "sysref and sample pins south-east" [expr {$sample_wrong == 0}] "$sample_wrong elsewhere"
+    set die_x [um [[[block] getDieArea] xMax]]
+    set clock_offset [expr {abs([pin_x core_clk] - $die_x / 2)}]
+    check "core clock north near the middle" [expr {[pin_edge core_clk] eq "north" && $clock_offset < 0.1 * $die_x}] \
+      [format "%.1f um from the middle" $clock_offset]
+    set axi_wrong 0
+    foreach port [get_ports $axi_pins] {
+      set name [get_name $port]
+      if {[pin_edge $name] ne "north" || [pin_x $name] < [lindex [lindex $sorted end] 0]} {
+        incr axi_wrong
+      }
+    }
+    check "register port north at the east end" [expr {$axi_wrong == 0}] "$axi_wrong elsewhere"
+    set test_wrong 0
+    foreach port [get_ports $test_pins] {
+      if {[pin_edge [get_name $port]] ne "north"} {
+        incr test_wrong
+      }
+    }
+    check "test ports north" [expr {$test_wrong == 0}] "$test_wrong elsewhere"
+    set off_layer 0
+    foreach bterm [[block] getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND} && [lindex [pin_box [$bterm getName]] 4] ni [dict get $target pin_layers]} {
+        incr off_layer
+      }
+    }
+    check "pin layers" [expr {$off_layer == 0}] "[dict get $target pin_layers]; $off_layer elsewhere"
+  }
+
+  # Port buffers: one on each data bit and clock, in the rows under the
+  # partitions or in the strip west of them
   set missing 0
   set misplaced 0
   foreach port [get_ports {lane_clk* lane_data*}] {
@@ -536,12 +735,13 @@ if {$design eq "jrx_top"} {
       continue
     }
     set box [[[lindex $loads 0] getInst] getBBox]
-    if {[um [$box yMax]] > [lindex [lindex $sorted 0] 1] + 0.001} {
+    if {$stack eq "east" && [um [$box yMax]] > [lindex [lindex $sorted 0] 1] + 0.001
+        || $stack eq "north" && [um [$box xMax]] > [lindex [lindex $sorted 0] 0] + 0.001} {
       incr misplaced
     }
   }
   check "matched lane port buffers" [expr {$missing == 0 && $misplaced == 0}] \
-    "$port_buffer on each data bit and clock; $missing missing, $misplaced above the rows"
+    "$port_buffer on each data bit and clock; $missing missing, $misplaced [expr {$stack eq "east" ? "above the rows" : "outside the strip"}]"
 
   # Lane chains pass through to the partitions
   set broken 0
