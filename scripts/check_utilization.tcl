@@ -4,9 +4,15 @@ set check_name utilization
 source [file dirname [info script]]/check_common.tcl
 
 set channel_limit 10.0
-set start_targets {jrx_lane {core 0.56} jrx_top {top 0.52}}
+set start_targets {
+  jrx_lane {core 0.56} jrx_top {top 0.52}
+  jrx_lane_west {core 0.56} jrx_top_west {top 0.52}
+}
 set start_tolerance 0.01
-set aspect_targets {jrx_top {2.4 2.6}}
+set aspect_targets {jrx_top {2.4 2.6} jrx_top_west {0.8 1.25}}
+if {![dict exists $start_targets $level]} {
+  give_up "no utilization target for $level"
+}
 
 set database [input_file CHECK_DB]
 
@@ -18,7 +24,7 @@ close $channel
 if {[catch {dict get $record start_utilization} start] || [catch {dict get $record die} die]} {
   give_up "no starting utilization or die in $record_file"
 }
-lassign [dict get $start_targets $design] region target
+lassign [dict get $start_targets $level] region target
 if {![dict exists $start $region]} {
   give_up "no starting utilization of $region in $record_file"
 }
@@ -28,7 +34,7 @@ set log_file [input_file CHECK_FLOORPLAN_LOG]
 set channel [open $log_file]
 set log [read $channel]
 close $channel
-if {![regexp -line "^check: $design: (all met|\\d+ missed)$" $log]} {
+if {![regexp -line "^check: $level: (all met|\\d+ missed)$" $log]} {
   give_up "the floorplan check did not run to its end, see $log_file"
 }
 set regions {}
@@ -58,12 +64,12 @@ judge [expr {abs($value - $target) <= $start_tolerance + 1e-9}] \
   [format "%s starts at %.1f%%, target %.0f%% within %.0f point" $region [expr {100 * $value}] \
      [expr {100 * $target}] [expr {100 * $start_tolerance}]]
 lassign $die die_width die_height
-if {[dict exists $aspect_targets $design]} {
-  lassign [dict get $aspect_targets $design] low high
+if {[dict exists $aspect_targets $level]} {
+  lassign [dict get $aspect_targets $level] low high
   set aspect [expr {$die_width / $die_height}]
-  lappend rows [list "aspect" [format %.2f $aspect] [format "%.1f to %.1f" $low $high] yes]
+  lappend rows [list "aspect" [format %.2f $aspect] [format "%g to %g" $low $high] yes]
   judge [expr {$aspect >= $low && $aspect <= $high}] \
-    [format "outline %.3f x %.3f um, aspect %.2f, target %.1f to %.1f" $die_width $die_height $aspect $low $high]
+    [format "outline %.3f x %.3f um, aspect %.2f, target %g to %g" $die_width $die_height $aspect $low $high]
 }
 dict for {index width} $channels {
   lappend rows [list "channel $index" "$width um" [format "<= %.0f um" $channel_limit] yes]
@@ -105,7 +111,7 @@ dict for {region_name ratio} $regions {
 
 set table [format_table $rows]
 show_table $table
-set text "Utilization of $design\n"
+set text "Utilization of $level\n"
 append text "Database $database\n"
 append text "Start and outline from [file tail $record_file]; regions and channels from the floorplan check\n"
 append text "on the same database ([file tail $log_file]); standard cells, taps and SRAMs count, fill and decaps do not.\n\n"
