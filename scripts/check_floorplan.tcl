@@ -14,6 +14,7 @@ set targets {
     south_pins {lane_clk lane_rst_n lane_data*} east_pins {ebuf_* corr_*}
     pin_layers {south M5 north M5 east M4}
     chains {lane_clk {0 1 2 3}}
+    capture_distance 5
   }
   jrx_top {
     start_utilization {top {0.51 0.53}}
@@ -23,6 +24,7 @@ set targets {
     lanes 4 stack east channel {0 10} south_rows {1.6 1.7}
     sram_orient R0
     chains {core_clk {0 1 2} cfg_clk {3}}
+    sample_distance 15
   }
   jrx_lane_west {
     start_utilization {core {0.55 0.57}}
@@ -32,6 +34,7 @@ set targets {
     west_order {lane_rst_n {lane_data 0 32} lane_clk {lane_data 33 65}}
     north_span 32 write_offset -0.768
     chains {lane_clk {0 1 2 3}}
+    capture_distance 5
   }
   jrx_top_west {
     start_utilization {top {0.51 0.53}}
@@ -42,6 +45,7 @@ set targets {
     lanes 4 stack north lane_pitch 28.992 channel {0 10} south_rows {1.6 1.7}
     sram_orient R0 sram_gap 0.6 column_gap 0.6 west_strip 3.024
     chains {core_clk {0 1 2} cfg_clk {3}}
+    sample_distance 15
   }
 }
 if {![dict exists $targets $level]} {
@@ -222,6 +226,82 @@ proc first_difference {found planned} {
   return -1
 }
 
+# Distance from a cell's lower-left corner to a pin's centre, along x
+# plus along y, the measure of the specification's figures
+proc pin_distance {inst name} {
+  set box [$inst getBBox]
+  lassign [pin_box $name] x0 y0 x1 y1
+  return [expr {abs([um [$box xMin]] - ($x0 + $x1) / 2) + abs([um [$box yMin]] - ($y0 + $y1) / 2)}]
+}
+
+# Register that drives an output pin through buffers and inverters alone
+proc pin_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isSequential]} {
+      return $cell
+    }
+    if {![is_buffer_cell [$cell getMaster]] || [$cell findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+# Input pin that reaches a flop's D through buffers and delay cells alone
+proc input_pin {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer_cell [[$driver getInst] getMaster]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Check each flop's distance from its pin against a limit, naming the
+# worst and those beyond it
+proc check_distances {name pairs unmatched limit} {
+  set found {}
+  foreach pair $pairs {
+    lassign $pair flop pin
+    lappend found [list [pin_distance $flop $pin] [plain_name [$flop getName]] $pin]
+  }
+  set found [lsort -real -decreasing -index 0 $found]
+  set beyond {}
+  foreach entry $found {
+    if {[lindex $entry 0] > $limit} {
+      lappend beyond $entry
+    }
+  }
+  set detail "[llength $found] flops"
+  if {[llength $found] > 0} {
+    lassign [lindex $found 0] distance flop pin
+    append detail [format ", worst %.2f um (%s from %s)" $distance $flop $pin]
+  }
+  append detail [format ", %d beyond %g um" [llength $beyond] $limit]
+  if {[llength $beyond] > 0} {
+    append detail ": [join [lmap entry [lrange $beyond 0 2] {format "%s %.2f um from %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]}] {, }]"
+  }
+  if {[llength $unmatched] > 0} {
+    append detail ", [llength $unmatched] without a pin or flop: [lrange $unmatched 0 4]"
+  }
+  check $name [expr {[llength $found] > 0 && [llength $beyond] == 0 && [llength $unmatched] == 0}] $detail
+}
+
 # Scan chains: follow each one from its scan-in port, through the
 # buffers and inverters that repair put on the way
 proc next_scan_input {net} {
@@ -309,6 +389,42 @@ check "every scan flop on a chain" [expr {$loose == 0}] "$loose left out"
 set bare [lmap bterm [bare_ports $unbuffered_ports] {$bterm getName}]
 check "port buffers" [expr {[llength $bare] == 0}] \
   "[llength $bare] ports meet logic[expr {[llength $bare] ? ": [lrange $bare 0 4]" : ""}], $unbuffered_ports left to later steps"
+
+# Capture flops near their lane data pins
+if {[dict exists $target capture_distance]} {
+  set pairs {}
+  set unmatched {}
+  foreach inst [[block] getInsts] {
+    if {![name_matches [$inst getName] $capture_flops]} {
+      continue
+    }
+    set pin [input_pin $inst]
+    if {[string match lane_data* $pin]} {
+      lappend pairs [list $inst $pin]
+    } else {
+      lappend unmatched [plain_name [$inst getName]]
+    }
+  }
+  check_distances "capture flops at their pins" $pairs $unmatched [dict get $target capture_distance]
+}
+
+# Sample output flops near their pins
+if {[dict exists $target sample_distance]} {
+  set pairs {}
+  set unmatched {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![name_matches [$bterm getName] $pin_registers]} {
+      continue
+    }
+    set flop [pin_register $bterm]
+    if {$flop eq ""} {
+      lappend unmatched [$bterm getName]
+    } else {
+      lappend pairs [list $flop [$bterm getName]]
+    }
+  }
+  check_distances "sample output flops at their pins" $pairs $unmatched [dict get $target sample_distance]
+}
 
 # Partition: lane pins on one edge, the write port east, every other
 # pin north
