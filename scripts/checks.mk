@@ -57,7 +57,8 @@ CHECK_OWN := $(call graded,check-capture) $(call graded,check-clocks) check-util
              check-spares check-gates
 
 .PHONY: check-own check-own-faults check-inputs check-capture check-clocks check-utilization check-slvt \
-        check-flat-timing check-scan check-reset-states check-spares check-gates check-flat-timing-shift
+        check-flat-timing check-scan check-reset-states check-spares check-gates check-flat-timing-shift \
+        check-floorplan-db
 
 # One grade of a check that depends on the clock period
 define graded_check
@@ -137,6 +138,22 @@ check-utilization:
 	    CHECK_FLOORPLAN_RECORD=$(CHECK_RECORD_$(level)) \
 	    scripts/run_check utilization $(CHECK_BUILD)/$(level)/logs/check_utilization.log \
 	    $(PNR_RUN) scripts/check_utilization.tcl || status=1;) \
+	exit $$status
+
+# Floorplan check of each level on the database that the checks read,
+# judged alone. The routed top misses the port buffer and chain checks,
+# which follow placed nets, so check-own leaves this out.
+check-floorplan-db:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  view=$(CHECK_BUILD)/$(level)/checks/floorplan_db; \
+	  rm -rf $$view; mkdir -p $$view/reports; \
+	  ln -s $(abspath $(CHECK_DB_$(level))) $$view/3_place.odb; \
+	  ln -s $(abspath $(CHECK_RECORD_$(level))) $$view/reports/2_floorplan.txt; \
+	  echo "check: floorplan check of $(level) on $(CHECK_DB_$(level))"; \
+	  $(call flow_env,$(level)) FLOW_BUILD=$$view \
+	    scripts/run_check check $(CHECK_BUILD)/$(level)/logs/check_floorplan_db.log \
+	    $(PNR_RUN) scripts/check_floorplan.tcl || status=1;) \
 	exit $$status
 
 # SLVT share of each level
