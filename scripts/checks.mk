@@ -366,6 +366,18 @@ check-own-faults: check-inputs
 	else \
 	  echo "faults: no spare cluster whose removal puts a register beyond D"; status=1; \
 	fi; \
+	$(call flow_env,$(TOP)) CHECK_DB=$(BUILD)/$(TOP)/3_place.odb FAULT_PORT='sample_data[5]' FAULT_DISTANCE=40 \
+	  FAULT_DB_OUT=$(CHECK_FAULTS)/far_sample_flop.odb \
+	  scripts/run_check fault $(CHECK_FAULTS)/far_sample_flop.log $(PNR_RUN) scripts/move_pin_flop.tcl || status=1; \
+	$(call expect_fault,a sample output flop moved 40 um from its pin,check-floorplan-db,\
+	  CHECK_LEVELS=$(TOP) CHECK_DB_$(TOP)=$(CHECK_FAULTS)/far_sample_flop.odb,\
+	  check: sample output flops at their pins ... MISS .*sample_data.5.) \
+	$(call flow_env,$(LANE)) CHECK_DB=$(BUILD)/$(LANE)/3_place.odb FAULT_PORT='lane_data[10]' FAULT_DISTANCE=40 \
+	  FAULT_DB_OUT=$(CHECK_FAULTS)/far_capture_flop.odb \
+	  scripts/run_check fault $(CHECK_FAULTS)/far_capture_flop.log $(PNR_RUN) scripts/move_pin_flop.tcl || status=1; \
+	$(call expect_fault,a capture flop moved 40 um from its pin,check-floorplan-db,\
+	  CHECK_LEVELS=$(LANE) CHECK_DB_$(LANE)=$(CHECK_FAULTS)/far_capture_flop.odb,\
+	  check: capture flops at their pins ... MISS .*lane_data.10.) \
 	$(call expect_fault,a sign-off run without its netlist,timing-classes,\
 	  CLASSES_NETLIST=$(CHECK_FAULTS)/missing.v,timing_classes: cannot run: CLASSES_NETLIST names a missing) \
 	exit $$status
