@@ -36,6 +36,8 @@ Target                  What it does
 ``check-own``           all of the above, a line for each grade where the check depends on
                         it, each run even if one before it fails
 ``check-own-faults``    each check on a bad input, which it must fail
+``check-floorplan-db``  the floorplan check on the database that the checks read, such as
+                        a routed layout, judged alone
 ``views-check``         the hand-off views of each level, mode and grade, timed at SS and FF
 ``reset-report``        recovery, removal and reset tree figures of each level and grade,
                         not judged
@@ -182,9 +184,11 @@ Utilization and channels
 The targets are the starting utilization and the outline. The check reads
 the floorplan's record of each level and judges its start against its target
 within one point (56% for the partition, 52% for the top), and the top's die
-against an aspect ratio of 2.4 to 2.6. It runs the floorplan check (see
-"Implementation flow", Checking the floorplan) on the database to judge and
-holds each channel, the gap east of each partition, to 10 um. The placed or
+against an aspect ratio of 2.4 to 2.6, or 0.8 to 1.25 for the west-entry top.
+It runs the floorplan check (see "Implementation flow", Checking the
+floorplan) on the database to judge and holds each channel to 10 um. A
+channel is the gap east of each partition in the base top and the gap north
+of each partition in the west-entry top. The placed or
 routed utilization of each region, and of the whole top outside the
 partitions (standard cells, taps and SRAMs over the top's core less the
 partitions, fill and decaps left out), is reported and not judged, because
@@ -487,6 +491,10 @@ Check                  Bad input                                             Exp
 ``views-check``        the partition's SS constraints view read at FF        hold at FF off the reference
 ``views-check``        the partition's base grade view read as the fast one  setup at SS off the reference
 ``reset-report``       the partition with the top's SPEF at SS               cannot run
+``check-floorplan-db`` the placed top with the output flop of                ``sample_data[5]`` beyond
+                       ``sample_data[5]`` moved 40 um north                  15 um
+``check-floorplan-db`` the placed partition with the capture flop of         ``lane_data[10]`` beyond 5 um
+                       ``lane_data[10]`` moved 40 um north
 ====================== ===================================================== =============================
 
 The functional constraints find their grade's file beside themselves, so the
@@ -501,6 +509,16 @@ of the partition's DEF. The chain nets on either side of the cluster's sdfh
 flops are joined, so that the chains stay whole and the check fails on the
 distance alone. That register then lies beyond D. If no single cluster's
 removal does this, or the DEF has no complete cluster, the target fails.
+
+The flop faults are written by ``scripts/move_pin_flop.tcl``, which traces
+the flop from its pin through buffers as the floorplan check does and moves
+it away from the pin's edge. The floorplan check then misses that rule alone
+and names the flop:
+
+.. code-block:: text
+
+   faults:   check: sample output flops at their pins ... MISS (97 flops, worst 47.08 um
+             (u_demapper/sample_data[5]$_SDFF_PP0_ from sample_data[5]), 1 beyond 15 um: ...)
 
 On the layouts of run 012, ``make check-own-faults`` saw every check fail on
 its fault. The utilization check, which judges the start and the outline,
