@@ -276,8 +276,13 @@ proc input_pin {flop} {
 # worst and those beyond it
 proc check_distances {name pairs unmatched limit} {
   set found {}
+  set unplaced 0
   foreach pair $pairs {
     lassign $pair flop pin
+    if {![$flop isPlaced]} {
+      incr unplaced
+      continue
+    }
     lappend found [list [pin_distance $flop $pin] [plain_name [$flop getName]] $pin]
   }
   set found [lsort -real -decreasing -index 0 $found]
@@ -287,7 +292,7 @@ proc check_distances {name pairs unmatched limit} {
       lappend beyond $entry
     }
   }
-  set detail "[llength $found] flops"
+  set detail "[llength $found] flops[expr {$unplaced ? " placed, $unplaced not" : ""}]"
   if {[llength $found] > 0} {
     lassign [lindex $found 0] distance flop pin
     append detail [format ", worst %.2f um (%s from %s)" $distance $flop $pin]
@@ -299,7 +304,7 @@ proc check_distances {name pairs unmatched limit} {
   if {[llength $unmatched] > 0} {
     append detail ", [llength $unmatched] without a pin or flop: [lrange $unmatched 0 4]"
   }
-  check $name [expr {[llength $found] > 0 && [llength $beyond] == 0 && [llength $unmatched] == 0}] $detail
+  check $name [expr {[llength $found] > 0 && $unplaced == 0 && [llength $beyond] == 0 && [llength $unmatched] == 0}] $detail
 }
 
 # Scan chains: follow each one from its scan-in port, through the
