@@ -231,14 +231,16 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
 	  $$(call flow_env,$(1)) FLOW_VIEW=$$$$view \
 	    scripts/run_stage $(BUILD)/$(1)/logs/views_$$$$view.log $$(PNR_RUN) flow/lib/views.tcl; \
 	done
-	rm -f $(BUILD)/$(1)/views/$(1)_*.sdc
+	mkdir -p $(BUILD)/$(1)/views
+	rm -f $(BUILD)/$(1)/views/$(1)_*.sdc $(call layout_views,$(1))/$(call module_of,$(1))_*.sdc
 	for view in $(SDC_VIEWS); do \
 	  IFS=: read -r mode grade corner <<< "$$$$view"; \
 	  name=$$$$mode$$$${grade:+_$$$$grade}_$$$$corner; \
 	  if [ $$$$mode = flow ]; then \
 	    sdc=$$(call sdc,$(1)); out=$(BUILD)/$(1)/$(HANDOFF)_$$$$name.sdc; \
 	  else \
-	    sdc=constraints/$(call module_of,$(1))_$$$$mode.sdc; out=$(BUILD)/$(1)/views/$(1)_$$$$name.sdc; \
+	    sdc=constraints/$(call module_of,$(1))_$$$$mode.sdc; \
+	    out=$(call layout_views,$(1))/$(call module_of,$(1))_$$$$name.sdc; \
 	  fi; \
 	  $$(call flow_env,$(1),$$$${grade:-$(GRADE)}) FLOW_VIEW=sdc FLOW_MODE=$$$$mode FLOW_GRADE=$$$$grade FLOW_CORNER=$$$$corner \
 	    FLOW_MODE_SDC=$$$$sdc FLOW_SDC_OUT=$$$$out \
@@ -248,7 +250,8 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
 	$(if $(call renamed,$(1)),$$(call handoff_rename,$(1)))
 
 $(addprefix $(BUILD)/$(1)/views/$(1),_slow.lib _fast.lib _typical.lib .gds) \
-$(if $(call renamed,$(1)),$(addprefix $(call layout_views,$(1))/$(call module_of,$(1)),.lef _slow.lib _fast.lib _typical.lib .gds)) \
+$(if $(call renamed,$(1)),$(addprefix $(call layout_views,$(1))/$(call module_of,$(1)),.lef _slow.lib _fast.lib _typical.lib .gds \
+  $(addprefix _,$(addsuffix .sdc,$(SDC_VIEW_NAMES))))) \
 $(foreach name,$(SDC_VIEW_NAMES),$(BUILD)/$(1)/views/$(1)_$(name).sdc): \
   $(BUILD)/$(1)/views/$(1).lef ;
 endef

@@ -160,6 +160,8 @@ def check():
     for corner in corners:
         views.append((f"{module}_{corner}.lib", f"{level}_{corner}.lib", {f"{module}_{corner}": f"{level}_{corner}"}))
         views.append((f"{module}_{corner}.spef", f"{level}_{corner}.spef", {}))
+    for name in setting("sdc_views").split():
+        views.append((f"{module}_{name}.sdc", f"{level}_{name}.sdc", {}))
     for layout_name, renamed_name, extra in views:
         before = len(misses)
         mapped = compare_text(os.path.join(layout_dir, layout_name), os.path.join(renamed_dir, renamed_name),

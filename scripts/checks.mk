@@ -272,15 +272,19 @@ check-gates: $(if $(filter routed,$(GATE_SOURCES)),check-inputs)
 VIEWS_CHECK_MODES   ?= $(addprefix func_,$(CHECK_GRADES)) shift flow
 VIEWS_CHECK_CORNERS ?= slow fast
 
+# A renamed level's views are timed under its module's name, as signed
+# off, and views-names shows that the hand-off copies equal them.
+view_file = $(call layout_views,$(1))/$(call module_of,$(1))$(2)
+
 $(foreach level,$(LANE) $(TOP),\
-  $(eval CHECK_VIEW_NETLIST_$(level) ?= $(BUILD)/$(level)/views/$(level).v)\
+  $(eval CHECK_VIEW_NETLIST_$(level) ?= $(call view_file,$(level),.v))\
   $(foreach corner,slow fast typical,\
-    $(eval CHECK_VIEW_LIB_$(level)_$(corner) ?= $(BUILD)/$(level)/views/$(level)_$(corner).lib)\
-    $(eval CHECK_VIEW_SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/views/$(level)_$(corner).spef)\
+    $(eval CHECK_VIEW_LIB_$(level)_$(corner) ?= $(call view_file,$(level),_$(corner).lib))\
+    $(eval CHECK_VIEW_SPEF_$(level)_$(corner) ?= $(call view_file,$(level),_$(corner).spef))\
     $(eval CHECK_VIEW_SDC_$(level)_flow_$(corner) ?= $(BUILD)/$(level)/$(HANDOFF)_flow_$(corner).sdc)\
     $(eval CHECK_VIEW_REFERENCE_$(level)_flow_$(corner) ?= $(BUILD)/$(level)/reports/$(HANDOFF)_timing.rpt)\
     $(foreach mode,$(addprefix func_,$(GRADES)) shift,\
-      $(eval CHECK_VIEW_SDC_$(level)_$(mode)_$(corner) ?= $(BUILD)/$(level)/views/$(level)_$(mode)_$(corner).sdc)\
+      $(eval CHECK_VIEW_SDC_$(level)_$(mode)_$(corner) ?= $(call view_file,$(level),_$(mode)_$(corner).sdc))\
       $(eval CHECK_VIEW_REFERENCE_$(level)_$(mode)_$(corner) ?= \
         $(BUILD)/$(level)/reports/$(HANDOFF)_timing_$(mode)_$(corner).tsv))))
 
@@ -296,6 +300,8 @@ views-check:
 	    scripts/run_check views $(CHECK_BUILD)/$(level)/logs/check_views_$(mode)_$(corner).log \
 	    $(PNR_RUN) scripts/check_views.tcl; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;))) \
+	$(if $(RENAMED_LEVELS),if $(MAKE) --no-print-directory views-names; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
 	echo "views: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

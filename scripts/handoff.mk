@@ -10,7 +10,7 @@ HANDOFF_SUFFIX := _$(VARIANT)
 handoff_names   = $(call module_of,$(1))=$(1)$(if $(filter $(TOP),$(1)), $(LANE_MODULE)=$(LANE))
 handoff_inputs  = -rd level=$(1) -rd module=$(call module_of,$(1)) -rd names="$(call handoff_names,$(1))" \
   -rd suffix=$(HANDOFF_SUFFIX) -rd corners="$(VIEW_CORNERS)" -rd kit_gds="$(KIT_GDS)" \
-  -rd allow_empty='$(GDS_ALLOW_EMPTY)'
+  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd sdc_views="$(SDC_VIEW_NAMES)"
 
 handoff_rename = scripts/run_stage $(BUILD)/$(1)/logs/views_rename.log $(STREAM_RUN) scripts/rename_views.py \
   $(call handoff_inputs,$(1)) -rd layout_views=$(call layout_views,$(1)) -rd views=$(BUILD)/$(1)/views

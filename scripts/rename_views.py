@@ -52,6 +52,7 @@ if len(set(new_names.values())) != len(new_names):
 views = [("lef", None, f"{module}.lef", f"{level}.lef"), ("netlist", None, f"{module}.v", f"{level}.v")]
 views += [("liberty", corner, f"{module}_{corner}.lib", f"{level}_{corner}.lib") for corner in corners]
 views += [("spef", corner, f"{module}_{corner}.spef", f"{level}_{corner}.spef") for corner in corners]
+views += [("sdc", name, f"{module}_{name}.sdc", f"{level}_{name}.sdc") for name in words("sdc_views")]
 views += [("gds", None, f"{module}.gds", f"{level}.gds")]
 kit_files = words("kit_gds")
 missing = [os.path.join(source_dir, view[2]) for view in views] + kit_files
@@ -76,6 +77,8 @@ NETLIST_MODULE = re.compile(r"^(\s*module\s+)(" + WORD + r")(?=[\s(;#]|$)")
 NETLIST_INSTANCE = re.compile(r"^(\s*)(" + WORD + r")(\s+\S+\s*\()")
 SPEF_DESIGN = re.compile(r'^(\*DESIGN\s+"?)([^"\s]+)')
 SPEF_CELL = re.compile(r"(\s\*D\s+)(\S+)")
+SDC_DESIGN = re.compile(r"^(\s*current_design\s+)(" + WORD + r")")
+SDC_TITLE = re.compile(r"^(#\s+)(" + WORD + r")(?=\s)")
 
 
 def rename_lef(lines, found, corner):
@@ -158,7 +161,18 @@ def rename_spef(lines, found, corner):
     return [module]
 
 
-RENAMERS = {"lef": rename_lef, "liberty": rename_liberty, "netlist": rename_netlist, "spef": rename_spef}
+def rename_sdc(lines, found, corner):
+    """The design that the constraints apply to, and the title line"""
+    for number, line in enumerate(lines):
+        match = SDC_DESIGN.match(line) or (number == 0 and SDC_TITLE.match(line))
+        if match and match.group(2) in new_names:
+            found[match.group(2)] += 1
+            lines[number] = match.group(1) + new_names[match.group(2)] + line[match.end(2):]
+    return [module]
+
+
+RENAMERS = {"lef": rename_lef, "liberty": rename_liberty, "netlist": rename_netlist, "spef": rename_spef,
+            "sdc": rename_sdc}
 
 
 def write_text(path, lines):

@@ -40,6 +40,8 @@ set tap_distance 25
 set strap_offset 3.31
 set strap_pitch  5.4
 set strap_span   0.312
+set m6_pitch     5.4
+set m6_offset    0.513
 
 # Units of the lane columns, by instance name; the rest of the top's
 # cells belong to the east column.

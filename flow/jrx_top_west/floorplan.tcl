@@ -75,15 +75,6 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   place_macro -macro_name [lindex $lanes $lane] -location [list $lane_x $y] -orientation R0 -exact
   place_macro -macro_name [lindex $srams $lane] -location [list $sram_x [lindex $sram_y end]] -orientation R0 -exact
 }
-set rail_clearance 0.027
-foreach y $sram_y {
-  foreach edge [list $y [expr {$y + $sram_height}]] {
-    set nearest [expr {$core_y0 + round(($edge - $core_y0) / $row_height) * $row_height}]
-    if {abs($nearest - $edge) < $rail_clearance - 1e-6} {
-      error [format "flow: SRAM edge at y %.3f um lies %.3f um from a rail" $edge [expr {abs($nearest - $edge)}]]
-    }
-  }
-}
 if {[lindex $sram_y 0] < $core_y0 || [lindex $sram_y end] + $sram_height > $core_y1} {
   error "flow: the SRAM column leaves the core"
 }
@@ -91,8 +82,10 @@ foreach name [concat $lanes $srams] {
   [[block] findInst $name] setPlacementStatus FIRM
 }
 
-# Drop the rows under the partitions and the narrow pieces beside them
-cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width $row_min_width
+# Drop the rows under the partitions and the narrow pieces beside them,
+# and one row beyond each partition's south and north edges. A partition
+# would stand on that row's rail and leave no room for its vias.
+cut_rows -halo_width_x 0 -halo_width_y $row_height -row_min_width $row_min_width
 
 # Split every row that crosses the SRAM column, from the gap west of the
 # SRAMs to east_gap past them. The grid's straps stop short of the SRAMs,
@@ -160,10 +153,11 @@ foreach port $east_order {
 }
 
 # North edge: the register port over the east column, the test pins
-# west of it
+# just west of it, near the chains' registers and the partitions' scan pins
 set axi_span [expr {max($die_width - $east_x0, 0.1 * [llength [get_ports $axi_pins]])}]
+set test_x1 [expr {$die_width - $axi_span - 1.0}]
 set_io_pin_constraint -pin_names [get_ports $axi_pins] -region top:[expr {$die_width - $axi_span}]-$die_width
-set_io_pin_constraint -pin_names [get_ports $test_pins] -region top:0-[expr {$die_width - $axi_span - 1.0}]
+set_io_pin_constraint -pin_names [get_ports $test_pins] -region top:[expr {$test_x1 - $test_span}]-$test_x1
 place_pins -hor_layers {M4 M6} -ver_layers $pin_layers
 
 # Taps

@@ -34,4 +34,22 @@ set strap_offset [lindex $clear_offsets [expr {[llength $clear_offsets] / 2}]]
 puts [format "flow: M5 strap pairs from %.3f um, every %.1f um, %d offsets clear from %.3f to %.3f um" \
   $strap_offset $strap_pitch [llength $clear_offsets] [lindex $clear_offsets 0] [lindex $clear_offsets end]]
 
+# Center an M6 strap pair in every channel, the north band and the south
+# rows: pairs every third of the partitions' pitch, one of them at the
+# middle of the channel north of the lowest partition
+set core_y0 [um [[[block] getCoreArea] yMin]]
+set lane_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram_name} {
+    set box [$inst getBBox]
+    lappend lane_boxes [list [um [$box yMin]] [um [$box yMax]]]
+  }
+}
+set lane_boxes [lsort -real -index 0 $lane_boxes]
+set lane_pitch [expr {[lindex $lane_boxes 1 0] - [lindex $lane_boxes 0 0]}]
+set channel_middle [expr {([lindex $lane_boxes 0 1] + [lindex $lane_boxes 1 0]) / 2 - $core_y0}]
+set m6_pitch [expr {$lane_pitch / 3}]
+set m6_offset [expr {fmod($channel_middle - $m6_pair_half, $m6_pitch)}]
+puts [format "flow: M6 strap pairs from %.3f um, every %.3f um" $m6_offset $m6_pitch]
+
 source [file dirname [info script]]/../jrx_top/pdn.tcl

@@ -17,7 +17,11 @@ set east_gap       0.600
 set east_middle_pins {core_clk sysref core_rst_n}
 set axi_pins         {cfg_clk cfg_rst_n s_axi_*}
 set test_pins        {scan_en test_mode scan_in* scan_out*}
+set test_span        16.0
 
 # Core grid's M5 strap pairs, kept this far from every block's west and
 # east edges, with one pair in the strip of port buffers
 set strap_clearance 0.43
+
+# Half the span of an M6 pair, from the first strap's centre to the pair's
+set m6_pair_half 0.192
