@@ -7,8 +7,9 @@ SIGNOFF_JOBS := 4
 CI_FOLDER    := $(BUILD)/ci
 CI_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CI_STEPS := ci-rules-lane ci-rules-top ci-lock-fast ci-model ci-locator ci-gates ci-flow ci-placed \
-            ci-spares ci-early-lane ci-early-top ci-early-lane-fast ci-early-top-fast ci-eqcheck ci-floorplan
+CI_STEPS := ci-rules-lane ci-rules-top ci-lock-fast ci-lock-west ci-model ci-locator ci-gates ci-flow ci-placed \
+            ci-spares ci-early-lane ci-early-top ci-early-lane-fast ci-early-top-fast ci-eqcheck ci-floorplan \
+            ci-flow-west ci-early-lane-west ci-early-lane-west-fast ci-floorplan-west ci-eqcheck-west
 
 .PHONY: ci $(CI_STEPS)
 
@@ -41,6 +42,18 @@ ci-rules-top:
 ci-lock-fast:
 	@status=0; \
 	for config in $(LANE)_fast $(TOP)_fast; do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock --out $(BUILD)/signoff/ci-$$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	exit $$status
+
+# Lock of the west-entry derivative's configurations. Their design, bench
+# and mutants are the base's.
+WEST_LANE := $(call variant_level,$(LANE_MODULE),west)
+WEST_TOP  := $(call variant_level,$(TOP_MODULE),west)
+
+ci-lock-west:
+	@status=0; \
+	for config in $(WEST_LANE) $(WEST_LANE)_fast $(WEST_TOP) $(WEST_TOP)_fast; do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock --out $(BUILD)/signoff/ci-$$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	exit $$status
@@ -176,3 +189,22 @@ ci-eqcheck: eqcheck-lane
 
 ci-floorplan:
 	$(CI_MAKE) check-floorplan
+
+# The west-entry partition through global placement, its constraints at
+# both grades, its floorplan and its equivalence to the RTL
+ci-flow-west:
+	$(CI_MAKE) VARIANT=west lane-place
+
+ci-early-lane-west: ci-flow-west
+	$(SIGNOFF) run signoff/$(WEST_LANE).toml --early $(BUILD)/$(WEST_LANE)/3_place.def \
+	  --out $(BUILD)/signoff/early-lane-west -j $(SIGNOFF_JOBS)
+
+ci-early-lane-west-fast: ci-flow-west
+	$(SIGNOFF) run signoff/$(WEST_LANE)_fast.toml --early $(BUILD)/$(WEST_LANE)/3_place.def \
+	  --out $(BUILD)/signoff/early-lane-west-fast -j $(SIGNOFF_JOBS)
+
+ci-floorplan-west: ci-flow-west
+	$(CI_MAKE) VARIANT=west check-$(WEST_LANE)
+
+ci-eqcheck-west: ci-flow-west
+	$(CI_MAKE) VARIANT=west eqcheck-lane

@@ -22,7 +22,7 @@ eqcheck-lane: $(BUILD)/$(LANE)/3_place.def
 	@perl -0pe 's/,\s*scan_out\s*\)/)/; s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	  $(EQ_FOLDER)/placed.v > $(EQ_FOLDER)/in/net.v
 	@echo "eqcheck: writing the reference of $(LANE) from its RTL"
-	@$(EQ_REF) --top $(LANE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	@$(EQ_REF) --top $(LANE_MODULE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_FOLDER)/in/findings.txt -o $(EQ_FOLDER)/in/ref.v $(RTL) > $(EQ_FOLDER)/ref.log 2>&1
 	@echo "eqcheck: synthesizing $(LANE) again for its inner stages"
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(EQ_SYNTH) \
