@@ -29,10 +29,13 @@ set targets {
   jrx_lane_west {
     start_utilization {core {0.55 0.57}}
     top_layer M6 supply_layers {M6} grid_top M6
-    west_pins {lane_clk lane_rst_n lane_data*} east_pins {ebuf_*}
-    pin_layers {west M4 north M5 east M4}
+    west_pins {lane_clk lane_rst_n lane_data*} east_pins {ebuf_* corr_* sts_* cfg_* scan_* test_mode}
+    pin_layers {west M4 east M6}
     west_order {lane_rst_n {lane_data 0 32} lane_clk {lane_data 33 65}}
-    north_span 32 write_offset -0.768
+    east_order {{ebuf_wdata 0 63} {ebuf_waddr 0 5} ebuf_wen {corr_valid 0 1} {corr_word 0 9} {corr_bit 0 11}
+                {corr_pattern 0 17} sts_block_lock sts_crc_toggle sts_emb_toggle sts_fec_failed_toggle
+                sts_fec_fixed_toggle sts_mb_lock sts_ready cfg_enable cfg_fec_mode scan_en {scan_in 0 3}
+                {scan_out 0 3} test_mode}
     chains {lane_clk {0 1 2 3}}
     capture_distance 5
   }
@@ -40,10 +43,10 @@ set targets {
     start_utilization {top {0.51 0.53}}
     aspect {0.8 1.25}
     top_layer M7 supply_layers {M7 M8 M9} grid_top M9
-    pin_layers {west M4 east M4 north {M5 M7}}
+    pin_layers {west M4 east M4 north {M5 M7} south {M5 M7}}
     east_order {{sample_data 0 47} core_clk sysref core_rst_n {sample_data 48 95} sample_valid}
-    lanes 4 stack north lane_pitch 28.992 channel {0 10} south_rows {1.6 1.7}
-    sram_orient R0 sram_gap 0.6 column_gap 0.6 west_strip 3.024
+    lanes 4 stack north lane_pitch 28.992 channel {0 10} south_rows {1.7 1.8}
+    sram_orient MY sram_pins east sram_gap 0.6 column_gap 0.6 west_strip 3.024
     chains {core_clk {0 1 2} cfg_clk {3}}
     sample_distance 15
   }
@@ -475,9 +478,13 @@ if {$design eq "jrx_lane"} {
       [format "clock at %.3f um, between data pins at %.3f and %.3f um" $clock_x $below $middle]
   }
 
-  # Lane pins on the west edge in their planned order from the south
+  # Lane pins on the west edge and the rest on the east edge, each in
+  # their planned order from the south
   if {[dict exists $target west_order]} {
     check_order "lane pins in order from the south" west [dict get $target west_order]
+  }
+  if {[dict exists $target east_order]} {
+    check_order "east pins in order from the south" east [dict get $target east_order]
   }
 
   # Write port level with the SRAM's pins, less the planned offset
@@ -617,7 +624,11 @@ if {$design eq "jrx_top"} {
       if {($centre - 12) % 48 != 0} {
         incr off_track
       }
-      if {[$pin xMin] == [$box xMin]} {
+      if {[dict exists $target sram_pins] && [dict get $target sram_pins] eq "east"} {
+        if {[$pin xMax] == [$box xMax]} {
+          incr facing
+        }
+      } elseif {[$pin xMin] == [$box xMin]} {
         incr facing
       }
       if {[regexp {^(wdata|waddr|wen)_in(.*)$} [$mterm getName] -> kind bit]} {
@@ -633,9 +644,12 @@ if {$design eq "jrx_top"} {
         }
       }
     }
-    check "$name pins west on the M4 tracks" [expr {$off_track == 0 && $facing == $signals}] \
-      "$facing of $signals pins on the west edge, $off_track off the tracks"
-    check "$name write pins level with the partition's" [expr {$unlevel == 0}] "$unlevel not level"
+    set side [expr {[dict exists $target sram_pins] ? [dict get $target sram_pins] : "west"}]
+    check "$name pins $side on the M4 tracks" [expr {$off_track == 0 && $facing == $signals}] \
+      "$facing of $signals pins on the $side edge, $off_track off the tracks"
+    if {![dict exists $target sram_pins]} {
+      check "$name write pins level with the partition's" [expr {$unlevel == 0}] "$unlevel not level"
+    }
 
     # No rows beside the SRAM, between it and its partition
     set beside 0
@@ -766,15 +780,14 @@ if {$design eq "jrx_top"} {
     }
     check "register port north over the east column" [expr {$axi_wrong == 0}] \
       [format "east of %.3f um, %d elsewhere" $column_x1 $axi_wrong]
-    set axi_x0 [tcl::mathfunc::min {*}$axi_x]
     set test_wrong 0
     foreach port [get_ports $test_pins] {
       set name [get_name $port]
-      if {[pin_edge $name] ne "north" || [pin_x $name] >= $axi_x0} {
+      if {[pin_edge $name] ne "south" || [pin_x $name] < $column_x1} {
         incr test_wrong
       }
     }
-    check "test ports north, west of the register port" [expr {$test_wrong == 0}] "$test_wrong elsewhere"
+    check "test ports south under the east column" [expr {$test_wrong == 0}] "$test_wrong elsewhere"
 
     set off_layer {}
     foreach bterm [[block] getBTerms] {

@@ -182,15 +182,16 @@ check-scan: check-inputs
 	$(foreach level,$(CHECK_LEVELS),\
 	  folder=$(CHECK_BUILD)/$(level)/checks; mkdir -p $$folder; \
 	  scripts/run_check scan $(CHECK_BUILD)/$(level)/logs/check_scan_trace.log \
-	    $(PYTHON) scripts/scan_chains.py --level $(level) --lane-netlist $(CHECK_NETLIST_$(LANE)) \
+	    $(PYTHON) scripts/scan_chains.py --level $(call module_of,$(level)) --lane-netlist $(CHECK_NETLIST_$(LANE)) \
 	    $(if $(filter $(TOP),$(level)),--top-netlist $(CHECK_NETLIST_$(TOP))) \
 	    --table $$folder/scan_chains.txt --report $(CHECK_BUILD)/$(level)/reports/scan_chains.rpt || status=1; \
 	  $(PYTHON) scripts/sim_netlist.py $$folder/scan_netlist.v $(CHECK_NETLIST_$(LANE)) \
 	    $(if $(filter $(TOP),$(level)),$(CHECK_NETLIST_$(TOP))) || status=1; \
 	  echo "scan: shifting every chain of $(level) in simulation"; \
 	  scripts/run_check scan $(CHECK_BUILD)/$(level)/logs/check_scan_shift.log \
-	    $(call simulate,$(level)_scan_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/scan_netlist.v \
-	    $(CHECK_TB)/jrx_scan_shifter.sv $(CHECK_TB)/$(level)_scan_tb.sv +chains=$$folder/scan_chains.txt \
+	    $(call simulate,$(call module_of,$(level))_scan_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/scan_netlist.v \
+	    $(CHECK_TB)/jrx_scan_shifter.sv $(CHECK_TB)/$(call module_of,$(level))_scan_tb.sv \
+	    +chains=$$folder/scan_chains.txt \
 	    +report=$(CHECK_BUILD)/$(level)/reports/scan_shift.rpt) || status=1;) \
 	exit $$status
 
@@ -229,11 +230,11 @@ reset-report: check-inputs
 SPARE_DISTANCE_$(LANE) ?= 15
 SPARE_DISTANCE_$(TOP)  ?= 20
 SPARE_BLOCKS_$(LANE)   :=
-SPARE_BLOCKS_$(TOP)    := $(LANE)
+SPARE_BLOCKS_$(TOP)    := $(LANE_MODULE)
 
 $(foreach level,$(LANE) $(TOP),$(eval CHECK_DEF_$(level) ?= $(BUILD)/$(level)/6_final.def))
 
-spare_inputs = --level $(1) --def $(CHECK_DEF_$(1)) --distance $(SPARE_DISTANCE_$(1)) --lef $(KIT_LEFS) \
+spare_inputs = --level $(call module_of,$(1)) --def $(CHECK_DEF_$(1)) --distance $(SPARE_DISTANCE_$(1)) --lef $(KIT_LEFS) \
   $(if $(SPARE_BLOCKS_$(1)),--block $(SPARE_BLOCKS_$(1)))
 
 check-spares:
@@ -399,10 +400,10 @@ capture-tables: check-capture-$(CAPTURE_GRADE)
 	@for corner in slow:SS fast:FF; do \
 	  file=$(CAPTURE_GRADE)_$${corner%%:*}; name=$${corner##*:}; \
 	  { echo "# Capture budget of every lane data bit at $$name, written by scripts/check_capture.tcl (make check-capture) from the routed layouts"; \
-	    cat $(CHECK_BUILD)/jrx_top/reports/capture_$$file.csv; } > doc/capture/jrx_top_$$name.csv; \
+	    cat $(CHECK_BUILD)/$(TOP)/reports/capture_$$file.csv; } > doc/capture/$(TOP)_$$name.csv; \
 	  { echo "# Capture budget of the partition's data bits at $$name, written by scripts/check_capture.tcl (make check-capture) from the routed layout"; \
-	    cat $(CHECK_BUILD)/jrx_lane/reports/capture_$$file.csv; } > doc/capture/jrx_lane_$$name.csv; \
-	  echo "capture-tables: doc/capture/jrx_top_$$name.csv and jrx_lane_$$name.csv"; \
+	    cat $(CHECK_BUILD)/$(LANE)/reports/capture_$$file.csv; } > doc/capture/$(LANE)_$$name.csv; \
+	  echo "capture-tables: doc/capture/$(TOP)_$$name.csv and $(LANE)_$$name.csv"; \
 	done
 
 # Capture budget page from the committed tables. Give the run that made

@@ -45,28 +45,47 @@ foreach port $order {
   incr index
 }
 
-# Place the write port on the east edge at the heights of the SRAM's pins
-set sram_master [[ord::get_db] findMaster $sram_name]
-set east_x [expr {$die_width - $depth / 2}]
-foreach {port sram_pin} $write_pins {
-  foreach mterm [$sram_master getMTerms] {
-    set name [$mterm getName]
-    if {![regexp "^$sram_pin\\\[?(\\d*)\\\]?\$" $name -> bit]} {
-      continue
+# Place the other pins on the east edge, on the M6 tracks that neither
+# strap pairs cover, evenly over the core's height
+set pair_centre [expr {$margin_bottom + 0.513}]
+set pair_span   0.672
+set keepouts $east_keepouts
+for {set y [expr {$pair_centre - 0.144}]} {$y < $die_height} {set y [expr {$y + 5.4}]} {
+  lappend keepouts [list $y [expr {$y + $pair_span}]]
+}
+set tracks [[[block] findTrackGrid [[ord::get_db_tech] findLayer $east_layer]] getGridY]
+set free {}
+foreach track $tracks {
+  set y [um $track]
+  if {$y < $margin_bottom || $y > $die_height - $margin_top} {
+    continue
+  }
+  set clear 1
+  foreach keepout $keepouts {
+    lassign $keepout from to
+    if {$y > $from - $strap_keepout && $y < $to + $strap_keepout} {
+      set clear 0
     }
-    set box [$mterm getBBox]
-    set y [expr {$sram_offset + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-    if {$y < $margin_bottom || $y > $die_height - $margin_top} {
-      error [format "flow: %s would stand at y %.3f um, off the east edge's core" $name $y]
-    }
-    set pin [expr {$bit eq "" ? $port : "$port\[$bit\]"}]
-    place_pin -pin_name $pin -layer M4 -location [list $east_x $y] -pin_size [list $depth 0.024]
+  }
+  if {$clear} {
+    lappend free $y
   }
 }
-
-# Place the other pins along the east end of the north edge
-set_io_pin_constraint -pin_names [get_ports $north_pins] \
-  -region top:[expr {$die_width - $north_span}]-[expr {$die_width - $margin_right}]
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+set east_order {}
+foreach group $east_groups {
+  lappend east_order {*}[lsort -dictionary [lmap port [get_ports $group] {get_name $port}]]
+}
+set step [expr {[llength $free] / double([llength $east_order])}]
+if {$step < 2} {
+  error [format "flow: %d east pins on %d free M6 tracks" [llength $east_order] [llength $free]]
+}
+set east_x [expr {$die_width - $depth / 2}]
+set index 0
+foreach port $east_order {
+  set y [lindex $free [expr {int($index * $step)}]]
+  place_pin -pin_name $port -layer $east_layer -location [list $east_x $y] -pin_size [list $depth 0.032]
+  incr index
+}
+puts [format "flow: %d east pins on %d free %s tracks, every %.2f" [llength $east_order] [llength $free] $east_layer $step]
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

@@ -2,22 +2,26 @@
 
 source [file dirname [info script]]/../jrx_lane/setup.tcl
 
-# Floorplan. The core holds the same cells at 56.3% starting utilization,
+# Floorplan. The core holds the same cells at 56.1% starting utilization,
 # wide and low, so that four stack along the top's west edge with their
-# SRAMs. Its width keeps the die on the M5 pitch.
-set core_width  73.440
-set core_height 25.380
+# SRAMs and 1.2 um channels between them. Its width keeps the die on the
+# M5 pitch.
+set core_width  69.984
+set core_height 26.730
 set west_pins   {lane_clk lane_rst_n lane_data*}
-set north_pins  {cfg_* sts_* corr_* scan_* test_mode}
-unset south_pins
+unset south_pins north_pins
 
-# The other pins take the east end of the north edge, nearest the top's
-# read side, on every other M5 track
-set north_span  32.0
+# Every other pin on the east edge on M6, south to north in this order,
+# whose wires cross the top's SRAM on M6 to the east column
+set east_groups {ebuf_wdata* ebuf_waddr* ebuf_wen corr_valid* corr_word* corr_bit* corr_pattern*
+                 sts_* cfg_* scan_* test_mode}
+set east_layer  M6
 
-# The SRAM stands this far below the partition's origin, so that its
-# write pins, 7.4 to 25.4 um above its own origin, face the east edge
-set sram_offset -0.768
+# Keep them 0.1 um off the partition's own M6 pairs and off the heights
+# where the top's M6 pairs cross the SRAM (a third of the partition pitch
+# apart and centred in the channels)
+set east_keepouts {{8.737 9.409} {18.401 19.073}}
+set strap_keepout 0.1
 
 # Capture flops on their branch from the west pin
 set capture_edge west

@@ -133,9 +133,10 @@ for {set round 0} {$round < 8} {incr round} {
     -buffer_name ${early}_balance -net_name ${early}_balance_net
 }
 
-# Delay each write clock near its SRAM until it meets the partition's
-# latest register at SS, to the nearest half stage: the pin's arrival
-# plus the insertion that the partition's view gives
+# Delay each write clock near its SRAM until it comes within
+# write_clock_lead of the partition's latest register at SS, to the
+# nearest half stage: the pin's arrival plus the insertion that the
+# partition's view gives
 proc write_clock_gap {lane scene} {
   set pin [get_pins u_lane$lane/lane_clk]
   lassign [clock_arrival $pin lane_clk$lane $scene] early late
@@ -151,7 +152,7 @@ for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
   for {set stages 0} {$stages < 16} {incr stages} {
     estimate_parasitics -placement
     set gap [write_clock_gap $lane slow]
-    if {$gap <= $stage_delay / 2} {
+    if {$gap <= $stage_delay / 2 + $write_clock_lead} {
       break
     }
     set cell [insert_buffer -buffer_cell $clock_stage -load_pins [sta_pin $gate CLK] -location [list $x $y] \

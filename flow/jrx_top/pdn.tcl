@@ -25,11 +25,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs. Their halo keeps the core grid's M5 straps out of the gap on
 # the pin side, which the write and read wires need.
-define_pdn_grid -name srams -macro -cells $sram_name -voltage_domains CORE -halo [list $sram_gap 0 0 0]
+define_pdn_grid -name srams -macro -cells $sram_name -voltage_domains CORE -halo $sram_halo
 
 # Cross the SRAMs' M4 rails, which run west to east, with pairs of M5
 # straps. The pins on the west edge are reached on M4 alone, and the
 # straps stay 2 um clear of them.
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.0 -starts_with GROUND
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $sram_strap_offset -starts_with GROUND
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -26,6 +26,8 @@ set channel      9.024
 set sram_gap     0.6
 set row_min_width 2.0
 set sram_row_gap 0.81
+set sram_halo    [list $sram_gap 0 0 0]
+set sram_strap_offset 2.0
 set min_layer    M2
 set max_layer    M7
 set grid_layers  {M1 M2 M5 M6 M7 M8 M9}
@@ -106,6 +108,7 @@ set register_clock   cfg_clk
 # Write clocks, each branched off its lane pin through a twin of the port
 # buffer and delayed near its SRAM to the partition's insertion
 set lane_branch_buffer BUFx4_ASAP7_75t_R
+set write_clock_lead   0.0
 
 # Falling-edge SYSREF capture: SLVT port buffer and flop, and the flop's
 # clock this long after the core clock's mean arrival at SS, within

@@ -11,16 +11,16 @@ set row_height  0.27
 set lane_count  [llength $lanes]
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 
-# Stack the partitions one SRAM and its gap apart, on the M4 and M6
-# pitches, with the channel north of each one as wide as the last
+# Stack the partitions one SRAM and its gap apart, from the first M4 and
+# M6 track above the south rows, with the channel north of each one as
+# wide as the last
 proc pin_y {master name} {
   set box [[$master findMTerm $name] getBBox]
   return [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set lane_pitch   [snap_up [expr {$sram_height + $sram_stack_gap}] $lane_step]
 set channel      [expr {$lane_pitch - $lane_height}]
-set sram_offset  [expr {[pin_y $lane_master {ebuf_wdata[0]}] - [pin_y $sram_master {wdata_in[0]}]}]
-set south_height [expr {$south_rows * $row_height}]
+set south_height [expr {[snap_up [expr {$margin_bottom + $south_rows * $row_height}] $lane_step] - $margin_bottom}]
 set stack_height [expr {($lane_count - 1) * $lane_pitch + $lane_height + $channel}]
 set core_height  [snap_up [expr {$south_height + $stack_height}] $row_height]
 
@@ -60,20 +60,20 @@ set lane_x  [expr {$core_x0 + $west_strip}]
 set sram_x  [expr {$lane_x + $lane_width + $sram_gap}]
 set east_x0 [expr {$sram_x + $sram_width}]
 
-# Place the partitions from lane 0 at the south, and each SRAM unturned
-# east of its partition, pins west, where its write pins meet the
-# partition's
+# Place the partitions from lane 0 at the south, and each SRAM east of its
+# partition, its write pins level with the partition's
 set lane_y {}
 set sram_y {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set y [expr {$core_y0 + $south_height + $lane * $lane_pitch}]
-  if {abs($y / 0.048 - round($y / 0.048)) > 1e-6} {
-    error [format "flow: partition %d at y %.3f um misses the M4 pitch" $lane $y]
+  if {abs($y / $lane_step - round($y / $lane_step)) > 1e-6} {
+    error [format "flow: partition %d at y %.3f um misses the M4 and M6 pitches" $lane $y]
   }
   lappend lane_y $y
   lappend sram_y [expr {$y + $sram_offset}]
   place_macro -macro_name [lindex $lanes $lane] -location [list $lane_x $y] -orientation R0 -exact
-  place_macro -macro_name [lindex $srams $lane] -location [list $sram_x [lindex $sram_y end]] -orientation R0 -exact
+  place_macro -macro_name [lindex $srams $lane] -location [list $sram_x [lindex $sram_y end]] \
+    -orientation $sram_orient -exact
 }
 if {[lindex $sram_y 0] < $core_y0 || [lindex $sram_y end] + $sram_height > $core_y1} {
   error "flow: the SRAM column leaves the core"
@@ -117,6 +117,20 @@ foreach row [[block] getRows] {
   }
 }
 
+# Drop the rows west of the SRAM column but those of the strip beside the
+# partitions. A cell there would reach the east column only through a
+# channel, whose few tracks the write clocks take.
+set dropped 0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set beside [expr {[um [$box yMin]] >= [lindex $lane_y 0] - 1e-6 && [um [$box yMax]] <= [lindex $lane_y end] + $lane_height + 1e-6}]
+  if {[um [$box xMax]] <= $column_x0 + 1e-6 && !([um [$box xMax]] <= $lane_x + 1e-6 && $beside)} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "flow: $dropped rows west of the SRAM column dropped"
+
 # Lane pins on the west edge, each level with the partition's own pin
 set depth 0.192
 set pin_x [expr {$depth / 2}]
@@ -152,12 +166,11 @@ foreach port $east_order {
   incr index
 }
 
-# North edge: the register port over the east column, the test pins
-# just west of it, near the chains' registers and the partitions' scan pins
+# North edge: the register port over the east column. South edge: the
+# test pins under it, near the top's chains.
 set axi_span [expr {max($die_width - $east_x0, 0.1 * [llength [get_ports $axi_pins]])}]
-set test_x1 [expr {$die_width - $axi_span - 1.0}]
 set_io_pin_constraint -pin_names [get_ports $axi_pins] -region top:[expr {$die_width - $axi_span}]-$die_width
-set_io_pin_constraint -pin_names [get_ports $test_pins] -region top:[expr {$test_x1 - $test_span}]-$test_x1
+set_io_pin_constraint -pin_names [get_ports $test_pins] -region bottom:[expr {$east_x0 + $east_gap}]-$die_width
 place_pins -hor_layers {M4 M6} -ver_layers $pin_layers
 
 # Taps
@@ -236,15 +249,6 @@ foreach port [get_ports {lane_clk* lane_data*}] {
   incr buffered
 }
 puts "flow: $buffered lane port buffers placed"
-
-# Keep repair off the write ports, whose wires cross the SRAM gap straight
-foreach name $lanes {
-  foreach iterm [[[block] findInst $name] getITerms] {
-    if {[string match ebuf_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 1
-    }
-  }
-}
 
 # Keep other cells out of the strip beside the partitions, which holds
 # the port buffers and the lane pins' wires
