@@ -860,3 +860,166 @@ What was done with each finding:
   core_clk crossings is looser than the functional bound of 833.3 ps at the
   fast grade, which the fast configurations judge on the same paths.
 - G9: corrected in the specification.
+
+Release 1.5 review
+------------------
+
+Release 1.5 adds the west-entry derivative (the specification, West-entry
+derivative), laid out for a slot where the lanes arrive from the west and the
+samples leave to the east. A reviewer with no part in the plan read the
+derivative's requirements, the plan as it then stood in the specification,
+the plan's floorplan and grid scripts and release 1.4's builds and sign-off
+runs, and worked the cases below with the kit's figures and small queries of
+its own. The west partition had been floorplanned and its grid built, which
+sized the plan. Nothing of the derivative had been placed or routed, and the
+west top had not been floorplanned, because it needs the partition's routed
+views. The reviewer found the partition's sizes, the outline, the pitches and
+their track alignment, and the capture budget sound (release 1.4's worst bit
+is 28.6 ps inside the +/-150 ps, and the strip adds about 3 um of equal wire
+a bit).
+
+The fixes to findings W1, W2, W4, W11, W12 and W14 went into the scripts
+before the first layout. The first layouts then showed that the plan's
+channels could not carry both the partitions' wires and logic of their own
+(runs 038 and 039), and the floorplan changed further: mirrored SRAMs, the
+partitions' other pins on their east edges on M6, taller partitions, 1.2 um
+channels without rows, and no rows west of the SRAMs but the port buffer
+strip. The resolutions below describe the layout as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Channel rows reach no M6 strap. The top's M6 pairs every 5.4 um fall
+       inside channel 2 only, and the channels' M5 pieces reach M7 only
+       through M6, so channel rows would hang on rails up to 74 um long.
+     - serious
+     - The top's M6 pairs come every 9.664 um, a third of the partition
+       pitch, with one at the middle of every channel, of the north band and
+       of the south rows. The channels later lost their rows altogether.
+     - Sign-off grid and IR drop at both grades (run 040)
+   * - W2
+     - Rails on partition 0's south and north edges, which stand on row
+       boundaries, and on rows 0.102 um below partitions 1 to 3. Release 1.4
+       leaves such a row out, because the block leaves no room for its vias.
+     - serious
+     - Rows within one row of a partition's south or north edge are left
+       out (cut_rows with a halo of one row in y).
+     - Floorplan check, sign-off DRC and grid (run 040)
+   * - W3
+     - The east column starts at about 65%, and at about 81% with release
+       1.4's routed cell area. The 52% of the top counts the mostly empty
+       channels, strip and SRAM column, and the plan does not say what
+       logic the channels hold.
+     - serious
+     - Channel logic proved unroutable (W5), so no rows stand west of the
+       SRAMs but the strip, and the partitions grew to 27.81 um of height
+       (70.848 um wide), which widens the east column from 15.2 to 18.7 um.
+       The top starts at 51.4% overall. The east column holds 59.2% placed
+       and 61.9% routed, which the specification's rule on denser regions
+       allows where global routing shows no overflow and timing holds.
+     - Floorplan and utilization checks, global route with no overflow
+       (runs 039 and 040)
+   * - W4
+     - The shared region script and the floorplan check assume partitions
+       side by side. The channel came out at -74.3 um, and the derivative,
+       whose modules keep release 1.4's names, got release 1.4's targets.
+     - serious
+     - Regions follow the stacking axis, and the floorplan check is keyed by
+       level, with the derivative's targets (pin sides and order, stack,
+       channels, SRAM orientation and side, strip, rows, chains) and the new
+       rule on flop distances for both variants.
+     - make VARIANT=west check-floorplan, CI step ci-floorplan-west, the
+       check's faults (run 040)
+   * - W5
+     - About 72 read wires and 64 write mask pins per SRAM leave the 0.6 um
+       gap, and about 53 partition wires cross each channel, about 90% of
+       its tracks. The ties for the write mask have no rows near the pins.
+     - minor
+     - Confirmed by the first layouts: 357 congested gcells at the SRAM gap
+       (attempt 1), then 1,164 router violations in the channels (attempt 3)
+       and 702 nets across 528 tracks (attempt 4). Each SRAM is mirrored so
+       that its pins face the east column, the partitions' other pins sit on
+       their east edges on M6 and cross the SRAMs on M6, and no logic stands
+       west of the SRAMs.
+     - Global route with no overflow and detailed route with no violation
+       (run 039), sign-off DRC and LVS (run 040)
+   * - W6
+     - The write clock branch runs about 90 um, its gate and stages land in
+       the east column, and the stages balance it at SS alone.
+     - minor
+     - Confirmed at global route of attempt 2: the SRAM write pins missed
+       hold at FF by up to 13.5 ps on lanes 0 to 2. The branch stops one
+       stage (20 ps) short of the partition's insertion at SS.
+     - Sign-off skew, insertion and hold at both grades, make check-clocks
+       at both grades (run 040)
+   * - W7
+     - The read enable and rclk pins lie 2.45 um below each SRAM's top, not
+       1.5 um, and the read gate may hang on a register in a channel row.
+     - wording
+     - Text corrected for the mirrored SRAMs, whose pins face the east
+       column, where the read gates and their registers now stand.
+     - Sign-off timing at SS at the fast grade, release class (run 040)
+   * - W8
+     - The de-mapper interleaves the lanes, so a lane's share runs up to
+       about 95 um to its output flops.
+     - minor
+     - Accepted and stated. The output flops stay at their pins under the
+       15 um rule.
+     - Sign-off timing at SS at the fast grade, the floorplan check's flop
+       distances (run 040)
+   * - W9
+     - SYSREF's offset window is 41.7 ps at the fast grade, release 1.4
+       landed 3.6 ps inside it, and the top configurations reuse release
+       1.4's reason text. The flop must find sites among the output flops.
+     - minor
+     - The flop stands beside the core clock's root, so two stages delay it
+       to about 40 ps after the mean. It stays a timing offset, with the
+       reason giving the derivative's figure.
+     - Sign-off timing of sysref to fall_sample at both grades (run 040)
+   * - W10
+     - The farthest core clock sink is 130 to 160 um away, not 65 um, with
+       the tree in the channels and south rows.
+     - wording
+     - No rows stand west of the SRAMs, so every core clock register is in
+       the east column, and the text says so.
+     - make check-clocks at both grades (run 040)
+   * - W11
+     - The rename is a stub that fails, and the SDC views carry
+       ``current_design jrx_lane`` and would clash by file name.
+     - serious
+     - The rename writes every hand-off view (SDC included) from the
+       layout's, and views-check compares them with the signed-off views and
+       checks the GDS names against release 1.4's. Both checks fail once on
+       a bad input.
+     - make VARIANT=west views-check and make check-own-faults (run 040)
+   * - W12
+     - The top's scan ports lie on the north edge at x = 0 to 85.7 um, far
+       from the top's chains, and the partitions' scan pins on their north
+       edges cannot reach them through channels that run west to east.
+     - minor
+     - The test pins moved to the south edge under the east column, and the
+       partitions' scan pins to their east edges.
+     - Floorplan check, make check-scan (run 040)
+   * - W13
+     - A spare cluster covers a diamond 22 um tall, which cannot cover a
+       25 um partition core in one row, and channel registers need clusters
+       of their own.
+     - minor
+     - The spare placer covers the registers where they land. The channels
+       hold no registers.
+     - make check-spares (run 040)
+   * - W14
+     - The aspect limit is the top's, the grid script takes the middle
+       offset rather than the first, and the partition origin lies 0.048 um
+       off the M6 grid.
+     - wording
+     - Text corrected. With the partitions' pins on M6 the origin moved to
+       y = 2.304 um, on both the M4 and the M6 tracks.
+     - Floorplan check (run 040)

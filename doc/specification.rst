@@ -1478,77 +1478,88 @@ SerDes lanes arrive from the west and the samples leave to the east. Its RTL,
 function, register map, reference model and testbench are release 1.4's. Only
 the floorplan, the pins, the grid offsets, the clock branches and the names of
 the hand-off views differ. Its levels are ``jrx_lane_west``, hardened once and
-placed four times in ``jrx_top_west``, and every target of this specification
-holds for them at both speed grades, with the same port budgets.
+placed four times in ``jrx_top_west``. Every target of this specification
+holds for them at both speed grades, with the same port budgets, and both
+levels are built at the fast grade's constraints, as release 1.4's are.
+
+This section gives the floorplan as built. The plan that went to review
+(the design review, Release 1.5 review) kept the SRAMs unturned, with the
+partitions' other pins on their north edges and rows in the channels. Global
+and detailed routing of that plan showed that a channel cannot carry a
+partition's wires and logic of its own, and the plan was changed as below
+(runs 038 and 039).
 
 Data flow and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Data flow from west to east. Each lane enters through the top's matched port
 buffers in a strip along the west edge, straight into its partition's west
-edge, where the capture flops sit. The partition writes its SRAM across its
-east edge, as in release 1.4. The read side reads the SRAM from the same
-(west) edge of the SRAM, and the read data cross over the SRAM on M5 and M6 to
-the east column, which holds the read sides, the gearbox, the de-mapper and the
-output flops at the sample pins.
+edge, where the capture flops sit. The partition's every other pin lies on
+its east edge on M6, and those wires cross the 0.6 um gap and the SRAM on M6
+to the east column. Each SRAM is mirrored (MY), so that all its pins face the
+east column, which holds the read sides, the write mask ties, the gearbox, the
+de-mapper, the register file and the output flops at the sample pins.
 
 The four partitions stack along the west edge, lane 0 at the south. The SRAMs
-are 28 um tall, taller than a partition can be within the aspect ratio, so the
-SRAMs set the pitch of the stack and the partition takes what is left after a
-narrow channel.
+are 28 um tall, taller than a partition can be within the aspect ratio, so
+the SRAMs set the pitch of the stack. The channels between partitions are
+corridors for the lanes' write clocks alone. No rows stand west of the SRAM
+column except the port buffer strip, because a cell there would reach the
+east column only through a channel.
 
 =========================== ===================================== ======================
 Region                      Contents                              Size
 =========================== ===================================== ======================
-South rows                  top logic                             6 rows (1.62 um)
-West strip                  268 matched lane port buffers, one    3.024 um wide, beside
-                            M5 strap pair                         the four partitions
-``u_lane0`` to ``u_lane3``  ``jrx_lane_west``, lane 0 at the      74.304 x 26.46 um,
+South rows                  top logic under the east column       1.764 um
+West strip                  268 matched lane port buffers and     3.024 um wide, beside
+                            the write clocks' branch buffers,     the four partitions
+                            one M5 strap pair
+``u_lane0`` to ``u_lane3``  ``jrx_lane_west``, lane 0 at the      70.848 x 27.81 um,
                             south                                 28.992 um apart
-Channels                    lane K's write clock branch, the      2.532 um, north of
-                            partition's status, configuration     each partition (the
-                            and scan wires, top logic             north band for lane 3)
-SRAM column                 each SRAM unturned, 0.6 um east of    8.36 x 28 um, 0.992 um
-                            its partition, 0.768 um below its     apart
+Channels                    lane K's write clock branch, no rows  1.182 um, north of
+                                                                  each partition
+SRAM column                 each SRAM mirrored (MY), 0.6 um east  8.36 x 28 um, 0.992 um
+                            of its partition, 0.096 um below its  apart
                             origin
-East column                 read sides, monitors, synchronizers,  15.232 um wide, full
-                            release, SYSREF capture, de-mapper,   height
-                            output flops, register file
-Die                         all of the above                      102.384 x 118.8 um
+East column                 read sides, monitors, synchronizers,  18.688 um wide, full
+                            release, SYSREF capture, de-mapper,   height, rows from
+                            output flops, register file           0.6 um past the SRAMs
+Die                         all of the above                      102.384 x 119.07 um
 =========================== ===================================== ======================
 
 The sizes come about as follows:
 
 - partition: the same 1,049.2 um2 of cells (each flop at its scan twin's
-  size) at 56.3% need a core of 73.44 x 25.38 um (1,360 sites by 94 rows),
-  1,863.9 um2. With release 1.4's margins the die is 74.304 x 26.46 um,
-  1,966.1 um2 of the 1,980 um2 allowed, and its width is on the M5 pitch.
+  size) in a core of 69.984 x 26.73 um (1,296 sites by 99 rows), 1,870.7 um2,
+  start at 56.1%. With release 1.4's margins the die is 70.848 x 27.81 um,
+  1,970.3 um2 of the 1,980 um2 allowed, and its width is on the M5 pitch.
+  The partition is as tall as the pitch allows with a channel for one clock
+  wire, which leaves the east column its width.
 - pitch: an SRAM (28 um) and a gap of at least 0.96 um, rounded up to the
   0.192 um that the M4 and M6 pitches share, is 28.992 um. The channel is what
-  the pitch leaves above a partition, 2.532 um, within the 10 um allowed.
-- height: 1.62 um of south rows put partition 0 at y = 2.16 um, on the M4
-  pitch, and the stack takes 3 x 28.992 + 26.46 + 2.532 = 115.968 um. The
-  core is 117.72 um (436 rows), and the die 118.8 um.
+  the pitch leaves above a partition, 1.182 um, within the 10 um allowed.
+- height: six south rows (1.62 um) rounded up to the 0.192 um step put
+  partition 0 at y = 2.304 um, on the M4 and M6 tracks, and the stack takes
+  3 x 28.992 + 27.81 + 1.182 = 115.968 um. The core is 117.99 um (437 rows),
+  and the die 119.07 um.
 - width: the top's 1,092 um2 of cells, 27.4 um2 of port buffers, about
-  63.6 um2 of taps and end caps (five a row) and 936.3 um2 of SRAMs need
-  4,075 um2 at 52%. With the four partitions (7,864.3 um2) over 117.72 um of
+  64 um2 of taps and end caps (five a row) and 936.3 um2 of SRAMs need
+  4,075 um2 at 52%. With the four partitions (7,881 um2) over the core's
   height the core is 101.52 um wide (a multiple of 0.432 um), and the die
   102.384 um.
-- die: 102.384 x 118.8 um = 12,163 um2 of the 12,500 um2 allowed, aspect
+- die: 102.384 x 119.07 um = 12,191 um2 of the 12,500 um2 allowed, aspect
   ratio 0.86 (0.8 to 1.25 allowed). The east column is what the width leaves
-  after the strip, a partition, the gap and an SRAM (86.288 um), 15.232 um.
+  after the strip, a partition, the gap and an SRAM (82.832 um), 18.688 um.
 
-The top's own area is then 4,075 um2 and starts at 52% within one point. The
+The top's own area is 4,097 um2, and it starts at 51.4% (taps as placed).
+Its cells stand in the east column and the strip, so the east column starts
+at about 57% and holds 61% after the clock trees and repair (run 039). The
 floorplan scripts derive each of these sizes from the synthesized areas, and
 the floorplan check holds the results against these limits.
 
-Each SRAM stands unturned (R0) with its pins facing its partition, 0.768 um
-below the partition's origin, so that its write pins (7.4 to 25.4 um up its
-west edge) meet the partition's east edge between 6.6 and 24.7 um. The write
-wires cross the 0.6 um gap straight on M4, as in release 1.4. The SRAM
-overhangs its partition by 0.77 um at each end, into the channels. Rows that
-cross the SRAM column are split around it, from the gap to 0.6 um past the
-SRAM, so that no rail runs onto an SRAM.
+Rows within one row of a partition's south or north edge are left out, as
+are rows across the SRAM column from the gap to 0.6 um past the SRAM, so no
+rail runs along a partition's edge or onto an SRAM.
 
 Pins
 ~~~~
@@ -1561,30 +1572,30 @@ West    lanes 0 to 3 from the south, each level with its partition's pins:
         ``lane_dataK[33]`` to ``[65]`` (release 1.4's order), on M4
 East    ``sample_data[0]`` to ``[47]``, ``core_clk``, ``sysref``, ``core_rst_n``,
         ``sample_data[48]`` to ``[95]``, ``sample_valid``, one every 1.18 um on M4
-North   ``scan_en``, ``test_mode``, ``scan_in*`` and ``scan_out*`` in the west part,
-        ``cfg_clk``, ``cfg_rst_n`` and ``s_axi_*`` over the east column
-South   none
+North   ``cfg_clk``, ``cfg_rst_n`` and ``s_axi_*`` over the east column
+South   ``scan_en``, ``test_mode``, ``scan_in*`` and ``scan_out*`` under the east
+        column
 ======= =============================================================================
 
 The core clock enters at the middle of the east edge. Its registers fill the
 east column from south to north, with the 97 output flops at the sample pins,
-so a root at the middle puts the farthest register about 65 um away, against
+so a root at the middle puts every register within about 65 um, against
 about 130 um from a corner. SYSREF enters beside it, because it is timed on
-core_clk and its falling-edge flop must sit at the pin with the tree's root
-close by. The core reset is released by the core clock's synchronizer in the
-east column. The register port keeps the north edge that the slot gives it,
-and cfg_clk and cfg_rst_n enter there beside the register file at the north
-end of the east column. The test pins reach every partition's scan ports
-through the channels, so they take the rest of the north edge. The south edge
-has no pins.
+core_clk and its falling-edge flop must sit at the pin with the tree close
+by. The core reset is released by the core clock's synchronizer in the east
+column. The register port keeps the north edge that the slot gives it, and
+cfg_clk and cfg_rst_n enter there beside the register file at the north end
+of the east column. The test pins go on the south edge under the east column,
+where the top's scan chains run, and no wire has to cross the partitions to
+reach them.
 
-Each partition has its 68 lane pins on its west edge, spread over its core's
-height on the M4 tracks (one every 0.373 um, 7.8 tracks), its write port on its
-east edge at the SRAM's pin heights, and its other 61 pins (status,
-configuration, correction records and scan) on every other M5 track of the
-east 32 um of its north edge, which faces the channel to the east column. A
-lane's top pins sit at the same heights as its partition's, so each data wire
-runs straight through its port buffer.
+Each partition has its 68 lane pins on its west edge on M4, spread over its
+core's height (one every 0.39 um, about 8 tracks), and its other 132 pins
+(write port, correction records, status, configuration and scan) on its east
+edge on M6, in that order from the south, on every second or third of the
+320 M6 tracks that neither its own M6 strap pairs nor the top's pairs over
+the SRAM cover. A lane's top pins sit at the same heights as its partition's,
+so each data wire runs straight through its port buffer.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -1597,56 +1608,59 @@ Clock                   Path
                         hang on a branch of their own whose leaves run along the west
                         edge, clocked 60 ps ahead of the latest register at SS.
 ``lane_clkK`` to wclk   a twin of the port buffer beside it in the strip, north to
-                        channel K, east along the channel (about 80 um), down the gap
-                        to the write gate and wclk, 24.9 um above the partition's
-                        origin. Delay stages at the gate balance it to the
-                        partition's insertion.
-``core_clk``            east edge, middle, one tree over the east column, channels and
-                        south rows. Each SRAM's read gate hangs beside the nearest
-                        ungated register.
+                        channel K, east along the channel and over the SRAM column
+                        (about 90 um), to the write gate in the east column. Delay
+                        stages at the gate bring it to 20 ps (one stage) before the
+                        partition's insertion at SS, which leaves the SRAM's write
+                        hold at FF the margin that routing of the long branch takes.
+``core_clk``            east edge, middle, one tree over the east column. Each SRAM's
+                        read gate hangs beside the nearest ungated register.
 ``cfg_clk``             north edge, balanced to core_clk at SS as in release 1.4
 SYSREF capture          east edge, beside core_clk. SLVT port buffer and falling-edge
-                        flop at the pin, the flop's clock delayed by stages to 25 ps
+                        flop at the pin, the flop's clock delayed by stages to 40 ps
                         after core_clk's mean arrival at SS.
 ======================= =================================================================
 
 Skew and insertion are judged as in release 1.4 (80 ps in core_clk and
 cfg_clk, 100 ps in each lane clock with the SRAM's write port in its tree,
-350 ps and 595 ps of insertion). The write branch is longer than release
-1.4's, about 80 um against 30 um, and it is matched to the partition's
-insertion, which release 1.4 measured at 214 ps of the 595 ps allowed.
+350 ps and 595 ps of insertion).
 
 The falling-edge SYSREF capture keeps its half cycle at the fast grade:
 416.7 - 330 - 25.0 = 61.7 ps for the SLVT port buffer, the flop's setup and its
-clock's offset from the mean arrival. The pin is a few microns from the flop,
-as in release 1.4, but the flop now stands beside the core clock's root, where
-its clock arrives before the mean. The stages that delay it take that into
-account, and the flop stays listed as a timing offset in both configurations.
+clock's offset from the mean arrival. The flop stands beside the core clock's
+root, where its clock comes early, so two stages delay it to about 40 ps after
+the mean (36 ps at placement in run 039). The flop stays listed as a timing
+offset in both top configurations.
 
 Release, gearbox and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The compare register in the east column drives the read enables and read
-clock gates of the four SRAMs, whose pins lie 1.5 um below each SRAM's top, at
-x = 78.4 um and y = 27 to 114 um. From the middle of the east column the
-farthest is about 75 um away (release 1.4: about 170 um), within the
-913 ps (base) and 808 ps (fast) of the one-cycle release bound less derates.
-Each read side sits in the east column beside its SRAM, so the lane shares
-run at most about 90 um north or south to the de-mapper and the output
-flops, against about 200 um in release 1.4. The read pipeline keeps its four
-stages, and the last sample of a word leaves after 6 cycles.
+clock gates of the four SRAMs, whose pins now face the east column at
+x = 83.3 um, 2.5 um below each SRAM's top, at y = 27.7, 56.7, 85.7 and
+114.7 um. From the middle of the east column the farthest is about 65 um away
+(release 1.4:
+about 170 um), within the 913 ps (base) and 808 ps (fast) of the one-cycle
+release bound less derates. The de-mapper interleaves the lanes across the
+bus (lanes 0 and 1 feed bits 0 to 15, 32 to 47 and 64 to 79), so a lane's
+share runs up to about 95 um north or south to its output flops, against about
+200 um in release 1.4. The read pipeline keeps its four stages, and the last
+sample of a word leaves after 6 cycles.
 
 Power grid
 ~~~~~~~~~~
 
-The layers and straps are release 1.4's. The partition's M6 straps, its supply
-pins, run west to east, and the top's M7 pairs every 5.376 um cross each
-partition north to south, about 13 pairs a partition. The top's M5 pairs every
-5.4 um take the first offset that keeps every pair 0.43 um from each block's
-west and east edges and puts one pair in the west strip, and the grid script
-finds it from the blocks' positions. Rows in the channels and the east column
-reach those straps, and the SRAMs keep their own grid. IR drop is judged at
-0.5% in the partition and 2.5% at the top, with each SRAM taken as 2.0 mW.
+The layers are release 1.4's. The partition's M6 straps, its supply pins, run
+west to east, and the top's M7 pairs every 5.376 um cross each partition north
+to south, about 13 pairs a partition. The top's M6 pairs come every 9.664 um,
+a third of the partition pitch, with one pair at the middle of every channel,
+of the north band and of the south rows, so that the M5 straps there reach M6
+and M7. The top's M5 pairs every 5.4 um take the middle of the offsets that
+keep every pair 0.43 um from each block's west and east edges and put one pair
+in the west strip, and the grid script finds them from the blocks' positions.
+Each SRAM's grid keeps its halo and M5 straps 2 um clear of its pins, now on
+its east edge. IR drop is judged at 0.5% in the partition and 2.5% at the
+top, with each SRAM taken as 2.0 mW.
 
 Hand-off names
 ~~~~~~~~~~~~~~
@@ -1654,24 +1668,23 @@ Hand-off names
 Both variants may be placed on one die. The derivative's layouts keep the
 RTL's module names, ``jrx_lane`` and ``jrx_top``, through synthesis, layout
 and sign-off, because the sign-off reads the RTL and the bench under those
-names. The names change only in the hand-off views: the view stage writes
-the views under the module names into the level's ``layout_views`` folder,
-and a rename writes ``views`` from them, with ``jrx_lane`` as
-``jrx_lane_west``, ``jrx_top`` as ``jrx_top_west`` and every other structure
-that the kit does not supply (the routed vias) with the suffix ``_west``. The
-GDS, LEF, Liberty, netlist and SPEF views are renamed. The views check shows
-that each renamed view equals the signed-off one once the names are mapped
-back (LEF, Liberty, netlist and SPEF as text, the GDS cell by cell), and that
-every GDS structure name which the derivative shares with release 1.4 has the
-same content there. Only the kit's cells and the empty SRAM cell may share a
-name.
+names. The names change only in the hand-off views. The view stage writes the
+views under the module names into the level's ``layout_views`` folder, and a
+rename writes ``views`` from them, with ``jrx_lane`` as ``jrx_lane_west``,
+``jrx_top`` as ``jrx_top_west`` and every other structure that the kit does
+not supply (the routed vias) with the suffix ``_west``. The GDS, LEF, Liberty,
+netlist, SPEF and SDC views are renamed. The views check shows that each
+renamed view equals the signed-off one once the names are mapped back (the
+text views line by line, the GDS cell by cell), and that every GDS structure
+name which the derivative shares with release 1.4 has the same content there.
+Only the kit's cells and the empty SRAM cell may share a name.
 
 Floorplan checks
 ~~~~~~~~~~~~~~~~
 
 The floorplan check holds the derivative's pin sides and order, the macros'
 orientation, the keep-outs, the layers, the channels and the scan chains as
-planned above. For both variants it also holds each capture flop within 5 um
+given above. For both variants it also holds each capture flop within 5 um
 of the pin of the bit it captures (release 1.4: 2.9 um at most) and each sample
-output flop within 15 um of its pin (release 1.4: 10.1 um at most), measured
-on the placed and the routed layouts.
+output flop within 15 um of its pin (release 1.4: 10.3 um at most), measured
+from the flop's lower-left corner to the pin's centre.

@@ -50,6 +50,23 @@ jrx_lane_fast,setup_slack_ns,0.184556
 jrx_lane_fast,synth_cells,5904
 jrx_lane_fast,timed_endpoints,7823
 jrx_lane_fast,wire_length_um,25542.4
+jrx_lane_west_fast,bench_cycles,34828
+jrx_lane_west_fast,bench_sample_bits_per_cycle,96
+jrx_lane_west_fast,bench_window_end_ns,32779.7
+jrx_lane_west_fast,bench_window_start_ns,4544.5
+jrx_lane_west_fast,cell_area_um2,1245.22
+jrx_lane_west_fast,core_area_um2,1870.67
+jrx_lane_west_fast,die_area_um2,1970.28
+jrx_lane_west_fast,excepted_endpoints,14
+jrx_lane_west_fast,exceptions,10
+jrx_lane_west_fast,hold_slack_ns,0.00826
+jrx_lane_west_fast,max_delays_ns,0.6
+jrx_lane_west_fast,period_ns,2.22222
+jrx_lane_west_fast,power_mw,2.06151
+jrx_lane_west_fast,setup_slack_ns,0.192851
+jrx_lane_west_fast,synth_cells,5904
+jrx_lane_west_fast,timed_endpoints,7827
+jrx_lane_west_fast,wire_length_um,24840.5
 jrx_top,bench_cycles,34828
 jrx_top,bench_sample_bits_per_cycle,96
 jrx_top,bench_window_end_ns,32779.7

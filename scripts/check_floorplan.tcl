@@ -462,7 +462,7 @@ if {$design eq "jrx_lane"} {
   }
   set plan [lmap {edge patterns} $sides {format "%s on %s %s" $patterns $edge [dict get $target pin_layers $edge]}]
   check "pin sides and layers" [expr {[llength $wrong] == 0}] \
-    "[join $plan {, }], the rest north on [dict get $target pin_layers north]; [llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
+    "[join $plan {, }][expr {[dict exists $target pin_layers north] ? ", the rest north on [dict get $target pin_layers north]" : ""}]; [llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
 
   # Lane clock amid its data on the south edge
   if {[dict exists $sides south]} {

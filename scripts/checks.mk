@@ -34,7 +34,7 @@ $(foreach level,$(LANE) $(TOP),\
   $(eval CHECK_RECORD_$(level) ?= $(BUILD)/$(level)/reports/2_floorplan.txt)\
   $(foreach corner,slow fast typical,\
     $(eval CHECK_SPEF_$(level)_$(corner) ?= $(call check_spef,$(level),$(corner)))))
-$(foreach mode,func shift,$(eval CHECK_SDC_$(mode) ?= constraints/$(TOP)_$(mode).sdc))
+$(foreach mode,func shift,$(eval CHECK_SDC_$(mode) ?= constraints/$(TOP_MODULE)_$(mode).sdc))
 
 check_source     = $(if $(call check_exported,$(1)),estimated from the placement of $(call check_stage,$(1)).odb\
                      since there is no SPEF before routing,extracted after routing)
@@ -97,7 +97,7 @@ check-inputs:
 	@$(foreach level,$(LANE) $(TOP),$(if $(call check_exported,$(level)),\
 	  if [ ! -s $(call check_export,$(level)).spef ] || [ ! -s $(call check_export,$(level)).v ] \
 	     || [ $(CHECK_DB_$(level)) -nt $(call check_export,$(level)).spef ]; then \
-	    $(call flow_env,$(level)) CHECK_DB=$(CHECK_DB_$(level)) CHECK_SDC=constraints/$(level)_func.sdc \
+	    $(call flow_env,$(level)) CHECK_DB=$(CHECK_DB_$(level)) CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc \
 	      CHECK_NETLIST_OUT=$(call check_export,$(level)).v CHECK_SPEF_OUT=$(call check_export,$(level)).spef \
 	      scripts/run_check export $(BUILD)/$(level)/logs/check_export.log $(PNR_RUN) scripts/export_level.tcl; \
 	  fi;))
@@ -106,7 +106,7 @@ check-inputs:
 check-capture: check-inputs
 	@status=0; \
 	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(level)_func.sdc \
+	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc \
 	    scripts/run_check capture $(CHECK_BUILD)/$(level)/logs/check_capture_$(grade)_$(corner).log \
 	    $(PNR_RUN) scripts/check_capture.tcl || status=1;))) \
 	exit $$status
@@ -115,7 +115,7 @@ check-capture: check-inputs
 check-clocks: check-inputs
 	@status=0; \
 	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(level)_func.sdc \
+	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc \
 	    scripts/run_check clocks $(CHECK_BUILD)/$(level)/logs/check_clocks_$(grade)_$(corner).log \
 	    $(PNR_RUN) scripts/check_clocks.tcl || status=1;))) \
 	exit $$status
@@ -220,7 +220,7 @@ reset-report: check-inputs
 	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
 	  $(call flow_env,$(level),$(grade)) CHECK_GRADE=$(grade) FLOW_BUILD=$(CHECK_BUILD)/$(level) CHECK_CORNER=$(corner) \
 	    CHECK_DB=$(CHECK_DB_$(level)) CHECK_SPEF=$(CHECK_SPEF_$(level)_$(corner)) \
-	    CHECK_SDC=constraints/$(level)_func.sdc CHECK_PARASITICS="$(call check_source,$(level))" \
+	    CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc CHECK_PARASITICS="$(call check_source,$(level))" \
 	    scripts/run_check reset $(CHECK_BUILD)/$(level)/logs/reset_report_$(grade)_$(corner).log \
 	    $(PNR_RUN) scripts/reset_report.tcl || status=1;))) \
 	exit $$status
@@ -325,7 +325,7 @@ check-own-faults: check-inputs
 	$(call expect_fault,the partition's parasitics cut off half-way,check-capture,\
 	  CHECK_LEVELS=$(LANE) CHECK_GRADES=fast CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_FAULTS)/half.spef,\
 	  capture: cannot run\|capture: MISS .*parasitics) \
-	$(call flow_env,$(LANE)) CHECK_DB=$(BUILD)/$(LANE)/3_place.odb CHECK_SDC=constraints/$(LANE)_func.sdc \
+	$(call flow_env,$(LANE)) CHECK_DB=$(BUILD)/$(LANE)/3_place.odb CHECK_SDC=constraints/$(LANE_MODULE)_func.sdc \
 	  CHECK_NETLIST_OUT=$(CHECK_FAULTS)/placed.v CHECK_SPEF_OUT=$(CHECK_FAULTS)/placed.spef \
 	  scripts/run_check export $(CHECK_FAULTS)/export.log $(PNR_RUN) scripts/export_level.tcl; \
 	$(call expect_fault,the partition before its clock tree,check-clocks,\
@@ -409,14 +409,14 @@ capture-tables: check-capture-$(CAPTURE_GRADE)
 # Capture budget page from the committed tables. Give the run that made
 # them and the commit of its layouts.
 CAPTURE_DIR    ?= doc/capture
-CAPTURE_PAGE   ?= doc/capture.rst
+CAPTURE_PAGE   ?= doc/capture$(addprefix _,$(filter-out base,$(VARIANT))).rst
 CAPTURE_TABLES  = $(foreach level,$(TOP) $(LANE),$(foreach code,SS FF,$(CAPTURE_DIR)/$(level)_$(code).csv))
 
 .PHONY: capture-doc
 capture-doc:
 	$(if $(CAPTURE_RUN),,$(error give CAPTURE_RUN, the run that made the tables, such as CAPTURE_RUN=005))
 	$(if $(CAPTURE_COMMIT),,$(error give CAPTURE_COMMIT, the commit of that run's layouts))
-	@$(PYTHON) scripts/capture_doc.py --run $(CAPTURE_RUN) --commit $(CAPTURE_COMMIT) --out $(CAPTURE_PAGE) \
+	@$(PYTHON) scripts/capture_doc.py --run $(CAPTURE_RUN) --commit $(CAPTURE_COMMIT) --out $(CAPTURE_PAGE) --variant $(VARIANT) \
 	  $(CAPTURE_TABLES)
 
 # Timing by class of one level's sign-off run at one grade: setup at SS and

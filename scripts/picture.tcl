@@ -1,7 +1,7 @@
 # Layout picture
 
 set platform $env(FLOW_PLATFORM)
-set design   $env(FLOW_DESIGN)
+set design   $env(FLOW_MODULE)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
