@@ -1489,6 +1489,46 @@ and detailed routing of that plan showed that a channel cannot carry a
 partition's wires and logic of its own, and the plan was changed as below
 (runs 038 and 039).
 
+Requirements
+~~~~~~~~~~~~
+
+The derivative meets these at both grades, with release 1.4's limits of the
+Budgets and Speed grades sections:
+
+=================================== ==================================================
+Requirement                         Limit
+=================================== ==================================================
+Pins                                lanes on the west edge, lane 0 at the south, each
+                                    lane's data bits and clock in release 1.4's order
+                                    from the south; the sample bus and sample_valid on
+                                    the east edge in release 1.4's order from the
+                                    south; AXI4-Lite on the north edge; the other pins
+                                    where the data flow puts them (Pins, below)
+Outline                             width over height 0.8 to 1.25, die areas of at
+                                    most 1,980 um2 (partition) and 12,500 um2 (top)
+Starting utilization                56% in the partition, 52% at the top, +/- 1 point
+Channels between partitions         10 um or less
+Timing                              setup at SS, hold at SS and FF, 5% OCV and the
+                                    uncertainties, both grades
+Capture budget, every bit           +/-150 ps at SS and FF
+Skew                                80 ps in core_clk and cfg_clk, 100 ps in each lane
+                                    clock with its SRAM's write port
+Insertion                           350 ps core_clk, 595 ps each lane clock
+Release and latency                 one cycle to all four read enables, read address
+                                    to registered sample output in at most 6 cycles
+Test and power                      full scan and clock gating at every level
+Layers                              M1 to M6 in the partition, M1 to M7 at the top
+SLVT                                at most 28% at every level
+Static IR drop                      0.5% partition, 2.5% top, each SRAM at 2.0 mW
+Spare clusters                      every register within 15 um (partition) or 20 um
+                                    (top) of a complete cluster on its clock
+Resets                              planned trees, recovery and removal met
+Views                               GDS, LEF, Liberty and netlist name the blocks
+                                    ``jrx_lane_west`` and ``jrx_top_west``, and no GDS
+                                    structure shares a name with one of release 1.4's
+                                    while its content differs
+=================================== ==================================================
+
 Data flow and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -387,6 +387,24 @@ check-own-faults: check-inputs
 	  check: capture flops at their pins ... MISS .*lane_data.10.) \
 	$(call expect_fault,a sign-off run without its netlist,timing-classes,\
 	  CLASSES_NETLIST=$(CHECK_FAULTS)/missing.v,timing_classes: cannot run: CLASSES_NETLIST names a missing) \
+	$(if $(call renamed,$(TOP)),\
+	  mkdir -p $(CHECK_FAULTS)/names_gds $(CHECK_FAULTS)/names_lef; \
+	  ln -s $(abspath $(CHECK_RENAMED_VIEWS_$(TOP)))/* $(CHECK_FAULTS)/names_gds/; \
+	  ln -s $(abspath $(CHECK_RENAMED_VIEWS_$(TOP)))/* $(CHECK_FAULTS)/names_lef/; \
+	  rm $(CHECK_FAULTS)/names_gds/$(TOP).gds $(CHECK_FAULTS)/names_lef/$(TOP).lef; \
+	  $(STREAM_RUN) scripts/rename_cell.py -rd gds=$(CHECK_RENAMED_VIEWS_$(TOP))/$(TOP).gds -rd old=$(LANE) \
+	    -rd new=$(LANE_MODULE) -rd out=$(CHECK_FAULTS)/names_gds/$(TOP).gds > $(CHECK_FAULTS)/rename_cell.log 2>&1 \
+	    || { echo "faults: no partition cell $(LANE) to rename"; status=1; }; \
+	  $(call expect_fault,the top's renamed GDS with the partition left as $(LANE_MODULE),views-names,\
+	    CHECK_LEVELS=$(TOP) CHECK_RENAMED_VIEWS_$(TOP)=$(CHECK_FAULTS)/names_gds,\
+	    views: .*MISS .*structure $(LANE_MODULE) shares its name with the release) \
+	  perl -pe 'if (!$$moved && s/^(\s+RECT\s+)(-?[0-9.]+)/$$1 . ($$2 + 0.004)/e) { $$moved = 1 }' \
+	    $(CHECK_RENAMED_VIEWS_$(TOP))/$(TOP).lef > $(CHECK_FAULTS)/names_lef/$(TOP).lef; \
+	  cmp -s $(CHECK_RENAMED_VIEWS_$(TOP))/$(TOP).lef $(CHECK_FAULTS)/names_lef/$(TOP).lef \
+	    && { echo "faults: no pin rect to move"; status=1; }; \
+	  $(call expect_fault,a pin rect of the top's renamed abstract moved by 4 nm,views-names,\
+	    CHECK_LEVELS=$(TOP) CHECK_RENAMED_VIEWS_$(TOP)=$(CHECK_FAULTS)/names_lef,\
+	    views: .*MISS .*$(TOP).lef line [0-9]* differs)) \
 	exit $$status
 
 # Per-bit capture tables of the hand-off, committed under doc/capture. The
