@@ -31,7 +31,7 @@ variant_step  = $(if $(filter-out base,$(1)),$(1)-)$(2)
 step_variant  = $(or $(filter $(firstword $(subst -, ,$(1))),$(filter-out base,$(VARIANTS))),base)
 step_target   = $(patsubst $(call step_variant,$(1))-%,%,$(1))
 SIGNOFF_CHECKS := $(foreach variant,$(SIGNOFF_VARIANTS),\
-  $(foreach check,$(CHECK_OWN) views-check,$(call variant_step,$(variant),$(check))))
+  $(foreach check,$(CHECK_OWN) check-floorplan views-check,$(call variant_step,$(variant),$(check))))
 
 # Groups for a trial run, such as SIGNOFF_ONLY=lock,design. Any value
 # makes the verdict PARTIAL, which fails.
@@ -85,8 +85,8 @@ signoff-summary:
 .PHONY: power-units
 power-units:
 	@echo "power-units: base grade"
-	$(PYTHON) scripts/power_units.py --level $(LANE) --out $(SIGNOFF_OUT)/$(LANE)
-	$(PYTHON) scripts/power_units.py --level $(TOP) --out $(SIGNOFF_OUT)/$(TOP) --lane-out $(SIGNOFF_OUT)/$(LANE)
+	$(PYTHON) scripts/power_units.py --level $(LANE_MODULE) --out $(SIGNOFF_OUT)/$(LANE)
+	$(PYTHON) scripts/power_units.py --level $(TOP_MODULE) --out $(SIGNOFF_OUT)/$(TOP) --lane-out $(SIGNOFF_OUT)/$(LANE)
 	@echo "power-units: fast grade"
-	$(PYTHON) scripts/power_units.py --level $(LANE) --out $(SIGNOFF_OUT)/$(LANE)_fast
-	$(PYTHON) scripts/power_units.py --level $(TOP) --out $(SIGNOFF_OUT)/$(TOP)_fast --lane-out $(SIGNOFF_OUT)/$(LANE)_fast
+	$(PYTHON) scripts/power_units.py --level $(LANE_MODULE) --out $(SIGNOFF_OUT)/$(LANE)_fast
+	$(PYTHON) scripts/power_units.py --level $(TOP_MODULE) --out $(SIGNOFF_OUT)/$(TOP)_fast --lane-out $(SIGNOFF_OUT)/$(LANE)_fast
