@@ -1,25 +1,50 @@
 Indialite-JRX integration notes
 ===============================
 
-Indialite-JRX (``jrx_top``) receives one four-lane JESD204C link and delivers
-three complex 16-bit samples in every core_clk cycle, at 1.0625 GHz in the
-base grade and 1.2 GHz in the fast grade. One layout serves both grades. It
-contains four placements of the hardened lane partition ``jrx_lane`` and four
-64 x 64 two-clock SRAMs, about 38,000 placed cells in ASAP7 (4 x 7,219 in the
-partitions and 9,418 in the top, run 012). The block sits in
-a die corner between the SerDes quad and the transmit datapath. The lanes, the
-SYSREF input and the sample bus are on its south edge, and the core clock, the
-AXI4-Lite port and the test ports are on its north edge. The ports and
-registers named below are described in the Indialite-JRX interface.
+Indialite-JRX receives one four-lane JESD204C link and delivers three
+complex 16-bit samples in every core_clk cycle, at 1.0625 GHz in the base
+grade and 1.2 GHz in the fast grade. One layout serves both grades. It
+contains four placements of a hardened lane partition and four 64 x 64
+two-clock SRAMs, about 38,000 placed cells in ASAP7 (4 x 7,219 in the
+partitions and 9,418 in the top, run 012). The ports and registers named
+below are described in the Indialite-JRX interface.
+
+The block comes in two variants, laid out from the same RTL for two kinds of
+slot. Both have the same ports, function, register map, clocks and timing
+targets, so bring-up, operation and scan are the same. They differ in the
+outline, the pins, the floorplan inside and the names of the hand-off views.
+
+==================== ================================== ========================== ====================
+Variant              Slot                               Outline                    Lane partition
+==================== ================================== ========================== ====================
+``jrx_top``          lanes from the south, samples at   172.608 x 70.470 um,       ``jrx_lane``
+(release 1.4)        the south-east corner              12,164 um2, aspect 2.45
+``jrx_top_west``     lanes from the west, samples on    102.384 x 119.070 um,      ``jrx_lane_west``
+(release 1.5)        the east edge                      12,191 um2, aspect 0.86
+==================== ================================== ========================== ====================
+
+Release 1.4's block sits in a die corner between the SerDes quad and the
+transmit datapath. The lanes, the SYSREF input and the sample bus are on its
+south edge, and the core clock, the AXI4-Lite port and the test ports are on
+its north edge. The west-entry derivative of release 1.5 takes the lanes on
+its west edge and delivers the samples on its east edge, with the register
+port north and the test ports south. Release 1.4's levels are unchanged in
+release 1.5, and their routed layouts rebuild byte for byte, so a floorplan
+that holds release 1.4's block takes it unchanged.
 
 Outline and pins
 ----------------
 
-The block is 172.608 x 70.470 um (12,164 um2, an aspect ratio of 2.45). Its
+The figures below are the pins' centres from the die's south-west corner in
+each variant's LEF view.
+
+Release 1.4
+~~~~~~~~~~~
+
+``jrx_top`` is 172.608 x 70.470 um (12,164 um2, an aspect ratio of 2.45). Its
 pins lie on the south and north edges only, on M5 with 0.192 um of depth,
 except 61 pins of the register port and the test ports, which the pin
-placer put on M7. The figures below are the pins'
-centres from the die's south-west corner in the LEF view.
+placer put on M7.
 
 ======= ======================================== ===================================
 Edge    Pins, west to east                       x (um)
@@ -43,6 +68,40 @@ spread evenly over its 31.536 um core, so lane K is lane 0 moved east by
 41.424 um times K. The sample bus uses every free M5 track, so your router must
 reach it on the same tracks, without jogs.
 
+West-entry derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+``jrx_top_west`` is 102.384 x 119.070 um (12,191 um2, an aspect ratio of
+0.86). The four partitions stack along its west edge, lane 0 at the south,
+28.992 um apart, each with its SRAM east of it, and the top's own logic
+fills an east column 18.688 um wide. The lane pins and the sample bus are on
+M4 with 0.192 um of depth. The pin placer put the register port and the test
+ports on M5 and M7.
+
+======= ======================================== ===================================
+Edge    Pins, south to north or west to east     Position (um)
+======= ======================================== ===================================
+West    ``lane_rst_n0``, ``lane_data0[0]`` to    y 3.036 to 29.388, level with
+        ``[32]``, ``lane_clk0``, ``[33]`` to     ``u_lane0``'s own pins
+        ``[65]``
+West    the same for lanes 1 to 3, each level    to y 116.364 (``lane_data3[65]``)
+        with its partition, 28.992 um apart
+East    ``sample_data[0]`` to ``[47]``           y 1.116 to 56.604
+East    ``core_clk``, ``sysref``, ``core_rst_n`` y 57.756, 58.956, 60.108
+East    ``sample_data[48]`` to ``[95]``, then    y 61.308 to 117.948, one pin about
+        ``sample_valid``                         every 1.18 um on the M4 tracks
+North   ``cfg_clk``, ``cfg_rst_n``, ``s_axi_*``  x 83.34 to 101.58, over the east
+                                                 column
+South   ``scan_en``, ``test_mode``,              x 83.916 to 101.58, under the east
+        ``scan_in*``, ``scan_out*``              column
+======= ======================================== ===================================
+
+Each lane's pins lie in release 1.4's order from the south, one about every
+0.39 um over the partition's core height, so lane K is lane 0 moved north by
+28.992 um times K. Each data wire runs straight through its port buffer into
+the partition, so your router must reach the lane pins from the west on the
+M4 tracks, without jogs. The core clock enters at the middle of the east
+edge, where its tree's root stands, with SYSREF beside it.
 
 Clocks and resets
 -----------------
@@ -69,9 +128,9 @@ The block times core_clk and cfg_clk as one synchronous pair and balances their
 trees to each other from the pins, so you must deliver them with their rising
 edges aligned. The lane clocks are asynchronous to core_clk and to each other.
 
-The trees' insertion from each clock pin to the registers, measured by the
-project's clock check on the layouts of run 028, is below. Budget your clock
-distribution for it.
+The trees' insertion from each clock pin to the registers of release 1.4's
+block, measured by the project's clock check on the layouts of run 028, is
+below. Budget your clock distribution for it.
 
 ============== ============================ ============================ ==========
 Clock          Insertion at SS (ps)         Insertion at FF (ps)         Skew at SS
@@ -83,6 +142,13 @@ Clock          Insertion at SS (ps)         Insertion at FF (ps)         Skew at
 
 The skew of core_clk is taken over core_clk and cfg_clk together.
 
+The derivative's trees are held to the same limits of skew and insertion,
+from its own pins. Its core_clk and cfg_clk enter on different edges (east
+and north) and are balanced to each other at their registers, so you deliver
+them aligned at the pins as for release 1.4. The derivative's insertion and
+skew at each grade are given in the Indialite-JRX README, Targets and
+results, from the sign-off of run 040.
+
 ``sysref`` is timed on core_clk with an input delay of 330 ps. Its period must
 be a multiple of 512 core_clk cycles, which is one extended multiblock, in the
 same way as a SYSREF period must be a multiple of the multiframe ("JESD204B
@@ -92,7 +158,11 @@ of ``CTRL.SYSREF_EDGE`` selects the rising edge, which has the larger margin at
 the timed input delay. The falling edge is the usual choice where SYSREF is
 aligned with the rising clock edge at the device pins (same document and
 section). If you select it, note that the block is signed off for the 330 ps
-delay only, where the falling-edge path is close to its limit. Deliver SYSREF
+delay only, where the falling-edge path is close to its limit. This holds for
+both variants. In the derivative the falling-edge flop stands beside the core
+clock's root at the east edge, and two stages delay its clock to about 40 ps
+after the mean arrival at SS (Indialite-JRX specification, West-entry
+derivative). Deliver SYSREF
 inside its timed window at every corner, because a SYSREF that misses setup or
 hold adds a whole device clock period to the SYSREF distribution skew in the
 deterministic latency uncertainty ("JEDEC standard eases data throughput:
@@ -187,10 +257,13 @@ does not reach the lane.
 Hand-off views
 --------------
 
-``make`` builds the views below for both levels from a clean checkout, into
-``build/jrx_lane/views/`` and ``build/jrx_top/views/``. The partition's views
-are used to build the top, and the top's views are the ones that you
-integrate. ``LEVEL`` stands for ``jrx_lane`` or ``jrx_top``, ``CORNER`` for
+``make`` builds the views below for both levels of release 1.4 from a clean
+checkout, into ``build/jrx_lane/views/`` and ``build/jrx_top/views/``, and
+``make VARIANT=west`` builds those of the derivative into
+``build/jrx_lane_west/views/`` and ``build/jrx_top_west/views/``. The
+partition's views are used to build the top, and the top's views are the
+ones that you integrate. ``LEVEL`` stands for the level (``jrx_lane``,
+``jrx_top``, ``jrx_lane_west`` or ``jrx_top_west``), ``CORNER`` for
 ``slow`` (SS), ``fast`` (FF) or ``typical`` (TT) and ``MODE`` for
 ``func_base`` or ``func_fast``, the functional constraints of each speed
 grade, or ``shift``, whose constraints are the same at both grades.
@@ -211,12 +284,30 @@ SDC                   ``LEVEL_MODE_CORNER.sdc``  constraints of one mode at one 
                                                  every port delay a number
 ===================== ========================== ==========================================
 
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's layouts keep the RTL's module names, ``jrx_lane`` and
+``jrx_top``, through synthesis, layout and sign-off, because the sign-off
+reads the RTL and the testbench under those names. Its view stage writes
+each level's views under the module name into ``build/LEVEL/layout_views/``
+(``jrx_lane.lef``, ``jrx_lane.v``, ``jrx_lane.gds``,
+``jrx_lane_CORNER.lib``, ``jrx_lane_CORNER.spef`` and
+``jrx_lane_MODE_CORNER.sdc`` for the partition). The west top is built from
+the partition's views in ``build/jrx_lane_west/layout_views/`` and signed off
+against them. A rename then writes the hand-off views into
+``build/LEVEL/views/``, in which ``jrx_lane`` becomes ``jrx_lane_west`` and
+``jrx_top`` becomes ``jrx_top_west`` in every view, the SDC views'
+``current_design`` and titles included. You integrate the views in
+``views/``. Those in ``layout_views/`` carry release 1.4's names and would
+clash with release 1.4's views on a die that holds both.
+
 Views at each speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both grades use the same layout, so one GDS, one LEF, one netlist and one
 set of SPEF serve both. Only the functional constraints differ by grade. For
-the top you load the views below, at the corner that you time.
+release 1.4's top you load the views below, at the corner that you time.
 
 ====================== ================================ ================================
 View                   Base grade                       Fast grade
@@ -227,6 +318,20 @@ Liberty, top           ``jrx_top_CORNER.lib``           ``jrx_top_CORNER.lib``
 Liberty, partition     ``jrx_lane_CORNER.lib``          ``jrx_lane_CORNER.lib``
 LEF and GDS            ``jrx_top.lef``, ``jrx_top.gds`` ``jrx_top.lef``, ``jrx_top.gds``
 ====================== ================================ ================================
+
+For the derivative's top you load these, from ``build/jrx_top_west/views/``
+and ``build/jrx_lane_west/views/``:
+
+====================== ===================================== =====================================
+View                   Base grade                            Fast grade
+====================== ===================================== =====================================
+SDC, functional        ``jrx_top_west_func_base_CORNER.sdc`` ``jrx_top_west_func_fast_CORNER.sdc``
+SDC, scan shift        ``jrx_top_west_shift_CORNER.sdc``     ``jrx_top_west_shift_CORNER.sdc``
+Liberty, top           ``jrx_top_west_CORNER.lib``           ``jrx_top_west_CORNER.lib``
+Liberty, partition     ``jrx_lane_west_CORNER.lib``          ``jrx_lane_west_CORNER.lib``
+LEF and GDS            ``jrx_top_west.lef``,                 ``jrx_top_west.lef``,
+                       ``jrx_top_west.gds``                  ``jrx_top_west.gds``
+====================== ===================================== =====================================
 
 The partition's Liberty views are needed only where you time the top's
 netlist, in which the four partitions are instances. Where the block is a
@@ -255,7 +360,9 @@ flops, with the partition's own constraints and the 5% derates included and
 no clock uncertainty. At the tables' first index, bit 0 of lane 0 needs
 37.6 ps of setup and 26.7 ps of hold for rising data at SS, and 18.5 ps and
 14.6 ps at FF (views of the run 012 layouts). You check the SerDes interface
-against these tables.
+against these tables. The derivative's views are written in the same way
+from its own layouts, and its top's Liberty view carries a setup and a hold
+constraint on every lane data bit in the same way.
 
 Release 1.1 views
 ~~~~~~~~~~~~~~~~~
@@ -336,6 +443,40 @@ shift-mode setup on the ``path delay`` group (sign-off 119.7 ps at SS and
 400.6 ps at FF, views 113.5 ps and 382.4 ps). Both views' figures were the
 lower ones.
 
+``make VARIANT=west views-check`` times the derivative's module-named views
+in ``layout_views/``, which are the ones signed off, in the same sessions.
+It then compares every renamed view in ``views/`` with them
+(``views-names``). Each text view must equal its layout view line by line
+once the names are mapped back, and the renamed GDS must equal the signed-off
+GDS cell by cell. Every GDS structure name that the renamed GDS shares with
+release 1.4's hand-off GDS (``build/jrx_top/views/jrx_top.gds`` and
+``build/jrx_lane/views/jrx_lane.gds``) must have the same content in both, so
+you build release 1.4's views with ``make`` first.
+
+Both variants on one die
+------------------------
+
+You can place both variants on one die, for example one link from the south
+and one from the west. Their hand-off views use distinct names for every
+block, so they can be read and merged together:
+
+- The LEF macros, the Liberty libraries and cells, the netlist modules, the
+  SPEF design and the SDC views' ``current_design`` are ``jrx_top`` and
+  ``jrx_lane`` in release 1.4's views and ``jrx_top_west`` and
+  ``jrx_lane_west`` in the derivative's.
+- In the derivative's GDS every structure that the kit does not supply takes
+  the suffix ``_west``: the top, the partition and the router's via
+  structures.
+- The kit's standard cells and the SRAM ``fakeregfile_64x64`` keep their
+  names in both, with the same content. The SRAM is an empty cell in both
+  GDS, so your SRAM layout replaces it once for both variants, and both
+  variants' netlists and Liberty views use the same SRAM model.
+
+``make VARIANT=west views-check`` shows that no structure name which the
+derivative's GDS shares with release 1.4's has a different content. Each
+variant keeps its own clock, reset, scan and supply pins, and the two links
+are independent.
+
 Scan
 ----
 
@@ -353,6 +494,9 @@ Chain                 Clock               Location
 3                     ``cfg_clk``         top
 4K + 4 to 4K + 7      ``lane_clkK``       partition ``u_laneK``
 ===================== =================== ========================
+
+The derivative has the same chains on the same ports, which lie on its south
+edge under the east column, where the top's chains run.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -399,6 +543,11 @@ pins and obstruction. You then reload its netlist, timing views, SPEF and
 GDS, and the top's GDS streamed with it. The top's own layout and views do
 not change.
 
+The derivative's levels carry spare clusters under the same rules, and their
+figures are given in the Indialite-JRX README, Targets and results (run
+040). Because the two variants' layouts differ, a change is planned with
+each variant's own spares and signed off on each variant's own levels.
+
 Power
 -----
 
@@ -408,13 +557,23 @@ grid has straps on M5 and M6 every 5.4 um, M7 every 5.376 um and M8 and M9
 every 21.6 um, and joins the partitions from M7 and each SRAM through its own
 M5 straps. Connect the chip grid to the M9 straps, which run every 21.6 um.
 
+The derivative has the same supply pins and layers, and its partition's M6
+straps, which are its supply pins, run west to east. Its top's M5 pairs come
+every 5.4 um at the offset that keeps each pair 0.43 um clear of every
+block's west and east edges, its M6 pairs every 9.664 um (a third of the
+partition pitch) with one centred in every channel, and its M7 pairs every
+5.376 um, crossing each partition north to south. Its M8 and M9 straps are
+release 1.4's, so you connect the chip grid to the M9 straps in the same way.
+
 The static IR drop is limited to 3% per rail, 2.5% in the top's grid and 0.5%
 in each partition, and the sign-off feeds the top over its top straps, which
 stand for the chip grid. The chip grid's own drop down to the block's pins is
 not part of this budget. The sign-off measured 0.152% in the partition and
 1.61% in the top's grid at the base grade, and 0.172% and 1.79% at the fast
 grade (run 036), on the workload's power with each SRAM taken at its model
-plus 2.0 mW.
+plus 2.0 mW. The derivative is held to the same limits, with the SRAMs
+taken in the same way, and its IR drop at each grade is given in the
+Indialite-JRX README, Targets and results (run 040).
 
 At the base grade the workload draws 28.14 mW in the whole block at TT (run
 036), against 28.04 mW in release 1.3, 27.74 mW in release 1.2 and 37.57 mW
@@ -449,11 +608,15 @@ grows by 9%, because each SRAM's assumed 2.0 mW is held, and takes 0.314 pJ
 a delivered bit at the base grade and 0.303 pJ at the fast grade. The power goals of
 both grades are given in the Indialite-JRX specification, Speed grades.
 
+The derivative runs the same workload and is held to the same power goals.
+Its power and leakage at each grade are given in the Indialite-JRX README,
+Targets and results, from run 040.
+
 Estimates
 ---------
 
 These figures rest on assumptions or on a typical-only model, and are
-estimates:
+estimates in both variants:
 
 - every SRAM timing arc, which comes from a typical-only model with a 10%
   derate. This covers the read path (218 ps after rclk, 240 ps derated), the
