@@ -9,6 +9,13 @@ lane clocks through the partitions and the scan chains. The checks below
 measure these, each against the figure that the Indialite-JRX specification
 gives for it.
 
+Both variants of the block are checked in the same way. Release 1.5's
+west-entry derivative has its own levels, the partition ``jrx_lane_west``
+and the top ``jrx_top_west`` (Indialite-JRX specification, West-entry
+derivative). Each check holds them to the same figures, except where the
+specification gives the derivative figures of its own, such as the top's
+aspect ratio.
+
 Running the checks
 ------------------
 
@@ -38,12 +45,15 @@ Target                  What it does
 ``check-own-faults``    each check on a bad input, which it must fail
 ``check-floorplan-db``  the floorplan check on the database that the checks read, such as
                         a routed layout, judged alone
-``views-check``         the hand-off views of each level, mode and grade, timed at SS and FF
+``views-check``         the hand-off views of each level, mode and grade, timed at SS and FF,
+                        and a renamed level's views against its layout's
+``views-names``         a renamed level's hand-off views against its layout's views and
+                        release 1.4's GDS
 ``reset-report``        recovery, removal and reset tree figures of each level and grade,
                         not judged
 ``capture-doc``         the capture budget page from the committed per-bit tables
-``signoff``             both levels built and signed off at both grades, then every check
-                        above
+``signoff``             both levels of both variants built and signed off at both grades,
+                        then every check above on each variant
 ======================= =================================================================
 
 Indialite-JRX has two speed grades, base (1.0625 GHz) and fast (1.2 GHz),
@@ -64,6 +74,14 @@ and ``make signoff`` run as one line each: ``check-capture-GRADE``,
 ``check-clocks-GRADE``, ``check-flat-timing-GRADE`` (functional mode only)
 and ``check-flat-timing-shift``. The reset report has ``reset-report-GRADE``
 in the same way, outside ``check-own``.
+
+Every target checks release 1.4's levels unless you give ``VARIANT=west``,
+which makes it check the derivative's. Their reports and logs go to
+``build/jrx_lane_west/`` and ``build/jrx_top_west/``, for example:
+
+.. code-block:: sh
+
+   make VARIANT=west check-own views-check
 
 ``check-own`` runs 13 lines at the two grades and ends with a line such as
 ``12 passed, 1 failed``. A full run takes under two minutes on 4 threads, of
@@ -95,7 +113,8 @@ Variable                    Default
 ``CHECK_SYNTH_LEVEL``       ``build/LEVEL/1_synth.v``
 ``CHECK_DEF_LEVEL``         ``build/LEVEL/6_final.def``, for the spare cells
 ``CHECK_SDC_MODE``          ``constraints/jrx_top_MODE.sdc``
-``CHECK_LEVELS``            ``jrx_lane jrx_top``
+``CHECK_LEVELS``            ``jrx_lane jrx_top``, or ``jrx_lane_west jrx_top_west``
+                            with ``VARIANT=west``
 ``CHECK_CORNERS``           ``slow fast``
 ``CHECK_MODES``             ``func shift``
 ``CHECK_GRADES``            ``base fast``, the grades of every ``jrx_grade_GRADE.sdc``
@@ -153,6 +172,12 @@ The page is not written if a table is missing or empty, or if a line has the
 wrong fields, level, corner or port name, a budget that is not its data delay
 less its clock delay, or a bit that is repeated or missing. An unknown commit
 fails too.
+
+The derivative has tables and a page of its own. ``make VARIANT=west
+capture-tables`` writes ``doc/capture/jrx_top_west_SS.csv``, ``_FF.csv``,
+``jrx_lane_west_SS.csv`` and ``_FF.csv``, and ``make VARIANT=west
+capture-doc``, given the same two variables, writes
+``doc/capture_west.rst`` from them. The budget of +/-150 ps is the same.
 
 Clock trees
 ~~~~~~~~~~~
@@ -390,6 +415,33 @@ grade. Its inputs can be given as ``CHECK_VIEW_SDC_LEVEL_MODE_CORNER``,
 ``VIEWS_CHECK_MODES`` and ``VIEWS_CHECK_CORNERS``. What it compares is
 described in the Indialite-JRX integration notes, Hand-off views. It ends
 with a line such as ``views: 16 passed, 0 failed``.
+
+The derivative's levels are named apart from their modules, and their
+layouts are signed off with views under the module's name in
+``build/LEVEL/layout_views/``. On them ``views-check`` times those views,
+and then runs ``views-names`` (``scripts/check_view_names.py``) as one more
+line, which judges the renamed hand-off views in ``build/LEVEL/views/``:
+
+- Each text view (LEF, netlist, and the Liberty, SPEF and SDC views of every
+  corner and mode) must equal its layout view line by line once the names
+  are mapped back, with no layout name left in it.
+- The GDS must have the level as its only top cell, every structure that the
+  kit does not supply must carry the level's name or the suffix ``_west``,
+  and each structure must equal its counterpart in the signed-off GDS
+  (``build/LEVEL/6_final.gds``) cell by cell.
+- Every structure name that the GDS shares with release 1.4's hand-off GDS
+  (``build/jrx_top/views/jrx_top.gds`` and
+  ``build/jrx_lane/views/jrx_lane.gds``, ``RELEASE_GDS``) must have the same
+  content there, so that the two variants can be merged on one die.
+
+The inputs can be given as ``CHECK_RENAMED_VIEWS_LEVEL``,
+``CHECK_LAYOUT_VIEWS_LEVEL`` and ``CHECK_LAYOUT_GDS_LEVEL``. The check ends
+with a verdict line for each level, which counts the text views and GDS
+cells compared and the names shared with release 1.4's GDS by kind (kit
+cells, empty macros and others). It exits with 2 when it cannot read an
+input, such as release 1.4's GDS before ``make`` has built it. On the
+derivative ``views-check`` ends with a line such as ``views: 17 passed, 0
+failed``.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
