@@ -547,7 +547,18 @@ Check                  Bad input                                             Exp
                        ``sample_data[5]`` moved 40 um north                  15 um
 ``check-floorplan-db`` the placed partition with the capture flop of         ``lane_data[10]`` beyond 5 um
                        ``lane_data[10]`` moved 40 um north
+``views-names``        the west top's renamed GDS with its partition cell    ``jrx_lane`` shares its name
+                       left as ``jrx_lane``                                  with release 1.4's GDS and
+                                                                             differs
+``views-names``        the west top's renamed abstract with one pin rect     a line of
+                       moved by 4 nm                                         ``jrx_top_west.lef`` differs
 ====================== ===================================================== =============================
+
+With ``VARIANT=west`` every fault is made on the derivative's levels. The
+flops are then moved away from the edges of their pins, the sample output
+flop west from the east edge and the capture flop east from the west edge.
+The two faults of ``views-names`` are made only there, since release 1.4's
+levels are not renamed.
 
 The functional constraints find their grade's file beside themselves, so the
 ``cfg_clk`` fault copies the top's functional constraints and the base
@@ -581,15 +592,15 @@ gave on the top's first outline:
    faults: check-utilization failed as it should:
    faults:   utilization: MISS  top starts at 37.6%, target 52% within 1 point
 
-Signing off both levels
------------------------
+Signing off both variants
+-------------------------
 
-``make signoff`` takes both levels from the RTL to GDS with their hand-off
-views, runs the sign-off command on four configurations, the partition and
-the top at each grade, and then runs every check of ``check-own`` and
-``views-check`` on both levels.
-It ends with one line for each step, with PASS or FAIL and the step's key
-figure, and exits with 1 if any line says FAIL.
+``make signoff`` takes both levels of both variants from the RTL to GDS with
+their hand-off views, runs the sign-off command on eight configurations, the
+partition and the top of each variant at each grade, and then runs every
+check of ``check-own`` and ``views-check`` on each variant. It ends with one
+line for each step, with PASS or FAIL and the step's key figure, and exits
+with 1 if any line says FAIL.
 
 .. code-block:: sh
 
@@ -597,27 +608,43 @@ figure, and exits with 1 if any line says FAIL.
 
 The steps run in this order:
 
-#. The build: ``lane-gds``, ``lane-views``, ``top-gds`` and ``top-views``.
-   The flow's stamps redo every stage whose inputs changed, so the layouts
-   always match the checkout. You run ``make clean signoff`` to build from
-   nothing.
-#. ``signoff run`` on ``signoff/jrx_lane.toml``, ``jrx_lane_fast.toml``,
-   ``jrx_top.toml`` and ``jrx_top_fast.toml``, in that order, each with
-   ``--out build/signoff/full/NAME``. All four judge the same layout. The
-   base top's levels check finds the partition's run in the folder beside
-   its own, and the fast top is given the fast partition's run with ``-D
-   lane_run=build/signoff/full/jrx_lane_fast``, which follows
-   ``SIGNOFF_OUT``.
-#. The own checks, each as its make target and each on both levels: every
-   line of ``check-own``, a check that depends on the grade once for each,
-   then ``views-check``.
+#. The build: ``lane-gds``, ``lane-views``, ``top-gds`` and ``top-views``
+   of release 1.4's levels, then the same with ``VARIANT=west``. The flow's
+   stamps redo every stage whose inputs changed, so the layouts always match
+   the checkout. To build from nothing, you run ``make VARIANT=west clean``
+   and then ``make clean signoff``.
+#. ``signoff run`` on the configurations below, in that order, each with
+   ``--out build/signoff/full/NAME``. The four of a variant judge the same
+   layout. Each top is given the run of its own variant's partition at its
+   own grade, with ``-D lane_run=build/signoff/full/NAME``, which follows
+   ``SIGNOFF_OUT``, because its levels check would otherwise take whichever
+   run of the partition it finds. Each configuration includes the locked
+   limits of its own name (``signoff/NAME.limits.toml``).
+#. The own checks, each as its make target, on release 1.4's levels and then
+   on the derivative's: every line of ``check-own``, a check that depends on
+   the grade once for each, then ``views-check``. The derivative's steps are
+   named with the prefix ``west-``, such as ``west-check-capture-fast`` and
+   ``west-views-check``, and run with ``VARIANT=west``.
+
+==================== ========================= ==================================
+Variant              Base grade                Fast grade
+==================== ========================= ==================================
+Release 1.4          ``jrx_lane``, ``jrx_top`` ``jrx_lane_fast``, ``jrx_top_fast``
+West-entry           ``jrx_lane_west``,        ``jrx_lane_west_fast``,
+derivative           ``jrx_top_west``          ``jrx_top_west_fast``
+==================== ========================= ==================================
+
+The partition and top of each variant run in the order partition, partition
+fast, top, top fast, release 1.4's first. The west tops time against the
+partition's views under the module's name
+(``build/jrx_lane_west/layout_views/``), as the layout was built.
 
 Every step runs even when one before it has failed, and the summary is
 printed at the end. Only a failed build stops the rest, because the sign-off
 runs and checks would then judge an older layout. They are reported as not
 run, which fails.
 
-The ECO stage is not run. All four sign-off configurations read
+The ECO stage is not run. All eight sign-off configurations read
 ``6_final.def`` and ``6_final.gds``, and no ECO has been accepted
 (``HANDOFF=6_final``). The target stops at once if ``HANDOFF`` names
 another stage. Note that the ECO stage takes the sign-off parasitics from
@@ -628,10 +655,8 @@ another stage. Note that the ECO stage takes the sign-off parasitics from
 Line                          PASS when, and the key figure
 ============================= =======================================================
 ``build``                     every stage was built, with the count of stages run
-each configuration            the verdict of ``jrx_lane``, ``jrx_lane_fast``,
-                              ``jrx_top`` or ``jrx_top_fast`` is SIGNOFF PASS, with
-                              the checks passed, failed or open and the setup and
-                              hold slack
+each configuration            its verdict is SIGNOFF PASS, with the checks passed,
+                              failed or open and the setup and hold slack
 ``check-capture-GRADE``       the worst early and late budget at SS and FF and the
                               count of bits outside
 ``check-clocks-GRADE``        the skew and insertion nearest their limits, with the
@@ -649,8 +674,11 @@ each configuration            the verdict of ``jrx_lane``, ``jrx_lane_fast``,
                               against D at each level
 ``check-gates``               misses in the cycles judged on the RTL and the netlists
 ``views-check``               the last line of its log, such as ``views: 16 passed, 0
-                              failed``
+                              failed`` (17 on the derivative, with ``views-names``)
 ============================= =======================================================
+
+Each line of a check stands twice in the summary, once for each variant, the
+derivative's with its prefix (``west-check-scan``).
 
 A level passes only with SIGNOFF PASS. SIGNOFF OPEN is not signed off, so it
 fails the line although the sign-off command exits with 0, and so does
@@ -664,12 +692,15 @@ The logs are kept in ``build/signoff/full/steps/``, one for each step, and
 the sign-off reports in ``build/signoff/full/NAME/``. ``make
 signoff-summary`` prints the summary of the last run again, and ``make
 power-units`` gives the power of each level by unit at both grades, from the
-``_fast`` runs for the fast grade.
+``_fast`` runs for the fast grade (with ``VARIANT=west``, of the derivative's
+levels).
 
 =========================== ======================================================
 Variable                    Default
 =========================== ======================================================
 ``SIGNOFF_OUT``             ``build/signoff/full``, emptied at the start
+``SIGNOFF_VARIANTS``        ``base west``, the variants built, signed off and
+                            checked
 ``SIGNOFF_ONLY``            empty, for a whole run. A list of groups, such as
                             ``lock,design``, makes a short trial that fails as
                             PARTIAL
@@ -679,10 +710,12 @@ Variable                    Default
 ``SIGNOFF_CHECK_LIMIT``     1800 s for each own check
 =========================== ======================================================
 
-The list of checks is ``SIGNOFF_CHECKS`` in ``scripts/signoff.mk``. A new
-check is added there with one line, such as ``SIGNOFF_CHECKS +=
-views-check``. Its line then shows its exit status and the last line of its
-log, unless ``scripts/signoff_summary.py`` is given a reader for its table.
+The list of checks is ``SIGNOFF_CHECKS`` in ``scripts/signoff.mk``, made of
+the lines of ``check-own`` (``CHECK_OWN`` in ``scripts/checks.mk``) and
+``views-check`` for each variant. A new check is added to ``CHECK_OWN``, or
+beside ``views-check`` in ``SIGNOFF_CHECKS``, and then runs on each variant.
+Its line shows its exit status and the last line of its log, unless
+``scripts/signoff_summary.py`` is given a reader for its table.
 
 Release 1.1 was made as an ECO on the routed top of release 1.0. The ECO's
 script, patches and sign-off configuration stay with commit ``feccdad``, whose
@@ -819,8 +852,10 @@ Sign-off of both levels
 
 The run of release 1.0, from a clean checkout of ``004c714``, is run 013 in
 ``runs/``: every line passed. Run 017 is the same run for releases 1.0 and
-1.1, from a clean checkout of ``feccdad``. The first end-to-end run, on the
-first outline, is kept below because it shows how the target reports misses.
+1.1, from a clean checkout of ``feccdad``. The derivative's four
+configurations and its own checks at both grades were first signed off in
+run 040. The first end-to-end run, on the first outline, is kept below
+because it shows how the target reports misses.
 
 ``make -j2 THREADS=4 signoff`` was run once end to end after ``make clean``,
 at commit ``08e8b40``, whose design and flow files are those of
