@@ -88,6 +88,12 @@ which makes it check the derivative's. Their reports and logs go to
 which ``check-gates`` takes about 50 s. Each corner is timed in a session of
 its own, at SS and FF.
 
+``check-own`` and ``views-check`` act on one variant at a time, so you run
+each once per variant. The floorplan check itself is not among them. ``make``
+runs it on the placed levels of the variant it builds, and the test command
+runs it on release 1.4's levels and on the derivative's partition
+(Implementation flow, Checking the floorplan).
+
 Inputs
 ------
 
