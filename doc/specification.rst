@@ -1699,8 +1699,11 @@ and M7. The top's M5 pairs every 5.4 um take the middle of the offsets that
 keep every pair 0.43 um from each block's west and east edges and put one pair
 in the west strip, and the grid script finds them from the blocks' positions.
 Each SRAM's grid keeps its halo and M5 straps 2 um clear of its pins, now on
-its east edge. IR drop is judged at 0.5% in the partition and 2.5% at the
-top, with each SRAM taken as 2.0 mW.
+its east edge, and has M6 pairs of its own every 5.4 um, level with the
+partition's own M6 pairs, whose heights the partition's east pins keep free.
+With the core grid's pairs alone (every 9.664 um, three over an SRAM) the
+fast grade's drop reached 2.55% at an SRAM (run 040). IR drop is judged at
+0.5% in the partition and 2.5% at the top, with each SRAM taken as 2.0 mW.
 
 Hand-off names
 ~~~~~~~~~~~~~~

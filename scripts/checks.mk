@@ -443,7 +443,7 @@ capture-doc:
 CLASSES_RUN     ?= $(BUILD)/signoff/full/$(LANE)$(filter-out _base,_$(GRADE))
 CLASSES_LEVEL   ?= $(if $(findstring $(TOP),$(notdir $(CLASSES_RUN))),$(TOP),$(LANE))
 CLASSES_GRADE   ?= $(GRADE)
-CLASSES_VIEWS   ?= $(BUILD)/$(LANE)/views
+CLASSES_VIEWS   ?= $(LANE_VIEW_DIR)
 CLASSES_OUT     ?= $(CHECK_BUILD)/timing_classes/$(CLASSES_GRADE)/$(notdir $(CLASSES_RUN))
 CLASSES_NETLIST ?= $(CLASSES_RUN)/layout/final.v
 CLASSES_SPEF_slow ?= $(CLASSES_RUN)/parasitics/SS.spef
@@ -456,7 +456,7 @@ CLASSES_STA ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 
 classes_env = $(call flow_env,$(CLASSES_LEVEL)) JRX_GRADE=$(CLASSES_GRADE) FLOW_BUILD=$(CLASSES_OUT) \
   FLOW_VIEWS=$(CLASSES_VIEWS) CLASSES_RUN=$(CLASSES_RUN) CLASSES_NETLIST=$(CLASSES_NETLIST) \
-  CHECK_SDC=constraints/$(CLASSES_LEVEL)_func.sdc
+  CHECK_SDC=constraints/$(call module_of,$(CLASSES_LEVEL))_func.sdc
 
 .PHONY: timing-classes
 timing-classes:

@@ -33,12 +33,13 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# The falling-edge SYSREF flop is clocked one stage after the core clock's
+# The falling-edge SYSREF flop is clocked two stages after the core clock's
 # mean arrival, so that half a cycle less the 330 ps input delay holds its
-# port buffer and setup (Indialite-JRX specification, Closing the fast grade)
+# port buffer and setup (Indialite-JRX specification, West-entry derivative,
+# Clock structure)
 [[timing.offset]]
 name = ["u_sysref/fall_sample*"]
-reason = "useful skew on the falling-edge SYSREF capture: one BUFx4f stage on its clock, about 38 ps past the mean at SS after routing; its input path is timed from the mean arrival, and the next stage to fall_retimed keeps over 100 ps"
+reason = "useful skew on the falling-edge SYSREF capture, which stands beside the core clock's root: two BUFx4f stages on its clock, 36 ps past the mean at SS at placement; its input path is timed from the mean arrival, and the next stage to fall_retimed keeps over 200 ps"
 
 # Core and register resets
 [[crossing]]

@@ -53,3 +53,10 @@ set m6_offset [expr {fmod($channel_middle - $m6_pair_half, $m6_pitch)}]
 puts [format "flow: M6 strap pairs from %.3f um, every %.3f um" $m6_offset $m6_pitch]
 
 source [file dirname [info script]]/../jrx_top/pdn.tcl
+
+# Give each SRAM M6 pairs of its own, level with the partitions' M6 pairs,
+# whose heights the partitions' east pins keep free, so that their wires
+# pass over the SRAM between them. The core grid's pairs there, every
+# 9.664 um, left the SRAMs over the 2.5% drop at the fast grade (run 040).
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $sram_m6_offset
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

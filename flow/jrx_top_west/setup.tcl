@@ -21,6 +21,9 @@ set sram_orient       MY
 set sram_offset       -0.096
 set sram_halo         [list 0 0 $sram_gap 0]
 set sram_strap_offset 0.648
+# First M6 strap's centre above the SRAM's origin: the partition's own
+# first strap, 1.053 um above its origin, less the SRAM's offset
+set sram_m6_offset    [expr {1.053 - $sram_offset}]
 
 # Pins: samples on the east edge with the core clock, SYSREF and core
 # reset at its middle, the register port on the north edge, and the test
