@@ -1,6 +1,66 @@
 Indialite-JRX releases
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the west-entry derivative, a second variant of both levels
+for a slot where the SerDes lanes arrive from the west and the samples leave
+to the east: ``jrx_lane_west``, placed four times in ``jrx_top_west``. Its
+RTL, function, register map, reference model and testbench are release
+1.4's. Its outline is 102.384 x 119.07 um (aspect 0.86) against release
+1.4's 172.608 x 70.47 um, and its pins follow the data flow from west to east
+(Indialite-JRX specification, West-entry derivative). Release 1.4's levels
+stay in the repository, and their routed DEFs rebuild byte-equal.
+
+The plan was reviewed before the first layout (Indialite-JRX design review,
+Release 1.5 review). Five floorplans of the top were judged at global route
+(run 039), and the layout as built differs from the reviewed plan in these
+ways, each at its cause:
+
+- Each SRAM is mirrored so that its pins face the east column, where its
+  read side stands. With the pins facing the partition, the placer put a
+  third of the read sides west of the SRAMs, and global routing congested
+  the gap.
+- The partitions' other 132 pins sit on their east edges on M6, and their
+  wires cross the SRAMs on M6. On the north edges they met the channel
+  rows' cells and left 1,164 router violations.
+- The partitions are 70.848 x 27.81 um, which leaves 1.182 um channels for
+  the write clocks alone and widens the east column to 18.7 um. No rows
+  stand west of the SRAMs but the port buffer strip.
+- The write clocks stop one stage short of the partitions' insertion, which
+  restored the SRAMs' write hold at FF, and the SYSREF flop takes two delay
+  stages beside the core clock's root.
+- Each SRAM has M6 pairs of its own, which brought the fast grade's IR drop
+  from 2.55% to 1.79% (run 040).
+
+The derivative's hand-off views carry its own names, so both variants can be
+placed on one die. Its layouts keep the RTL's module names through sign-off,
+and a checked rename writes the views (Indialite-JRX integration notes).
+
+=============================== ============== ============== ============== ==============
+Figure, top                     Release 1.4,   Release 1.4,   Derivative,    Derivative,
+                                base           fast           base           fast
+=============================== ============== ============== ============== ==============
+Setup at SS                     +67.3 ps       +16.6 ps       +81.9 ps       +31.2 ps
+Hold at FF                      +8.3 ps        +8.3 ps        +10.5 ps       +10.5 ps
+Power at TT                     28.14 mW       30.68 mW       27.43 mW       29.88 mW
+IR drop                         1.61%          1.79%          1.68%          1.79%
+Die area                        12,164 um2     12,164 um2     12,191 um2     12,191 um2
+Cells placed                    9,785          9,785          9,316          9,316
+=============================== ============== ============== ============== ==============
+
+Release 1.4's figures are those of run 036, and the derivative's those of
+run 040.
+
+What to load
+~~~~~~~~~~~~
+
+A chip with the south-entry slot keeps release 1.4's views, which did not
+change. A chip with the west-entry slot loads the derivative's views from
+``build/jrx_top_west/views/`` and ``build/jrx_lane_west/views/``, named
+``jrx_top_west`` and ``jrx_lane_west``, with an SDC for each mode and grade.
+
 Release 1.4
 -----------
 

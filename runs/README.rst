@@ -790,3 +790,91 @@ this table give the cause and the fix of each.
      - 1,446.5
      - 172.608 x 70.470
      - 2.45
+   * - 038 west partition, layout C
+     - jrx_lane_west
+     - routed, flow timing, fast grade
+     - +174.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,245.2
+     - 70.848 x 27.810
+     - 2.55
+   * - 039 west top, attempt 1
+     - jrx_top_west
+     - global route
+     - -
+     - -
+     - -
+     - 357 gcells
+     - -
+     - 1,470.0
+     - 102.384 x 118.800
+     - 0.86
+   * - 039 west top, attempt 2
+     - jrx_top_west
+     - global route, flow timing, fast grade
+     - +8.7 (sysref)
+     - 0
+     - -13.5 (SRAM write)
+     - 0
+     - -
+     - 1,474.1
+     - 102.384 x 118.800
+     - 0.86
+   * - 039 west top, attempt 3
+     - jrx_top_west
+     - detailed route
+     - +30.8 (after GR)
+     - 0
+     - +11.0
+     - 0
+     - 1,164
+     - 1,549.3
+     - 102.384 x 118.800
+     - 0.86
+   * - 039 west top, attempt 4
+     - jrx_top_west
+     - global route
+     - -
+     - -
+     - -
+     - 702 nets on 528 tracks
+     - -
+     - 1,450.5
+     - 102.384 x 119.070
+     - 0.86
+   * - 039 west top, attempt 5
+     - jrx_top_west
+     - routed, flow timing, fast grade
+     - +36.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,371.4
+     - 102.384 x 119.070
+     - 0.86
+   * - 040 west sign-off
+     - jrx_lane_west
+     - signoff --record, both grades
+     - +238.1, +192.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,245.2
+     - 70.848 x 27.810
+     - 2.55
+   * - 040 west sign-off
+     - jrx_top_west
+     - signoff --record, both grades
+     - +81.9, +31.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,372.6
+     - 102.384 x 119.070
+     - 0.86
