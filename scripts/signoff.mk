@@ -61,8 +61,8 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SI
 signoff:
 	$(if $(filter 6_final,$(HANDOFF)),,$(error the sign-off configurations read 6_final, not HANDOFF=$(HANDOFF)))
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)/steps; started=$$(date +%s); \
-	$(call signoff_step,build,$(SIGNOFF_BUILD_LIMIT),$(foreach variant,$(SIGNOFF_VARIANTS),\
-	  $(MAKE) --no-print-directory VARIANT=$(variant) $(SIGNOFF_BUILD) &&) true) \
+	$(call signoff_step,build,$(SIGNOFF_BUILD_LIMIT),sh -c '$(foreach variant,$(SIGNOFF_VARIANTS),\
+	  $(MAKE) --no-print-directory VARIANT=$(variant) $(SIGNOFF_BUILD) &&) true') \
 	if [ $$status -eq 0 ]; then \
 	  $(foreach level,$(SIGNOFF_LEVELS),\
 	    $(call signoff_step,$(level),$(SIGNOFF_LEVEL_LIMIT),$(call signoff_run,$(level))) \
