@@ -39,7 +39,7 @@ output_pct = [0.0, 30.0]
 # Clock structure)
 [[timing.offset]]
 name = ["u_sysref/fall_sample*"]
-reason = "useful skew on the falling-edge SYSREF capture, which stands beside the core clock's root: two BUFx4f stages on its clock, 36 ps past the mean at SS at placement; its input path is timed from the mean arrival, and the next stage to fall_retimed keeps over 200 ps"
+reason = "useful skew on the falling-edge SYSREF capture, which stands beside the core clock's root: two BUFx4f stages on its clock, 38.4 ps past the mean at SS after routing; its input path is timed from the mean arrival, and the next stage to fall_retimed keeps over 200 ps"
 
 # Core and register resets
 [[crossing]]

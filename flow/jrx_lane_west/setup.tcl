@@ -17,9 +17,9 @@ set east_groups {ebuf_wdata* ebuf_waddr* ebuf_wen corr_valid* corr_word* corr_bi
                  sts_* cfg_* scan_* test_mode}
 set east_layer  M6
 
-# Keep them 0.1 um off the partition's own M6 pairs and off the heights
-# where the top's M6 pairs cross the SRAM (a third of the partition pitch
-# apart and centred in the channels)
+# Keep them 0.1 um off the partition's own M6 pairs and off the heights of
+# the top's M6 pairs in the east column (a third of the partition pitch
+# apart and centred in the channels), which the wires meet past the SRAM
 set east_keepouts {{8.737 9.409} {18.401 19.073}}
 set strap_keepout 0.1
 

@@ -117,9 +117,10 @@ foreach row [[block] getRows] {
   }
 }
 
-# Drop the rows west of the SRAM column but those of the strip beside the
-# partitions. A cell there would reach the east column only through a
-# channel, whose few tracks the write clocks take.
+# Drop the row pieces that end west of the SRAM column, but the strip's. A
+# cell there would reach the east column only through a channel, whose few
+# tracks the write clocks take. The south rows and the north row run the
+# full width and stay.
 set dropped 0
 foreach row [[block] getRows] {
   set box [$row getBBox]
