@@ -919,7 +919,8 @@ strip. The resolutions below describe the layout as built.
        logic the channels hold.
      - serious
      - Channel logic proved unroutable (W5), so no rows stand west of the
-       SRAMs but the strip, and the partitions grew to 27.81 um of height
+       SRAMs beside the partitions but the strip (the south and north rows
+       remain, V1), and the partitions grew to 27.81 um of height
        (70.848 um wide), which widens the east column from 15.2 to 18.7 um.
        The top starts at 51.4% overall. The east column holds 59.2% placed
        and 61.9% routed, which the specification's rule on denser regions
@@ -946,8 +947,8 @@ strip. The resolutions below describe the layout as built.
        (attempt 1), then 1,164 router violations in the channels (attempt 3)
        and 702 nets across 528 tracks (attempt 4). Each SRAM is mirrored so
        that its pins face the east column, the partitions' other pins sit on
-       their east edges on M6 and cross the SRAMs on M6, and no logic stands
-       west of the SRAMs.
+       their east edges on M6 and cross the SRAMs on M6, and no rows stand
+       west of the SRAMs beside the partitions (V1).
      - Global route with no overflow and detailed route with no violation
        (run 039), sign-off DRC and LVS (run 040)
    * - W6
@@ -987,8 +988,9 @@ strip. The resolutions below describe the layout as built.
      - The farthest core clock sink is 130 to 160 um away, not 65 um, with
        the tree in the channels and south rows.
      - wording
-     - No rows stand west of the SRAMs, so every core clock register is in
-       the east column, and the text says so.
+     - The core clock's registers stand in the east column, apart from a
+       few cells in the full-width south and north rows (V1), and the text
+       says so.
      - make check-clocks at both grades (run 040)
    * - W11
      - The rename is a stub that fails, and the SDC views carry
@@ -1023,3 +1025,92 @@ strip. The resolutions below describe the layout as built.
      - Text corrected. With the partitions' pins on M6 the origin moved to
        y = 2.304 um, on both the M4 and the M6 tracks.
      - Floorplan check (run 040)
+
+Review of the layout as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout changed after the review above, so a second reviewer with no part
+in it read the specification's section as built, runs 038 to 040, the
+derivative's scripts and the routed databases and sign-off reports, and
+checked them against the derivative's requirements with queries of its own
+on the DEF and database. The pins and their order on all four edges, the
+sizes, the starting utilization, skew, insertion, IR drop, SLVT and the view
+names hold as built. It found no serious point. The text that the layout
+contradicted is corrected in the specification and in this review, and the
+rest is written down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - V1
+     - Three south rows and one north row run the full width, and repair
+       placed 34 cells there: hold buffers and rebuffers on lane 0's write
+       wires under SRAM 0 and hold buffers on lane 3's scan input west of the
+       column. The text said no rows or logic stand west of the SRAMs.
+     - minor
+     - Described in the specification as built. The layout meets every
+       requirement with them, and the floorplan check holds the rows beside
+       the partitions and the SRAM column.
+     - Floorplan and utilization checks, sign-off (run 040)
+   * - V2
+     - The write clocks' lead has a placement figure only, two stages remain
+       on each branch, and the SRAMs' write hold at FF rests on 112 hold
+       buffers on the write wires (+55.0 ps), not on the lead.
+     - minor
+     - Text corrected (W6 and the specification). The SRAM's timing is a
+       typical-only estimate, as in release 1.4.
+     - Sign-off hold at both grades, timing by class (run 040)
+   * - V3
+     - The partitions' pin keep-outs face the top's M6 pairs in the east
+       column, not over the SRAMs, where the SRAMs' own pairs run.
+     - wording
+     - Text and setting comment corrected.
+     - Floorplan check, sign-off DRC (run 040)
+   * - V4
+     - 91 to 111 partition wires cross each SRAM on M6, the closest 0.075 um
+       from a supply strap, and the sign-off's DRC deck ran on 36 of 132
+       windows.
+     - minor
+     - Two more draws of windows were run on the fast top.
+     - Sign-off DRC with other seeds (run 041)
+   * - V5
+     - Each channel also carries an M6 supply pair, so the unbuffered write
+       clock (98 to 101 um) has about three tracks.
+     - minor
+     - Described. The branch meets skew, insertion and slew.
+     - make check-clocks, sign-off electrical checks (run 040)
+   * - V6
+     - The east column's utilization figures disagree between documents.
+     - wording
+     - The specification quotes the check's 59.2% placed and 62.0% routed.
+     - make VARIANT=west check-utilization (run 040)
+   * - V7
+     - The SYSREF flop sits 38.4 ps past the mean as routed, and as the core
+       clock's latest sink it is in the core clock's 47.5 ps skew.
+     - wording
+     - The specification and both offset reasons give the routed figure.
+     - Sign-off slack on sysref, make check-clocks (run 040)
+   * - V8
+     - The capture flops run 49.7 ps ahead of the latest register, not 60 ps.
+     - wording
+     - Text corrected. The capture budget holds at -5.6 to +30.2 ps.
+     - make check-capture (run 040)
+   * - V9
+     - The partitions' scan pins lie at the north ends of their east edges,
+       so lane 3's scan input runs about 115 um, with 64 hold buffers on the
+       partitions' scan inputs.
+     - minor
+     - Described. Shift hold is +10.5 ps at FF.
+     - make check-scan, sign-off shift timing (run 040)
+   * - V10
+     - Every top spare cluster stands in the east column, so a change on the
+       write wires or branches draws on those alone.
+     - minor
+     - Stated in the specification, Spare cells of the derivative.
+     - make check-spares (run 040)

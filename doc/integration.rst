@@ -160,8 +160,8 @@ aligned with the rising clock edge at the device pins (same document and
 section). If you select it, note that the block is signed off for the 330 ps
 delay only, where the falling-edge path is close to its limit. This holds for
 both variants. In the derivative the falling-edge flop stands beside the core
-clock's root at the east edge, and two stages delay its clock to about 40 ps
-after the mean arrival at SS (Indialite-JRX specification, West-entry
+clock's root at the east edge, and two stages delay its clock to 38.4 ps
+after the mean arrival at SS as routed (Indialite-JRX specification, West-entry
 derivative). Deliver SYSREF
 inside its timed window at every corner, because a SYSREF that misses setup or
 hold adds a whole device clock period to the SYSREF distribution skew in the

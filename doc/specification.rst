@@ -1542,22 +1542,29 @@ de-mapper, the register file and the output flops at the sample pins.
 
 The four partitions stack along the west edge, lane 0 at the south. The SRAMs
 are 28 um tall, taller than a partition can be within the aspect ratio, so
-the SRAMs set the pitch of the stack. The channels between partitions are
-corridors for the lanes' write clocks alone. No rows stand west of the SRAM
-column except the port buffer strip, because a cell there would reach the
-east column only through a channel.
+the SRAMs set the pitch of the stack. The channels between partitions hold
+no rows, only the lanes' write clocks and an M6 supply pair. Beside the
+partitions and channels no rows stand west of the SRAM column except the
+port buffer strip, because a cell there would reach the east column only
+through a channel. The three south rows and the one north row run the full
+width, and repair placed 34 cells there (run 040): hold buffers and
+rebuffers on lane 0's write wires under SRAM 0, and hold buffers on lane 3's
+scan input west of the column.
 
 =========================== ===================================== ======================
 Region                      Contents                              Size
 =========================== ===================================== ======================
-South rows                  top logic under the east column       1.764 um
+South rows                  top logic, most of it under the east  1.764 um (three rows
+                            column                                of the full width)
 West strip                  268 matched lane port buffers and     3.024 um wide, beside
                             the write clocks' branch buffers,     the four partitions
                             one M5 strap pair
 ``u_lane0`` to ``u_lane3``  ``jrx_lane_west``, lane 0 at the      70.848 x 27.81 um,
                             south                                 28.992 um apart
-Channels                    lane K's write clock branch, no rows  1.182 um, north of
-                                                                  each partition
+Channels                    lane K's write clock branch and an    1.182 um, north of
+                            M6 supply pair, no rows               each partition
+North row                   a few top cells                       one row of the full
+                                                                  width
 SRAM column                 each SRAM mirrored (MY), 0.6 um east  8.36 x 28 um, 0.992 um
                             of its partition, 0.096 um below its  apart
                             origin
@@ -1592,8 +1599,9 @@ The sizes come about as follows:
   after the strip, a partition, the gap and an SRAM (82.832 um), 18.688 um.
 
 The top's own area is 4,097 um2, and it starts at 51.4% (taps as placed).
-Its cells stand in the east column and the strip, so the east column starts
-at about 57% and holds 61% after the clock trees and repair (run 039). The
+Almost all its cells stand in the east column, which holds 59.2% placed and
+62.0% routed (make VARIANT=west check-floorplan and check-utilization, run
+040). The
 floorplan scripts derive each of these sizes from the synthesized areas, and
 the floorplan check holds the results against these limits.
 
@@ -1633,8 +1641,10 @@ Each partition has its 68 lane pins on its west edge on M4, spread over its
 core's height (one every 0.39 um, about 8 tracks), and its other 132 pins
 (write port, correction records, status, configuration and scan) on its east
 edge on M6, in that order from the south, on every second or third of the
-320 M6 tracks that neither its own M6 strap pairs nor the top's pairs over
-the SRAM cover. A lane's top pins sit at the same heights as its partition's,
+320 M6 tracks that neither its own M6 strap pairs nor the top's pairs in the
+east column cover. The scan pins come last, at the north end, so lane 3's
+scan input runs about 115 um from the south edge, and repair put 64 hold
+buffers on the partitions' scan inputs (shift hold +10.5 ps at FF, run 040). A lane's top pins sit at the same heights as its partition's,
 so each data wire runs straight through its port buffer.
 
 Clock structure
@@ -1646,13 +1656,16 @@ Clock                   Path
 ``lane_clkK``           west pin, matched port buffer, partition pin, one buffer at the
                         partition's pin, then the partition's tree. The capture flops
                         hang on a branch of their own whose leaves run along the west
-                        edge, clocked 60 ps ahead of the latest register at SS.
+                        edge, clocked ahead of the latest register at SS (60 ps asked,
+                        to the nearest half stage; 49.7 ps as routed, run 040).
 ``lane_clkK`` to wclk   a twin of the port buffer beside it in the strip, north to
                         channel K, east along the channel and over the SRAM column
-                        (about 90 um), to the write gate in the east column. Delay
-                        stages at the gate bring it to 20 ps (one stage) before the
-                        partition's insertion at SS, which leaves the SRAM's write
-                        hold at FF the margin that routing of the long branch takes.
+                        (98 to 101 um, unbuffered), to the write gate in the east
+                        column. Delay stages at the gate stop one stage short of the
+                        partition's insertion at SS (two BUFx4f stages, 25.8 ps early
+                        at SS at placement, run 039). Repair adds hold buffers on the
+                        write wires, which keep +55.0 ps of hold at both grades (run
+                        040).
 ``core_clk``            east edge, middle, one tree over the east column. Each SRAM's
                         read gate hangs beside the nearest ungated register.
 ``cfg_clk``             north edge, balanced to core_clk at SS as in release 1.4
@@ -1668,9 +1681,10 @@ cfg_clk, 100 ps in each lane clock with the SRAM's write port in its tree,
 The falling-edge SYSREF capture keeps its half cycle at the fast grade:
 416.7 - 330 - 25.0 = 61.7 ps for the SLVT port buffer, the flop's setup and its
 clock's offset from the mean arrival. The flop stands beside the core clock's
-root, where its clock comes early, so two stages delay it to about 40 ps after
-the mean (36 ps at placement in run 039). The flop stays listed as a timing
-offset in both top configurations.
+root, where its clock comes early, so two stages delay it to 38.4 ps after
+the mean at SS as routed (36 ps at placement in run 039). It is also the
+core clock's latest sink, so the core clock's 47.5 ps of skew includes it.
+The flop stays listed as a timing offset in both top configurations.
 
 Release, gearbox and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1693,9 +1707,9 @@ Power grid
 The layers are release 1.4's. The partition's M6 straps, its supply pins, run
 west to east, and the top's M7 pairs every 5.376 um cross each partition north
 to south, about 13 pairs a partition. The top's M6 pairs come every 9.664 um,
-a third of the partition pitch, with one pair at the middle of every channel,
-of the north band and of the south rows, so that the M5 straps there reach M6
-and M7. The top's M5 pairs every 5.4 um take the middle of the offsets that
+a third of the partition pitch, with one pair at the middle of every channel
+(the fourth lies over lane 3) and one in the south rows, so that the M5
+straps there reach M6 and M7. The top's M5 pairs every 5.4 um take the middle of the offsets that
 keep every pair 0.43 um from each block's west and east edges and put one pair
 in the west strip, and the grid script finds them from the blocks' positions.
 Each SRAM's grid keeps its halo and M5 straps 2 um clear of its pins, now on
@@ -1721,6 +1735,15 @@ renamed view equals the signed-off one once the names are mapped back (the
 text views line by line, the GDS cell by cell), and that every GDS structure
 name which the derivative shares with release 1.4 has the same content there.
 Only the kit's cells and the empty SRAM cell may share a name.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters cover every register within the specification's
+distances (14.04 of 15 um in the partition, 16.06 of 20 um at the top, run
+040). All eleven of the top's clusters stand in the east column, so a
+metal-only change on the write wires or the write clock branches takes its
+cells from there, and the channels offer none.
 
 Floorplan checks
 ~~~~~~~~~~~~~~~~
