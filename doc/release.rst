@@ -51,7 +51,13 @@ Cells placed                    9,785          9,785          9,316          9,3
 =============================== ============== ============== ============== ==============
 
 Release 1.4's figures are those of run 036, and the derivative's those of
-run 040.
+run 040, which run 042 repeated from a clean checkout of the release commit
+with byte-equal DEFs.
+
+Release 1.5 is commit ``f0fcc34``. ``make signoff`` there gave SIGNOFF PASS
+for all eight configurations in 63 min 09 s (run 042), and the release bars
+passed on all eight (run 043). Later commits change only documents, run
+records and ``runs/signoff.csv``.
 
 What to load
 ~~~~~~~~~~~~

@@ -878,3 +878,47 @@ this table give the cause and the fix of each.
      - 1,372.6
      - 102.384 x 119.070
      - 0.86
+   * - 041 west DRC windows
+     - jrx_top_west
+     - signoff --only drc, seeds 2 and 3
+     - -
+     - -
+     - -
+     - -
+     - 0 (deck)
+     - 1,372.6
+     - 102.384 x 119.070
+     - 0.86
+   * - 042 release 1.5, make signoff
+     - jrx_lane, jrx_lane_west
+     - signoff, both grades
+     - +229.9, +184.6; +238.1, +192.9
+     - 0
+     - +12.4; +8.3
+     - 0
+     - 0
+     - 1,247.0; 1,245.2
+     - 32.400 x 60.480; 70.848 x 27.810
+     - 0.54; 2.55
+   * - 042 release 1.5, make signoff
+     - jrx_top, jrx_top_west
+     - signoff, both grades
+     - +67.3, +16.6; +81.9, +31.2
+     - 0
+     - +8.3; +10.5
+     - 0
+     - 0
+     - 1,446.5; 1,372.6
+     - 172.608 x 70.470; 102.384 x 119.070
+     - 2.45; 0.86
+   * - 043 release bars
+     - all eight
+     - signoff --release
+     - as run 042
+     - 0
+     - as run 042
+     - 0
+     - 0
+     - as run 042
+     - as run 042
+     - as run 042
