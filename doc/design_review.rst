@@ -1061,7 +1061,7 @@ rest is written down.
    * - V2
      - The write clocks' lead has a placement figure only, two stages remain
        on each branch, and the SRAMs' write hold at FF rests on 112 hold
-       buffers on the write wires (+55.0 ps), not on the lead.
+       buffers on the write wires (+55.0 ps), not on the write clocks' lead.
      - minor
      - Text corrected (W6 and the specification). The SRAM's timing is a
        typical-only estimate, as in release 1.4.
