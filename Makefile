@@ -11,19 +11,33 @@ THREADS  ?= 4
 RTL      ?= $(sort $(wildcard rtl/*.sv))
 
 # Variants of both levels: base (release 1.4's outline, lanes on the
-# south edge) and west (lanes on the west edge, samples on the east). A
+# south edge), west (lanes on the west edge, samples on the east) and deep
+# (release 1.4's data flow with a 128-word buffer a lane). The west
 # variant's levels are named after it, and their layouts keep the RTL's
 # module names, which only the hand-off views change (scripts/handoff.mk).
-VARIANTS := base west
+# The deep variant has RTL of its own, whose modules carry the level names.
+VARIANTS := base west deep
 VARIANT  ?= base
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT=$(VARIANT) is none of $(VARIANTS))
 endif
-variant_level = $(1)$(if $(filter-out base,$(2)),_$(2))
-LANE_MODULE := jrx_lane
-TOP_MODULE  := jrx_top
-LANE := $(call variant_level,$(LANE_MODULE),$(VARIANT))
-TOP  := $(call variant_level,$(TOP_MODULE),$(VARIANT))
+LANE_MODULE_base := jrx_lane
+LANE_MODULE_west := jrx_lane
+LANE_MODULE_deep := jrx_lane_deep
+TOP_MODULE_base  := jrx_top
+TOP_MODULE_west  := jrx_top
+TOP_MODULE_deep  := jrx_top_deep
+SRAM_base        := fakeregfile_64x64
+SRAM_west        := fakeregfile_64x64
+SRAM_deep        := fakeregfile_128x64
+variant_level = $(1)$(if $(filter west,$(2)),_west)
+lane_level    = $(call variant_level,$(LANE_MODULE_$(1)),$(1))
+top_level     = $(call variant_level,$(TOP_MODULE_$(1)),$(1))
+LANE_MODULE := $(LANE_MODULE_$(VARIANT))
+TOP_MODULE  := $(TOP_MODULE_$(VARIANT))
+SRAM        := $(SRAM_$(VARIANT))
+LANE := $(call lane_level,$(VARIANT))
+TOP  := $(call top_level,$(VARIANT))
 module_of = $(if $(filter $(LANE),$(1)),$(LANE_MODULE),$(TOP_MODULE))
 
 # Views that a level's layout is signed off with, under its module's name.
@@ -99,7 +113,7 @@ SLOW_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF_$(vt)VT_SS_nldm_220122.l
                $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 SYNTH_LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_LIB := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+SRAM_LIB := $(PLATFORM)/lib/NLDM/$(SRAM).lib
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Per level: the top holds the partition as a black box
@@ -181,7 +195,7 @@ $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v $(BUILD)/%/7_eco.spef: $(BUILD)/%/7_eco.
 # own GDS, and the SRAM, which has none, stays an empty cell.
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-            $(PLATFORM)/lef/fakeregfile_64x64.lef
+            $(PLATFORM)/lef/$(SRAM).lef
 KIT_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 STREAM_LEFS_$(LANE) := $(KIT_LEFS)

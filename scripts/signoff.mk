@@ -14,8 +14,8 @@ SIGNOFF_BUILD  := lane-gds lane-views top-gds top-views
 # run, because the levels check otherwise takes whichever run of the
 # partition it finds.
 SIGNOFF_VARIANTS ?= $(VARIANTS)
-signoff_lane = $(call variant_level,$(LANE_MODULE),$(1))
-signoff_top  = $(call variant_level,$(TOP_MODULE),$(1))
+signoff_lane = $(call lane_level,$(1))
+signoff_top  = $(call top_level,$(1))
 SIGNOFF_LEVELS := $(foreach variant,$(SIGNOFF_VARIANTS),\
   $(call signoff_lane,$(variant)) $(call signoff_lane,$(variant))_fast \
   $(call signoff_top,$(variant)) $(call signoff_top,$(variant))_fast)

@@ -48,8 +48,8 @@ ci-lock-fast:
 
 # Lock of the west-entry derivative's configurations. Their design, bench
 # and mutants are the base's.
-WEST_LANE := $(call variant_level,$(LANE_MODULE),west)
-WEST_TOP  := $(call variant_level,$(TOP_MODULE),west)
+WEST_LANE := $(call lane_level,west)
+WEST_TOP  := $(call top_level,west)
 
 ci-lock-west:
 	@status=0; \
