@@ -1,6 +1,8 @@
 // Link control
 
-module jrx_link_control (
+module jrx_link_control #(
+  parameter logic [8:0] WINDOW_HIGH = 9'd162
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             sysref_edge,
@@ -103,7 +105,7 @@ module jrx_link_control (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      outside_window[lane] = (distance[lane] < window_low) | (distance[lane] > 9'd162);
+      outside_window[lane] = (distance[lane] < window_low) | (distance[lane] > WINDOW_HIGH);
     end
   end
 
