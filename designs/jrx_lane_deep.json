@@ -28,9 +28,9 @@
       "rtl/jrx_axi_regs.sv",
       "rtl/jrx_demapper.sv",
       "rtl/jrx_ebuf_ram_deep.sv",
-      "rtl/jrx_lane_monitor_deep.sv",
+      "rtl/jrx_lane_monitor.sv",
       "rtl/jrx_link_control.sv",
-      "rtl/jrx_read_side_deep.sv",
+      "rtl/jrx_read_side.sv",
       "rtl/jrx_sysref_capture.sv",
       "rtl/jrx_top_deep.sv",
       "model/jrx_ref_pkg.sv",

@@ -1,23 +1,27 @@
 // Lane read side
 
 module jrx_read_side #(
-  parameter bit ODD_LANE = 1'b0
+  parameter bit ODD_LANE = 1'b0,
+  // One correction record for each 32 words of the buffer, 2 or 4
+  parameter int RECORDS  = 2,
+  localparam int ADDRESS_WIDTH = $clog2(RECORDS) + 5
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        released,
-  input  logic        fec_detect,
-  input  logic [1:0]  corr_valid,
-  input  logic [9:0]  corr_word,
-  input  logic [11:0] corr_bit,
-  input  logic [17:0] corr_pattern,
-  output logic        ram_read,
-  output logic [5:0]  ram_address,
-  input  logic [63:0] ram_data,
-  output logic [15:0] share_first,
-  output logic [15:0] share_second,
-  output logic        share_valid
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     released,
+  input  logic                     fec_detect,
+  input  logic                     start_half,
+  input  logic [RECORDS-1:0]       corr_valid,
+  input  logic [5*RECORDS-1:0]     corr_word,
+  input  logic [6*RECORDS-1:0]     corr_bit,
+  input  logic [9*RECORDS-1:0]     corr_pattern,
+  output logic                     ram_read,
+  output logic [ADDRESS_WIDTH-1:0] ram_address,
+  input  logic [63:0]              ram_data,
+  output logic [15:0]              share_first,
+  output logic [15:0]              share_second,
+  output logic                     share_valid
 );
 
   localparam logic [2:0] SECOND_READ = ODD_LANE ? 3'd3 : 3'd2;
@@ -41,8 +45,9 @@ module jrx_read_side #(
   logic [2:0]   phase;
   logic [2:0]   next_phase;
   logic         next_slot;
-  logic [1:0]   record_valid;
-  logic         half;
+  logic [RECORDS-1:0]       record_valid;
+  logic [ADDRESS_WIDTH-6:0] part;
+  logic [ADDRESS_WIDTH-1:0] rest_address;
   logic         record_held;
   logic [4:0]   burst_word;
   logic [5:0]   burst_bit;
@@ -79,14 +84,20 @@ module jrx_read_side #(
   assign next_phase   = phase + 3'd1;
   assign next_slot    = ~running | (next_phase == 3'd0) | (next_phase == SECOND_READ) | (next_phase == 3'd5);
 
+  // Rest at word 63 of the half before the start half
+  // A buffer of four records has two 64-word halves, and word 0 of the
+  // extended multiblock lies in the half that start_half names. With two
+  // records the truncation drops start_half.
+  assign rest_address = ADDRESS_WIDTH'({~start_half, 6'd63});
+
   always_ff @(posedge clk) begin
     if (!rst_n || !released) begin
-      ram_address <= 6'd63;
+      ram_address <= rest_address;
       slot        <= 1'b1;
       running     <= 1'b0;
       phase       <= 3'd0;
     end else begin
-      ram_address <= ram_address + {5'd0, slot};
+      ram_address <= ram_address + {{(ADDRESS_WIDTH-1){1'b0}}, slot};
       slot        <= next_slot;
       running     <= 1'b1;
       phase       <= running ? next_phase : 3'd0;
@@ -95,7 +106,7 @@ module jrx_read_side #(
 
   // Synchronize the record flags
   jrx_sync #(
-    .WIDTH (2)
+    .WIDTH (RECORDS)
   ) u_record_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -103,15 +114,15 @@ module jrx_read_side #(
     .q     (record_valid)
   );
 
-  // Pick the record of the half being read
+  // Pick the record of the part being read
   // In detect-only mode no record is taken, so no bit is flipped.
   // The record fields cross without synchronizers because the lane holds
-  // them while the synchronized flag of their half is 1.
-  assign half          = ram_address[5];
-  assign record_held   = record_valid[half] & ~fec_detect;
-  assign burst_word    = half ? corr_word[9:5] : corr_word[4:0];
-  assign burst_bit     = half ? corr_bit[11:6] : corr_bit[5:0];
-  assign burst_pattern = half ? corr_pattern[17:9] : corr_pattern[8:0];
+  // them while the synchronized flag of their part is 1.
+  assign part          = ram_address[ADDRESS_WIDTH-1:5];
+  assign record_held   = record_valid[part] & ~fec_detect;
+  assign burst_word    = corr_word[5*part +: 5];
+  assign burst_bit     = corr_bit[6*part +: 6];
+  assign burst_pattern = corr_pattern[9*part +: 9];
 
   // Spread the pattern over the burst's word and the next, first line bit on top
   always_comb begin
@@ -246,10 +257,10 @@ module jrx_read_side #(
 
   // Check the read schedule
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    released && !running |-> ram_read && ram_address == 6'd63);
+    released && !running |-> ram_read && ram_address == ADDRESS_WIDTH'({~$past(start_half), 6'd63}));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    released && running && !$past(running) |-> ram_read && ram_address == 6'd0);
+    released && running && !$past(running) |-> ram_read && ram_address == ADDRESS_WIDTH'({$past(start_half, 2), 6'd0}));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     released && running |-> ram_read == (phase == 3'd0 || phase == SECOND_READ || phase == 3'd5));

@@ -159,8 +159,9 @@ module jrx_top_deep (
     .test_enable (scan_en)
   );
 
-  jrx_read_side_deep #(
-    .ODD_LANE (1'b0)
+  jrx_read_side #(
+    .ODD_LANE (1'b0),
+    .RECORDS  (4)
   ) u_read0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -180,7 +181,9 @@ module jrx_top_deep (
     .share_valid  (share_valid[0])
   );
 
-  jrx_lane_monitor_deep u_monitor0 (
+  jrx_lane_monitor #(
+    .TWO_HALVES (1'b1)
+  ) u_monitor0 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[0]),
@@ -244,8 +247,9 @@ module jrx_top_deep (
     .test_enable (scan_en)
   );
 
-  jrx_read_side_deep #(
-    .ODD_LANE (1'b1)
+  jrx_read_side #(
+    .ODD_LANE (1'b1),
+    .RECORDS  (4)
   ) u_read1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -265,7 +269,9 @@ module jrx_top_deep (
     .share_valid  (share_valid[1])
   );
 
-  jrx_lane_monitor_deep u_monitor1 (
+  jrx_lane_monitor #(
+    .TWO_HALVES (1'b1)
+  ) u_monitor1 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[1]),
@@ -329,8 +335,9 @@ module jrx_top_deep (
     .test_enable (scan_en)
   );
 
-  jrx_read_side_deep #(
-    .ODD_LANE (1'b0)
+  jrx_read_side #(
+    .ODD_LANE (1'b0),
+    .RECORDS  (4)
   ) u_read2 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -350,7 +357,9 @@ module jrx_top_deep (
     .share_valid  (share_valid[2])
   );
 
-  jrx_lane_monitor_deep u_monitor2 (
+  jrx_lane_monitor #(
+    .TWO_HALVES (1'b1)
+  ) u_monitor2 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[2]),
@@ -414,8 +423,9 @@ module jrx_top_deep (
     .test_enable (scan_en)
   );
 
-  jrx_read_side_deep #(
-    .ODD_LANE (1'b1)
+  jrx_read_side #(
+    .ODD_LANE (1'b1),
+    .RECORDS  (4)
   ) u_read3 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -435,7 +445,9 @@ module jrx_top_deep (
     .share_valid  (share_valid[3])
   );
 
-  jrx_lane_monitor_deep u_monitor3 (
+  jrx_lane_monitor #(
+    .TWO_HALVES (1'b1)
+  ) u_monitor3 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[3]),
