@@ -39,6 +39,9 @@ SRAM        := $(SRAM_$(VARIANT))
 LANE := $(call lane_level,$(VARIANT))
 TOP  := $(call top_level,$(VARIANT))
 module_of = $(if $(filter $(LANE),$(1)),$(LANE_MODULE),$(TOP_MODULE))
+# Release 1.4's module of the same role, whose settings, stage files and
+# constraints a level takes where it has none of its own
+shared_of = $(if $(filter $(LANE),$(1)),$(LANE_MODULE_base),$(TOP_MODULE_base))
 
 # Views that a level's layout is signed off with, under its module's name.
 # Where the level has another name, the hand-off views in views/ are
@@ -97,9 +100,11 @@ top-views:      $(BUILD)/$(TOP)/views/$(TOP).lef
 top-eco:        $(BUILD)/$(TOP)/7_eco.gds
 
 # Constraints: the flow SDC, with scan_en and test_mode free, else the
-# functional one, else a scratch one until the committed files exist
-sdc = $(firstword $(wildcard constraints/$(call module_of,$(1))_flow.sdc constraints/$(call module_of,$(1))_func.sdc) \
-        $(BUILD)/$(1)/scratch.sdc)
+# functional one, else a scratch one until the committed files exist. A
+# module without files of its own reads those of its release 1.4 module.
+constraint_names = $(foreach module,$(call module_of,$(1)) $(call shared_of,$(1)),$(foreach mode,$(2),constraints/$(module)_$(mode).sdc))
+constraint = $(firstword $(wildcard $(call constraint_names,$(1),$(2))) $(call constraint_names,$(1),$(2)))
+sdc = $(firstword $(wildcard $(call constraint_names,$(1),flow func)) $(BUILD)/$(1)/scratch.sdc)
 SDC_INCLUDES := /opt/signoff
 
 $(BUILD)/%/scratch.sdc: scripts/scratch_sdc
@@ -132,10 +137,12 @@ VIEWS_$(TOP)  := $(LANE_VIEWS)
 
 flow_env = JRX_GRADE=$(or $(2),$(GRADE)) FLOW_DESIGN=$(1) FLOW_MODULE=$(call module_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) \
            FLOW_PLATFORM=$(PLATFORM) FLOW_SDC=$(call sdc,$(1)) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(LANE_VIEW_DIR) \
-           FLOW_HANDOFF=$(HANDOFF) FLOW_SPARES=$(SPARES)
-# A level's own settings, and its module's where it has none of its own
-level_file = $(firstword $(wildcard flow/$(1)/$(2)) flow/$(call module_of,$(1))/$(2))
-common     = flow/lib/common.tcl flow/$(1)/setup.tcl $(if $(call renamed,$(1)),flow/$(call module_of,$(1))/setup.tcl)
+           FLOW_HANDOFF=$(HANDOFF) FLOW_SPARES=$(SPARES) FLOW_SHARED=$(call shared_of,$(1)) FLOW_LANE_MODULE=$(LANE_MODULE) \
+           FLOW_SRAM=$(SRAM)
+# A level's own settings and stage files, else its module's, else those of
+# its release 1.4 module
+level_file = $(firstword $(wildcard flow/$(1)/$(2) flow/$(call module_of,$(1))/$(2)) flow/$(call shared_of,$(1))/$(2))
+common     = flow/lib/common.tcl flow/$(1)/setup.tcl $(filter-out flow/$(1)/setup.tcl,flow/$(call shared_of,$(1))/setup.tcl)
 reports  = flow/lib/reports.tcl flow/lib/timing.tcl flow/lib/regions.tcl
 
 .SECONDEXPANSION:
@@ -233,11 +240,11 @@ SDC_VIEW_NAMES := $(foreach grade,$(GRADES),$(addprefix func_$(grade)_,$(VIEW_CO
 
 define views
 $(BUILD)/$(1)/stamps/views.hash: $(BUILD)/$(1)/$(HANDOFF).odb $(BUILD)/$(1)/$(HANDOFF).gds $$(call sdc,$(1)) \
-                                 $(foreach mode,$(MODES),constraints/$(call module_of,$(1))_$(mode).sdc) $(GRADE_SDCS) \
+                                 $(foreach mode,$(MODES),$(call constraint,$(1),$(mode))) $(GRADE_SDCS) \
                                  $$(VIEWS_$(1)) FORCE
 	@scripts/stamp $$@ $$< $(BUILD)/$(1)/$(HANDOFF).spef $(BUILD)/$(1)/$(HANDOFF).gds $$(call common,$(1)) \
 	  flow/lib/views.tcl flow/lib/sdc_view.tcl $$(call sdc,$(1)) \
-	  $(foreach mode,$(MODES),constraints/$(call module_of,$(1))_$(mode).sdc) $(GRADE_SDCS) $$(VIEWS_$(1)) \
+	  $(foreach mode,$(MODES),$(call constraint,$(1),$(mode))) $(GRADE_SDCS) $$(VIEWS_$(1)) \
 	  $(if $(call renamed,$(1)),$(HANDOFF_SCRIPTS)) -- $$(PNR_VERSION) $$(THREADS) $(HANDOFF) $(GRADE)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
@@ -253,7 +260,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.hash
 	  if [ $$$$mode = flow ]; then \
 	    sdc=$$(call sdc,$(1)); out=$(BUILD)/$(1)/$(HANDOFF)_$$$$name.sdc; \
 	  else \
-	    sdc=constraints/$(call module_of,$(1))_$$$$mode.sdc; \
+	    sdc=$(patsubst %_func.sdc,%,$(call constraint,$(1),func))_$$$$mode.sdc; \
 	    out=$(call layout_views,$(1))/$(call module_of,$(1))_$$$$name.sdc; \
 	  fi; \
 	  $$(call flow_env,$(1),$$$${grade:-$(GRADE)}) FLOW_VIEW=sdc FLOW_MODE=$$$$mode FLOW_GRADE=$$$$grade FLOW_CORNER=$$$$corner \

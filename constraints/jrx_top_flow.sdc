@@ -27,8 +27,8 @@ set_clock_uncertainty -hold 8.000 [all_clocks]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # Test mode
 # test_mode only selects the reset bypass, whose paths exist in shift alone, so the flow holds it at 0.

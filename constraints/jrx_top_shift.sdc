@@ -12,8 +12,8 @@ set_clock_uncertainty -hold 8.000 [all_clocks]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # Test controls
 # Hold scan shift and the reset bypass on, because the tester keeps both at 1 for the whole shift.

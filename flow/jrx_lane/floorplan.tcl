@@ -1,8 +1,12 @@
 # Lane partition floorplan
 
 # Keep the released outline, and record the cell area's share of it,
-# scan flops included
+# scan flops included. A level whose settings give no core height takes
+# whole rows for its cells at the planned utilization.
 set cell_area [standard_cell_area]
+if {![info exists core_height]} {
+  set core_height [snap_up [expr {$cell_area / ($utilization * $core_width)}] 0.27]
+}
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set die_width   [expr {$core_width + $margin_left + $margin_right}]
 set die_height  [expr {$core_height + $margin_bottom + $margin_top}]

@@ -140,7 +140,7 @@ for {set round 0} {$round < 8} {incr round} {
 proc write_clock_gap {lane scene} {
   set pin [get_pins u_lane$lane/lane_clk]
   lassign [clock_arrival $pin lane_clk$lane $scene] early late
-  set inside [lindex [view_insertion [dict get $::hard_blocks jrx_lane $scene] lane_clk \
+  set inside [lindex [view_insertion [dict get $::hard_blocks $::lane_module $scene] lane_clk \
                         [get_property $pin slew_max_rise]] 1]
   set wclk [sta_pin [lindex $::sram_insts $lane] wclk]
   lassign [clock_arrival $wclk lane_clk$lane $scene] write_early write_late

@@ -1,6 +1,6 @@
 # Top floorplan
 
-set lane_master [[ord::get_db] findMaster jrx_lane]
+set lane_master [[[block] findInst [lindex $lanes 0]] getMaster]
 set sram_master [[ord::get_db] findMaster $sram_name]
 set lane_width  [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]

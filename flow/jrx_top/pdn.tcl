@@ -20,7 +20,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply pins meet the M7 straps
-define_pdn_grid -name lanes -macro -cells jrx_lane -voltage_domains CORE -halo {0 0 0 0}
+set lane_master [[[block] findInst [lindex $lanes 0]] getMaster]
+define_pdn_grid -name lanes -macro -cells [$lane_master getName] -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs. Their halo keeps the core grid's M5 straps out of the gap on

@@ -3,11 +3,11 @@
 # Synthesis and cells
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set views       [flow_env FLOW_VIEWS]
-set hard_blocks [list jrx_lane [dict create \
-  lef  $views/jrx_lane.lef \
-  slow $views/jrx_lane_slow.lib \
-  fast $views/jrx_lane_fast.lib \
-  typical $views/jrx_lane_typical.lib]]
+set hard_blocks [list $lane_module [dict create \
+  lef  $views/$lane_module.lef \
+  slow $views/${lane_module}_slow.lib \
+  fast $views/${lane_module}_fast.lib \
+  typical $views/${lane_module}_typical.lib]]
 set site        asap7sc7p5t
 set tap_cell    TAPCELL_ASAP7_75t_R
 

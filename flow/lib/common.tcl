@@ -13,6 +13,8 @@ proc flow_env {name {default ""}} {
 set flow_dir   [file normalize [file dirname [info script]]/..]
 set level      [flow_env FLOW_DESIGN]
 set design     [flow_env FLOW_MODULE $level]
+set lane_module [flow_env FLOW_LANE_MODULE jrx_lane]
+set shared_design [flow_env FLOW_SHARED $design]
 set build_dir  [file normalize [flow_env FLOW_BUILD]]
 set report_dir $build_dir/reports
 set platform   [flow_env FLOW_PLATFORM]
@@ -20,13 +22,15 @@ file mkdir $report_dir
 
 set_thread_count [flow_env FLOW_THREADS 4]
 
-# A level's own file of a stage, else its module's
+# A level's own file of a stage, else its module's, else that of the
+# release 1.4 module that it shares its stage files with
 proc level_file {name} {
-  set own $::flow_dir/$::level/$name
-  if {[file exists $own]} {
-    return $own
+  foreach folder [list $::level $::design] {
+    if {[file exists $::flow_dir/$folder/$name]} {
+      return $::flow_dir/$folder/$name
+    }
   }
-  return $::flow_dir/$::design/$name
+  return $::flow_dir/$::shared_design/$name
 }
 
 # Level settings; the floorplan check may be given a copy to judge
@@ -40,7 +44,7 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set sram_name fakeregfile_64x64
+set sram_name [flow_env FLOW_SRAM fakeregfile_64x64]
 set sram_lef  $lef_dir/$sram_name.lef
 set sram_lib  $lib_dir/$sram_name.lib
 
