@@ -13,7 +13,8 @@ LIMIT_PS = 150.0
 COLUMNS = ["level", "corner", "lane", "bit", "port", "flop", "data_early_ps", "data_late_ps",
            "clock_ps", "budget_early_ps", "budget_late_ps"]
 NUMBERS = COLUMNS[6:]
-FILE_NAME = re.compile(r"^(jrx_lane|jrx_top)(?:_west)?_(SS|FF)\.csv$")
+FILE_NAME = re.compile(r"^(jrx_(?:lane|top)(?:_deep)?)(?:_west)?_(SS|FF)\.csv$")
+VARIANTS = {"base": "", "west": "the west-entry derivative", "deep": "the deep-buffer derivative"}
 
 # Each budget is rounded to 0.1 ps from figures that were rounded too
 ROUNDING_PS = 0.2
@@ -25,6 +26,10 @@ class TableError(Exception):
 
 def say(text):
     print("%s: %s" % (NAME, text), flush=True)
+
+
+def is_top(level):
+    return level.startswith("jrx_top")
 
 
 def read_table(path):
@@ -54,7 +59,7 @@ def read_table(path):
         row = dict(zip(COLUMNS, fields))
         if row["level"] != level or row["corner"] != corner:
             raise TableError("%s is of %s %s, not %s %s" % (where, row["level"], row["corner"], level, corner))
-        if not row["bit"].isdigit() or not (row["lane"].isdigit() or (row["lane"] == "" and level == "jrx_lane")):
+        if not row["bit"].isdigit() or not (row["lane"].isdigit() or (row["lane"] == "" and not is_top(level))):
             raise TableError("%s has lane '%s' and bit '%s'" % (where, row["lane"], row["bit"]))
         if row["port"] != "lane_data%s[%s]" % (row["lane"], row["bit"]):
             raise TableError("%s names port %s for lane '%s' bit %s" % (where, row["port"], row["lane"], row["bit"]))
@@ -83,7 +88,7 @@ def read_table(path):
     for lane, bits in lanes.items():
         if sorted(bits) != expected:
             raise TableError("%s: lane '%s' holds %d bits, not bits 0 to %d" % (path, lane, len(bits), expected[-1]))
-    if level == "jrx_top" and sorted(lanes) != ["0", "1", "2", "3"]:
+    if is_top(level) and sorted(lanes) != ["0", "1", "2", "3"]:
         raise TableError("%s holds lanes %s, not 0 to 3" % (path, ", ".join(sorted(lanes))))
     return level, corner, rows
 
@@ -112,7 +117,7 @@ def summary_rows(tables):
                          inside, len(bits)])
 
     # Sort the top's lanes first, each at SS then FF
-    rows.sort(key=lambda row: (row[0] != "jrx_top", row[1], row[2] != "SS"))
+    rows.sort(key=lambda row: (not is_top(row[0]), row[1], row[2] != "SS"))
     return rows
 
 
@@ -153,13 +158,13 @@ def page(tables, paths, run, commit, variant):
     rows = summary_rows(tables)
     shown = [["partition alone" if row[1] == "" else row[1]] + row[2:7] + ["%d of %d" % (row[7], row[8])]
              for row in rows]
-    files = [["``%s``" % path, "%s at %s" % ("the partition alone" if level == "jrx_lane" else "the top, lanes 0 to 3",
+    files = [["``%s``" % path, "%s at %s" % ("the partition alone" if not is_top(level) else "the top, lanes 0 to 3",
                                               corner)]
              for path, (level, corner, _) in zip(paths, tables)]
     command = "make %scapture-doc CAPTURE_RUN=%s CAPTURE_COMMIT=%s" % (
         "" if variant == "base" else "VARIANT=%s " % variant, run, commit)
-    title = "Capture budget" if variant == "base" else "Capture budget of the west-entry derivative"
-    design = "Indialite-JRX" if variant == "base" else "the west-entry derivative of Indialite-JRX"
+    title = "Capture budget" if variant == "base" else "Capture budget of %s" % VARIANTS[variant]
+    design = "Indialite-JRX" if variant == "base" else "%s of Indialite-JRX" % VARIANTS[variant]
     return """{title}
 {rule}
 
@@ -209,7 +214,7 @@ def main():
     parser.add_argument("--run", required=True, help="the run that made the tables, such as 005")
     parser.add_argument("--commit", required=True, help="the commit of the layouts")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--variant", default="base", choices=["base", "west"])
+    parser.add_argument("--variant", default="base", choices=sorted(VARIANTS))
     parser.add_argument("tables", nargs="+")
     options = parser.parse_args()
 

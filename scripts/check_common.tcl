@@ -157,7 +157,7 @@ proc load_level {level corner} {
   read_liberty $::sram_lib
   say "reading $lane_netlist"
   must "reading $lane_netlist" {read_verilog $lane_netlist}
-  if {$level ne "jrx_lane"} {
+  if {$level ne $::lane_module} {
     set top_netlist [input_file CHECK_TOP_NETLIST]
     say "reading $top_netlist"
     must "reading $top_netlist" {read_verilog $top_netlist}
@@ -169,15 +169,15 @@ proc load_level {level corner} {
 proc link_level {level} {
   set lane_spef [input_file CHECK_LANE_SPEF]
   must "linking $level" {link_design $level}
-  if {$level eq "jrx_lane"} {
+  if {$level eq $::lane_module} {
     say "reading $lane_spef"
     must "reading $lane_spef" {read_spef $lane_spef}
     return
   }
   set top_spef [input_file CHECK_TOP_SPEF]
-  set lanes [get_cells -quiet * -filter "ref_name == jrx_lane"]
+  set lanes [get_cells -quiet * -filter "ref_name == $::lane_module"]
   if {[llength $lanes] == 0} {
-    give_up "the top's netlist holds no instance of jrx_lane"
+    give_up "the top's netlist holds no instance of $::lane_module"
   }
   say "reading $top_spef"
   must "reading $top_spef" {read_spef $top_spef}

@@ -8,7 +8,7 @@ set code [corner_code $corner]
 set mode [flow_env CHECK_MODE]
 set sdc [input_file CHECK_SDC]
 set grade [check_grade]
-if {$design ne "jrx_top"} {
+if {$design eq $lane_module} {
   give_up "flat timing is run at the top, not on $design"
 }
 if {$mode eq "func" && $grade eq ""} {

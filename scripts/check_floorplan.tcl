@@ -50,6 +50,25 @@ set targets {
     chains {core_clk {0 1 2} cfg_clk {3}}
     sample_distance 15
   }
+  jrx_lane_deep {
+    start_utilization {core {0.55 0.57}}
+    top_layer M6 supply_layers {M6} grid_top M6
+    south_pins {lane_clk lane_rst_n lane_data*} east_pins {ebuf_* corr_*}
+    pin_layers {south M5 north M5 east M4}
+    write_offset 0.048
+    chains {lane_clk {0 1 2 3}}
+    capture_distance 5
+  }
+  jrx_top_deep {
+    start_utilization {top {0.51 0.53}}
+    aspect {2.4 2.6}
+    top_layer M7 supply_layers {M7 M8 M9} grid_top M9
+    pin_layers {M5 M7}
+    lanes 4 stack east channel {0 10} south_rows {1.6 1.7}
+    sram_orient R0
+    chains {core_clk {0 1 2} cfg_clk {3}}
+    sample_distance 15
+  }
 }
 if {![dict exists $targets $level]} {
   puts "check: $level: no targets for this level"
@@ -436,7 +455,7 @@ if {[dict exists $target sample_distance]} {
 
 # Partition: lane pins on one edge, the write port east, every other
 # pin north
-if {$design eq "jrx_lane"} {
+if {$design eq $lane_module} {
   set sides {}
   foreach edge {south west east} {
     if {[dict exists $target ${edge}_pins]} {
@@ -527,7 +546,7 @@ if {$design eq "jrx_lane"} {
 }
 
 # Top: partitions, channels, SRAMs, pins and port buffers
-if {$design eq "jrx_top"} {
+if {$design ne $lane_module} {
   set boxes {}
   foreach name $lanes {
     set inst [[block] findInst $name]
@@ -585,7 +604,7 @@ if {$design eq "jrx_top"} {
 
   # SRAMs: each east of its partition, unturned, pins west on the M4
   # tracks, write pins level with the partition's
-  set lane_master [[ord::get_db] findMaster jrx_lane]
+  set lane_master [[[block] findInst [lindex $lanes 0]] getMaster]
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ne $sram_name} {
       continue

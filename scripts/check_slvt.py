@@ -11,9 +11,7 @@ import netlist
 NAME = "slvt"
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-MACROS = {"fakeregfile_64x64"}
-LANE = "jrx_lane"
-TOP = "jrx_top"
+MACRO = re.compile(r"^fakeregfile_\w+$")
 
 
 def say(text):
@@ -33,7 +31,7 @@ def count_cells(module, blocks):
         if instance.cell in blocks:
             instances[instance.cell] = instances.get(instance.cell, 0) + 1
             continue
-        if instance.cell in MACROS or PHYSICAL.match(instance.cell):
+        if MACRO.match(instance.cell) or PHYSICAL.match(instance.cell):
             continue
         match = CELL.match(instance.cell)
         if not match:
@@ -66,7 +64,10 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--limit", type=float, default=28.0, help="largest SLVT share in percent")
+    parser.add_argument("--lane", default="jrx_lane", help="module of the partition")
+    parser.add_argument("--top", default="jrx_top", help="module of the top")
     options = parser.parse_args()
+    LANE, TOP = options.lane, options.top
 
     lane_counts, _ = count_cells(module_of(options.lane_netlist, LANE), set())
     top_counts, blocks = count_cells(module_of(options.top_netlist, TOP), {LANE})

@@ -7,9 +7,10 @@ set channel_limit 10.0
 set start_targets {
   jrx_lane {core 0.56} jrx_top {top 0.52}
   jrx_lane_west {core 0.56} jrx_top_west {top 0.52}
+  jrx_lane_deep {core 0.56} jrx_top_deep {top 0.52}
 }
 set start_tolerance 0.01
-set aspect_targets {jrx_top {2.4 2.6} jrx_top_west {0.8 1.25}}
+set aspect_targets {jrx_top {2.4 2.6} jrx_top_west {0.8 1.25} jrx_top_deep {2.4 2.6}}
 if {![dict exists $start_targets $level]} {
   give_up "no utilization target for $level"
 }
@@ -51,7 +52,7 @@ foreach line [split $log \n] {
 if {[dict size $regions] == 0} {
   give_up "the floorplan check gave no region utilization"
 }
-if {$design eq "jrx_top" && [dict size $channels] == 0} {
+if {$design ne $lane_module && [dict size $channels] == 0} {
   give_up "the floorplan check gave no channel widths"
 }
 
@@ -80,7 +81,7 @@ dict for {index width} $channels {
 # Report the layout's figures, which are not judged: the whole top
 # (standard cells, taps and SRAMs over the core outside the partitions,
 # fill and decaps left out) and each region
-if {$design eq "jrx_top"} {
+if {$design ne $lane_module} {
   say "reading $database"
   read_layouts
   must "reading $database" {read_db $database}

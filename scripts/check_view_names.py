@@ -155,6 +155,14 @@ def check():
         raise CannotRun(f"the name map does not rename {module} to {level}")
     misses = []
 
+    # A level named as its module keeps the layout's views and names, and
+    # only its GDS is held against the release's
+    renames = module != level
+    if not renames and any(old != new for old, new in names.items()):
+        raise CannotRun(f"{level} keeps its module's name, but the name map renames: {setting('names')}")
+    if not renames:
+        say(f"{level} is its module's name: its views are the layout's own, and no name is mapped")
+
     # Compare the text views with the layout's, name for name
     views = [(f"{module}.lef", f"{level}.lef", {}), (f"{module}.v", f"{level}.v", {})]
     for corner in corners:
@@ -162,6 +170,8 @@ def check():
         views.append((f"{module}_{corner}.spef", f"{level}_{corner}.spef", {}))
     for name in setting("sdc_views").split():
         views.append((f"{module}_{name}.sdc", f"{level}_{name}.sdc", {}))
+    if not renames:
+        views = []
     for layout_name, renamed_name, extra in views:
         before = len(misses)
         mapped = compare_text(os.path.join(layout_dir, layout_name), os.path.join(renamed_dir, renamed_name),
@@ -189,7 +199,7 @@ def check():
         name = cell.name
         if name in inverse:
             back[name] = inverse[name]
-        elif name in kit or (allowed.fullmatch(name) and is_empty(renamed, cell)):
+        elif name in kit or (allowed.fullmatch(name) and is_empty(renamed, cell)) or not renames:
             back[name] = name
         elif name.endswith(suffix) and len(name) > len(suffix):
             back[name] = name[:-len(suffix)]
@@ -260,6 +270,8 @@ def check():
         say(f"  MISS {text}")
     summary = (f"{len(views)} text views equal to the layout's once the names are mapped back, {compared} GDS "
                f"cells equal to {layout_label}, {sharing}")
+    if not renames:
+        summary = f"{compared} GDS cells equal to {layout_label}, {sharing}"
     if misses:
         say(f"MISS {level}: {len(misses)} missed, first: {misses[0]}")
         return 1

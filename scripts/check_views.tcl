@@ -46,7 +46,7 @@ if {$corner eq "fast"} {
 
 # Check that the top's timing view holds the lane input timing: setup and
 # hold of every lane data bit against its own lane clock
-if {$design eq "jrx_top"} {
+if {$design ne $lane_module} {
   set lib [input_file CHECK_VIEW_LIB_[string toupper $corner]]
   set channel [open $lib]
   set text [read $channel]

@@ -8,7 +8,7 @@ CHECK_GRADES  ?= $(GRADES)
 CHECK_BUILD   ?= $(BUILD)
 CHECK_FAULTS  ?= $(BUILD)/faults
 CELL_MODELS   ?= $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
-SRAM_MODEL    ?= model/fakeregfile_64x64.sv
+SRAM_MODEL    ?= model/$(SRAM).sv
 CHECK_RTL     ?= $(RTL)
 
 # Inputs. A level is checked on its routed hand-off once 6_final.odb
@@ -34,7 +34,7 @@ $(foreach level,$(LANE) $(TOP),\
   $(eval CHECK_RECORD_$(level) ?= $(BUILD)/$(level)/reports/2_floorplan.txt)\
   $(foreach corner,slow fast typical,\
     $(eval CHECK_SPEF_$(level)_$(corner) ?= $(call check_spef,$(level),$(corner)))))
-$(foreach mode,func shift,$(eval CHECK_SDC_$(mode) ?= constraints/$(TOP_MODULE)_$(mode).sdc))
+$(foreach mode,func shift,$(eval CHECK_SDC_$(mode) ?= $(call constraint,$(TOP),$(mode))))
 
 check_source     = $(if $(call check_exported,$(1)),estimated from the placement of $(call check_stage,$(1)).odb\
                      since there is no SPEF before routing,extracted after routing)
@@ -97,7 +97,7 @@ check-inputs:
 	@$(foreach level,$(LANE) $(TOP),$(if $(call check_exported,$(level)),\
 	  if [ ! -s $(call check_export,$(level)).spef ] || [ ! -s $(call check_export,$(level)).v ] \
 	     || [ $(CHECK_DB_$(level)) -nt $(call check_export,$(level)).spef ]; then \
-	    $(call flow_env,$(level)) CHECK_DB=$(CHECK_DB_$(level)) CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc \
+	    $(call flow_env,$(level)) CHECK_DB=$(CHECK_DB_$(level)) CHECK_SDC=$(call constraint,$(level),func) \
 	      CHECK_NETLIST_OUT=$(call check_export,$(level)).v CHECK_SPEF_OUT=$(call check_export,$(level)).spef \
 	      scripts/run_check export $(BUILD)/$(level)/logs/check_export.log $(PNR_RUN) scripts/export_level.tcl; \
 	  fi;))
@@ -106,7 +106,7 @@ check-inputs:
 check-capture: check-inputs
 	@status=0; \
 	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc \
+	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=$(call constraint,$(level),func) \
 	    scripts/run_check capture $(CHECK_BUILD)/$(level)/logs/check_capture_$(grade)_$(corner).log \
 	    $(PNR_RUN) scripts/check_capture.tcl || status=1;))) \
 	exit $$status
@@ -115,7 +115,7 @@ check-capture: check-inputs
 check-clocks: check-inputs
 	@status=0; \
 	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc \
+	  $(call check_env,$(level),$(corner),$(grade)) CHECK_SDC=$(call constraint,$(level),func) \
 	    scripts/run_check clocks $(CHECK_BUILD)/$(level)/logs/check_clocks_$(grade)_$(corner).log \
 	    $(PNR_RUN) scripts/check_clocks.tcl || status=1;))) \
 	exit $$status
@@ -160,7 +160,7 @@ check-floorplan-db:
 check-slvt: check-inputs
 	@scripts/run_check slvt $(CHECK_BUILD)/$(TOP)/logs/check_slvt.log \
 	  $(PYTHON) scripts/check_slvt.py --lane-netlist $(CHECK_NETLIST_$(LANE)) \
-	  --top-netlist $(CHECK_NETLIST_$(TOP)) --build $(CHECK_BUILD)
+	  --top-netlist $(CHECK_NETLIST_$(TOP)) --lane $(LANE_MODULE) --top $(TOP_MODULE) --build $(CHECK_BUILD)
 
 # Flat timing of the top with its partitions, each mode and corner, the
 # functional mode at each grade
@@ -182,7 +182,8 @@ check-scan: check-inputs
 	$(foreach level,$(CHECK_LEVELS),\
 	  folder=$(CHECK_BUILD)/$(level)/checks; mkdir -p $$folder; \
 	  scripts/run_check scan $(CHECK_BUILD)/$(level)/logs/check_scan_trace.log \
-	    $(PYTHON) scripts/scan_chains.py --level $(call module_of,$(level)) --lane-netlist $(CHECK_NETLIST_$(LANE)) \
+	    $(PYTHON) scripts/scan_chains.py --level $(call module_of,$(level)) --lane $(LANE_MODULE) --top $(TOP_MODULE) \
+	    --lane-netlist $(CHECK_NETLIST_$(LANE)) \
 	    $(if $(filter $(TOP),$(level)),--top-netlist $(CHECK_NETLIST_$(TOP))) \
 	    --table $$folder/scan_chains.txt --report $(CHECK_BUILD)/$(level)/reports/scan_chains.rpt || status=1; \
 	  $(PYTHON) scripts/sim_netlist.py $$folder/scan_netlist.v $(CHECK_NETLIST_$(LANE)) \
@@ -220,7 +221,7 @@ reset-report: check-inputs
 	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),\
 	  $(call flow_env,$(level),$(grade)) CHECK_GRADE=$(grade) FLOW_BUILD=$(CHECK_BUILD)/$(level) CHECK_CORNER=$(corner) \
 	    CHECK_DB=$(CHECK_DB_$(level)) CHECK_SPEF=$(CHECK_SPEF_$(level)_$(corner)) \
-	    CHECK_SDC=constraints/$(call module_of,$(level))_func.sdc CHECK_PARASITICS="$(call check_source,$(level))" \
+	    CHECK_SDC=$(call constraint,$(level),func) CHECK_PARASITICS="$(call check_source,$(level))" \
 	    scripts/run_check reset $(CHECK_BUILD)/$(level)/logs/reset_report_$(grade)_$(corner).log \
 	    $(PNR_RUN) scripts/reset_report.tcl || status=1;))) \
 	exit $$status
@@ -301,7 +302,7 @@ views-check:
 	    scripts/run_check views $(CHECK_BUILD)/$(level)/logs/check_views_$(mode)_$(corner).log \
 	    $(PNR_RUN) scripts/check_views.tcl; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;))) \
-	$(if $(RENAMED_LEVELS),if $(MAKE) --no-print-directory views-names; \
+	$(if $(NAMED_LEVELS),if $(MAKE) --no-print-directory views-names; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;) \
 	echo "views: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -325,7 +326,7 @@ check-own-faults: check-inputs
 	$(call expect_fault,the partition's parasitics cut off half-way,check-capture,\
 	  CHECK_LEVELS=$(LANE) CHECK_GRADES=fast CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_FAULTS)/half.spef,\
 	  capture: cannot run\|capture: MISS .*parasitics) \
-	$(call flow_env,$(LANE)) CHECK_DB=$(BUILD)/$(LANE)/3_place.odb CHECK_SDC=constraints/$(LANE_MODULE)_func.sdc \
+	$(call flow_env,$(LANE)) CHECK_DB=$(BUILD)/$(LANE)/3_place.odb CHECK_SDC=$(call constraint,$(LANE),func) \
 	  CHECK_NETLIST_OUT=$(CHECK_FAULTS)/placed.v CHECK_SPEF_OUT=$(CHECK_FAULTS)/placed.spef \
 	  scripts/run_check export $(CHECK_FAULTS)/export.log $(PNR_RUN) scripts/export_level.tcl; \
 	$(call expect_fault,the partition before its clock tree,check-clocks,\
@@ -405,6 +406,16 @@ check-own-faults: check-inputs
 	  $(call expect_fault,a pin rect of the top's renamed abstract moved by 4 nm,views-names,\
 	    CHECK_LEVELS=$(TOP) CHECK_RENAMED_VIEWS_$(TOP)=$(CHECK_FAULTS)/names_lef,\
 	    views: .*MISS .*$(TOP).lef line [0-9]* differs)) \
+	$(if $(and $(filter-out base,$(VARIANT)),$(if $(call renamed,$(TOP)),,x)),\
+	  mkdir -p $(CHECK_FAULTS)/names_gds; \
+	  ln -s $(abspath $(CHECK_RENAMED_VIEWS_$(TOP)))/* $(CHECK_FAULTS)/names_gds/; \
+	  rm $(CHECK_FAULTS)/names_gds/$(TOP).gds; \
+	  $(STREAM_RUN) scripts/rename_cell.py -rd gds=$(CHECK_RENAMED_VIEWS_$(TOP))/$(TOP).gds -rd old=$(LANE) \
+	    -rd new=$(call shared_of,$(LANE)) -rd out=$(CHECK_FAULTS)/names_gds/$(TOP).gds > $(CHECK_FAULTS)/rename_cell.log 2>&1 \
+	    || { echo "faults: no partition cell $(LANE) to rename"; status=1; }; \
+	  $(call expect_fault,the top's GDS with its partition named as release 1.4's,views-names,\
+	    CHECK_LEVELS=$(TOP) CHECK_RENAMED_VIEWS_$(TOP)=$(CHECK_FAULTS)/names_gds,\
+	    views: .*MISS .*structure $(call shared_of,$(LANE)) shares its name with the release)) \
 	exit $$status
 
 # Per-bit capture tables of the hand-off, committed under doc/capture. The
@@ -456,7 +467,7 @@ CLASSES_STA ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 
 classes_env = $(call flow_env,$(CLASSES_LEVEL)) JRX_GRADE=$(CLASSES_GRADE) FLOW_BUILD=$(CLASSES_OUT) \
   FLOW_VIEWS=$(CLASSES_VIEWS) CLASSES_RUN=$(CLASSES_RUN) CLASSES_NETLIST=$(CLASSES_NETLIST) \
-  CHECK_SDC=constraints/$(call module_of,$(CLASSES_LEVEL))_func.sdc
+  CHECK_SDC=$(call constraint,$(CLASSES_LEVEL),func)
 
 .PHONY: timing-classes
 timing-classes:

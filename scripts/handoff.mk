@@ -15,9 +15,12 @@ handoff_inputs  = -rd level=$(1) -rd module=$(call module_of,$(1)) -rd names="$(
 handoff_rename = scripts/run_stage $(BUILD)/$(1)/logs/views_rename.log $(STREAM_RUN) scripts/rename_views.py \
   $(call handoff_inputs,$(1)) -rd layout_views=$(call layout_views,$(1)) -rd views=$(BUILD)/$(1)/views
 
-# Renamed views against the layout's own, and the GDS against the
-# release's hand-off GDS, whose structures it must not redefine
-RELEASE_GDS ?= $(BUILD)/$(TOP_MODULE)/views/$(TOP_MODULE).gds $(BUILD)/$(LANE_MODULE)/views/$(LANE_MODULE).gds
+# Renamed views against the layout's own, and the GDS of every
+# derivative's level against the released variants' hand-off GDS, whose
+# structures it must not redefine
+RELEASED_VARIANTS := base west
+RELEASE_GDS ?= $(foreach variant,$(filter-out $(VARIANT),$(RELEASED_VARIANTS)),\
+  $(foreach level,$(call top_level,$(variant)) $(call lane_level,$(variant)),$(BUILD)/$(level)/views/$(level).gds))
 
 $(foreach level,$(LANE) $(TOP),\
   $(eval CHECK_RENAMED_VIEWS_$(level) ?= $(BUILD)/$(level)/views)\
@@ -25,12 +28,13 @@ $(foreach level,$(LANE) $(TOP),\
   $(eval CHECK_LAYOUT_GDS_$(level) ?= $(BUILD)/$(level)/$(HANDOFF).gds))
 
 RENAMED_LEVELS = $(strip $(foreach level,$(CHECK_LEVELS),$(if $(call renamed,$(level)),$(level))))
+NAMED_LEVELS   = $(if $(filter base,$(VARIANT)),$(RENAMED_LEVELS),$(CHECK_LEVELS))
 
 .PHONY: views-names
 views-names:
-	@$(if $(RENAMED_LEVELS),,echo "views: cannot run: no renamed level among $(CHECK_LEVELS)"; exit 2;) \
+	@$(if $(NAMED_LEVELS),,echo "views: cannot run: no renamed or derivative's level among $(CHECK_LEVELS)"; exit 2;) \
 	status=0; \
-	$(foreach level,$(RENAMED_LEVELS),\
+	$(foreach level,$(NAMED_LEVELS),\
 	  scripts/run_check views $(CHECK_BUILD)/$(level)/logs/check_view_names.log \
 	    $(STREAM_RUN) scripts/check_view_names.py $(call handoff_inputs,$(level)) \
 	    -rd layout_views=$(CHECK_LAYOUT_VIEWS_$(level)) -rd views=$(CHECK_RENAMED_VIEWS_$(level)) \

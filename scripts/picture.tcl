@@ -7,9 +7,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_64x64.lef
-if {$design eq "jrx_top"} {
-  read_lef $env(FLOW_VIEWS)/jrx_lane.lef
+read_lef $platform/lef/$env(FLOW_SRAM).lef
+if {$design ne $env(FLOW_LANE_MODULE)} {
+  read_lef $env(FLOW_VIEWS)/$env(FLOW_LANE_MODULE).lef
 }
 read_def $env(PICTURE_DEF)
 

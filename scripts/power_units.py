@@ -78,7 +78,7 @@ def delivered_cycles(folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=sorted(UNITS))
+    parser.add_argument("--level", required=True, help="module of the level, jrx_lane or jrx_top or a derivative's")
     parser.add_argument("--out", required=True, help="sign-off output folder of the level")
     parser.add_argument("--lane-out", help="sign-off output folder of the partition, for the top")
     parser.add_argument("--sram-mw", type=float, default=2.0, help="power assumed for each SRAM")
@@ -97,7 +97,8 @@ def main():
         fail("%s has no total_w column" % instances)
 
     # Sum each instance into its unit
-    units = UNITS[options.level]
+    role = "jrx_top" if options.level.startswith("jrx_top") else "jrx_lane"
+    units = UNITS[role]
     sums = {name: [0, 0.0, 0.0] for name, _ in units}
     for extra in ("clock tree", "repair and port buffers", "other"):
         sums[extra] = [0, 0.0, 0.0]
@@ -106,7 +107,7 @@ def main():
         power = float(row["total_w"]) * 1e3
         if row["cell"].startswith(("FILLER", "TAPCELL", "DECAP")):
             continue
-        if row["cell"] == "jrx_lane":
+        if row["cell"].startswith("jrx_lane"):
             continue
         unit = next((label for label, pattern in units if re.match(pattern, name)), None)
         if unit is None:
@@ -123,7 +124,7 @@ def main():
 
     # Add the partitions and the assumed SRAM power at the top
     added = []
-    if options.level == "jrx_top":
+    if role == "jrx_top":
         if not options.lane_out:
             fail("the top needs --lane-out")
         lane = read_report(options.lane_out)

@@ -20,8 +20,8 @@ SEARCH_DEPTH = 16
 
 # Clock domain of each chain, as the interface assigns the scan ports
 CHAINS = {
-    LANE: {chain: "lane_clk" for chain in range(4)},
-    TOP: dict([(0, "core_clk"), (1, "core_clk"), (2, "core_clk"), (3, "cfg_clk")]
+    "lane": {chain: "lane_clk" for chain in range(4)},
+    "top": dict([(0, "core_clk"), (1, "core_clk"), (2, "core_clk"), (3, "cfg_clk")]
               + [(4 * lane + 4 + chain, "lane_clk%d" % lane) for lane in range(4) for chain in range(4)]),
 }
 
@@ -223,15 +223,21 @@ def latency(design, flops):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=[LANE, TOP], required=True)
+    parser.add_argument("--level", required=True, help="module of the partition or of the top")
+    parser.add_argument("--lane", default=LANE, help="module of the partition")
+    parser.add_argument("--top", default=TOP, help="module of the top")
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--top-netlist")
     parser.add_argument("--table", required=True, help="chain table for the testbench")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
+    global LANE, TOP
+    LANE, TOP = options.lane, options.top
+    if options.level not in (LANE, TOP):
+        parser.error("--level must be %s or %s" % (LANE, TOP))
 
     design = read_level(options.level, options.lane_netlist, options.top_netlist)
-    expected = CHAINS[options.level]
+    expected = CHAINS["lane" if options.level == LANE else "top"]
     rows = [("Chain", "Clock", "Flops", "Inversions", "Latency", "Ends at")]
     table = []
     lines = []

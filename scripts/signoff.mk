@@ -81,12 +81,18 @@ signoff-summary:
 	  --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_CHECKS)
 
 # Power of both levels by unit at each grade, from the instance power of
-# the last sign-off runs in SIGNOFF_OUT
+# the last sign-off runs in SIGNOFF_OUT, with each SRAM at the power that
+# the top's limits assume for it
+SRAM_MW_fakeregfile_64x64  := 2.0
+SRAM_MW_fakeregfile_128x64 := 2.4
+
 .PHONY: power-units
 power-units:
 	@echo "power-units: base grade"
 	$(PYTHON) scripts/power_units.py --level $(LANE_MODULE) --out $(SIGNOFF_OUT)/$(LANE)
-	$(PYTHON) scripts/power_units.py --level $(TOP_MODULE) --out $(SIGNOFF_OUT)/$(TOP) --lane-out $(SIGNOFF_OUT)/$(LANE)
+	$(PYTHON) scripts/power_units.py --level $(TOP_MODULE) --out $(SIGNOFF_OUT)/$(TOP) --lane-out $(SIGNOFF_OUT)/$(LANE) \
+	  --sram-mw $(SRAM_MW_$(SRAM))
 	@echo "power-units: fast grade"
 	$(PYTHON) scripts/power_units.py --level $(LANE_MODULE) --out $(SIGNOFF_OUT)/$(LANE)_fast
-	$(PYTHON) scripts/power_units.py --level $(TOP_MODULE) --out $(SIGNOFF_OUT)/$(TOP)_fast --lane-out $(SIGNOFF_OUT)/$(LANE)_fast
+	$(PYTHON) scripts/power_units.py --level $(TOP_MODULE) --out $(SIGNOFF_OUT)/$(TOP)_fast --lane-out $(SIGNOFF_OUT)/$(LANE)_fast \
+	  --sram-mw $(SRAM_MW_$(SRAM))

@@ -9,7 +9,7 @@ set run [flow_env CLASSES_RUN]
 
 # Classes of each level in the order of the table. Units of the level
 # (registers by the endpoint's instance) follow them, and other comes last.
-set named_classes(jrx_top) {
+set named_classes(top) {
   "SYSREF to rising capture"
   "SYSREF to falling capture"
   "rising capture to retiming"
@@ -26,7 +26,7 @@ set named_classes(jrx_top) {
   "crossings, set_max_delay"
   "recovery and removal"
 }
-set named_classes(jrx_lane) {
+set named_classes(lane) {
   "inputs lane_data"
   "inputs scan_in"
   "outputs ebuf_*"
@@ -36,9 +36,7 @@ set named_classes(jrx_lane) {
   "crossings, set_max_delay"
   "recovery and removal"
 }
-if {![info exists named_classes($design)]} {
-  give_up "no classes for the level $design"
-}
+set role [expr {$design eq $lane_module ? "lane" : "top"}]
 
 # Class of a top endpoint, from its worst path
 proc top_class {group start start_port end end_port} {
@@ -228,7 +226,7 @@ proc time_corner {corner} {
   set figures {}
   dict for {end found} $worst {
     lassign $found slack group start start_port end_port
-    set class [[dict get {jrx_top top_class jrx_lane lane_class} $design] $group $start $start_port $end $end_port]
+    set class [[expr {$design eq $::lane_module ? "lane_class" : "top_class"}] $group $start $start_port $end $end_port]
     if {![dict exists $figures $class]} {
       dict set figures $class [list 0 0 0.0 $slack $start $end]
     }
@@ -282,7 +280,7 @@ proc time_corner {corner} {
 
   # Write the corner's part, read back by the table step
   set lines [list [list design $design grade $grade run $run corner $code check $check netlist $netlist \
-    spef $spef sdc $sdc views [expr {$design eq "jrx_top" ? [dict get $::hard_blocks jrx_lane $corner] : ""}]]]
+    spef $spef sdc $sdc views [expr {$design ne $::lane_module ? [dict get $::hard_blocks $::lane_module $corner] : ""}]]]
   dict for {class found} $figures {
     lappend lines [list $class {*}$found]
   }
@@ -342,11 +340,11 @@ proc write_table {} {
 
   set units {}
   foreach class [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
-    if {$class ni $::named_classes($design) && $class ne "other"} {
+    if {$class ni $::named_classes($::role) && $class ne "other"} {
       lappend units $class
     }
   }
-  set order [concat $::named_classes($design) $units other]
+  set order [concat $::named_classes($::role) $units other]
 
   set rows [list [list Class "Setup WNS" TNS "Failing/all" "Hold WNS" TNS "Failing/all"]]
   set tsv [list [join {level grade class setup_wns_ps setup_tns_ps setup_failing setup_endpoints
