@@ -17,7 +17,7 @@ EQ_LIBERTY = $(subst $(eq_space),$(eq_comma) ,$(strip $(foreach lib,$(SLOW_LIBS)
 eqcheck-lane: $(BUILD)/$(LANE)/3_place.def
 	@mkdir -p $(EQ_FOLDER)/in
 	@echo "eqcheck: writing the placed netlist of $(LANE)"
-	@EQ_PLATFORM=$(PLATFORM) EQ_DEF=$< EQ_NETLIST=$(EQ_FOLDER)/placed.v \
+	@EQ_PLATFORM=$(PLATFORM) EQ_SRAM=$(SRAM) EQ_DEF=$< EQ_NETLIST=$(EQ_FOLDER)/placed.v \
 	  $(PNR_RUN) tools/eqcheck_netlist.tcl > $(EQ_FOLDER)/netlist.log 2>&1
 	@perl -0pe 's/,\s*scan_out\s*\)/)/; s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	  $(EQ_FOLDER)/placed.v > $(EQ_FOLDER)/in/net.v
@@ -30,10 +30,11 @@ eqcheck-lane: $(BUILD)/$(LANE)/3_place.def
 	@rm -rf $(EQ_FOLDER)/in/stages
 	@if cmp -s $(EQ_SYNTH)/$(LANE)/1_synth.v $(BUILD)/$(LANE)/1_synth.v; then \
 	  cp -r $(EQ_STAGES) $(EQ_FOLDER)/in/stages; \
-	  sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck_lane.yaml > $(EQ_FOLDER)/job.yaml; \
+	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@TOP@|$(LANE_MODULE)|" tools/eqcheck_lane.yaml > $(EQ_FOLDER)/job.yaml; \
 	else \
 	  echo "eqcheck: the placed netlist comes from another synthesis, so the search goes without hints"; \
-	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "/^hints:/d" tools/eqcheck_lane.yaml > $(EQ_FOLDER)/job.yaml; \
+	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@TOP@|$(LANE_MODULE)|" -e "/^hints:/d" tools/eqcheck_lane.yaml \
+	    > $(EQ_FOLDER)/job.yaml; \
 	fi
 	@echo "eqcheck: proving $(LANE)"
 	@cd "$$(realpath $(EQ_FOLDER))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
