@@ -9,7 +9,9 @@ CI_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CI_STEPS := ci-rules-lane ci-rules-top ci-lock-fast ci-lock-west ci-model ci-locator ci-gates ci-flow ci-placed \
             ci-spares ci-early-lane ci-early-top ci-early-lane-fast ci-early-top-fast ci-eqcheck ci-floorplan \
-            ci-flow-west ci-early-lane-west ci-early-lane-west-fast ci-floorplan-west ci-eqcheck-west
+            ci-flow-west ci-early-lane-west ci-early-lane-west-fast ci-floorplan-west ci-eqcheck-west \
+            ci-lock-deep ci-bench-deep ci-flow-deep ci-early-lane-deep ci-early-lane-deep-fast ci-floorplan-deep \
+            ci-eqcheck-deep
 
 .PHONY: ci $(CI_STEPS)
 
@@ -208,3 +210,42 @@ ci-floorplan-west: ci-flow-west
 
 ci-eqcheck-west: ci-flow-west
 	$(CI_MAKE) VARIANT=west eqcheck-lane
+
+# The deep-buffer derivative: the lock of its four sign-off configurations,
+# the design and bench of both levels, and its partition through global
+# placement with its constraints at both grades, its floorplan and its
+# equivalence to the RTL
+DEEP_LANE := $(call lane_level,deep)
+DEEP_TOP  := $(call top_level,deep)
+
+ci-lock-deep:
+	@status=0; \
+	for config in $(DEEP_LANE) $(DEEP_LANE)_fast $(DEEP_TOP) $(DEEP_TOP)_fast; do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock --out $(BUILD)/signoff/ci-$$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	exit $$status
+
+ci-bench-deep:
+	@status=0; \
+	for config in $(DEEP_LANE) $(DEEP_TOP); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bench-$$config \
+	    -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	exit $$status
+
+ci-flow-deep:
+	$(CI_MAKE) VARIANT=deep lane-place
+
+ci-early-lane-deep: ci-flow-deep
+	$(SIGNOFF) run signoff/$(DEEP_LANE).toml --early $(BUILD)/$(DEEP_LANE)/3_place.def \
+	  --out $(BUILD)/signoff/early-lane-deep -j $(SIGNOFF_JOBS)
+
+ci-early-lane-deep-fast: ci-flow-deep
+	$(SIGNOFF) run signoff/$(DEEP_LANE)_fast.toml --early $(BUILD)/$(DEEP_LANE)/3_place.def \
+	  --out $(BUILD)/signoff/early-lane-deep-fast -j $(SIGNOFF_JOBS)
+
+ci-floorplan-deep: ci-flow-deep
+	$(CI_MAKE) VARIANT=deep check-$(DEEP_LANE)
+
+ci-eqcheck-deep: ci-flow-deep
+	$(CI_MAKE) VARIANT=deep eqcheck-lane
