@@ -32,6 +32,21 @@ set east_pins  [llength [get_ports {sample_data* sample_valid sysref}]]
 set east_least [expr {($east_pins + 16) * $pin_spacing + 0.5}]
 set east_width [snap_up [expr {max($east_least, $east_area / ($utilization * $core_height))}] $step_x]
 set band_width [expr {$lane_count * ($lane_width + $channel)}]
+
+# Widen the east column where the settings ask, until the whole top starts
+# at the planned utilization: its cells, the lane port buffers, about five
+# taps and end caps a row and the SRAMs. The partitions, the channels and
+# the south pins stay where they are.
+if {[info exists east_sized_for_top] && $east_sized_for_top} {
+  set buffer_master [[ord::get_db] findMaster $port_buffer]
+  set tap_master [[ord::get_db] findMaster $tap_cell]
+  set buffer_estimate [expr {[llength [get_ports {lane_clk* lane_data*}]] * [um [$buffer_master getWidth]] * $row_height}]
+  set tap_estimate [expr {$core_height / $row_height * 5 * [um [$tap_master getWidth]] * $row_height}]
+  set top_need [expr {([standard_cell_area] + $buffer_estimate + $tap_estimate + $sram_total) / $utilization}]
+  set lane_total [expr {$lane_count * $lane_width * $lane_height}]
+  set east_width [expr {max($east_width, [snap_up [expr {($top_need + $lane_total) / $core_height - $band_width}] $step_x])}]
+  puts [format "flow: top needs %.1f um2 at %.0f%%, east column %.3f um wide" $top_need [expr {100 * $utilization}] $east_width]
+}
 set core_width [expr {$band_width + $east_width}]
 set die_width  [expr {$core_width + $margin_left + $margin_right}]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]
