@@ -9,12 +9,14 @@ lane clocks through the partitions and the scan chains. The checks below
 measure these, each against the figure that the Indialite-JRX specification
 gives for it.
 
-Both variants of the block are checked in the same way. Release 1.5's
+Every variant of the block is checked in the same way. Release 1.5's
 west-entry derivative has its own levels, the partition ``jrx_lane_west``
 and the top ``jrx_top_west`` (Indialite-JRX specification, West-entry
-derivative). Each check holds them to the same figures, except where the
-specification gives the derivative figures of its own, such as the top's
-aspect ratio.
+derivative), and so has the deep-buffer derivative, ``jrx_lane_deep`` and
+``jrx_top_deep``, whose modules carry the level names and whose SRAMs are
+``fakeregfile_128x64``. Each check holds them to the same figures, except
+where the specification gives a derivative figures of its own, such as the
+west-entry top's aspect ratio.
 
 Running the checks
 ------------------
@@ -47,8 +49,8 @@ Target                  What it does
                         a routed layout, judged alone
 ``views-check``         the hand-off views of each level, mode and grade, timed at SS and FF,
                         and a renamed level's views against its layout's
-``views-names``         a renamed level's hand-off views against its layout's views and
-                        release 1.4's GDS
+``views-names``         a renamed level's hand-off views against its layout's views, and
+                        a derivative's GDS against release 1.4's and 1.5's
 ``reset-report``        recovery, removal and reset tree figures of each level and grade,
                         not judged
 ``capture-doc``         the capture budget page from the committed per-bit tables
@@ -75,13 +77,22 @@ and ``make signoff`` run as one line each: ``check-capture-GRADE``,
 and ``check-flat-timing-shift``. The reset report has ``reset-report-GRADE``
 in the same way, outside ``check-own``.
 
-Every target checks release 1.4's levels unless you give ``VARIANT=west``,
-which makes it check the derivative's. Their reports and logs go to
+Every target checks release 1.4's levels unless you give ``VARIANT=west``
+or ``VARIANT=deep``, which makes it check that derivative's. Their reports
+and logs go to the derivative's build folders, such as
 ``build/jrx_lane_west/`` and ``build/jrx_top_west/``, for example:
 
 .. code-block:: sh
 
    make VARIANT=west check-own views-check
+   make VARIANT=deep check-own views-check
+
+The variant also chooses the partition module, the SRAM and its simulation
+model (``model/fakeregfile_128x64.sv`` for the deep variant) and the
+constraints. A module without constraints of its own, such as
+``jrx_top_deep``, is timed with its release 1.4 module's files
+(``constraints/jrx_top_func.sdc``), whose SRAM derates match every
+``fakeregfile_*`` cell.
 
 ``check-own`` runs 13 lines at the two grades and ends with a line such as
 ``12 passed, 1 failed``. A full run takes under two minutes on 4 threads, of
@@ -179,11 +190,13 @@ wrong fields, level, corner or port name, a budget that is not its data delay
 less its clock delay, or a bit that is repeated or missing. An unknown commit
 fails too.
 
-The derivative has tables and a page of its own. ``make VARIANT=west
+Each derivative has tables and a page of its own. ``make VARIANT=west
 capture-tables`` writes ``doc/capture/jrx_top_west_SS.csv``, ``_FF.csv``,
 ``jrx_lane_west_SS.csv`` and ``_FF.csv``, and ``make VARIANT=west
 capture-doc``, given the same two variables, writes
-``doc/capture_west.rst`` from them. The budget of +/-150 ps is the same.
+``doc/capture_west.rst`` from them. ``VARIANT=deep`` writes
+``doc/capture/jrx_top_deep_SS.csv`` and the rest, and ``doc/capture_deep.rst``.
+The budget of +/-150 ps is the same.
 
 Clock trees
 ~~~~~~~~~~~
@@ -440,6 +453,16 @@ line, which judges the renamed hand-off views in ``build/LEVEL/views/``:
   ``build/jrx_lane/views/jrx_lane.gds``, ``RELEASE_GDS``) must have the same
   content there, so that the two variants can be merged on one die.
 
+The deep-buffer derivative's levels carry their modules' names, so their
+layouts are signed off with the hand-off views themselves and no text view
+is compared. ``views-names`` still runs on both levels and judges their GDS:
+it must have the level as its only top cell and equal the signed-off GDS
+cell by cell, and every structure name that it shares with release 1.4's or
+1.5's hand-off GDS (``build/jrx_top_west/views/jrx_top_west.gds`` and
+``build/jrx_lane_west/views/jrx_lane_west.gds`` as well) must have the same
+content there. The routed vias keep their names where their content is the
+same.
+
 The inputs can be given as ``CHECK_RENAMED_VIEWS_LEVEL``,
 ``CHECK_LAYOUT_VIEWS_LEVEL`` and ``CHECK_LAYOUT_GDS_LEVEL``. The check ends
 with a verdict line for each level, which counts the text views and GDS
@@ -558,13 +581,17 @@ Check                  Bad input                                             Exp
                                                                              differs
 ``views-names``        the west top's renamed abstract with one pin rect     a line of
                        moved by 4 nm                                         ``jrx_top_west.lef`` differs
+``views-names``        the deep top's GDS with its partition cell renamed    ``jrx_lane`` shares its name
+                       ``jrx_lane``                                          with release 1.4's GDS and
+                                                                             differs
 ====================== ===================================================== =============================
 
 With ``VARIANT=west`` every fault is made on the derivative's levels. The
 flops are then moved away from the edges of their pins, the sample output
 flop west from the east edge and the capture flop east from the west edge.
-The two faults of ``views-names`` are made only there, since release 1.4's
-levels are not renamed.
+The two faults of ``views-names`` on renamed views are made only there,
+since release 1.4's levels are not renamed, and the fault on a GDS kept
+under its module's name only with ``VARIANT=deep``.
 
 The functional constraints find their grade's file beside themselves, so the
 ``cfg_clk`` fault copies the top's functional constraints and the base
@@ -598,11 +625,11 @@ gave on the top's first outline:
    faults: check-utilization failed as it should:
    faults:   utilization: MISS  top starts at 37.6%, target 52% within 1 point
 
-Signing off both variants
+Signing off every variant
 -------------------------
 
-``make signoff`` takes both levels of both variants from the RTL to GDS with
-their hand-off views, runs the sign-off command on eight configurations, the
+``make signoff`` takes both levels of every variant from the RTL to GDS with
+their hand-off views, runs the sign-off command on twelve configurations, the
 partition and the top of each variant at each grade, and then runs every
 check of ``check-own`` and ``views-check`` on each variant. It ends with one
 line for each step, with PASS or FAIL and the step's key figure, and exits
@@ -615,10 +642,11 @@ with 1 if any line says FAIL.
 The steps run in this order:
 
 #. The build: ``lane-gds``, ``lane-views``, ``top-gds`` and ``top-views``
-   of release 1.4's levels, then the same with ``VARIANT=west``. The flow's
-   stamps redo every stage whose inputs changed, so the layouts always match
-   the checkout. To build from nothing, you run ``make VARIANT=west clean``
-   and then ``make clean signoff``.
+   of release 1.4's levels, then the same with ``VARIANT=west`` and
+   ``VARIANT=deep``. The flow's stamps redo every stage whose inputs changed,
+   so the layouts always match the checkout. To build from nothing, you run
+   ``make VARIANT=west clean``, ``make VARIANT=deep clean`` and then ``make
+   clean signoff``.
 #. ``signoff run`` on the configurations below, in that order, each with
    ``--out build/signoff/full/NAME``. The four of a variant judge the same
    layout. Each top is given the run of its own variant's partition at its
@@ -627,10 +655,10 @@ The steps run in this order:
    run of the partition it finds. Each configuration includes the locked
    limits of its own name (``signoff/NAME.limits.toml``).
 #. The own checks, each as its make target, on release 1.4's levels and then
-   on the derivative's: every line of ``check-own``, a check that depends on
-   the grade once for each, then ``views-check``. The derivative's steps are
-   named with the prefix ``west-``, such as ``west-check-capture-fast`` and
-   ``west-views-check``, and run with ``VARIANT=west``.
+   on each derivative's: every line of ``check-own``, a check that depends on
+   the grade once for each, then ``views-check``. A derivative's steps are
+   named with its variant as a prefix, such as ``west-check-capture-fast``
+   and ``deep-views-check``, and run with that ``VARIANT``.
 
 ==================== ========================= ==================================
 Variant              Base grade                Fast grade
@@ -638,12 +666,15 @@ Variant              Base grade                Fast grade
 Release 1.4          ``jrx_lane``, ``jrx_top`` ``jrx_lane_fast``, ``jrx_top_fast``
 West-entry           ``jrx_lane_west``,        ``jrx_lane_west_fast``,
 derivative           ``jrx_top_west``          ``jrx_top_west_fast``
+Deep-buffer          ``jrx_lane_deep``,        ``jrx_lane_deep_fast``,
+derivative           ``jrx_top_deep``          ``jrx_top_deep_fast``
 ==================== ========================= ==================================
 
 The partition and top of each variant run in the order partition, partition
 fast, top, top fast, release 1.4's first. The west tops time against the
 partition's views under the module's name
-(``build/jrx_lane_west/layout_views/``), as the layout was built.
+(``build/jrx_lane_west/layout_views/``), as the layout was built, and the
+deep tops against ``build/jrx_lane_deep/views/``.
 
 Every step runs even when one before it has failed, and the summary is
 printed at the end. Only a failed build stops the rest, because the sign-off
@@ -683,8 +714,9 @@ each configuration            its verdict is SIGNOFF PASS, with the checks passe
                               failed`` (17 on the derivative, with ``views-names``)
 ============================= =======================================================
 
-Each line of a check stands twice in the summary, once for each variant, the
-derivative's with its prefix (``west-check-scan``).
+Each line of a check stands three times in the summary, once for each
+variant, a derivative's with its prefix (``west-check-scan``,
+``deep-check-scan``).
 
 A level passes only with SIGNOFF PASS. SIGNOFF OPEN is not signed off, so it
 fails the line although the sign-off command exits with 0, and so does
@@ -698,14 +730,16 @@ The logs are kept in ``build/signoff/full/steps/``, one for each step, and
 the sign-off reports in ``build/signoff/full/NAME/``. ``make
 signoff-summary`` prints the summary of the last run again, and ``make
 power-units`` gives the power of each level by unit at both grades, from the
-``_fast`` runs for the fast grade (with ``VARIANT=west``, of the derivative's
-levels).
+``_fast`` runs for the fast grade (with ``VARIANT=west`` or ``deep``, of that
+derivative's levels). It takes each SRAM at the power that the top's limits
+assume, 2.0 mW for ``fakeregfile_64x64`` and 2.4 mW for
+``fakeregfile_128x64``.
 
 =========================== ======================================================
 Variable                    Default
 =========================== ======================================================
 ``SIGNOFF_OUT``             ``build/signoff/full``, emptied at the start
-``SIGNOFF_VARIANTS``        ``base west``, the variants built, signed off and
+``SIGNOFF_VARIANTS``        ``base west deep``, the variants built, signed off and
                             checked
 ``SIGNOFF_ONLY``            empty, for a whole run. A list of groups, such as
                             ``lock,design``, makes a short trial that fails as
