@@ -1,0 +1,667 @@
+// Indialite-JRX deep-buffer bench environment
+
+`timescale 1ns/1ps
+
+package jrx_deep_tb_pkg;
+  import jrx_ref_pkg::*;
+  import jrx_tb_pkg::*;
+
+  // Upper bound of D in both modes, and the largest skew in blocks that a common offset allows
+  localparam int DEEP_WINDOW_HIGH  = 334;
+  localparam int DEEP_FEC_MAX_SKEW = 81;
+  localparam int DEEP_CRC_MAX_SKEW = 123;
+
+  // Core cycles from the SYSREF slot plus OFFSET to the first valid sample. The rising edge after
+  // the slot samples the pulse, the counter reads 0 three cycles later, word 0 is read when it
+  // turns to OFFSET + 3, and its first sample leaves 3 edges after that.
+  localparam int SAMPLE_AFTER_OFFSET = 10;
+
+  // Core cycles kept clear of a lane's word 0 write when a stop must fall inside one
+  // extended multiblock
+  localparam int START_MARGIN = 48;
+
+  class jrx_deep_env extends jrx_tb_env;
+    int sysref_slot;
+    int latency_figure;
+
+    // Start half of each lane's extended multiblocks: the emb toggle's level, and while the lane
+    // writes, the first extended multiblock after its alignment and the half it starts at
+    bit     toggle [4];
+    bit     writing [4];
+    bit     half_known [4];
+    longint first_emb [4];
+    bit     first_half [4];
+    real    ready_lag [4];
+    int     mixed_releases;
+    int     halves_read [4][2];
+
+    function new(virtual jrx_tb_if bus, real period, string test);
+      super.new(bus, period, test);
+
+      // Give the skew runs identical lanes, so that only the skew moves an arrival
+      if (test == "skew_fec" || test == "skew_crc")
+        lane_phase = '{0.15 * period, 0.15 * period, 0.15 * period, 0.15 * period};
+      sysref_slot = SYSREF_LEAD;
+      latency_figure = -1;
+      mixed_releases = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        toggle[lane] = 1'b0;
+        writing[lane] = 1'b0;
+        half_known[lane] = 1'b1;
+        first_emb[lane] = 0;
+        first_half[lane] = 1'b0;
+        ready_lag[lane] = 0.0;
+        halves_read[lane] = '{0, 0};
+      end
+    endfunction
+
+    // Windows
+
+    function int deep_low();
+      return fec_mode ? FEC_WINDOW_LOW : CRC_WINDOW_LOW;
+    endfunction
+
+    function int max_skew(bit fec);
+      return fec ? DEEP_FEC_MAX_SKEW : DEEP_CRC_MAX_SKEW;
+    endfunction
+
+    // Smallest arc of the 512-cycle circle that holds every arrival, and the lane at its start
+    function int deep_spread(output int earliest);
+      int best = EMB_CYCLES;
+      earliest = 0;
+      for (int first = 0; first < LANES; first++) begin
+        int reach = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          if (mod512(arrival[lane] - arrival[first]) > reach)
+            reach = mod512(arrival[lane] - arrival[first]);
+        if (reach < best) begin
+          best = reach;
+          earliest = first;
+        end
+      end
+      return best;
+    endfunction
+
+    // Arrivals
+
+    // Read each ARRIVAL until SEEN, again one extended multiblock later, and match the lanes' leads
+    // on the circle, where a skew beyond half an extended multiblock wraps
+    task deep_arrivals();
+      logic [31:0] data;
+      int previous [4];
+      longint start = cycle;
+
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1)
+          core_wait(EMB_CYCLES + 16);
+        for (int lane = 0; lane < LANES; lane++) begin
+          read(ARRIVAL_ADDR + 4 * lane, data);
+          while (!data[31] && cycle - start < 2000)
+            read(ARRIVAL_ADDR + 4 * lane, data);
+          if (!data[31])
+            fail($sformatf("ARRIVAL%0d never SEEN", lane));
+          expect_value($sformatf("ARRIVAL%0d bits 30 to 9", lane), data[30:9], 0);
+          if (pass == 1)
+            expect_value($sformatf("ARRIVAL%0d one extended multiblock later", lane), data[8:0], previous[lane]);
+          previous[lane] = int'(data[8:0]);
+        end
+      end
+      arrival = previous;
+
+      for (int lane = 1; lane < LANES; lane++) begin
+        real lead = real'(skew[lane] - skew[0]) * 8.0 / 3.0 + (lane_phase[lane] - lane_phase[0]) / period;
+        int miss = mod512(arrival[lane] - arrival[0] - int'(lead) + 256) - 256;
+        if (miss < -2 || miss > 2)
+          fail($sformatf("ARRIVAL%0d - ARRIVAL0 is %0d modulo 512, skew and phase give %0.1f cycles",
+                         lane, mod512(arrival[lane] - arrival[0]), lead));
+      end
+      note($sformatf("arrivals %0d %0d %0d %0d for skews %0d %0d %0d %0d blocks",
+                     arrival[0], arrival[1], arrival[2], arrival[3], skew[0], skew[1], skew[2], skew[3]));
+    endtask
+
+    // Offset
+
+    // Place OFFSET so that the latest lane sees D = d, or the earliest lane if from_earliest is set,
+    // and predict WINDOW from the derivative's windows
+    task deep_place(int d, bit from_earliest = 0);
+      int earliest;
+      int spread = deep_spread(earliest);
+      int lane_d [4];
+      write_model(RELEASE_ADDR, mod512(arrival[earliest] + (from_earliest ? d : spread + d)));
+      check_model(RELEASE_ADDR);
+      expect_window = 0;
+      foreach (lane_d[lane]) begin
+        lane_d[lane] = mod512(int'(offset) - arrival[lane]);
+        if (lane_d[lane] < deep_low() || lane_d[lane] > DEEP_WINDOW_HIGH)
+          expect_window = 1;
+      end
+      note($sformatf("OFFSET %0d: D %0d %0d %0d %0d, spread %0d, window %0d to %0d, outside %0d", offset,
+                     lane_d[0], lane_d[1], lane_d[2], lane_d[3], spread, deep_low(), DEEP_WINDOW_HIGH,
+                     expect_window));
+    endtask
+
+    // Latest D that keeps the lanes in the middle of the window
+    function int middle_d();
+      int earliest;
+      int spread = deep_spread(earliest);
+      return deep_low() + (DEEP_WINDOW_HIGH - deep_low() - spread) / 2;
+    endfunction
+
+    // Releases
+
+    // Falling-edge capture takes a pulse launched a quarter into the cycle half a cycle before the
+    // rising edge would, which moves the counter one cycle earlier
+    function int early_capture();
+      return (ctrl[CTRL_SYSREF_EDGE] && sysref_phase < 0.5) ? 1 : 0;
+    endfunction
+
+    // STATUS, FLAGS, the latency against SYSREF and against a reference, and the start halves
+    task deep_released(int reference = -1, logic [31:0] events = '0);
+      logic [31:0] status;
+      logic [31:0] want = events | (expect_window ? FLAG_WINDOW : 32'h0);
+      read_status(status);
+      expect_value("STATUS of a released link", status & 32'h0007_0FFF, 32'h0007_0FFF);
+      expect_reg("FLAGS after release", FLAGS_ADDR, want);
+      if (want != 0) begin
+        write(FLAGS_ADDR, want);
+        expect_reg("FLAGS cleared by a write of 1", FLAGS_ADDR, 32'h0);
+      end
+      expect_value($sformatf("cycles from the SYSREF slot and OFFSET %0d to the first sample", offset),
+                   mod512(int'(release_cycle) - sysref_slot - int'(offset)), SAMPLE_AFTER_OFFSET - early_capture());
+      if (reference >= 0)
+        expect_value("latency from an extended multiblock to its first sample", latency_tx, reference);
+      note_halves();
+    endtask
+
+    // Drop the release and take it again at a new offset; the data are checked only inside the
+    // window, and in FEC mode below it, where every word is written long before it is read
+    task re_release(int d, bit from_earliest = 0, int reference = -1);
+      drop_allowed = 1;
+      sysref_off();
+      deep_place(d, from_earliest);
+      write(RESYNC_ADDR, 32'h1);
+      wait_drop(50);
+      check_data = !expect_window || (fec_mode && !from_earliest);
+      sysref_periodic();
+      wait_release();
+      deep_released(reference);
+    endtask
+
+    // Enable every lane from disabled, find the arrivals and release with the latest lane at D = d
+    task deep_bring_up(bit fec, int d = -1);
+      sysref_off();
+      set_ctrl(4'h0, fec, ctrl[CTRL_SYSREF_EDGE]);
+      set_tx_mode(fec);
+      align_once();
+      core_wait(64);
+      clear_flags();
+      enable_and_release(d);
+    endtask
+
+    // Disable the lanes, move the skews and mode, and bring the link up again
+    task deep_rebring(int skews [4], bit fec, int d = -1);
+      drop_allowed = 1;
+      sysref_off();
+      set_ctrl(4'h0, fec, ctrl[CTRL_SYSREF_EDGE]);
+      set_tx_mode(fec);
+      wait_drop(100);
+      core_wait(32);
+      for (int lane = 0; lane < LANES; lane++)
+        stop_writing(lane, write_cycle);
+      skew = skews;
+      clear_flags();
+      enable_and_release(d);
+    endtask
+
+    task enable_and_release(int d);
+      set_lanes(4'hF);
+      watch_ready(4'hF);
+      deep_arrivals();
+      deep_place(d < 0 ? middle_d() : d);
+      check_data = !expect_window;
+      sysref_periodic();
+      wait_release();
+      deep_released();
+    endtask
+
+    // Start halves
+
+    // Core cycle in which a lane's transmitter starts extended multiblock emb
+    function real emb_sent(int lane, longint emb);
+      return real'(EMB_BLOCKS * emb - M0 + skew[lane]) * 8.0 / 3.0 + lane_phase[lane] / period;
+    endfunction
+
+    function longint emb_before(int lane, real at);
+      return longint'($floor((at - emb_sent(lane, 0)) / real'(EMB_CYCLES)));
+    endfunction
+
+    // Poll READY and take each lane's first extended multiblock from the cycle in which it rose.
+    // The lane writes word 0 well within an extended multiblock of sending it.
+    task watch_ready(logic [3:0] lanes);
+      logic [31:0] status;
+      logic [3:0] waiting = lanes;
+      longint start = cycle;
+      while (waiting != 0) begin
+        read_status(status);
+        for (int lane = 0; lane < LANES; lane++)
+          if (waiting[lane] && status[lane]) begin
+            waiting[lane] = 1'b0;
+            first_emb[lane] = emb_before(lane, real'(cycle));
+            first_half[lane] = !toggle[lane];
+            ready_lag[lane] = real'(cycle) - emb_sent(lane, first_emb[lane]);
+            writing[lane] = 1'b1;
+          end
+        if (cycle - start > 9000) begin
+          fail($sformatf("lanes ready: STATUS 0x%08h after %0d cycles", status, cycle - start));
+          return;
+        end
+      end
+    endtask
+
+    // Cycles since the lane's latest word 0 write, estimated from its READY
+    function int since_start(int lane, real at);
+      return mod512(int'($floor(at - emb_sent(lane, 0) - ready_lag[lane] + 8.0)));
+    endfunction
+
+    // The lane stops writing near a cycle: its toggle keeps the half of its last extended multiblock
+    function void stop_writing(int lane, longint at);
+      longint last;
+      if (!writing[lane])
+        return;
+      if (since_start(lane, real'(at)) < START_MARGIN || since_start(lane, real'(at)) > EMB_CYCLES - START_MARGIN)
+        half_known[lane] = 1'b0;
+      last = emb_before(lane, real'(at) - ready_lag[lane] + 8.0);
+      toggle[lane] = first_half[lane] ^ 1'((last - first_emb[lane]) & 1);
+      writing[lane] = 1'b0;
+    endfunction
+
+    // Wait until the lanes' latest word 0 writes lie about a third of an extended multiblock back
+    task wait_clear_of_starts(logic [3:0] lanes);
+      bit clear;
+      do begin
+        core_wait(1);
+        clear = 1;
+        for (int lane = 0; lane < LANES; lane++)
+          if (lanes[lane] && (since_start(lane, real'(cycle)) < 160 || since_start(lane, real'(cycle)) > 240))
+            clear = 0;
+      end while (!clear);
+    endtask
+
+    // Half of the extended multiblock that the release reads in each lane
+    function void note_halves();
+      int half [4];
+      string text = "";
+      bit known = 1;
+      if (!check_data)
+        return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!writing[lane] || !half_known[lane] || emb_read < first_emb[lane]) begin
+          known = 0;
+          text = {text, " ?"};
+          continue;
+        end
+        half[lane] = first_half[lane] ^ 1'((emb_read - first_emb[lane]) & 1);
+        halves_read[lane][half[lane]]++;
+        text = {text, half[lane] ? " 64" : " 0"};
+      end
+      if (known && (half[0] != half[1] || half[0] != half[2] || half[0] != half[3]))
+        mixed_releases++;
+      note($sformatf("extended multiblock %0d starts at%s", emb_read, text));
+    endfunction
+
+    // A lane reset clears the toggle, so the lane's next start is at 64
+    task pulse_lane_reset(logic [3:0] lanes);
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane]) begin
+          bus.lane_rst_n[lane] = 1'b0;
+          toggle[lane] = 1'b0;
+          writing[lane] = 1'b0;
+          half_known[lane] = 1'b1;
+        end
+      repeat (4) @(posedge bus.core_clk);
+      core_wait(12);
+      bus.lane_rst_n = '1;
+    endtask
+
+    // Errors
+
+    // A correctable burst in every lane's multiblocks, at the first or last word or at random
+    task burst_round(string what, int multiblocks = 8);
+      int crc0 [4];
+      int fixed0 [4];
+      int failed0 [4];
+      int crc_planned [4];
+      int fixed_planned [4];
+      int failed_planned [4];
+      longint mb;
+      read_counters(crc0, fixed0, failed0);
+      crc_planned = expect_crc;
+      fixed_planned = expect_fixed;
+      failed_planned = expect_failed;
+      mb = next_mb();
+      for (int x = 0; x < multiblocks; x++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (fec_mode)
+            inject_burst(lane, mb + x, (x % 3 == 0) ? 0 : (x % 3 == 1) ? PAYLOAD_BITS - 9 : $urandom_range(PAYLOAD_BITS),
+                         9'($urandom) | 9'h101);
+          else if ((lane + x) % 3 == 0)
+            inject(lane, mb + x, '{x % 2 ? 0 : PAYLOAD_BITS - 1});
+      wait_settled(mb + multiblocks);
+      check_counters(what, crc0, fixed0, failed0, crc_planned, fixed_planned, failed_planned);
+    endtask
+
+    // Tests
+
+    // Largest skew of a mode on each lane in turn. The lanes differ only in skew, so one offset
+    // serves every turn and gives one latency. Each turn then takes both ends of the window, the
+    // low end on the late lane and the high end on the early one, and one step outside each.
+    task test_deep_skew(bit fec);
+      int most = max_skew(fec);
+      int skews [4];
+      int fixed_offset = -1;
+      int reference = -1;
+      int earliest;
+      int spread;
+
+      for (int turn = 0; turn < LANES; turn++) begin
+        for (int k = 0; k < LANES; k++)
+          skews[(turn + k) % LANES] = (k == 0) ? most : (k == 1) ? 0 : (k == 2) ? most / 3 : 2 * most / 3;
+        note($sformatf("%0d blocks of skew on lane %0d, lane %0d earliest", most, turn, (turn + 1) % LANES));
+        if (turn == 0) begin
+          skew = skews;
+          deep_bring_up(fec);
+        end else begin
+          deep_rebring(skews, fec);
+        end
+        spread = deep_spread(earliest);
+        expect_value("earliest lane", earliest, (turn + 1) % LANES);
+        if (spread > DEEP_WINDOW_HIGH - deep_low())
+          fail($sformatf("skew of %0d blocks spreads the arrivals over %0d cycles, wider than the window", most, spread));
+        if (turn == 0) begin
+          fixed_offset = int'(offset);
+          reference = latency_tx;
+        end
+        expect_value("OFFSET at the middle, whichever lane is late", offset, fixed_offset);
+        expect_value("latency, whichever lane is late", latency_tx, reference);
+        burst_round("errors with the lanes in the middle of the window", 6);
+
+        note("latest lane at the low end of the window");
+        re_release(deep_low());
+        burst_round("errors with the latest lane at the low end");
+        note("earliest lane at the high end of the window");
+        re_release(DEEP_WINDOW_HIGH, 1);
+        burst_round("errors with the earliest lane at the high end");
+
+        note("latest lane one cycle below the window");
+        re_release(deep_low() - 1);
+        if (!expect_window)
+          fail("bench placed OFFSET inside the window");
+        core_wait(1200);
+        note("earliest lane one cycle above the window");
+        re_release(DEEP_WINDOW_HIGH + 1, 1);
+        if (!expect_window)
+          fail("bench placed OFFSET inside the window");
+        core_wait(1200);
+      end
+      latency_figure = reference;
+      $display("FIGURE deep_%s_skew_blocks %0d", fec ? "fec" : "crc", most);
+      $display("FIGURE deep_%s_latency_cycles %0d", fec ? "fec" : "crc", reference);
+    endtask
+
+    // Releases after a SYSREF re-alignment, a lane's loss and re-lock, a lane reset and a lane
+    // disabled while the others run, with the reads landing on extended multiblocks that start at
+    // 0 in some lanes and at 64 in others
+    task test_halves();
+      int reference;
+      int moved;
+      longint n;
+
+      // Start every lane's toggle from its reset
+      note("every lane reset, lanes enabled with small skews");
+      drop_allowed = 1;
+      sysref_off();
+      set_lanes(4'h0);
+      wait_drop(100);
+      pulse_lane_reset(4'hF);
+      skew = '{0, 3, 1, 2};
+      clear_flags();
+      enable_and_release(-1);
+      re_release(DEEP_WINDOW_HIGH - 30, 1);
+      reference = latency_tx;
+      burst_round("bursts with the earliest lane far into the window");
+
+      // Disable lane 3 for one, then two extended multiblocks, and once more for one if neither
+      // left it on the other half. The two gaps start it on extended multiblocks of both parities.
+      for (int turn = 0; turn < 3; turn++) begin
+        int gap = 1 + turn % 2;
+        if (turn == 2 && mixed_releases > 0)
+          break;
+        note($sformatf("lane 3 disabled for %0d extended multiblocks", gap));
+        wait_clear_of_starts(4'h8);
+        drop_allowed = 1;
+        set_lanes(4'h7);
+        stop_writing(3, write_cycle);
+        wait_drop(100);
+        core_wait(gap * EMB_CYCLES);
+        set_lanes(4'hF);
+        watch_ready(4'h8);
+        wait_release(9000);
+        deep_released(reference);
+        burst_round("bursts after lane 3 came back");
+      end
+
+      // Lose lane 1 with garbage just after a start, which it cannot outlast to the next one
+      note("garbage on lane 1");
+      wait_clear_of_starts(4'h2);
+      while (since_start(1, real'(cycle)) < 16 || since_start(1, real'(cycle)) > 40)
+        core_wait(1);
+      drop_allowed = 1;
+      n = lane_edge_now(1) + 2;
+      garbage_from[1] = n;
+      garbage_to[1] = n + 150;
+      stop_writing(1, cycle + 150);
+      wait_drop(600);
+      watch_ready(4'h2);
+      wait_release(9000);
+      deep_released(reference, 32'h20);
+      burst_round("bursts after lane 1 re-locked");
+
+      // Reset lane 2, whose next start is then at 64
+      note("lane 2 reset");
+      drop_allowed = 1;
+      pulse_lane_reset(4'h4);
+      wait_drop(100);
+      watch_ready(4'h4);
+      wait_release(9000);
+      deep_released(reference, 32'h40);
+      burst_round("bursts after lane 2 reset");
+
+      // Align the counter a quarter of an extended multiblock later and keep each lane's D
+      note("RESYNC and a SYSREF pulse 136 cycles off the slots");
+      drop_allowed = 1;
+      sysref_off();
+      write(RESYNC_ADDR, 32'h1);
+      wait_drop(50);
+      moved = mod512(sysref_slot + 136);
+
+      // Park OFFSET where the new counter cannot reach it before the RESYNC that follows the pulse
+      write_model(RELEASE_ADDR, 32'h1FF);
+      sysref_once_at = next_sysref_slot(64) + 136;
+      core_wait(int'(sysref_once_at - cycle) + SYSREF_WIDTH + 8);
+      sysref_once_at = -1;
+      write(RESYNC_ADDR, 32'h1);
+      sysref_slot = moved;
+      deep_arrivals();
+      deep_place(DEEP_WINDOW_HIGH - 30, 1);
+      sysref_once_at = next_sysref_slot(64) + 136;
+      wait_release(3000);
+      sysref_once_at = -1;
+      deep_released(reference);
+      burst_round("bursts after the re-alignment");
+
+      note($sformatf("%0d releases with lanes on both halves; lane 0 read 0/64 %0d/%0d, lane 1 %0d/%0d, lane 2 %0d/%0d, lane 3 %0d/%0d",
+                     mixed_releases, halves_read[0][0], halves_read[0][1], halves_read[1][0], halves_read[1][1],
+                     halves_read[2][0], halves_read[2][1], halves_read[3][0], halves_read[3][1]));
+      if (mixed_releases == 0)
+        fail("no release read an extended multiblock that starts at 0 in one lane and at 64 in another");
+      for (int lane = 0; lane < LANES; lane++)
+        if (halves_read[lane][0] == 0 || halves_read[lane][1] == 0)
+          fail($sformatf("lane %0d was not released on both start halves", lane));
+    endtask
+
+    // Move a released FEC link's earliest lane to the high end of the window
+    task test_far();
+      note("earliest lane moved to the high end of the window");
+      if (!fec_mode)
+        fail("far placement needs a link in FEC mode");
+      re_release(DEEP_WINDOW_HIGH, 1);
+    endtask
+
+    // Register fields: OFFSET's nine bits, ARRIVAL's count and SEEN, WINDOW at the new bounds in
+    // both modes, and the reset values that a core reset restores
+    task test_fields();
+      logic [31:0] data;
+      logic [31:0] writes [5] = '{32'h0000_03FF, 32'hFFFF_FE00, 32'h0000_014E, 32'h0000_014F, 32'h0000_01FF};
+
+      note("OFFSET keeps nine bits");
+      foreach (writes[k]) begin
+        write_model(RELEASE_ADDR, writes[k]);
+        check_model(RELEASE_ADDR);
+      end
+      expect_reg("RELEASE of all ones", RELEASE_ADDR, 32'h1FF);
+
+      for (int round = 0; round < 2; round++) begin
+        bit fec = round == 1;
+        note($sformatf("WINDOW at both bounds, FEC_MODE %0d", fec));
+        deep_rebring('{0, 2, 0, 1}, fec);
+        for (int lane = 0; lane < LANES; lane++) begin
+          read(ARRIVAL_ADDR + 4 * lane, data);
+          expect_value($sformatf("ARRIVAL%0d", lane), data, {1'b1, 22'd0, 9'(arrival[lane])});
+        end
+        re_release(deep_low());
+        re_release(deep_low() - 1);
+        re_release(DEEP_WINDOW_HIGH, 1);
+        re_release(DEEP_WINDOW_HIGH + 1, 1);
+        re_release(DEEP_WINDOW_HIGH - 1, 1);
+      end
+
+      note("core reset");
+      drop_allowed = 1;
+      #(period / 4.0);
+      bus.core_rst_n = 1'b0;
+      core_wait(4);
+      #(period / 4.0);
+      bus.core_rst_n = 1'b1;
+      wait_drop(20);
+      for (int lane = 0; lane < LANES; lane++)
+        expect_reg($sformatf("ARRIVAL%0d after core reset", lane), ARRIVAL_ADDR + 4 * lane, 0);
+      expect_reg("FLAGS after core reset", FLAGS_ADDR, 0);
+      check_model(RELEASE_ADDR);
+      check_model(CTRL_ADDR);
+      sysref_periodic();
+      wait_release(3000);
+      deep_released();
+    endtask
+
+    // Random phases, raw offsets, deep skews, offsets anywhere in the window, errors of every kind
+    // and a change of mode
+    task test_deep_random();
+      int crc0 [4];
+      int fixed0 [4];
+      int failed0 [4];
+      int crc_planned [4];
+      int fixed_planned [4];
+      int failed_planned [4];
+      int skews [4];
+      int earliest;
+      bit fec = $urandom_range(1);
+      longint mb;
+
+      note($sformatf("lane phases %0.3f %0.3f %0.3f %0.3f ns, raw offsets %0d %0d %0d %0d",
+                     lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
+                     raw_offset[0], raw_offset[1], raw_offset[2], raw_offset[3]));
+      sysref_phase = $urandom_range(1) ? 0.75 : 0.25;
+      ctrl[CTRL_SYSREF_EDGE] = $urandom_range(1);
+      for (int round = 0; round < 4; round++) begin
+        if (round % 2 == 0) begin
+          if (round == 2)
+            fec = !fec;
+          foreach (skews[lane])
+            skews[lane] = $urandom_range(max_skew(fec) - 1);
+          note($sformatf("FEC_MODE %0d, skews %0d %0d %0d %0d", fec, skews[0], skews[1], skews[2], skews[3]));
+          if (round == 0) begin
+            skew = skews;
+            deep_bring_up(fec);
+          end else begin
+            deep_rebring(skews, fec);
+          end
+        end else begin
+          re_release(deep_low() + $urandom_range(DEEP_WINDOW_HIGH - deep_low() - deep_spread(earliest)));
+        end
+        read_counters(crc0, fixed0, failed0);
+        crc_planned = expect_crc;
+        fixed_planned = expect_fixed;
+        failed_planned = expect_failed;
+        mb = next_mb();
+        for (int x = 0; x < 16; x++)
+          for (int lane = 0; lane < LANES; lane++)
+            if ($urandom_range(2) == 0)
+              inject_random_errors(lane, mb + x);
+        wait_settled(mb + 16);
+        check_counters("random errors", crc0, fixed0, failed0, crc_planned, fixed_planned, failed_planned);
+      end
+    endtask
+
+    // Runs
+
+    // The latency has a fixed relation to SYSREF and OFFSET (checked at every deep release), and
+    // the same from the transmitter at one offset; report the one the run measured
+    task step(string name);
+      test = name;
+      case (name)
+        "workload":          test_workload();
+        "fec":               test_fec();
+        "crc":               test_crc();
+        "lock":              test_lock();
+        "reset_core":        test_reset_core();
+        "reset_cfg":         test_reset_cfg();
+        "reset_lane":        test_reset_lane();
+        "sysref":            test_sysref();
+        "regs":              test_regs();
+        "fec_detect":        test_fec_detect();
+        "fec_detect_change": test_fec_detect_change();
+        "skew_fec":          test_deep_skew(1'b1);
+        "skew_crc":          test_deep_skew(1'b0);
+        "halves":            test_halves();
+        "far":               test_far();
+        "fields":            test_fields();
+        "random":            test_deep_random();
+        default:             fail($sformatf("no test named %s", name));
+      endcase
+    endtask
+
+    // Run the test, then each test that +then lists, comma separated, on the link it leaves
+    task run_deep();
+      string next = "";
+      string name = "";
+      string first = test;
+      int from = 0;
+      reset_all();
+      step(first);
+      void'($value$plusargs("then=%s", next));
+      for (int at = 0; at <= next.len(); at++)
+        if (at == next.len() || next[at] == ",") begin
+          name = next.substr(from, at - 1);
+          from = at + 1;
+          if (name.len() > 0) begin
+            note($sformatf("next test, %s, on the same link", name));
+            step(name);
+          end
+        end
+      test = first;
+      core_wait(200);
+      finish();
+    endtask
+  endclass
+
+endpackage
