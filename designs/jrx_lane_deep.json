@@ -35,6 +35,7 @@
       "rtl/jrx_top_deep.sv",
       "model/jrx_ref_pkg.sv",
       "tb/jrx_tb_if.sv",
+      "tb/jrx_tb_pkg.sv",
       "tb/jrx_deep_tb_pkg.sv",
       "tb/jrx_deep_tb.sv"
     ],
@@ -42,16 +43,16 @@
     "data": [],
     "plusargs": {
       "workload": "+period_ns=0.941176 +test=workload",
-      "fec": "+period_ns=0.941176 +test=fec",
+      "fec": "+period_ns=0.941176 +test=fec +then=far,fec_detect",
       "crc": "+period_ns=0.941176 +test=crc",
       "lock": "+period_ns=0.941176 +test=lock",
       "skew_fec": "+period_ns=0.941176 +test=skew_fec",
       "skew_crc": "+period_ns=0.941176 +test=skew_crc",
-      "reset_core": "+period_ns=0.941176 +test=reset_core",
+      "reset_core": "+period_ns=0.941176 +test=reset_core +then=halves",
       "reset_cfg": "+period_ns=0.941176 +test=reset_cfg +then=fec_detect_change",
       "reset_lane": "+period_ns=0.941176 +test=reset_lane +then=fec_detect",
       "sysref": "+period_ns=0.941176 +test=sysref",
-      "regs": "+period_ns=0.941176 +test=regs",
+      "regs": "+period_ns=0.941176 +test=regs +then=fields",
       "random": "+period_ns=0.941176 +test=random"
     }
   },

@@ -46,6 +46,7 @@
     "files": [
       "model/jrx_ref_pkg.sv",
       "tb/jrx_tb_if.sv",
+      "tb/jrx_tb_pkg.sv",
       "tb/jrx_deep_tb_pkg.sv",
       "tb/jrx_deep_tb.sv"
     ],
@@ -53,16 +54,16 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=fec",
+      "+test=fec +then=far,fec_detect",
       "+test=crc",
       "+test=lock",
       "+test=skew_fec",
       "+test=skew_crc",
-      "+test=reset_core",
+      "+test=reset_core +then=halves",
       "+test=reset_cfg +then=fec_detect_change",
       "+test=reset_lane +then=fec_detect",
       "+test=sysref",
-      "+test=regs",
+      "+test=regs +then=fields",
       "+test=random"
     ]
   },

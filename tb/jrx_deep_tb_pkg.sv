@@ -491,6 +491,9 @@ package jrx_deep_tb_pkg;
       sysref_once_at = -1;
       write(RESYNC_ADDR, 32'h1);
       sysref_slot = moved;
+
+      // Let every ARRIVAL renew at the new phase
+      core_wait(EMB_CYCLES + 16);
       deep_arrivals();
       deep_place(DEEP_WINDOW_HIGH - 30, 1);
       sysref_once_at = next_sysref_slot(64) + 136;
