@@ -139,6 +139,7 @@ module jrx_deep_tb;
   // Check buffer accesses and samples half a cycle after each rising edge
   always @(negedge bus.core_clk)
     if (started) begin
+      env.note_writes(jrx_ebuf_trace_pkg::writes);
       env.check_buffers(jrx_ebuf_trace_pkg::writes, jrx_ebuf_trace_pkg::reads);
       env.check_cycle(bus.sample_valid, bus.sample_data);
     end

@@ -16,6 +16,12 @@ package jrx_deep_tb_pkg;
   // turns to OFFSET + 3, and its first sample leaves 3 edges after that.
   localparam int SAMPLE_AFTER_OFFSET = 10;
 
+  // Core cycles from a lane's first buffer write to the cycle in which ARRIVAL is taken. The first
+  // write, word 191, reaches the SRAM at the lane edge where word 0 leaves the partition and flips
+  // the emb toggle, and the core latches ARRIVAL 1 to 2 cycles after that.
+  localparam int FIRST_WRITE_LEAD_MIN = 0;
+  localparam int FIRST_WRITE_LEAD_MAX = 3;
+
   // Core cycles kept clear of a lane's word 0 write when a stop must fall inside one
   // extended multiblock
   localparam int START_MARGIN = 48;
@@ -35,6 +41,11 @@ package jrx_deep_tb_pkg;
     int     mixed_releases;
     int     halves_read [4][2];
 
+    // First buffer write of each lane after a pause, and its lead over word 0
+    longint first_write [4];
+    longint last_write [4];
+    int     write_lead [4];
+
     function new(virtual jrx_tb_if bus, real period, string test);
       super.new(bus, period, test);
 
@@ -52,6 +63,9 @@ package jrx_deep_tb_pkg;
         first_half[lane] = 1'b0;
         ready_lag[lane] = 0.0;
         halves_read[lane] = '{0, 0};
+        first_write[lane] = -1;
+        last_write[lane] = -1000;
+        write_lead[lane] = -1;
       end
     endfunction
 
@@ -107,6 +121,7 @@ package jrx_deep_tb_pkg;
         end
       end
       arrival = previous;
+      check_first_writes();
 
       for (int lane = 1; lane < LANES; lane++) begin
         real lead = real'(skew[lane] - skew[0]) * 8.0 / 3.0 + (lane_phase[lane] - lane_phase[0]) / period;
@@ -118,6 +133,32 @@ package jrx_deep_tb_pkg;
       note($sformatf("arrivals %0d %0d %0d %0d for skews %0d %0d %0d %0d blocks",
                      arrival[0], arrival[1], arrival[2], arrival[3], skew[0], skew[1], skew[2], skew[3]));
     endtask
+
+    // Take the cycle of each lane's first write after a pause. Call it ahead of check_buffers,
+    // which keeps the previous counts.
+    function void note_writes(int unsigned writes [4]);
+      for (int lane = 0; lane < LANES; lane++)
+        if (writes[lane] != writes_seen[lane]) begin
+          if (cycle - last_write[lane] > 8)
+            first_write[lane] = cycle;
+          last_write[lane] = cycle;
+        end
+    endfunction
+
+    // A lane starts writing with word 191 of the aligned extended multiblock, never earlier. The
+    // cycle of ARRIVAL follows from its count and the counter's phase.
+    function void check_first_writes();
+      for (int lane = 0; lane < LANES; lane++)
+        if (first_write[lane] >= 0) begin
+          write_lead[lane] = mod512(arrival[lane] + sysref_slot + 4 - early_capture() - int'(first_write[lane]));
+          if (write_lead[lane] < FIRST_WRITE_LEAD_MIN || write_lead[lane] > FIRST_WRITE_LEAD_MAX)
+            fail($sformatf("lane %0d first wrote its buffer %0d cycles before ARRIVAL%0d was taken, expected %0d to %0d",
+                           lane, write_lead[lane], lane, FIRST_WRITE_LEAD_MIN, FIRST_WRITE_LEAD_MAX));
+          first_write[lane] = -1;
+        end
+      note($sformatf("first writes %0d %0d %0d %0d cycles ahead of the arrivals",
+                     write_lead[0], write_lead[1], write_lead[2], write_lead[3]));
+    endfunction
 
     // Offset
 
