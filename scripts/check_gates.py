@@ -41,7 +41,8 @@ def judge(lines, code, gates):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--check", required=True, help="bench file that binds the gate checks")
+    parser.add_argument("--check", required=True, action="append",
+                        help="bench file that binds the gate checks, once for each file")
     parser.add_argument("--source", required=True, help="rtl, synthesized or routed")
     parser.add_argument("--gates", type=int, required=True, help="gate checks each run must report")
     parser.add_argument("--folder", required=True)
@@ -60,14 +61,14 @@ def main():
     except (OSError, ValueError, KeyError, TypeError) as error:
         say("cannot run: %s: %s" % (options.design, error))
         return 2
-    missing = [path for path in files + [options.check] if not os.path.isfile(path)]
+    missing = [path for path in files + options.check if not os.path.isfile(path)]
     if not command or not runs or missing:
         say("cannot run: %s" % ("missing " + " ".join(missing) if missing else "no simulator command or no runs"))
         return 2
     os.makedirs(options.folder, exist_ok=True)
 
     say("%s: %d runs of the testbench with %s, %d gate checks in each"
-        % (options.source, len(runs), options.check, options.gates))
+        % (options.source, len(runs), " and ".join(options.check), options.gates))
 
     # Run each, as the testbench's rules judge it
     totals = {}
@@ -79,7 +80,7 @@ def main():
         begun = time.time()
         try:
             with open(log, "w") as handle:
-                result = subprocess.run(command + files + [options.check] + plusargs.split() + ["+gate_report"],
+                result = subprocess.run(command + files + options.check + plusargs.split() + ["+gate_report"],
                                         stdout=handle, stderr=subprocess.STDOUT, timeout=options.timeout)
             code = result.returncode
         except subprocess.TimeoutExpired:

@@ -9,7 +9,23 @@ CHECK_BUILD   ?= $(BUILD)
 CHECK_FAULTS  ?= $(BUILD)/faults
 CELL_MODELS   ?= $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
 SRAM_MODEL    ?= model/$(SRAM).sv
-CHECK_RTL     ?= $(RTL)
+
+# Design description and RTL of the variant. The deep variant's RTL list is
+# taken from its description, because rtl/ also holds release 1.4's modules,
+# whose names its levels take in the locked testbenches.
+CHECK_DESIGN_deep := designs/$(TOP_MODULE_deep).json
+CHECK_DESIGN      ?= $(or $(CHECK_DESIGN_$(VARIANT)),design.json)
+design_files       = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ifndef CHECK_RTL
+CHECK_RTL := $(if $(CHECK_DESIGN_$(VARIANT)),$(call design_files,$(CHECK_DESIGN)),$(RTL))
+endif
+
+# The scan and reset testbenches instantiate release 1.4's modules. A level
+# whose module has another name is simulated under that of release 1.4's
+# module of the same role, renamed in the copy of its netlist or RTL.
+bench_module = $(call shared_of,$(1))
+bench_rename = $(if $(filter-out $(call bench_module,$(1)),$(call module_of,$(1))),\
+                 --rename $(call module_of,$(1))=$(call bench_module,$(1)))
 
 # Inputs. A level is checked on its routed hand-off once 6_final.odb
 # exists, else on its placed database. A database other than a routed one
@@ -250,10 +266,24 @@ check-spares:
 # testbench. The netlists are flat, so only the SRAM ports, whose check is
 # bound to the SRAM model, are left to judge there.
 GATE_SOURCES ?= rtl synthesized routed
-GATE_CHECK   ?= $(CHECK_TB)/jrx_gate_check.sv
-GATE_COUNT_rtl         := 16
-GATE_COUNT_synthesized := 8
-GATE_COUNT_routed      := 8
+GATE_BENCH_base               := jrx_tb
+GATE_CHECK_base               := $(CHECK_TB)/jrx_gate_check.sv
+GATE_COUNT_base_rtl           := 16
+GATE_COUNT_base_synthesized   := 8
+GATE_COUNT_base_routed        := 8
+
+# The deep-buffer testbench has a top of its own, which the SRAM checks of
+# its own file reach. The release 1.4 file still binds the skew reserves.
+GATE_BENCH_deep               := jrx_deep_tb
+GATE_CHECK_deep               := $(CHECK_TB)/jrx_gate_check.sv $(CHECK_TB)/jrx_deep_gate_check.sv
+GATE_COUNT_deep_rtl           := 16
+GATE_COUNT_deep_synthesized   := 8
+GATE_COUNT_deep_routed        := 8
+
+gate_variant = $(if $(GATE_BENCH_$(VARIANT)),$(VARIANT),base)
+GATE_BENCH  ?= $(GATE_BENCH_$(gate_variant))
+GATE_CHECK  ?= $(GATE_CHECK_$(gate_variant))
+$(foreach source,rtl synthesized routed,$(eval GATE_COUNT_$(source) ?= $(GATE_COUNT_$(gate_variant)_$(source))))
 gate_netlists_synthesized = $(CHECK_SYNTH_$(LANE)) $(CHECK_SYNTH_$(TOP))
 gate_netlists_routed      = $(CHECK_NETLIST_$(LANE)) $(CHECK_NETLIST_$(TOP))
 
@@ -264,8 +294,9 @@ check-gates: $(if $(filter routed,$(GATE_SOURCES)),check-inputs)
 	    $(PYTHON) scripts/sim_netlist.py $$folder/$(source).v $(gate_netlists_$(source)) || status=1; \
 	    files=$$folder/$(source).v;) \
 	  scripts/run_check gates $(CHECK_BUILD)/$(TOP)/logs/check_gates_$(source).log \
-	    $(PYTHON) scripts/check_gates.py --check $(GATE_CHECK) --source $(source) --gates $(GATE_COUNT_$(source)) \
-	    --folder $$folder/$(source) -- $(call simulate,jrx_tb,$(CELL_MODELS) $(SRAM_MODEL) $$files) || status=1;) \
+	    $(PYTHON) scripts/check_gates.py --design $(CHECK_DESIGN) $(addprefix --check ,$(GATE_CHECK)) \
+	    --source $(source) --gates $(GATE_COUNT_$(source)) \
+	    --folder $$folder/$(source) -- $(call simulate,$(GATE_BENCH),$(CELL_MODELS) $(SRAM_MODEL) $$files) || status=1;) \
 	exit $$status
 
 # Hand-off views of each level, timed from their own files against the
