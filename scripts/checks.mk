@@ -203,27 +203,35 @@ check-scan: check-inputs
 	    $(if $(filter $(TOP),$(level)),--top-netlist $(CHECK_NETLIST_$(TOP))) \
 	    --table $$folder/scan_chains.txt --report $(CHECK_BUILD)/$(level)/reports/scan_chains.rpt || status=1; \
 	  $(PYTHON) scripts/sim_netlist.py $$folder/scan_netlist.v $(CHECK_NETLIST_$(LANE)) \
-	    $(if $(filter $(TOP),$(level)),$(CHECK_NETLIST_$(TOP))) || status=1; \
+	    $(if $(filter $(TOP),$(level)),$(CHECK_NETLIST_$(TOP))) $(call bench_rename,$(level)) || status=1; \
 	  echo "scan: shifting every chain of $(level) in simulation"; \
 	  scripts/run_check scan $(CHECK_BUILD)/$(level)/logs/check_scan_shift.log \
-	    $(call simulate,$(call module_of,$(level))_scan_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/scan_netlist.v \
-	    $(CHECK_TB)/jrx_scan_shifter.sv $(CHECK_TB)/$(call module_of,$(level))_scan_tb.sv \
+	    $(call simulate,$(call bench_module,$(level))_scan_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/scan_netlist.v \
+	    $(CHECK_TB)/jrx_scan_shifter.sv $(CHECK_TB)/$(call bench_module,$(level))_scan_tb.sv \
 	    +chains=$$folder/scan_chains.txt \
 	    +report=$(CHECK_BUILD)/$(level)/reports/scan_shift.rpt) || status=1;) \
 	exit $$status
 
-# Output states after reset: the RTL, then the synthesized netlists
+# Output states after reset: the RTL, then the synthesized netlists. A top
+# renamed for the testbench takes the place of release 1.4's top file.
 CHECK_RESET_SOURCES ?= rtl synthesized
+reset_top_rtl = $(filter %/$(TOP_MODULE).sv,$(CHECK_RTL))
+reset_rtl     = $(if $(call bench_rename,$(TOP)),\
+                  $(filter-out $(reset_top_rtl) %/$(call bench_module,$(TOP)).sv,$(CHECK_RTL)) $$folder/reset_top.sv,\
+                  $(CHECK_RTL))
 
 check-reset-states:
 	@status=0; folder=$(CHECK_BUILD)/$(TOP)/checks; mkdir -p $$folder $(CHECK_BUILD)/$(TOP)/reports; \
 	$(if $(filter rtl,$(CHECK_RESET_SOURCES)),\
+	  $(if $(call bench_rename,$(TOP)),\
+	    $(PYTHON) scripts/sim_netlist.py $$folder/reset_top.sv $(reset_top_rtl) $(call bench_rename,$(TOP)) \
+	      || status=1;) \
 	  scripts/run_check reset_states $(CHECK_BUILD)/$(TOP)/logs/check_reset_states_rtl.log \
-	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $(CHECK_RTL) $(CHECK_TB)/jrx_reset_states_tb.sv \
+	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $(reset_rtl) $(CHECK_TB)/jrx_reset_states_tb.sv \
 	    +source=RTL +report=$(CHECK_BUILD)/$(TOP)/reports/reset_states_rtl.rpt) || status=1;) \
 	$(if $(filter synthesized,$(CHECK_RESET_SOURCES)),\
 	  $(PYTHON) scripts/sim_netlist.py $$folder/reset_netlist.v $(CHECK_SYNTH_$(LANE)) $(CHECK_SYNTH_$(TOP)) \
-	    || status=1; \
+	    $(call bench_rename,$(TOP)) || status=1; \
 	  scripts/run_check reset_states $(CHECK_BUILD)/$(TOP)/logs/check_reset_states_synthesized.log \
 	    $(call simulate,jrx_reset_states_tb,$(CELL_MODELS) $(SRAM_MODEL) $$folder/reset_netlist.v \
 	    $(CHECK_TB)/jrx_reset_states_tb.sv +source=synthesized \
@@ -393,7 +401,7 @@ check-own-faults: check-inputs
 	  CHECK_LEVELS=$(LANE) VIEWS_CHECK_MODES=func_fast VIEWS_CHECK_CORNERS=slow \
 	  CHECK_VIEW_SDC_$(LANE)_func_fast_slow=$(CHECK_VIEW_SDC_$(LANE)_func_base_slow),views: MISS .*func_fast SS) \
 	$(call expect_fault,s_axi_bvalid without its reset,check-reset-states,\
-	  CHECK_RESET_SOURCES=rtl "CHECK_RTL=$(filter-out rtl/jrx_axi_regs.sv,$(RTL)) $(CHECK_FAULTS)/jrx_axi_regs.sv",\
+	  CHECK_RESET_SOURCES=rtl "CHECK_RTL=$(filter-out rtl/jrx_axi_regs.sv,$(CHECK_RTL)) $(CHECK_FAULTS)/jrx_axi_regs.sv",\
 	  reset_states: MISS s_axi_bvalid) \
 	$(call expect_fault,the partition timed with the top's parasitics,reset-report,\
 	  CHECK_LEVELS=$(LANE) CHECK_GRADES=fast CHECK_CORNERS=slow CHECK_SPEF_$(LANE)_slow=$(CHECK_SPEF_$(TOP)_slow),\
