@@ -288,6 +288,12 @@ delayed and inverted as traced, in every cycle after the latency. The
 netlist is simulated with the kit's cell models, with the LVT and SLVT
 cells renamed to their regular-threshold twins, which the models hold.
 
+The deep-buffer levels are shifted in release 1.4's testbenches, because
+their ports are the same. The check's copy of the netlist renames the level
+under test to release 1.4's module of the same role (``jrx_lane_deep`` to
+``jrx_lane``, or ``jrx_top_deep`` to ``jrx_top``), and the trace reads the
+netlist under its own names.
+
 Output states after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -300,6 +306,13 @@ in every sample. ``sample_data`` must be 0 while ``sample_valid`` is 0, as
 the interface states. ``s_axi_rdata`` is judged only while ``s_axi_rvalid``
 is 1, because the interface gives it no value otherwise. The RTL runs
 first, then the synthesized netlists of both levels.
+
+The deep-buffer top runs in the same testbench under the name ``jrx_top``.
+Its RTL list is taken from ``designs/jrx_top_deep.json``, because ``rtl/``
+also holds release 1.4's modules. A renamed copy of ``rtl/jrx_top_deep.sv``
+takes the place of ``rtl/jrx_top.sv``, which is left out if you give a
+``CHECK_RTL`` that holds it, and the copy of the synthesized netlists is
+renamed in the same way.
 
 Spare cells
 ~~~~~~~~~~~
@@ -415,6 +428,27 @@ pulse in exactly the cycles whose functional enable is 1. The netlists are
 flat, so only the SRAM ports are judged there. The check, its figures and
 the faults that it was seen to catch are described in the Indialite-JRX
 verification notes, Clock gate check.
+
+Each variant has its own testbench, check files and expected count of gate
+reports in every run:
+
+======= ================ ============================================ ===== =========
+Variant Testbench        Check files                                  RTL   Netlists
+======= ================ ============================================ ===== =========
+base    ``jrx_tb``       ``tb/jrx_gate_check.sv``                     16    8
+west    ``jrx_tb``       ``tb/jrx_gate_check.sv``                     16    8
+deep    ``jrx_deep_tb``  ``tb/jrx_gate_check.sv``,                    16    8
+                         ``tb/jrx_deep_gate_check.sv``
+======= ================ ============================================ ===== =========
+
+Release 1.4's check file binds the skew reserve checks in every variant.
+Its SRAM check reaches the clocks of ``jrx_tb``, so the deep file binds a
+check of its own to ``fakeregfile_128x64`` that reaches ``jrx_deep_tb``.
+The testbench's files and runs come from the variant's design description
+(``CHECK_DESIGN``, ``designs/jrx_top_deep.json`` for the deep variant).
+The deep sign-off configurations' faults hold each SRAM port gate and the
+even skew reserve bank gate open, and each is judged by
+``make VARIANT=deep check-gates GATE_SOURCES=rtl``.
 
 Hand-off views
 ~~~~~~~~~~~~~~
