@@ -4,16 +4,7 @@
 
 module jrx_deep_tb;
   import jrx_ref_pkg::*;
-  import jrx_tb_pkg::*;
   import jrx_deep_tb_pkg::*;
-
-  jrx_tb_if bus ();
-
-  jrx_deep_env env;
-  bit          started = 0;
-  real         period = 0.941176;
-  real         watchdog_ns = 100000.0;
-  string       test = "workload";
 
   // Ports of the top, by name
   logic        core_clk;
@@ -39,6 +30,13 @@ module jrx_deep_tb;
   logic        test_mode = 1'b0;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
+
+  jrx_tb_if    bus ();
+  jrx_deep_env env;
+  string       test = "workload";
+  bit          started = 0;
+  real         period = 0.941176;
+  real         watchdog_ns = 100000.0;
 
   // Clocks and lane words go straight to the pins
   assign core_clk = bus.core_clk;
@@ -73,15 +71,14 @@ module jrx_deep_tb;
 
   // Set up and run
   initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("test=%s", test));
     {bus.core_rst_n, bus.cfg_rst_n, bus.lane_rst_n} = '0;
     {bus.sysref, bus.core_clk, bus.cfg_clk, bus.lane_clk} = '0;
-    foreach (bus.lane_data[lane])
-      bus.lane_data[lane] = '0;
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("period_ns=%f", period));
+    bus.lane_data = '{default: '0};
     env = new(bus, period, test);
-    env.note($sformatf("deep buffer, core_clk %0.6f ns, lane clocks %0.6f ns", period, env.lane_period));
     started = 1;
+    env.note($sformatf("deep buffer, core_clk %0.6f ns, lane clocks %0.6f ns", period, env.lane_period));
     env.run_deep();
   end
 

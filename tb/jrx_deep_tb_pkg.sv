@@ -366,19 +366,26 @@ package jrx_deep_tb_pkg;
 
     // Errors
 
+    // Counters read and events planned before a group of injections
+    int counted_before [3][4];
+    int planned_before [3][4];
+
+    task take_baseline();
+      read_counters(counted_before[0], counted_before[1], counted_before[2]);
+      planned_before = '{expect_crc, expect_fixed, expect_failed};
+    endtask
+
+    // Let the planned multiblocks land, then match the counters against the model since the baseline
+    task check_since_baseline(string what, longint last_mb);
+      wait_settled(last_mb);
+      check_counters(what, counted_before[0], counted_before[1], counted_before[2],
+                     planned_before[0], planned_before[1], planned_before[2]);
+    endtask
+
     // A correctable burst in every lane's multiblocks, at the first or last word or at random
     task burst_round(string what, int multiblocks = 8);
-      int crc0 [4];
-      int fixed0 [4];
-      int failed0 [4];
-      int crc_planned [4];
-      int fixed_planned [4];
-      int failed_planned [4];
       longint mb;
-      read_counters(crc0, fixed0, failed0);
-      crc_planned = expect_crc;
-      fixed_planned = expect_fixed;
-      failed_planned = expect_failed;
+      take_baseline();
       mb = next_mb();
       for (int x = 0; x < multiblocks; x++)
         for (int lane = 0; lane < LANES; lane++)
@@ -387,8 +394,15 @@ package jrx_deep_tb_pkg;
                          9'($urandom) | 9'h101);
           else if ((lane + x) % 3 == 0)
             inject(lane, mb + x, '{x % 2 ? 0 : PAYLOAD_BITS - 1});
-      wait_settled(mb + multiblocks);
-      check_counters(what, crc0, fixed0, failed0, crc_planned, fixed_planned, failed_planned);
+      check_since_baseline(what, mb + multiblocks);
+    endtask
+
+    // Wait for the lanes to be ready again, then check the release and correct a round of bursts
+    task come_back(logic [3:0] lanes, int reference, logic [31:0] events, string what);
+      watch_ready(lanes);
+      wait_release(9000);
+      deep_released(reference, events);
+      burst_round(what);
     endtask
 
     // Tests
@@ -485,10 +499,7 @@ package jrx_deep_tb_pkg;
         wait_drop(100);
         core_wait(gap * EMB_CYCLES);
         set_lanes(4'hF);
-        watch_ready(4'h8);
-        wait_release(9000);
-        deep_released(reference);
-        burst_round("bursts after lane 3 came back");
+        come_back(4'h8, reference, 32'h0, "bursts after lane 3 came back");
       end
 
       // Lose lane 1 with garbage just after a start, which it cannot outlast to the next one
@@ -502,20 +513,14 @@ package jrx_deep_tb_pkg;
       garbage_to[1] = n + 150;
       stop_writing(1, cycle + 150);
       wait_drop(600);
-      watch_ready(4'h2);
-      wait_release(9000);
-      deep_released(reference, 32'h20);
-      burst_round("bursts after lane 1 re-locked");
+      come_back(4'h2, reference, 32'h20, "bursts after lane 1 re-locked");
 
       // Reset lane 2, whose next start is then at 64
       note("lane 2 reset");
       drop_allowed = 1;
       pulse_lane_reset(4'h4);
       wait_drop(100);
-      watch_ready(4'h4);
-      wait_release(9000);
-      deep_released(reference, 32'h40);
-      burst_round("bursts after lane 2 reset");
+      come_back(4'h4, reference, 32'h40, "bursts after lane 2 reset");
 
       // Align the counter a quarter of an extended multiblock later and keep each lane's D
       note("RESYNC and a SYSREF pulse 136 cycles off the slots");
@@ -610,22 +615,16 @@ package jrx_deep_tb_pkg;
     // Random phases, raw offsets, deep skews, offsets anywhere in the window, errors of every kind
     // and a change of mode
     task test_deep_random();
-      int crc0 [4];
-      int fixed0 [4];
-      int failed0 [4];
-      int crc_planned [4];
-      int fixed_planned [4];
-      int failed_planned [4];
       int skews [4];
       int earliest;
       bit fec = $urandom_range(1);
       longint mb;
 
-      note($sformatf("lane phases %0.3f %0.3f %0.3f %0.3f ns, raw offsets %0d %0d %0d %0d",
-                     lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
-                     raw_offset[0], raw_offset[1], raw_offset[2], raw_offset[3]));
-      sysref_phase = $urandom_range(1) ? 0.75 : 0.25;
       ctrl[CTRL_SYSREF_EDGE] = $urandom_range(1);
+      sysref_phase = $urandom_range(1) ? 0.75 : 0.25;
+      note($sformatf("SYSREF_EDGE %0d at %0.2f of a period; lane phases %0.3f %0.3f %0.3f %0.3f ns; raw offsets %0d %0d %0d %0d",
+                     ctrl[CTRL_SYSREF_EDGE], sysref_phase, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
+                     raw_offset[0], raw_offset[1], raw_offset[2], raw_offset[3]));
       for (int round = 0; round < 4; round++) begin
         if (round % 2 == 0) begin
           if (round == 2)
@@ -642,17 +641,12 @@ package jrx_deep_tb_pkg;
         end else begin
           re_release(deep_low() + $urandom_range(DEEP_WINDOW_HIGH - deep_low() - deep_spread(earliest)));
         end
-        read_counters(crc0, fixed0, failed0);
-        crc_planned = expect_crc;
-        fixed_planned = expect_fixed;
-        failed_planned = expect_failed;
+        take_baseline();
         mb = next_mb();
-        for (int x = 0; x < 16; x++)
-          for (int lane = 0; lane < LANES; lane++)
-            if ($urandom_range(2) == 0)
-              inject_random_errors(lane, mb + x);
-        wait_settled(mb + 16);
-        check_counters("random errors", crc0, fixed0, failed0, crc_planned, fixed_planned, failed_planned);
+        for (int k = 0; k < 16 * LANES; k++)
+          if ($urandom_range(2) == 0)
+            inject_random_errors(k % LANES, mb + k / LANES);
+        check_since_baseline("random errors", mb + 16);
       end
     endtask
 
