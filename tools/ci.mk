@@ -10,7 +10,7 @@ CI_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CI_STEPS := ci-rules-lane ci-rules-top ci-lock-fast ci-lock-west ci-model ci-locator ci-gates ci-flow ci-placed \
             ci-spares ci-early-lane ci-early-top ci-early-lane-fast ci-early-top-fast ci-eqcheck ci-floorplan \
             ci-flow-west ci-early-lane-west ci-early-lane-west-fast ci-floorplan-west ci-eqcheck-west \
-            ci-lock-deep ci-bench-deep ci-flow-deep ci-early-lane-deep ci-early-lane-deep-fast ci-floorplan-deep \
+            ci-lock-deep ci-bench-deep ci-gates-deep ci-flow-deep ci-early-lane-deep ci-early-lane-deep-fast ci-floorplan-deep \
             ci-eqcheck-deep
 
 .PHONY: ci $(CI_STEPS)
@@ -212,9 +212,9 @@ ci-eqcheck-west: ci-flow-west
 	$(CI_MAKE) VARIANT=west eqcheck-lane
 
 # The deep-buffer derivative: the lock of its four sign-off configurations,
-# the design and bench of both levels, and its partition through global
-# placement with its constraints at both grades, its floorplan and its
-# equivalence to the RTL
+# the design and bench of both levels, its clock gates on the RTL, and its
+# partition through global placement with its constraints at both grades,
+# its floorplan and its equivalence to the RTL
 DEEP_LANE := $(call lane_level,deep)
 DEEP_TOP  := $(call top_level,deep)
 
@@ -232,6 +232,9 @@ ci-bench-deep:
 	    -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	exit $$status
+
+ci-gates-deep:
+	$(CI_MAKE) VARIANT=deep check-gates GATE_SOURCES=rtl CHECK_BUILD=$(CI_FOLDER)
 
 ci-flow-deep:
 	$(CI_MAKE) VARIANT=deep lane-place
