@@ -108,4 +108,13 @@ module jrx_ebuf_write_deep (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     emb_start |-> address_next == {~emb_toggle, 6'd0});
 
+  // Check that the toggle names the half of the latest word 0
+  // The top reads its synchronized level as the start half, so the toggle
+  // must move with each start and at no other time.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    emb_start |=> ebuf_wen && ebuf_waddr == {emb_toggle, 6'd0});
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    $changed(emb_toggle) |-> $past(emb_start));
+
 endmodule

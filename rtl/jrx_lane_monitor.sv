@@ -1,9 +1,6 @@
 // Lane monitor
 
-module jrx_lane_monitor #(
-  // Latch the buffer half of each arrival, for a buffer of two 64-word halves
-  parameter bit TWO_HALVES = 1'b0
-) (
+module jrx_lane_monitor (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sts_ready,
@@ -21,8 +18,7 @@ module jrx_lane_monitor #(
   output logic        mb_lock,
   output logic [8:0]  arrival,
   output logic        arrival_seen,
-  output logic        start_half,
-  output logic        start_half_next,
+  output logic        emb_level,
   output logic [15:0] crc_errors,
   output logic [15:0] fec_corrected,
   output logic [15:0] fec_failed
@@ -47,7 +43,6 @@ module jrx_lane_monitor #(
   logic       mb_lock_delayed;
   logic       mb_lock_late;
   logic       lock_held;
-  logic       arrival_load;
 
   // Synchronize the lane's levels
   jrx_sync #(
@@ -125,37 +120,24 @@ module jrx_lane_monitor #(
   assign lock_held = mb_lock & mb_lock_delayed & mb_lock_late;
 
   // Latch the boundary count at each extended multiblock
-  assign arrival_load = events_late[3] && lock_held;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival      <= 9'd0;
       arrival_seen <= 1'b0;
-    end else if (arrival_load) begin
+    end else if (events_late[3] && lock_held) begin
       arrival      <= boundary_late;
       arrival_seen <= 1'b1;
     end
   end
 
-  // Latch the buffer half with it
-  // The synchronized toggle has held its new level since the event, and
-  // that level is address bit 6 of the extended multiblock's word 0. The
-  // read side takes the next value of the half, because a release two
-  // cycles after the arrival presents its history read at the same edge.
-  if (TWO_HALVES) begin : g_half
-    assign start_half_next = arrival_load ? toggles[4] : start_half;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        start_half <= 1'b0;
-      end else if (arrival_load) begin
-        start_half <= toggles[4];
-      end
-    end
-  end else begin : g_no_half
-    assign start_half      = 1'b0;
-    assign start_half_next = 1'b0;
-  end
+  // Show the buffer half of the latest extended multiblock start
+  // The synchronized emb toggle equals address bit 6 of the lane's latest
+  // word 0, and its synchronizer keeps tracking the lane through a core
+  // reset. The half is therefore taken from it directly and not latched
+  // with the arrival, which a core reset would clear. The level changes two
+  // cycles before the arrival is latched and then holds for an extended
+  // multiblock, so a release at any distance of the window finds it settled.
+  assign emb_level = toggles[4];
 
   // Count the lane's events, saturating
   always_ff @(posedge clk) begin

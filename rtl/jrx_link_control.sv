@@ -1,7 +1,8 @@
 // Link control
 
 module jrx_link_control #(
-  parameter logic [8:0] WINDOW_HIGH = 9'd162
+  parameter logic [8:0] FEC_WINDOW_HIGH = 9'd162,
+  parameter logic [8:0] CRC_WINDOW_HIGH = 9'd162
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -38,6 +39,7 @@ module jrx_link_control #(
   logic [3:0]      outside_window;
   logic            phase_error;
   logic [8:0]      window_low;
+  logic [8:0]      window_high;
 
   // Act once on each register write
   // A write request lasts one cfg_clk cycle, which is two core cycles. The
@@ -101,11 +103,12 @@ module jrx_link_control #(
     end
   end
 
-  assign window_low = cfg_fec_mode ? 9'd116 : 9'd2;
+  assign window_low  = cfg_fec_mode ? 9'd116 : 9'd2;
+  assign window_high = cfg_fec_mode ? FEC_WINDOW_HIGH : CRC_WINDOW_HIGH;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      outside_window[lane] = (distance[lane] < window_low) | (distance[lane] > WINDOW_HIGH);
+      outside_window[lane] = (distance[lane] < window_low) | (distance[lane] > window_high);
     end
   end
 

@@ -196,8 +196,7 @@ module jrx_top (
     .mb_lock               (mb_lock[0]),
     .arrival               (arrival[0]),
     .arrival_seen          (arrival_seen[0]),
-    .start_half            (),
-    .start_half_next       (),
+    .emb_level             (),
     .crc_errors            (crc_errors[0]),
     .fec_corrected         (fec_corrected[0]),
     .fec_failed            (fec_failed[0])
@@ -281,8 +280,7 @@ module jrx_top (
     .mb_lock               (mb_lock[1]),
     .arrival               (arrival[1]),
     .arrival_seen          (arrival_seen[1]),
-    .start_half            (),
-    .start_half_next       (),
+    .emb_level             (),
     .crc_errors            (crc_errors[1]),
     .fec_corrected         (fec_corrected[1]),
     .fec_failed            (fec_failed[1])
@@ -366,8 +364,7 @@ module jrx_top (
     .mb_lock               (mb_lock[2]),
     .arrival               (arrival[2]),
     .arrival_seen          (arrival_seen[2]),
-    .start_half            (),
-    .start_half_next       (),
+    .emb_level             (),
     .crc_errors            (crc_errors[2]),
     .fec_corrected         (fec_corrected[2]),
     .fec_failed            (fec_failed[2])
@@ -451,8 +448,7 @@ module jrx_top (
     .mb_lock               (mb_lock[3]),
     .arrival               (arrival[3]),
     .arrival_seen          (arrival_seen[3]),
-    .start_half            (),
-    .start_half_next       (),
+    .emb_level             (),
     .crc_errors            (crc_errors[3]),
     .fec_corrected         (fec_corrected[3]),
     .fec_failed            (fec_failed[3])

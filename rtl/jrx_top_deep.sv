@@ -76,8 +76,7 @@ module jrx_top_deep (
   logic [3:0]       mb_lock;
   logic [3:0][8:0]  arrival;
   logic [3:0]       arrival_seen;
-  logic [3:0]       start_half;
-  logic [3:0]       start_half_next;
+  logic [3:0]       emb_level;
   logic [3:0][15:0] crc_errors;
   logic [3:0][15:0] fec_corrected;
   logic [3:0][15:0] fec_failed;
@@ -168,7 +167,7 @@ module jrx_top_deep (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
-    .start_half   (start_half_next[0]),
+    .start_half   (emb_level[0]),
     .corr_valid   (corr_valid[0]),
     .corr_word    (corr_word[0]),
     .corr_bit     (corr_bit[0]),
@@ -181,9 +180,7 @@ module jrx_top_deep (
     .share_valid  (share_valid[0])
   );
 
-  jrx_lane_monitor #(
-    .TWO_HALVES (1'b1)
-  ) u_monitor0 (
+  jrx_lane_monitor u_monitor0 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[0]),
@@ -201,8 +198,7 @@ module jrx_top_deep (
     .mb_lock               (mb_lock[0]),
     .arrival               (arrival[0]),
     .arrival_seen          (arrival_seen[0]),
-    .start_half            (start_half[0]),
-    .start_half_next       (start_half_next[0]),
+    .emb_level             (emb_level[0]),
     .crc_errors            (crc_errors[0]),
     .fec_corrected         (fec_corrected[0]),
     .fec_failed            (fec_failed[0])
@@ -256,7 +252,7 @@ module jrx_top_deep (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
-    .start_half   (start_half_next[1]),
+    .start_half   (emb_level[1]),
     .corr_valid   (corr_valid[1]),
     .corr_word    (corr_word[1]),
     .corr_bit     (corr_bit[1]),
@@ -269,9 +265,7 @@ module jrx_top_deep (
     .share_valid  (share_valid[1])
   );
 
-  jrx_lane_monitor #(
-    .TWO_HALVES (1'b1)
-  ) u_monitor1 (
+  jrx_lane_monitor u_monitor1 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[1]),
@@ -289,8 +283,7 @@ module jrx_top_deep (
     .mb_lock               (mb_lock[1]),
     .arrival               (arrival[1]),
     .arrival_seen          (arrival_seen[1]),
-    .start_half            (start_half[1]),
-    .start_half_next       (start_half_next[1]),
+    .emb_level             (emb_level[1]),
     .crc_errors            (crc_errors[1]),
     .fec_corrected         (fec_corrected[1]),
     .fec_failed            (fec_failed[1])
@@ -344,7 +337,7 @@ module jrx_top_deep (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
-    .start_half   (start_half_next[2]),
+    .start_half   (emb_level[2]),
     .corr_valid   (corr_valid[2]),
     .corr_word    (corr_word[2]),
     .corr_bit     (corr_bit[2]),
@@ -357,9 +350,7 @@ module jrx_top_deep (
     .share_valid  (share_valid[2])
   );
 
-  jrx_lane_monitor #(
-    .TWO_HALVES (1'b1)
-  ) u_monitor2 (
+  jrx_lane_monitor u_monitor2 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[2]),
@@ -377,8 +368,7 @@ module jrx_top_deep (
     .mb_lock               (mb_lock[2]),
     .arrival               (arrival[2]),
     .arrival_seen          (arrival_seen[2]),
-    .start_half            (start_half[2]),
-    .start_half_next       (start_half_next[2]),
+    .emb_level             (emb_level[2]),
     .crc_errors            (crc_errors[2]),
     .fec_corrected         (fec_corrected[2]),
     .fec_failed            (fec_failed[2])
@@ -432,7 +422,7 @@ module jrx_top_deep (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
-    .start_half   (start_half_next[3]),
+    .start_half   (emb_level[3]),
     .corr_valid   (corr_valid[3]),
     .corr_word    (corr_word[3]),
     .corr_bit     (corr_bit[3]),
@@ -445,9 +435,7 @@ module jrx_top_deep (
     .share_valid  (share_valid[3])
   );
 
-  jrx_lane_monitor #(
-    .TWO_HALVES (1'b1)
-  ) u_monitor3 (
+  jrx_lane_monitor u_monitor3 (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .sts_ready             (sts_ready[3]),
@@ -465,8 +453,7 @@ module jrx_top_deep (
     .mb_lock               (mb_lock[3]),
     .arrival               (arrival[3]),
     .arrival_seen          (arrival_seen[3]),
-    .start_half            (start_half[3]),
-    .start_half_next       (start_half_next[3]),
+    .emb_level             (emb_level[3]),
     .crc_errors            (crc_errors[3]),
     .fec_corrected         (fec_corrected[3]),
     .fec_failed            (fec_failed[3])
@@ -484,7 +471,8 @@ module jrx_top_deep (
   );
 
   jrx_link_control #(
-    .WINDOW_HIGH (9'd334)
+    .FEC_WINDOW_HIGH (9'd333),
+    .CRC_WINDOW_HIGH (9'd258)
   ) u_control (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
@@ -579,14 +567,15 @@ module jrx_top_deep (
   // The release register's first cycle presents the history read of
   // address 63 of the half before each lane's latest start to every SRAM,
   // word 0 follows in the next cycle at 0 of the start's half, and its
-  // first samples leave the output register four cycles after that.
+  // first samples leave the output register four cycles after that. Both
+  // addresses take the emb level of the cycle before the release.
   assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
-    $rose(released) |-> (&ram_read) && ram_address == {{~start_half[3], 6'd63}, {~start_half[2], 6'd63},
-                                                        {~start_half[1], 6'd63}, {~start_half[0], 6'd63}});
+    $rose(released) |-> (&ram_read) && ram_address == {{~$past(emb_level[3]), 6'd63}, {~$past(emb_level[2]), 6'd63},
+                                                        {~$past(emb_level[1]), 6'd63}, {~$past(emb_level[0]), 6'd63}});
 
   assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
-    $rose(released) |=> !released || ((&ram_read) && ram_address == {{$past(start_half[3]), 6'd0}, {$past(start_half[2]), 6'd0},
-                                                                    {$past(start_half[1]), 6'd0}, {$past(start_half[0]), 6'd0}}));
+    $rose(released) |=> !released || ((&ram_read) && ram_address == {{$past(emb_level[3], 2), 6'd0}, {$past(emb_level[2], 2), 6'd0},
+                                                                    {$past(emb_level[1], 2), 6'd0}, {$past(emb_level[0], 2), 6'd0}}));
 
   assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !core_reset_seen)
     (|ram_read) |-> released);
