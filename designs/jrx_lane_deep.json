@@ -47,8 +47,8 @@
       "crc": "+period_ns=0.941176 +test=crc",
       "lock": "+period_ns=0.941176 +test=lock",
       "skew_fec": "+period_ns=0.941176 +test=skew_fec",
-      "skew_crc": "+period_ns=0.941176 +test=skew_crc",
-      "reset_core": "+period_ns=0.941176 +test=reset_core +then=halves",
+      "skew_crc": "+period_ns=0.941176 +test=skew_crc +then=late_lane",
+      "reset_core": "+period_ns=0.941176 +test=reset_core +then=halves,core_start",
       "reset_cfg": "+period_ns=0.941176 +test=reset_cfg +then=fec_detect_change",
       "reset_lane": "+period_ns=0.941176 +test=reset_lane +then=fec_detect",
       "sysref": "+period_ns=0.941176 +test=sysref",

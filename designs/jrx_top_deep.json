@@ -58,8 +58,8 @@
       "+test=crc",
       "+test=lock",
       "+test=skew_fec",
-      "+test=skew_crc",
-      "+test=reset_core +then=halves",
+      "+test=skew_crc +then=late_lane",
+      "+test=reset_core +then=halves,core_start",
       "+test=reset_cfg +then=fec_detect_change",
       "+test=reset_lane +then=fec_detect",
       "+test=sysref",

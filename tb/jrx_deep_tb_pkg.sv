@@ -6,10 +6,13 @@ package jrx_deep_tb_pkg;
   import jrx_ref_pkg::*;
   import jrx_tb_pkg::*;
 
-  // Upper bound of D in both modes, and the largest skew in blocks that a common offset allows
-  localparam int DEEP_WINDOW_HIGH  = 334;
-  localparam int DEEP_FEC_MAX_SKEW = 81;
-  localparam int DEEP_CRC_MAX_SKEW = 123;
+  // Upper bounds of D, and the largest skew in blocks that a common offset allows. The CRC-12 bound
+  // keeps the window narrower than half an extended multiblock, so that no offset can place two
+  // lanes one extended multiblock apart with both D inside it.
+  localparam int DEEP_FEC_WINDOW_HIGH = 333;
+  localparam int DEEP_CRC_WINDOW_HIGH = 258;
+  localparam int DEEP_FEC_MAX_SKEW    = 80;
+  localparam int DEEP_CRC_MAX_SKEW    = 95;
 
   // Core cycles from the SYSREF slot plus OFFSET to the first valid sample. The rising edge after
   // the slot samples the pulse, the counter reads 0 three cycles later, word 0 is read when it
@@ -75,11 +78,16 @@ package jrx_deep_tb_pkg;
       return fec_mode ? FEC_WINDOW_LOW : CRC_WINDOW_LOW;
     endfunction
 
+    function int deep_high();
+      return fec_mode ? DEEP_FEC_WINDOW_HIGH : DEEP_CRC_WINDOW_HIGH;
+    endfunction
+
     function int max_skew(bit fec);
       return fec ? DEEP_FEC_MAX_SKEW : DEEP_CRC_MAX_SKEW;
     endfunction
 
-    // Smallest arc of the 512-cycle circle that holds every arrival, and the lane at its start
+    // Smallest arc of the 512-cycle circle that holds every arrival, and the lane at its start.
+    // Supported skews stay below half an extended multiblock, so only one arc can be that short.
     function int deep_spread(output int earliest);
       int best = EMB_CYCLES;
       earliest = 0;
@@ -93,13 +101,16 @@ package jrx_deep_tb_pkg;
           earliest = first;
         end
       end
+      if (best >= EMB_CYCLES / 2)
+        fail($sformatf("arrivals %0d %0d %0d %0d span %0d cycles, which leaves the earliest lane ambiguous",
+                       arrival[0], arrival[1], arrival[2], arrival[3], best));
       return best;
     endfunction
 
     // Arrivals
 
-    // Read each ARRIVAL until SEEN, again one extended multiblock later, and match the lanes' leads
-    // on the circle, where a skew beyond half an extended multiblock wraps
+    // Read each ARRIVAL until SEEN, again one extended multiblock later, and match each lane's lead
+    // over lane 0 on the circle
     task deep_arrivals();
       logic [31:0] data;
       int previous [4];
@@ -162,22 +173,28 @@ package jrx_deep_tb_pkg;
 
     // Offset
 
-    // Place OFFSET so that the latest lane sees D = d, or the earliest lane if from_earliest is set,
-    // and predict WINDOW from the derivative's windows
+    // OFFSET that gives the latest lane D = d, or the earliest lane if from_earliest is set
+    function int placed_offset(int d, bit from_earliest = 0);
+      int earliest;
+      int spread = deep_spread(earliest);
+      return mod512(arrival[earliest] + (from_earliest ? d : spread + d));
+    endfunction
+
+    // Place OFFSET and predict WINDOW from the derivative's windows
     task deep_place(int d, bit from_earliest = 0);
       int earliest;
       int spread = deep_spread(earliest);
       int lane_d [4];
-      write_model(RELEASE_ADDR, mod512(arrival[earliest] + (from_earliest ? d : spread + d)));
+      write_model(RELEASE_ADDR, placed_offset(d, from_earliest));
       check_model(RELEASE_ADDR);
       expect_window = 0;
       foreach (lane_d[lane]) begin
         lane_d[lane] = mod512(int'(offset) - arrival[lane]);
-        if (lane_d[lane] < deep_low() || lane_d[lane] > DEEP_WINDOW_HIGH)
+        if (lane_d[lane] < deep_low() || lane_d[lane] > deep_high())
           expect_window = 1;
       end
       note($sformatf("OFFSET %0d: D %0d %0d %0d %0d, spread %0d, window %0d to %0d, outside %0d", offset,
-                     lane_d[0], lane_d[1], lane_d[2], lane_d[3], spread, deep_low(), DEEP_WINDOW_HIGH,
+                     lane_d[0], lane_d[1], lane_d[2], lane_d[3], spread, deep_low(), deep_high(),
                      expect_window));
     endtask
 
@@ -185,7 +202,7 @@ package jrx_deep_tb_pkg;
     function int middle_d();
       int earliest;
       int spread = deep_spread(earliest);
-      return deep_low() + (DEEP_WINDOW_HIGH - deep_low() - spread) / 2;
+      return deep_low() + (deep_high() - deep_low() - spread) / 2;
     endfunction
 
     // Releases
@@ -328,6 +345,24 @@ package jrx_deep_tb_pkg;
       end while (!clear);
     endtask
 
+    // Half at which a lane's extended multiblock starts, 0 or 1 for 64, or -1 where the bench lost track
+    function int start_half(int lane, longint emb);
+      if (!writing[lane] || !half_known[lane] || emb < first_emb[lane])
+        return -1;
+      return int'(first_half[lane] ^ 1'((emb - first_emb[lane]) & 1));
+    endfunction
+
+    // First cycle from a given one in which the core takes lane K's ARRIVAL
+    function longint next_latch(int lane, longint from);
+      return from + mod512(arrival[lane] + sysref_slot + 4 - early_capture() - from);
+    endfunction
+
+    // Extended multiblock whose word 0 the core sees in that cycle. The READY lag comes from polled
+    // reads and runs up to about 15 cycles long, so the lookup aims 200 cycles into the multiblock.
+    function longint latch_emb(int lane, longint at);
+      return emb_before(lane, real'(at) - ready_lag[lane] + 200.0);
+    endfunction
+
     // Half of the extended multiblock that the release reads in each lane
     function void note_halves();
       int half [4];
@@ -336,12 +371,12 @@ package jrx_deep_tb_pkg;
       if (!check_data)
         return;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (!writing[lane] || !half_known[lane] || emb_read < first_emb[lane]) begin
+        half[lane] = start_half(lane, emb_read);
+        if (half[lane] < 0) begin
           known = 0;
           text = {text, " ?"};
           continue;
         end
-        half[lane] = first_half[lane] ^ 1'((emb_read - first_emb[lane]) & 1);
         halves_read[lane][half[lane]]++;
         text = {text, half[lane] ? " 64" : " 0"};
       end
@@ -362,6 +397,21 @@ package jrx_deep_tb_pkg;
       repeat (4) @(posedge bus.core_clk);
       core_wait(12);
       bus.lane_rst_n = '1;
+    endtask
+
+    // Reset every lane, align the counter on the SYSREF slots and release again, so that each lane
+    // starts its first extended multiblock at 64
+    task restart_lanes(int skews [4]);
+      drop_allowed = 1;
+      sysref_off();
+      set_lanes(4'h0);
+      wait_drop(100);
+      pulse_lane_reset(4'hF);
+      align_once();
+      sysref_slot = SYSREF_LEAD;
+      skew = skews;
+      clear_flags();
+      enable_and_release(-1);
     endtask
 
     // Errors
@@ -410,13 +460,16 @@ package jrx_deep_tb_pkg;
     // Largest skew of a mode on each lane in turn. The lanes differ only in skew, so one offset
     // serves every turn and gives one latency. Each turn then takes both ends of the window, the
     // low end on the late lane and the high end on the early one, and one step outside each.
+    // Inside the window the latency moves with OFFSET, cycle for cycle.
     task test_deep_skew(bit fec);
       int most = max_skew(fec);
       int skews [4];
       int fixed_offset = -1;
       int reference = -1;
+      int widest = 0;
       int earliest;
       int spread;
+      int moved;
 
       for (int turn = 0; turn < LANES; turn++) begin
         for (int k = 0; k < LANES; k++)
@@ -430,8 +483,11 @@ package jrx_deep_tb_pkg;
         end
         spread = deep_spread(earliest);
         expect_value("earliest lane", earliest, (turn + 1) % LANES);
-        if (spread > DEEP_WINDOW_HIGH - deep_low())
-          fail($sformatf("skew of %0d blocks spreads the arrivals over %0d cycles, wider than the window", most, spread));
+        if (spread > deep_high() - deep_low() - 2)
+          fail($sformatf("skew of %0d blocks spreads the arrivals over %0d cycles, more than the %0d that the window supports",
+                         most, spread, deep_high() - deep_low() - 2));
+        if (spread > widest)
+          widest = spread;
         if (turn == 0) begin
           fixed_offset = int'(offset);
           reference = latency_tx;
@@ -441,10 +497,12 @@ package jrx_deep_tb_pkg;
         burst_round("errors with the lanes in the middle of the window", 6);
 
         note("latest lane at the low end of the window");
-        re_release(deep_low());
+        moved = mod512(placed_offset(deep_low()) - fixed_offset + 256) - 256;
+        re_release(deep_low(), 0, reference + moved);
         burst_round("errors with the latest lane at the low end");
         note("earliest lane at the high end of the window");
-        re_release(DEEP_WINDOW_HIGH, 1);
+        moved = mod512(placed_offset(deep_high(), 1) - fixed_offset + 256) - 256;
+        re_release(deep_high(), 1, reference + moved);
         burst_round("errors with the earliest lane at the high end");
 
         note("latest lane one cycle below the window");
@@ -453,13 +511,14 @@ package jrx_deep_tb_pkg;
           fail("bench placed OFFSET inside the window");
         core_wait(1200);
         note("earliest lane one cycle above the window");
-        re_release(DEEP_WINDOW_HIGH + 1, 1);
+        re_release(deep_high() + 1, 1);
         if (!expect_window)
           fail("bench placed OFFSET inside the window");
         core_wait(1200);
       end
       latency_figure = reference;
       $display("FIGURE deep_%s_skew_blocks %0d", fec ? "fec" : "crc", most);
+      $display("FIGURE deep_%s_skew_cycles %0d", fec ? "fec" : "crc", widest);
       $display("FIGURE deep_%s_latency_cycles %0d", fec ? "fec" : "crc", reference);
     endtask
 
@@ -473,15 +532,8 @@ package jrx_deep_tb_pkg;
 
       // Start every lane's toggle from its reset
       note("every lane reset, lanes enabled with small skews");
-      drop_allowed = 1;
-      sysref_off();
-      set_lanes(4'h0);
-      wait_drop(100);
-      pulse_lane_reset(4'hF);
-      skew = '{0, 3, 1, 2};
-      clear_flags();
-      enable_and_release(-1);
-      re_release(DEEP_WINDOW_HIGH - 30, 1);
+      restart_lanes('{0, 3, 1, 2});
+      re_release(deep_high() - 30, 1);
       reference = latency_tx;
       burst_round("bursts with the earliest lane far into the window");
 
@@ -541,7 +593,7 @@ package jrx_deep_tb_pkg;
       // Let every ARRIVAL renew at the new phase
       core_wait(EMB_CYCLES + 16);
       deep_arrivals();
-      deep_place(DEEP_WINDOW_HIGH - 30, 1);
+      deep_place(deep_high() - 30, 1);
       sysref_once_at = next_sysref_slot(64) + 136;
       wait_release(3000);
       sysref_once_at = -1;
@@ -558,19 +610,134 @@ package jrx_deep_tb_pkg;
           fail($sformatf("lane %0d was not released on both start halves", lane));
     endtask
 
+    // A core reset alone leaves each lane's start half with its emb toggle. Plan it just after every
+    // lane has started an extended multiblock, with lane 0's at 64, then align the counter with one
+    // pulse at a new phase and release before any lane starts the next one. A start half that the
+    // reset cleared would read lane 0 from the wrong half.
+    task test_core_start();
+      int reference;
+      int d_before;
+      int d_after;
+      int slot_before;
+      int expected;
+      longint latch [4];
+      longint last_latch;
+      longint reset_at;
+      longint pulse;
+      longint emb;
+      logic [31:0] data;
+
+      note("every lane reset, lanes enabled with small skews");
+      restart_lanes('{0, 3, 1, 2});
+      reference = latency_tx;
+      d_before = mod512(int'(offset) - arrival[0]);
+      slot_before = sysref_slot;
+
+      // Find lane 0's next start at 64 and each lane's start beside it
+      latch[0] = next_latch(0, cycle + 200);
+      emb = latch_emb(0, latch[0]);
+      if (start_half(0, emb) == 0) begin
+        latch[0] += EMB_CYCLES;
+        emb++;
+      end
+      if (start_half(0, emb) != 1)
+        fail($sformatf("bench has no start half for lane 0's extended multiblock %0d", emb));
+      last_latch = latch[0];
+      for (int lane = 1; lane < LANES; lane++) begin
+        latch[lane] = next_latch(lane, latch[0] - EMB_CYCLES / 2);
+        if (latch[lane] > last_latch)
+          last_latch = latch[lane];
+      end
+      note($sformatf("extended multiblock %0d starts at 64 on lane 0, arrivals seen in cycles %0d %0d %0d %0d",
+                     emb, latch[0], latch[1], latch[2], latch[3]));
+
+      // Plan the reset and the pulse, and the arrivals that the new counter phase gives
+      reset_at = last_latch + 16;
+      pulse = reset_at + 48;
+      sysref_off();
+      sysref_slot = mod512(pulse);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int moved = mod512(arrival[lane] + slot_before - sysref_slot);
+        arrival[lane] = mod512(latch[lane] - sysref_slot - 4 + early_capture());
+        expect_value($sformatf("bench: ARRIVAL%0d at the new counter phase", lane), arrival[lane], moved);
+      end
+
+      // Put OFFSET inside the window both for the arrivals and for a count of 0, so that WINDOW
+      // stays clear whether or not the link judges lanes whose ARRIVAL is not yet SEEN
+      deep_place(deep_low() + 100);
+      if (int'(offset) < deep_low() || int'(offset) > deep_high() || expect_window)
+        fail($sformatf("bench placed OFFSET %0d outside the window", offset));
+      d_after = mod512(int'(offset) - arrival[0]);
+      expected = reference + d_after - d_before;
+      if (cycle + 8 > reset_at)
+        fail("bench planned the core reset too late");
+
+      // Reset the core alone while the lanes run
+      note($sformatf("core reset alone in cycle %0d, SYSREF pulse in cycle %0d", reset_at, pulse));
+      sysref_once_at = pulse;
+      drop_allowed = 1;
+      core_wait(int'(reset_at - cycle));
+      #(period / 4.0);
+      bus.core_rst_n = 1'b0;
+      core_wait(4);
+      #(period / 4.0);
+      bus.core_rst_n = 1'b1;
+      wait_release(1000);
+      sysref_once_at = -1;
+
+      // No lane has started since, so no ARRIVAL is SEEN yet
+      for (int lane = 0; lane < LANES; lane++) begin
+        read(ARRIVAL_ADDR + 4 * lane, data);
+        expect_value($sformatf("ARRIVAL%0d read after the release", lane), data, 0);
+        if (release_cycle - HISTORY_READ_LEAD >= latch[lane] + EMB_CYCLES - 2)
+          fail($sformatf("release in cycle %0d comes after lane %0d's next start", release_cycle, lane));
+      end
+      expect_value("extended multiblock read after the core reset", emb_read, emb);
+      deep_released(expected);
+      if (start_half(0, emb_read) != 1)
+        fail("release after the core reset did not read lane 0 from 64");
+
+      // Every ARRIVAL renews at the new phase
+      core_wait(int'(last_latch + EMB_CYCLES + 8 - cycle));
+      for (int lane = 0; lane < LANES; lane++)
+        expect_reg($sformatf("ARRIVAL%0d after its next start", lane), ARRIVAL_ADDR + 4 * lane,
+                   {1'b1, 22'd0, 9'(arrival[lane])});
+      burst_round("bursts after the core reset");
+    endtask
+
+    // One lane 94 blocks late in CRC-12 mode, about 250 cycles and inside the supported skew. With
+    // the early lanes at D = 10 the late lane sees D = 272, a whole extended multiblock behind the
+    // others, which only WINDOW reports. The data of that release are not judged.
+    task test_late_lane();
+      int late_d;
+      note("lane 2 late by 94 blocks in CRC-12 mode");
+      deep_rebring('{0, 0, 94, 0}, 1'b0, deep_low());
+      burst_round("errors with the late lane at the low end");
+      note("early lanes at the high end of the window");
+      re_release(deep_high(), 1);
+      burst_round("errors with the early lanes at the high end");
+
+      note("early lanes at D = 10");
+      re_release(10, 1);
+      late_d = mod512(int'(offset) - arrival[2]);
+      if (late_d <= deep_high() || !expect_window)
+        fail($sformatf("bench left the late lane at D = %0d, inside the window", late_d));
+      core_wait(1200);
+    endtask
+
     // Move a released FEC link's earliest lane to the high end of the window
     task test_far();
       note("earliest lane moved to the high end of the window");
       if (!fec_mode)
         fail("far placement needs a link in FEC mode");
-      re_release(DEEP_WINDOW_HIGH, 1);
+      re_release(deep_high(), 1);
     endtask
 
     // Register fields: OFFSET's nine bits, ARRIVAL's count and SEEN, WINDOW at the new bounds in
     // both modes, and the reset values that a core reset restores
     task test_fields();
       logic [31:0] data;
-      logic [31:0] writes [5] = '{32'h0000_03FF, 32'hFFFF_FE00, 32'h0000_014E, 32'h0000_014F, 32'h0000_01FF};
+      logic [31:0] writes [5] = '{32'h0000_03FF, 32'hFFFF_FE00, 32'h0000_0102, 32'h0000_014D, 32'h0000_01FF};
 
       note("OFFSET keeps nine bits");
       foreach (writes[k]) begin
@@ -589,9 +756,9 @@ package jrx_deep_tb_pkg;
         end
         re_release(deep_low());
         re_release(deep_low() - 1);
-        re_release(DEEP_WINDOW_HIGH, 1);
-        re_release(DEEP_WINDOW_HIGH + 1, 1);
-        re_release(DEEP_WINDOW_HIGH - 1, 1);
+        re_release(deep_high(), 1);
+        re_release(deep_high() + 1, 1);
+        re_release(deep_high() - 1, 1);
       end
 
       note("core reset");
@@ -639,7 +806,7 @@ package jrx_deep_tb_pkg;
             deep_rebring(skews, fec);
           end
         end else begin
-          re_release(deep_low() + $urandom_range(DEEP_WINDOW_HIGH - deep_low() - deep_spread(earliest)));
+          re_release(deep_low() + $urandom_range(deep_high() - deep_low() - deep_spread(earliest)));
         end
         take_baseline();
         mb = next_mb();
@@ -671,6 +838,8 @@ package jrx_deep_tb_pkg;
         "skew_fec":          test_deep_skew(1'b1);
         "skew_crc":          test_deep_skew(1'b0);
         "halves":            test_halves();
+        "core_start":        test_core_start();
+        "late_lane":         test_late_lane();
         "far":               test_far();
         "fields":            test_fields();
         "random":            test_deep_random();
