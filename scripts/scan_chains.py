@@ -222,6 +222,7 @@ def latency(design, flops):
 
 
 def main():
+    global LANE, TOP
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, help="module of the partition or of the top")
     parser.add_argument("--lane", default=LANE, help="module of the partition")
@@ -231,7 +232,6 @@ def main():
     parser.add_argument("--table", required=True, help="chain table for the testbench")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
-    global LANE, TOP
     LANE, TOP = options.lane, options.top
     if options.level not in (LANE, TOP):
         parser.error("--level must be %s or %s" % (LANE, TOP))
