@@ -7,3 +7,7 @@ source [file dirname [info script]]/../jrx_top/setup.tcl
 # widens until the whole top starts at 52%. The partitions, channels and
 # south pins keep release 1.4's places.
 set east_sized_for_top 1
+
+# Grid. An M5 pair this far inside the core's east edge, besides the core
+# grid's, keeps the east column's rails fed from both sides.
+set east_strap_inset 1.0
