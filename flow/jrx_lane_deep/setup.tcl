@@ -7,3 +7,8 @@ source [file dirname [info script]]/../jrx_lane/setup.tcl
 # utilization, so that the partition grows north alone.
 unset core_height
 set utilization 0.56
+
+# Scan enable tree. Repair left the scan enable a chain of ten buffers,
+# 0.88 ns from the pin to the last scan flop, which the top's bound of one
+# core cycle on scan_en then misses by 122 ps through the partition's view.
+set tree_ports {scan_en}

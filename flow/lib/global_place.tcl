@@ -11,6 +11,15 @@ read_constraints
 set_layers
 dont_use_cells
 
+# Keep the placer's repair off the nets of the ports that get trees of
+# their own after placement, which it would otherwise split into chains of
+# buffers and inverters
+if {[info exists tree_ports]} {
+  foreach port $tree_ports {
+    [[[block] findBTerm $port] getNet] setDoNotTouch 1
+  }
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Registers that drive output pins go to their pins, and the rest is placed

@@ -86,9 +86,14 @@ proc build_reset_tree {net prefix} {
     return 0
   }
 
-  # Root beside the driver
+  # Root beside the driver, or beside the pin of a net that a port drives
   set driver [$net getFirstOutput]
-  set where [list [um [lindex [inst_centre [$driver getInst]] 0]] [um [lindex [inst_centre [$driver getInst]] 1]]]
+  if {$driver ne "NULL"} {
+    set where [list [um [lindex [inst_centre [$driver getInst]] 0]] [um [lindex [inst_centre [$driver getInst]] 1]]]
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+    set where [list [um $x] [um $y]]
+  }
   set buffer [insert_buffer -buffer_cell $reset_trunk_cell -location $where \
                 -load_pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}] \
                 -buffer_name ${prefix}_root -net_name ${prefix}_root]
@@ -131,6 +136,15 @@ proc reset_cone {start} {
   return [list $nets $buffers]
 }
 
+# Net that a root drives: a register's output, or a port's own net
+proc root_net {kind source} {
+  if {$kind eq "port"} {
+    [$source getNet] setDoNotTouch 0
+    return [$source getNet]
+  }
+  return [[$source getFirstOutput] getNet]
+}
+
 # Take out the buffers that synthesis and placement put on the nets of
 # each reset root (a synchronizer's output, or a register that combines a
 # reset), then build a tree on every one of them whose loads do not fit
@@ -150,15 +164,29 @@ proc build_reset_trees {} {
       error "flow: no reset root matches $pattern"
     }
   }
-  set total 0
+  set starts {}
   foreach inst $synchronizers {
-    set start [[$inst getFirstOutput] getNet]
+    lappend starts [list [plain_name [$inst getName]] register $inst]
+  }
+
+  # Give the nets of the ports that the settings name trees of the same
+  # kind, such as the scan enable, which reaches every scan flop
+  if {[info exists ::tree_ports]} {
+    foreach port $::tree_ports {
+      lappend starts [list $port port [[block] findBTerm $port]]
+    }
+  }
+
+  set total 0
+  foreach entry $starts {
+    lassign $entry root kind source
+    set start [root_net $kind $source]
     lassign [reset_cone $start] nets buffers
     set removed [llength $buffers]
     if {$removed > 0} {
       remove_buffers {*}[lmap buffer $buffers {$buffer getName}]
     }
-    set start [[$inst getFirstOutput] getNet]
+    set start [root_net $kind $source]
     lassign [reset_cone $start] nets buffers
     set built 0
     foreach net $nets {
@@ -166,13 +194,13 @@ proc build_reset_trees {} {
       if {$loads > 1 && [llength [split_loads [net_loads $net] $reset_group_size [dbu $::reset_group_spread]]] > 1} {
         set prefix reset_tree[format %02d $total]
         set added [build_reset_tree $net $prefix]
-        puts "flow: reset tree $prefix on [plain_name [$net getName]] from [plain_name [$inst getName]],\
+        puts "flow: reset tree $prefix on [plain_name [$net getName]] from $root,\
               $loads loads, $added buffers"
         incr total
         incr built
       }
     }
-    puts "flow: [plain_name [$inst getName]] drives [llength $nets] nets, $removed buffers were\
+    puts "flow: $root drives [llength $nets] nets, $removed buffers were\
           taken out, $built trees built"
   }
   return $total
