@@ -18,6 +18,7 @@ module jrx_lane_monitor (
   output logic        mb_lock,
   output logic [8:0]  arrival,
   output logic        arrival_seen,
+  output logic        emb_level,
   output logic [15:0] crc_errors,
   output logic [15:0] fec_corrected,
   output logic [15:0] fec_failed
@@ -128,6 +129,15 @@ module jrx_lane_monitor (
       arrival_seen <= 1'b1;
     end
   end
+
+  // Show the buffer half of the latest extended multiblock start
+  // The synchronized emb toggle equals address bit 6 of the lane's latest
+  // word 0, and its synchronizer keeps tracking the lane through a core
+  // reset. The half is therefore taken from it directly and not latched
+  // with the arrival, which a core reset would clear. The level changes two
+  // cycles before the arrival is latched and then holds for an extended
+  // multiblock, so a release at any distance of the window finds it settled.
+  assign emb_level = toggles[4];
 
   // Count the lane's events, saturating
   always_ff @(posedge clk) begin

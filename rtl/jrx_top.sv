@@ -165,6 +165,7 @@ module jrx_top (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
+    .start_half   (1'b0),
     .corr_valid   (corr_valid[0]),
     .corr_word    (corr_word[0]),
     .corr_bit     (corr_bit[0]),
@@ -195,6 +196,7 @@ module jrx_top (
     .mb_lock               (mb_lock[0]),
     .arrival               (arrival[0]),
     .arrival_seen          (arrival_seen[0]),
+    .emb_level             (),
     .crc_errors            (crc_errors[0]),
     .fec_corrected         (fec_corrected[0]),
     .fec_failed            (fec_failed[0])
@@ -247,6 +249,7 @@ module jrx_top (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
+    .start_half   (1'b0),
     .corr_valid   (corr_valid[1]),
     .corr_word    (corr_word[1]),
     .corr_bit     (corr_bit[1]),
@@ -277,6 +280,7 @@ module jrx_top (
     .mb_lock               (mb_lock[1]),
     .arrival               (arrival[1]),
     .arrival_seen          (arrival_seen[1]),
+    .emb_level             (),
     .crc_errors            (crc_errors[1]),
     .fec_corrected         (fec_corrected[1]),
     .fec_failed            (fec_failed[1])
@@ -329,6 +333,7 @@ module jrx_top (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
+    .start_half   (1'b0),
     .corr_valid   (corr_valid[2]),
     .corr_word    (corr_word[2]),
     .corr_bit     (corr_bit[2]),
@@ -359,6 +364,7 @@ module jrx_top (
     .mb_lock               (mb_lock[2]),
     .arrival               (arrival[2]),
     .arrival_seen          (arrival_seen[2]),
+    .emb_level             (),
     .crc_errors            (crc_errors[2]),
     .fec_corrected         (fec_corrected[2]),
     .fec_failed            (fec_failed[2])
@@ -411,6 +417,7 @@ module jrx_top (
     .scan_en      (scan_en),
     .released     (released),
     .fec_detect   (fec_detect),
+    .start_half   (1'b0),
     .corr_valid   (corr_valid[3]),
     .corr_word    (corr_word[3]),
     .corr_bit     (corr_bit[3]),
@@ -441,6 +448,7 @@ module jrx_top (
     .mb_lock               (mb_lock[3]),
     .arrival               (arrival[3]),
     .arrival_seen          (arrival_seen[3]),
+    .emb_level             (),
     .crc_errors            (crc_errors[3]),
     .fec_corrected         (fec_corrected[3]),
     .fec_failed            (fec_failed[3])
