@@ -1114,3 +1114,125 @@ rest is written down.
      - minor
      - Stated in the specification, Spare cells of the derivative.
      - make check-spares (run 040)
+
+Release 1.6 review
+------------------
+
+Release 1.6 adds the deep-buffer derivative (the specification, Deep-buffer
+derivative), with a 128-word buffer in each lane. A reviewer with no part in
+the plan read the statement of work, the derivative's requirements, the
+specification's new section and the interface's, with release 1.4's
+specification and interface as their base, and the kit's SRAM views. The
+reviewer read no RTL, testbench or flow script. Both levels had been
+synthesized and floorplanned to size the plan, and nothing of the derivative
+had been placed. The reviewer found no fault in the read address's wrap from
+127 to 0 (the design compares no pointers), the register fields, the top's
+start of 55.9% at release 1.4's outline against the requirement's 52.8%
+(which divides the SRAMs' added area by the die's), the outline and die
+areas, the IR estimate (about 2.14% of 2.5%) and the power goals.
+
+The fixes of R1, R2 and R4 changed the RTL and the testbench before the first
+layout. The others changed the specification and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In CRC-12 mode with lane 1 300 cycles late, ``OFFSET`` 100 gives
+       D0 = 100 and D1 = 312, both inside 2 to 334, and the lanes release one
+       extended multiblock apart without ``WINDOW``. Any window wider than 256
+       cycles allows this for skews of 180 cycles or more.
+     - serious
+     - The CRC-12 window is 2 to 258, so that the wrong pairing of two lanes
+       always falls outside it. The lane skew supported in CRC-12 mode is 254
+       cycles, stated as 95 blocks.
+     - ``skew_crc +then=late_lane``: a lane 94 blocks late made to look early
+       sets ``WINDOW`` (run 044)
+   * - R2
+     - The history word is read D + 5.7 to D + 6.7 cycles after its write and
+       overwritten 341.3 cycles after it, so D = 334 leaves 0.7 cycles, not
+       the 1.5 of the margin.
+     - minor
+     - The FEC window ends at 333.
+     - ``fec +then=far`` at D = 333, ``regs +then=fields`` at 333 and 334
+       (run 044)
+   * - R3
+     - The latency from word 0's write is D + 7 to D + 8, and the plan gave
+       the latency from the boundary only as a formula.
+     - minor
+     - The latency table gives the cycles after ``ARRIVAL`` at each end of
+       both windows and at both grades, and the text the cycles from the
+       write.
+     - Specification, Release window of the derivative
+   * - R4
+     - START(K) was latched with ``ARRIVAL`` and cleared by a core reset. A
+       release after a core reset alone, before a lane's next extended
+       multiblock, read that lane from address 0 although it had started at 64.
+     - serious
+     - START(K) is the synchronized toggle level itself, which stays out of the
+       core reset.
+     - ``reset_core +then=core_start`` reads lanes started at 64 and 0 after a
+       core reset alone, and failed on the RTL before the fix (run 044)
+   * - R5
+     - The ``OFFSET`` range was anchored on lane 0. With lane 2 50 cycles
+       earlier, ``OFFSET`` 334 gives it D = 384.
+     - minor
+     - The range runs from the latest lane's arrival + 116 (or + 2) to the
+       earliest lane's + 333 (or + 258).
+     - Specification, Release window of the derivative
+   * - R6
+     - The reserve gives a quarter more skew, not a fifth, and the power with
+       the reserve was release 1.4's figure.
+     - minor
+     - Wording and the derivative's estimates corrected.
+     - Sign-off power (run 046)
+   * - R7
+     - The routed vias can share names with release 1.4's, which the plan's
+       sentence ruled out.
+     - minor
+     - The hand-off names paragraph says so. The views check finds 18 shared
+       via names, each with the same content.
+     - make VARIANT=deep views-check (run 045)
+   * - R8
+     - The write-port pin table mixed partition and die coordinates, the
+       SRAM's upper edge lies 0.102 um from the nearest row boundary, and the
+       top's cells add up to 2,308.3 um2.
+     - minor
+     - Each position names its frame, and the figures are corrected.
+     - make VARIANT=deep check-floorplan (run 045)
+   * - R9
+     - The 44 added flops draw about 0.04 mW, not 0.02 mW.
+     - minor
+     - The estimate is 0.04 mW.
+     - Sign-off power (run 046)
+   * - R10
+     - The SRAM grid's M5 pairs from y 2.592 um miss the 128x64's lowest VSS
+       rail.
+     - note
+     - That rail has vias to the SRAM grid's straps in the layout as built.
+     - Sign-off grid and IR checks (run 046)
+   * - R11
+     - The east column's rails east of the pair at 171.274 um are fed from
+       one side over 5.22 um.
+     - minor
+     - One more M5 pair at 175.4 to 175.7 um.
+     - Sign-off IR (run 046)
+   * - R12
+     - The plan named twelve runs without showing how the tests fit them.
+     - minor
+     - The specification lists the twelve runs and what each chains.
+     - Sign-off bench, 12 runs in about 25 s (run 044)
+   * - R13
+     - The 128x64's ``wclk`` lies 6.05 um further north, and release 1.4's
+       write hold had about 5 ps of margin.
+     - note
+     - The write branches keep four stages, 3.3 to 7.6 ps ahead of the
+       partition's latest register at SS, and hold at the write pins is
+       +23.2 ps at FF at both grades.
+     - Sign-off timing at both grades (run 046)

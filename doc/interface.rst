@@ -368,3 +368,45 @@ its fields are stable while ``corr_valid[H]`` is 1. The lane clears
 ``corr_valid[H]`` when it writes address 32H + 31, which is after the last
 permitted read of that multiblock, and sets it again only for a later
 multiblock of the same half.
+
+Deep-buffer derivative
+----------------------
+
+``jrx_top_deep`` has exactly ``jrx_top``'s ports, clocks, resets, register map
+and reset values, and behaves as described above in every respect but the
+release window. Its lane buffers hold 128 words, so the window of D(K) is
+wider:
+
+========== ============== ==============================================
+Mode       Window of D(K) Bound
+========== ============== ==============================================
+CRC-12     2 to 258       word written before it is read, and lanes one
+                          extended multiblock apart reported
+FEC        116 to 333     correction record seen before the word is read,
+                          and read before it is overwritten
+========== ============== ==============================================
+
+``WINDOW`` is set at release when D(K) lies outside this window for any lane.
+An offset chosen for release 1.4's windows lies inside these and releases
+with the same latency. The read timing from ``OFFSET`` + 3 and the sample
+order are those given under Link control and Sample bus.
+
+``jrx_lane_deep`` is placed four times as ``u_lane0`` to ``u_lane3``. Its ports
+are ``jrx_lane``'s, with a 7-bit write address and four correction records:
+
+========================== ====== ==========================================================
+Port                       Dir    Function
+========================== ====== ==========================================================
+``sts_emb_toggle``         out    toggles when word 0 of an extended multiblock is written,
+                                  and its level gives the half of the buffer where that
+                                  word lies (0 at address 0, 1 at address 64)
+``ebuf_waddr[6:0]``        out    buffer write address
+``corr_valid[3:0]``        out    record of buffer quarter Q is held (Q = 0 to 3)
+``corr_word[19:0]``        out    bits [5Q+4:5Q], word of the multiblock where the burst starts
+``corr_bit[23:0]``         out    bits [6Q+5:6Q], first burst bit, counted from bit 63 down
+``corr_pattern[35:0]``     out    bits [9Q+8:9Q], bit I flips the I-th line bit of the burst
+========================== ====== ==========================================================
+
+The lane clears ``corr_valid[Q]`` when it writes address 32Q + 31, four
+multiblocks after the record's own, and sets it again only for a later
+multiblock of the same quarter.

@@ -1754,3 +1754,477 @@ given above. For both variants it also holds each capture flop within 5 um
 of the pin of the bit it captures (release 1.4: 2.9 um at most) and each sample
 output flop within 15 um of its pin (release 1.4: 10.3 um at most), measured
 from the flop's lower-left corner to the pin's centre.
+
+Deep-buffer derivative
+----------------------
+
+The deep-buffer derivative is release 1.4's link with a 128-word elastic
+buffer in each lane, the kit's ``fakeregfile_128x64`` in place of the 64x64
+SRAM. It serves a slot on release 1.4's die corner whose lanes arrive with more
+skew than 64 words absorb. Its levels are ``jrx_lane_deep``, hardened once and
+placed four times in ``jrx_top_deep``. Their RTL differs from release 1.4's in
+the buffer write, the correction records, the read side and the window check,
+so the modules carry the level names. Every other function, the register map,
+the pins, the clocks and the port budgets are release 1.4's, and every target
+of this specification holds for the derivative at both speed grades. Both
+levels are built at the fast grade's constraints, as release 1.4's are.
+
+Requirements
+~~~~~~~~~~~~
+
+=================================== ==================================================
+Requirement                         Limit
+=================================== ==================================================
+Buffer                              ``fakeregfile_128x64``, 8.36 x 33.6 um, four
+                                    multiblocks of payload a lane
+Function                            release 1.4's, the detect-only mode included,
+                                    with the windows and the lane skew derived below
+Release and latency                 one cycle to all four read enables, read address
+                                    to registered sample output in at most 6 cycles
+Pins                                release 1.4's south pins at their positions
+Outline                             aspect 2.4 to 2.6, die areas of at most
+                                    2,020 um2 (partition) and 12,850 um2 (top)
+Starting utilization                56% in the partition, 52% at the top, +/- 1 point
+Channels between partitions         10 um or less
+Timing, capture, skew, insertion    as release 1.4 at both grades, the SRAM's write
+                                    port in its lane's tree
+SLVT                                at most 28% at every level
+Static IR drop                      0.5% partition, 2.5% top, each SRAM at 2.4 mW
+Spare clusters                      within 15 um (partition) and 20 um (top)
+Resets                              planned trees, recovery and removal met
+Power goals, workload at TT         2.03 and 31.9 mW at the base grade, 2.29 and
+                                    36.0 mW at the fast grade
+Views                               the blocks are named ``jrx_lane_deep`` and
+                                    ``jrx_top_deep``, and no GDS structure shares a
+                                    name with one of release 1.4's or 1.5's while
+                                    its content differs
+=================================== ==================================================
+
+The 2.4 mW taken for each SRAM is the 64x64's assumed 2.0 mW and a fifth more
+for bit lines twice as long, at the same access rate. Like the 64x64's, it is
+an estimate.
+
+Buffer addressing
+~~~~~~~~~~~~~~~~~
+
+A lane writes one word in every lane cycle at the next address modulo 128. An
+extended multiblock is 192 words, which is not a multiple of 128, so
+extended multiblocks start at address 0 and address 64 in turn, and
+multiblocks at 0, 32, 64 or 96.
+
+The write side and the read side agree on the start through
+``sts_emb_toggle``. The toggle still changes when the lane writes word 0 of
+an extended multiblock, and the lane writes that word at address 64 x T, where
+T is the toggle's value after the change. The toggle's level therefore always
+gives the half of the buffer in which the lane's latest extended multiblock
+started. After extended alignment the lane writes word 191 of the aligned
+extended multiblock at address 64 x T + 63, with T the toggle's present level,
+so the first word 0 lands in the other half and the rule holds from the first
+write on. The block counters keep a parity bit for this. It follows T while the
+lane is not aligned and changes at each wrap from word 191 to word 0, and the
+write address is the multiblock's quarter, given by the parity and the
+multiblock count, followed by the word index, less the latency of the write
+path.
+
+The top's lane monitor already passes the toggle through a synchronizer that
+stays out of the core reset and keeps tracking the lane, and it latches
+``ARRIVAL``\ K two cycles after each change. START(K) is the synchronized
+toggle's level itself. While the link is not released, lane K's read address rests at
+64 x (1 - START(K)) + 63 with a read pending, so the release register alone
+starts the history read there. Word 0 follows at 64 x START(K), and the address
+then counts modulo 128, three reads in every 8 cycles, as in release 1.4. The
+latch and the read address need no new pin and no new register field.
+
+START(K) at release belongs to the extended multiblock that is read. The
+synchronized toggle shows that multiblock's start two cycles before
+``ARRIVAL``\ K is taken, so at least 4 cycles before the counter reaches
+``OFFSET``, and it changes again 512 cycles later, beyond the largest D(K) of
+333. A core reset clears ``ARRIVAL``\ K but not START(K), so a release that
+follows a core reset alone still reads every lane from the right half. An address of 7 bits wraps
+from 127 to 0 in both the write and the read counter. No pointer is compared
+across the crossing, because the read follows the SYSREF-aligned counter and
+the write follows the lane.
+
+Each lane holds four correction records, one for each quarter of the buffer.
+A burst's record goes to the quarter that its multiblock was written to. The
+quarter of a multiblock is noted at the decode stage and travels with its
+syndrome, and the read side picks the record of the quarter that its read
+address selects (address bits 6 and 5). The record of multiblock n in
+quarter s is cleared when the lane writes address 32s + 31 again, for
+multiblock n + 4, in lane cycle W0(n) + 128 + 31. Every permitted read of
+multiblock n comes before that write, by the overwrite bound below, and the
+next record of the quarter comes at W0(n + 4) + 43 or later, which leaves the
+same 12 lane cycles between the clear and the next set as in release 1.4.
+
+Release window
+~~~~~~~~~~~~~~
+
+The derivation under "Budgets" holds with two changes. Multiblock n is
+overwritten by multiblock n + 4, 128 lane cycles or 341.33 core cycles after
+it was written, instead of 64 lane cycles. And the window must not be wider
+than 256 cycles, half an extended multiblock, as worked out below.
+
+==================================== ======================================= =========== ======
+Bound                                Condition                               Limit       Chosen
+==================================== ======================================= =========== ======
+FEC record seen before the read      D + 3.3 >= 43 x 8/3 + 3 = 117.7         D >= 114.3  116
+Word read before the overwrite       D + 5.3 <= 341.3 - 1.5 (margin)         D <= 334.5
+History word read before the         D + 6.7 <= 341.3 - 1.5 (margin)         D <= 333.2  333
+overwrite
+CRC-12 word written before the read  D + 3.3 >= 5.3 (two lane cycles)        D >= 2      2
+Lanes one extended multiblock apart  window width <= 256                     D <= 258    258
+seen by ``WINDOW`` (CRC-12)
+==================================== ======================================= =========== ======
+
+The history word, word 191 of the extended multiblock before, is written 8/3
+cycles before word 0 and read one cycle before it, so its read follows its
+write by D + 5.7 to D + 6.7 cycles. The lanes carry the same extended
+multiblocks, and ``ARRIVAL``\ K gives each lane's arrival only modulo 512. Two
+lanes whose arrivals lie s cycles apart can therefore be released on the same
+extended multiblock, with D values s apart, or on neighbouring ones, with D
+values 512 - s apart. With a window of width W and a supported skew of
+W - 2, the second pairing stays outside the window, and ``WINDOW`` reports
+it, only if 512 - (W - 2) > W, which is W <= 256. The FEC window is 217 cycles
+wide and needs no cap. The CRC-12 window is capped at 2 to 258.
+
+D(K) = (``OFFSET`` - ``ARRIVAL``\ K) mod 512 as before. The boundary counter
+still counts one extended multiblock, 512 core cycles, and ``OFFSET`` and
+``ARRIVAL`` stay 9 bits, because the largest D(K) of 333 lies below 512. The
+lane skew that the link supports is again the window's width less 2 core
+cycles for the uncertainty of ``ARRIVAL``.
+
+======= ============ ================ ================================== ============ ============
+Mode    Window of D  Width in cycles  Lane skew supported                Base grade   Fast grade
+======= ============ ================ ================================== ============ ============
+FEC     116 to 333   217              215 core cycles, stated as 80      202.4 ns     179.2 ns
+                                      blocks
+CRC-12  2 to 258     256              254 core cycles, stated as 95      239.1 ns     211.7 ns
+                                      blocks
+======= ============ ================ ================================== ============ ============
+
+This is 80 blocks against release 1.4's 16 in FEC mode, and 95 against 59 in
+CRC-12 mode. ``OFFSET`` can take any of its 512 values, and a release is
+correct when every lane's D(K) lies in the window. With the earliest lane's
+arrival A_E and the latest lane's A_L, that is ``OFFSET`` from A_L + 116
+(FEC) or A_L + 2 (CRC-12) up to A_E + 333 (FEC) or A_E + 258 (CRC-12),
+modulo 512. ``WINDOW`` is set at release when any lane's D(K) lies outside the
+window.
+
+The first sample leaves the output register at the edge where the boundary
+counter reaches ``OFFSET`` + 6, since word 0 reaches the SRAM at ``OFFSET`` + 3
+(Indialite-JRX interface, Link control). The latency from the SYSREF-aligned
+boundary is therefore ``OFFSET`` + 6 cycles, or A + D + 6 for a lane whose
+arrival is A, and the lane's word 0 was written 1 to 2 cycles before A. At the
+ends of the window:
+
+======================================== ================== ============ ============
+Smallest or largest ``OFFSET``           Cycles after A     Base grade   Fast grade
+======================================== ================== ============ ============
+FEC, smallest, D of the latest lane 116  122                114.8 ns     101.7 ns
+CRC-12, smallest, D of the latest lane 2 8                  7.5 ns       6.7 ns
+FEC, largest, D of the earliest lane 333 339                319.1 ns     282.5 ns
+CRC-12, largest, D of the earliest lane  264                248.5 ns     220.0 ns
+258
+======================================== ================== ============ ============
+
+Skew reserve
+~~~~~~~~~~~~
+
+The derivative keeps the skew reserve of 16 blocks in FEC mode. Without it
+every record would be set 16 lane cycles later against its word's write,
+which raises the FEC bound to D >= 157.0 (chosen 159) and leaves a window of
+159 to 333, 172 cycles or 64 blocks of skew.
+
+=========================== ========================== ==========================
+Figure                      With the reserve           Without it
+=========================== ========================== ==========================
+FEC window of D             116 to 333                 159 to 333
+FEC lane skew               215 cycles, 80 blocks      172 cycles, 64 blocks
+Partition power, base grade about 1.87 mW              about 1.43 mW
+Partition power, fast grade about 2.11 mW              about 1.62 mW
+Reserve's cells             413.5 um2 of 1,075.4 um2   none
+                            synthesized (38%)
+Partition outline           2,012 um2, release 1.4's   about 1,200 um2, a new
+                            width and south pins       outline and top floorplan
+=========================== ========================== ==========================
+
+The reserve draws 0.433 mW at the base grade and 0.489 mW at the fast grade
+in run 042, 23.7% of the partition, and its clock tree leaves draw a little
+more, so a top without it would draw about 1.7 mW less at the base grade. The power
+figures are run 042's for release 1.4's partition with the added records'
+estimate, and without the reserve also less the reserve's own. They are not
+runs of the derivative.
+
+The reserve is kept, because it gives the FEC mode a quarter more skew than
+the window without it (215 against 172 cycles), and the slot's skew is only known as more than 16 blocks.
+It also keeps the partition's width, its south pins and the timing of its
+capture, its tree and its paths, which release 1.4 closed, while both power
+goals hold with it (see Power, below).
+
+Lane events
+~~~~~~~~~~~
+
+The link drops its release as in release 1.4 and waits for a new SYSREF
+alignment. The starts need no rule of their own for these events:
+
+- A SYSREF re-alignment, by a write to ``RESYNC``, leaves the lanes writing.
+  The next release reads each lane from the START(K) of its latest extended
+  multiblock, whatever the counter's new phase.
+- A lane that loses alignment stops writing and drops the release. At its next
+  alignment it writes word 191 at 64 x T + 63 and word 0 in the other half, as
+  after its first alignment, and the top latches the new START(K) with the new
+  ``ARRIVAL``\ K. A lane can therefore restart in either half, and its START
+  then differs from the other lanes'.
+- A disable holds the lane's datapath in reset but keeps its toggle, so the
+  rule holds at the enable. The other lanes keep writing, and the next release
+  reads each lane from its own START(K).
+- A lane reset clears the toggle to 0, so the first extended multiblock after
+  it starts at address 64.
+- A core reset alone clears ``ARRIVAL`` and the link control, while the lanes
+  keep writing and START(K) keeps following their toggles. The link releases
+  again after a new SYSREF alignment, at the first ``OFFSET`` match once every
+  lane is ready, which can come before a lane's next extended multiblock, and
+  reads each lane from the half that its toggle shows.
+
+Register map
+~~~~~~~~~~~~
+
+The addresses, the fields and their widths and reset values are release
+1.4's. No field widens. One field changes meaning:
+
+=========== ================ ========== ===================================================
+Register    Field            Reset      Change
+=========== ================ ========== ===================================================
+``FLAGS``   ``WINDOW`` [1]   0          set when any D(K) lies outside 116 to 333 (FEC) or
+                                        2 to 258 (CRC-12), in place of 116 to 162 and 2 to
+                                        162
+=========== ================ ========== ===================================================
+
+Software written for release 1.4 runs unchanged. The offsets that it chooses
+lie inside the derivative's windows and release with the same latency, and
+``WINDOW`` stays 0 for them. Only software that uses the wider window, with an
+offset whose D(K) lies above 162, needs the derivative's bound, and on release
+1.4's levels such an offset sets ``WINDOW``. The register map does not show the
+buffer's depth, so the software must know which variant a slot holds.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps release 1.4's data flow, placement order, south rows,
+north band and channel width. The floorplan scripts size each region from the
+synthesized cells as described under "Outline", with the flops counted at
+their scan twins' size:
+
+=============================== ============= ============
+Cells                           Release 1.4   Derivative
+=============================== ============= ============
+Partition                       1,049.2 um2   1,075.4 um2
+Read sides and monitors, top    908.4 um2     933.7 um2
+East column units, top          183.5 um2     185.2 um2
+Four SRAMs                      936.3 um2     1,123.6 um2
+=============================== ============= ============
+
+The partition keeps its core width of 31.536 um, so its 68 south pins keep
+their positions, and grows north. At 56% it needs 60.89 um of rows, which
+rounds up to 226 rows (61.02 um) and starts at 55.9%. The partition is then
+32.4 x 62.1 um, 2,012.0 um2 of the 2,020 um2 allowed. Release 1.4's 220 rows
+would start it at 57.4%, and a 227th row would take it to 2,020.8 um2.
+
+The top stacks the six south rows, the taller partitions and the 27-row north
+band, 0.54 + 1.62 + 62.1 + 7.29 + 0.54 = 72.09 um. Release 1.4's outline with
+the taller SRAMs would start the top at 55.9% (2,281.3 over 4,079.1 um2), and
+with the deep netlist and the taller partitions at 55.6%. The 52.8% that the
+SRAMs' added 187.3 um2 give over the die area, rather than over the top's own
+area, does not describe the top's start. Growing the band north to reach 52%
+would take about 7 more rows and bring the aspect to 2.33, and wider channels
+would move the south pins of lanes 1 to 3. The east column therefore widens,
+which moves no south pin:
+
+- area needed: (1,118.9 um2 of cells, 27.4 um2 of port buffers, about
+  38.4 um2 of taps and 1,123.6 um2 of SRAMs) / 0.52 = 4,438.8 um2.
+- core width: (4,438.8 + 4 x 32.4 x 62.1) / 71.01 = 175.85 um, so the east
+  column needs 10.16 um, which rounds up to 10.368 um (release 1.4: 6.048 um).
+- die: 0.432 + 4 x (32.4 + 9.024) + 10.368 + 0.432 = 176.928 x 72.09 um,
+  12,754.7 um2 of the 12,850 um2 allowed, an aspect ratio of 2.45.
+- start: 2,306.5 um2 over 4,454.1 um2, 51.8%.
+
+=========================== =============================== ===============================
+Region                      Release 1.4                     Derivative
+=========================== =============================== ===============================
+Die                         172.608 x 70.47 um, 2.45        176.928 x 72.09 um, 2.45
+Partitions                  32.4 x 60.48 um at x 0.432,     32.4 x 62.1 um, same places
+                            41.856, 83.280, 124.704 um,
+                            y 2.16 um
+Channels                    9.024 um                        9.024 um
+South rows                  6 rows, 1.62 um                 the same
+North band                  27 rows from y 62.64 um         27 rows from y 64.26 um
+East column                 6.048 um                        10.368 um
+Top's own area and start    4,079.1 um2, 51.3%              4,454.1 um2, 51.8%
+=========================== =============================== ===============================
+
+Each SRAM stands unturned at release 1.4's x (33.432, 74.856, 116.28 and
+157.704 um), from y 2.208 to 35.808 um, 0.048 um above the partition's
+origin. Its lower edge lies 0.048 um and its upper edge 0.102 um from the
+nearest rail. The partition's write port follows the SRAM's pins on its east edge on M4.
+In the partition's own coordinates ``ebuf_wdata`` runs from y 9.660 to
+18.732 um, ``ebuf_waddr`` from 20.556 to 21.420 um and ``ebuf_wen`` lies at
+31.452 um, so that in the die each pin is level with the centre of its SRAM
+pin and the wires cross straight. The 84 record pins follow on every other M4
+track from 35.148 to 43.116 um, from 1.5 um above the SRAM.
+
+The channels keep no rows beside the SRAMs and drop the three rows above them,
+so each channel's rows run from 36.72 um to the partition's top at 64.26 um:
+102 rows, 248.4 um2, against 117 rows and 284.9 um2 in release 1.4. The
+read side holds about 6 um2 more cells a lane in 36.5 um2 less row area, and
+the band and the wider east column are close by. This is the first point to
+judge at placement and global route. If a channel overflows there, part of
+the read side moves into the band, and the channels keep their width.
+
+All 370 of the top's south pins (lanes, ``sysref``, ``sample_data`` and
+``sample_valid``) keep release 1.4's positions, and no south pin has an
+offset. On the north edge ``core_clk`` and ``core_rst_n`` stay at the middle,
+2.16 um east of release 1.4's, the register port stays over the east end, and
+the test ports stay west of the middle.
+
+Clocks and scan enable
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure is release 1.4's. The SRAM's ``wclk`` pin lies 6.05 um
+further north in the channel than the 64x64's, and each write clock branch
+keeps four BUFx4f stages, which reach the pin 3.3 to 7.6 ps before the
+partition's latest register at SS. The partition holds its write data 60 ps
+past its clock, and hold at the SRAM's write pins is +23.2 ps at FF at both
+grades (run 045). The falling-edge SYSREF flop is clocked two stages after the
+core clock's mean arrival, 32.1 ps at SS after routing, and the sign-off
+configurations list it as a timing offset with that figure.
+
+The partition's ``scan_en`` reaches 1,925 scan flops. Left to the placer's
+repair, it became a chain of ten buffers, 0.88 ns deep, which the top's flow
+bound of one core cycle on ``scan_en`` could not hold through the partition's
+timing view (run 045). The partition therefore builds a tree on it, as on its
+reset, with BUFx4f leaves for 12 loads within 30 um and BUFx12f trunks, and the
+enable reaches the last scan flop in about 0.40 ns. The sign-off holds
+``scan_en`` constant in both modes, so this bound is the flow's own.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.4's, with more straps where the levels grew:
+
+=========================== ===================================================
+Straps                      Derivative
+=========================== ===================================================
+Partition M5 pairs          6 pairs every 5.4 um, as in release 1.4
+Partition M6 pairs          12 pairs every 5.4 um, the supply pins (release
+                            1.4: 11)
+Top M5 pairs                release 1.4's 44 pairs at their x; the east column
+                            adds none and keeps the pair at 171.274 um over its
+                            full height
+Top M6 pairs                13 pairs every 5.4 um, six over each SRAM (release
+                            1.4: five)
+Top M7 pairs                every 5.376 um, 33 pairs, one more in the east
+                            column
+M8 and M9                   release 1.4's
+SRAM grid                   M5 pairs every 2.7 um from 2 um past the SRAM's pin
+                            edge, from y 2.592 to 35.712 um, crossing its M4
+                            rails and meeting the top's M6 pairs
+=========================== ===================================================
+
+Release 1.4's top dropped 1.785% at the fast grade with 2.0 mW an SRAM (run
+042). With 2.4 mW an SRAM and a sixth M6 pair over each, the drop is expected
+near 2% of the 2.5% allowed. The sign-off's static analysis gives the figure
+after routing.
+
+Power
+~~~~~
+
+The goals are release 1.4's. From run 042, the derivative is expected at
+about 1.87 mW a partition, because the two added records, the address bit and
+the slot bits add 48 flops on the lane clock, about 0.04 mW. At the top,
+release 1.4's 28.14 mW gains 0.4 mW for each SRAM and a little for the read
+sides, about 29.8 mW of 31.9 mW. At the fast grade the figures are about
+2.11 mW and 32.3 mW of 2.29 and 36.0 mW. These figures are estimates until the
+sign-off's power analysis runs on the routed levels.
+
+Hand-off names
+~~~~~~~~~~~~~~
+
+The derivative's modules carry the level names, so its layouts, sign-off and
+hand-off views all name the blocks ``jrx_lane_deep`` and ``jrx_top_deep``, and
+nothing is renamed. The views check shows that every GDS structure name that
+the derivative shares with release 1.4's or 1.5's views has the same content
+there. The shared names are the kit's cells and routed vias whose content is
+the same, and no SRAM cell name is shared, because releases 1.4 and 1.5 hold
+the 64x64. Release 1.5's renamed views keep their ``_west`` names.
+
+Releases 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4 and 1.5 stay in the repository and keep rebuilding. The
+derivative shares their files where the logic is the same:
+
+- RTL: the read side takes the record count as a parameter (two or four,
+  which sets the address width) and a start-half input, tied to 0 in
+  ``jrx_top``. The lane monitor can latch the start half, which release 1.4's
+  top leaves off. The link control takes the window's upper bound as a
+  parameter. The buffer write, the records and the SRAM wrapper of the
+  derivative are modules of its own, because their logic differs.
+- Constraints: the SRAM's derates find every ``fakeregfile`` cell, so the
+  functional, shift and flow constraints serve all three variants.
+- Flow: the stage scripts are shared. The derivative's own settings give
+  only its core height rule, the east column's sizing and the pin heights
+  that follow from the taller SRAM.
+
+Synthesis of release 1.4's and 1.5's four levels gives netlists byte-equal to
+run 042's, and their routed DEFs rebuild byte-equal. Their layouts therefore
+need no new sign-off for a changed design. Their RTL files changed in text,
+so their sign-off runs again in full with the derivative's.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench stays as it is and passes on release 1.4's levels. The
+derivative's testbench extends its environment for ``jrx_top_deep``, with the
+derivative's windows, the arrivals taken in order within half an extended
+multiblock, and each lane's start half followed from the outside, and adds
+tests of its own. Each of the two design files runs the same twelve runs, the
+partition's through the top as in release 1.4, in about 25 s of the 40 s
+allowed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Tests
+   * - ``workload``
+     - the locked workload, 96 bits a cycle, and the power activity
+   * - ``fec +then=far,fec_detect``
+     - the locked FEC test, then the earliest lane at D = 333 and the detect-only mode there
+   * - ``crc``, ``lock``
+     - the locked tests
+   * - ``skew_fec``
+     - 80 blocks of skew on each lane in turn, the latest lane at D = 116 and the earliest at 333, and one step outside each
+   * - ``skew_crc +then=late_lane``
+     - 95 blocks on each lane in turn, D from 2 to 258 and one step outside, then a late lane placed to look early, which ``WINDOW`` reports
+   * - ``reset_core +then=halves,core_start``
+     - the locked core reset, then lane resets, a disable during traffic, a loss and re-lock and a SYSREF re-alignment, each released on lanes that start in both halves, and a release after a core reset alone, before the lanes' next starts
+   * - ``reset_cfg +then=fec_detect_change``
+     - the locked tests
+   * - ``reset_lane +then=fec_detect``
+     - the locked tests
+   * - ``sysref``
+     - the locked test
+   * - ``regs +then=fields``
+     - the locked register test, then ``OFFSET``'s 9 bits, ``ARRIVAL``, and ``WINDOW`` at 1 and 2, 258 and 259 (CRC-12), 115 and 116, 333 and 334 (FEC)
+   * - ``random``
+     - random phases, skews up to the derivative's largest, ``OFFSET`` anywhere in the window, and every kind of error
+
+The locked skew tests and the locked random test are not carried over,
+because they place ``OFFSET`` within release 1.4's windows and expect
+``WINDOW`` at D = 163, which lies inside the derivative's. The derivative's
+own skew and random tests take their place. In the skew tests the
+latency from an extended multiblock's start at the transmitter to its first
+sample is equal across lanes and turns, at 394 cycles (FEC, 80 blocks) and
+277 cycles (CRC-12, 95 blocks) for the offset that each test holds, and is
+printed as FIGURE lines (run 044).

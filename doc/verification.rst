@@ -214,7 +214,7 @@ Mutant                                     Run            Check that fails
 ========================================== ============== ===================================
 ``jrx_block_align.sv:51`` in ``u_lane2``,  ``lock``       samples after the block boundary
 slip position wraps at 69                                 crosses the raw word boundary
-``jrx_link_control.sv:48``, a write acts   ``regs``       ``ALIGNED`` and ``BOUNDARY`` after an
+``jrx_link_control.sv:52``, a write acts   ``regs``       ``ALIGNED`` and ``BOUNDARY`` after an
 in both core cycles of its cfg cycle                      alignment one cycle after ``RESYNC``
 ``jrx_sh_decode.sv:68`` in ``u_lane2``,    ``crc``        ``READY`` after three missing pilots
 alignment drops after three missing                       behind multiblock alignment
@@ -224,7 +224,7 @@ pilots
 ``jrx_reset_sync.sv:33`` in ``u_lane2``,   ``reset_lane`` ``BLOCK_LOCK`` of lane 2 read at the
 lane reset released at once                               last cfg_clk edge before its lock
                                                           edge
-``jrx_read_side.sv:77`` in ``u_read0``,    every run      first buffer read earlier than 4
+``jrx_read_side.sv:83`` in ``u_read0``,    every run      first buffer read earlier than 4
 SRAM reads while not released                             cycles before the first valid sample
 ========================================== ============== ===================================
 
@@ -534,3 +534,62 @@ in the simulator and runs alone as ``+test=fec_fail_any_saturate
 +watchdog_ns=7000000``, outside the twelve runs. The two bench patches apply
 one at a time and not together. Run 030 rebuilt and signed off both trials
 on the release checkout.
+
+Deep-buffer derivative
+----------------------
+
+``jrx_top_deep`` is tested at its ports by its own testbench,
+``tb/jrx_deep_tb.sv`` with ``tb/jrx_deep_tb_pkg.sv``. The package extends the
+locked environment. A test of the locked testbench runs unchanged where the
+derivative's function gives the same result, and the derivative's own tests
+use its windows (116 to 333 in FEC mode, 2 to 258 in CRC-12 mode), take the
+lanes' arrivals in order within half an extended multiblock, and follow each
+lane's start half from its ``READY`` rise. The reference model needs no file
+of its own, because it holds only the link format and fixes no buffer depth.
+The runs of both design files are listed in the specification, Deep-buffer
+derivative, Verification.
+
+The locked ``skew_fec``, ``skew_crc`` and ``random`` tests are not carried
+over. They place ``OFFSET`` in release 1.4's windows and expect ``WINDOW`` at
+D = 163, which the derivative's windows contain. The derivative's skew tests
+put each lane in turn 80 blocks (FEC) or 95 blocks (CRC-12) behind the
+others, release with the latest lane at the low end and the earliest at the
+high end of the window and one step outside each, and check that the latency
+stays the same. Its random test draws skews up to those limits and ``OFFSET``
+anywhere in the window.
+
+Each new test was seen to fail on a design with the fault that it is meant
+to find (run 044): the FEC bound at 334, the CRC-12 bound at 334, START(K)
+cleared by the core reset, two records in place of four, every lane reading
+lane 0's start half, reads always starting at address 0, and writes starting
+before word 191.
+
+============================================ ========= ========== ============ ============
+Design file                                  Lines     Branches   Mutants, all Control
+============================================ ========= ========== ============ ============
+``designs/jrx_top_deep.json``                100%      99.3%      29 of 30     20 of 20
+``designs/jrx_lane_deep.json``               100%      98.8%      27 of 30     20 of 20
+============================================ ========= ========== ============ ============
+
+The two branches not reached are the hold arms that release 1.4's coverage
+leaves too. The survivors are release 1.4's three, whose reasons are given
+above, and one of the derivative's own:
+
+========================================== ===================================================
+Survivor                                   Reason
+========================================== ===================================================
+``jrx_ebuf_write_deep.sv:65``, records not A record held when the lane stops writing is
+cleared while the lane does not write      cleared at the next write of its quarter's last
+                                           address. After a new alignment that write comes
+                                           about 83 cycles after word 0, and with D of at
+                                           least 116 in FEC mode every read of the quarter
+                                           comes after it. Only a release outside the
+                                           window, whose data the testbench does not judge,
+                                           could show the stale record.
+========================================== ===================================================
+
+The gate, scan and reset-state checks run on the derivative with the locked
+testbenches where the ports allow. ``make VARIANT=deep check-scan`` and
+``check-reset-states`` simulate the derivative's netlists and RTL under
+release 1.4's module names, and ``check-gates`` binds a check to
+``fakeregfile_128x64`` in ``tb/jrx_deep_gate_check.sv`` (the checks guide).

@@ -33,12 +33,12 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# The falling-edge SYSREF flop is clocked one stage after the core clock's
+# The falling-edge SYSREF flop is clocked two stages after the core clock's
 # mean arrival, so that half a cycle less the 330 ps input delay holds its
 # port buffer and setup (Indialite-JRX specification, Closing the fast grade)
 [[timing.offset]]
 name = ["u_sysref/fall_sample*"]
-reason = "useful skew on the falling-edge SYSREF capture: one BUFx4f stage on its clock, about 38 ps past the mean at SS after routing; its input path is timed from the mean arrival, and the next stage to fall_retimed keeps over 100 ps"
+reason = "useful skew on the falling-edge SYSREF capture: two BUFx4f stages on its clock, 32.1 ps past the mean at SS after routing; its input path is timed from the mean arrival, and the next stage to fall_retimed keeps over 100 ps"
 
 # Core and register resets
 [[crossing]]
