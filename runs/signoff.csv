@@ -33,6 +33,52 @@ jrx_lane-emb_loss3,setup_slack_ns,0.24541
 jrx_lane-emb_loss3,synth_cells,5928
 jrx_lane-emb_loss3,timed_endpoints,7825
 jrx_lane-emb_loss3,wire_length_um,25625.1
+jrx_lane_deep,bench_cycles,34828
+jrx_lane_deep,bench_deep_crc_latency_cycles,277
+jrx_lane_deep,bench_deep_crc_skew_blocks,95
+jrx_lane_deep,bench_deep_crc_skew_cycles,254
+jrx_lane_deep,bench_deep_fec_latency_cycles,394
+jrx_lane_deep,bench_deep_fec_skew_blocks,80
+jrx_lane_deep,bench_deep_fec_skew_cycles,213
+jrx_lane_deep,bench_sample_bits_per_cycle,96
+jrx_lane_deep,bench_window_end_ns,32779.7
+jrx_lane_deep,bench_window_start_ns,4544.5
+jrx_lane_deep,cell_area_um2,1294
+jrx_lane_deep,core_area_um2,1924.33
+jrx_lane_deep,die_area_um2,2012.04
+jrx_lane_deep,excepted_endpoints,14
+jrx_lane_deep,exceptions,10
+jrx_lane_deep,hold_slack_ns,0.008496
+jrx_lane_deep,max_delays_ns,0.6
+jrx_lane_deep,period_ns,2.5098
+jrx_lane_deep,power_mw,1.86676
+jrx_lane_deep,setup_slack_ns,0.236206
+jrx_lane_deep,synth_cells,6045
+jrx_lane_deep,timed_endpoints,8097
+jrx_lane_deep,wire_length_um,25761.8
+jrx_lane_deep_fast,bench_cycles,34828
+jrx_lane_deep_fast,bench_deep_crc_latency_cycles,277
+jrx_lane_deep_fast,bench_deep_crc_skew_blocks,95
+jrx_lane_deep_fast,bench_deep_crc_skew_cycles,254
+jrx_lane_deep_fast,bench_deep_fec_latency_cycles,394
+jrx_lane_deep_fast,bench_deep_fec_skew_blocks,80
+jrx_lane_deep_fast,bench_deep_fec_skew_cycles,213
+jrx_lane_deep_fast,bench_sample_bits_per_cycle,96
+jrx_lane_deep_fast,bench_window_end_ns,32779.7
+jrx_lane_deep_fast,bench_window_start_ns,4544.5
+jrx_lane_deep_fast,cell_area_um2,1294
+jrx_lane_deep_fast,core_area_um2,1924.33
+jrx_lane_deep_fast,die_area_um2,2012.04
+jrx_lane_deep_fast,excepted_endpoints,14
+jrx_lane_deep_fast,exceptions,10
+jrx_lane_deep_fast,hold_slack_ns,0.008496
+jrx_lane_deep_fast,max_delays_ns,0.6
+jrx_lane_deep_fast,period_ns,2.22222
+jrx_lane_deep_fast,power_mw,2.10816
+jrx_lane_deep_fast,setup_slack_ns,0.190912
+jrx_lane_deep_fast,synth_cells,6045
+jrx_lane_deep_fast,timed_endpoints,8097
+jrx_lane_deep_fast,wire_length_um,25761.8
 jrx_lane_fast,bench_cycles,34828
 jrx_lane_fast,bench_sample_bits_per_cycle,96
 jrx_lane_fast,bench_window_end_ns,32779.7
@@ -135,6 +181,52 @@ jrx_top-fec_fail_any,setup_slack_ns,0.02673
 jrx_top-fec_fail_any,synth_cells,6085
 jrx_top-fec_fail_any,timed_endpoints,8200
 jrx_top-fec_fail_any,wire_length_um,76895.7
+jrx_top_deep,bench_cycles,34828
+jrx_top_deep,bench_deep_crc_latency_cycles,277
+jrx_top_deep,bench_deep_crc_skew_blocks,95
+jrx_top_deep,bench_deep_crc_skew_cycles,254
+jrx_top_deep,bench_deep_fec_latency_cycles,394
+jrx_top_deep,bench_deep_fec_skew_blocks,80
+jrx_top_deep,bench_deep_fec_skew_cycles,213
+jrx_top_deep,bench_sample_bits_per_cycle,96
+jrx_top_deep,bench_window_end_ns,32779.7
+jrx_top_deep,bench_window_start_ns,4544.5
+jrx_top_deep,cell_area_um2,1468.31
+jrx_top_deep,core_area_um2,12500.6
+jrx_top_deep,die_area_um2,12754.7
+jrx_top_deep,excepted_endpoints,1540
+jrx_top_deep,exceptions,21
+jrx_top_deep,hold_slack_ns,0.010467
+jrx_top_deep,max_delays_ns,4.22353
+jrx_top_deep,period_ns,0.941176
+jrx_top_deep,power_mw,29.8484
+jrx_top_deep,setup_slack_ns,0.080489
+jrx_top_deep,synth_cells,6250
+jrx_top_deep,timed_endpoints,8292
+jrx_top_deep,wire_length_um,71663.3
+jrx_top_deep_fast,bench_cycles,34828
+jrx_top_deep_fast,bench_deep_crc_latency_cycles,277
+jrx_top_deep_fast,bench_deep_crc_skew_blocks,95
+jrx_top_deep_fast,bench_deep_crc_skew_cycles,254
+jrx_top_deep_fast,bench_deep_fec_latency_cycles,394
+jrx_top_deep_fast,bench_deep_fec_skew_blocks,80
+jrx_top_deep_fast,bench_deep_fec_skew_cycles,213
+jrx_top_deep_fast,bench_sample_bits_per_cycle,96
+jrx_top_deep_fast,bench_window_end_ns,32779.7
+jrx_top_deep_fast,bench_window_start_ns,4544.5
+jrx_top_deep_fast,cell_area_um2,1468.31
+jrx_top_deep_fast,core_area_um2,12500.6
+jrx_top_deep_fast,die_area_um2,12754.7
+jrx_top_deep_fast,excepted_endpoints,1540
+jrx_top_deep_fast,exceptions,21
+jrx_top_deep_fast,hold_slack_ns,0.010467
+jrx_top_deep_fast,max_delays_ns,4.84118
+jrx_top_deep_fast,period_ns,0.833333
+jrx_top_deep_fast,power_mw,32.401
+jrx_top_deep_fast,setup_slack_ns,0.029038
+jrx_top_deep_fast,synth_cells,6250
+jrx_top_deep_fast,timed_endpoints,8292
+jrx_top_deep_fast,wire_length_um,71663.3
 jrx_top_fast,bench_cycles,34828
 jrx_top_fast,bench_sample_bits_per_cycle,96
 jrx_top_fast,bench_window_end_ns,32779.7
