@@ -37,6 +37,10 @@ SIGNOFF_CHECKS := $(foreach variant,$(SIGNOFF_VARIANTS),\
 # makes the verdict PARTIAL, which fails.
 SIGNOFF_ONLY ?=
 
+# Release bars on every run: SIGNOFF_RELEASE=1 adds --release, so that
+# nothing may be open and every figure must match runs/signoff.csv
+SIGNOFF_RELEASE ?=
+
 # Time limits in seconds. A step that runs out fails.
 SIGNOFF_BUILD_LIMIT ?= 3600
 SIGNOFF_LEVEL_LIMIT ?= 7200
@@ -53,7 +57,7 @@ signoff_step = \
   echo "signoff: $(1) ended with exit $$status after $$(cat $(SIGNOFF_OUT)/steps/$(1).seconds) s";
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) \
-  $(SIGNOFF_DEFINES_$(1)) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+  $(SIGNOFF_DEFINES_$(1)) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RELEASE),--release)
 
 # Every step runs even after a failure. Only the build stops the rest,
 # because a sign-off run or check on an older layout would judge the wrong
