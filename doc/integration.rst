@@ -9,10 +9,21 @@ two-clock SRAMs, about 38,000 placed cells in ASAP7 (4 x 7,219 in the
 partitions and 9,418 in the top, run 012). The ports and registers named
 below are described in the Indialite-JRX interface.
 
-The block comes in two variants, laid out from the same RTL for two kinds of
-slot. Both have the same ports, function, register map, clocks and timing
-targets, so bring-up, operation and scan are the same. They differ in the
-outline, the pins, the floorplan inside and the names of the hand-off views.
+The block comes in three variants. Releases 1.4 and 1.5 are laid out from the
+same RTL for two kinds of slot. Both have the same ports, function, register
+map, clocks and timing targets, so bring-up, operation and scan are the same.
+They differ in the outline, the pins, the floorplan inside and the names of
+the hand-off views. The deep-buffer derivative of release 1.6 fits release
+1.4's slot with its south pins in place, and its 128-word lane buffers absorb
+more lane skew:
+
+================== ================ ================ ==================================
+Variant            FEC lane skew    CRC-12 lane skew Window of D, FEC and CRC-12
+================== ================ ================ ==================================
+``jrx_top``        16 blocks        59 blocks        116 to 162, 2 to 162
+``jrx_top_west``   16 blocks        59 blocks        116 to 162, 2 to 162
+``jrx_top_deep``   80 blocks        95 blocks        116 to 333, 2 to 258
+================== ================ ================ ==================================
 
 ==================== ================================== ========================== ====================
 Variant              Slot                               Outline                    Lane partition
@@ -21,6 +32,9 @@ Variant              Slot                               Outline                 
 (release 1.4)        the south-east corner              12,164 um2, aspect 2.45
 ``jrx_top_west``     lanes from the west, samples on    102.384 x 119.070 um,      ``jrx_lane_west``
 (release 1.5)        the east edge                      12,191 um2, aspect 0.86
+``jrx_top_deep``     release 1.4's slot, with lane skew 176.928 x 72.090 um,       ``jrx_lane_deep``
+(release 1.6)        up to 80 blocks (FEC) or 95        12,755 um2, aspect 2.45
+                     blocks (CRC-12)
 ==================== ================================== ========================== ====================
 
 Release 1.4's block sits in a die corner between the SerDes quad and the
@@ -102,6 +116,29 @@ Each lane's pins lie in release 1.4's order from the south, one about every
 the partition, so your router must reach the lane pins from the west on the
 M4 tracks, without jogs. The core clock enters at the middle of the east
 edge, where its tree's root stands, with SYSREF beside it.
+
+Deep-buffer derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+``jrx_top_deep`` is 176.928 x 72.090 um (12,755 um2, an aspect ratio of 2.45).
+Every south pin (the four lanes, ``sysref``, ``sample_data`` and
+``sample_valid``) lies at release 1.4's position, so the shared channel of the
+SerDes quad and the transmit datapath does not change. The die grows by
+1.62 um to the north and by 4.32 um to the east, east of the sample bus. The
+north pins move with the north edge, 1.62 um higher:
+
+======= ======================================== =========================== ======================
+Edge    Pins                                     x (um)                      Release 1.4 (um)
+======= ======================================== =========================== ======================
+North   test ports (``scan_*``, ``test_mode``)   0.780 to 87.440             0.780 to 85.264
+North   ``core_clk``, ``core_rst_n``             88.476, 88.956              86.316, 86.796
+North   ``cfg_clk``, ``cfg_rst_n``, ``s_axi_*``  166.160 to 176.076          161.868 to 171.756
+======= ======================================== =========================== ======================
+
+The core clock stays at the middle of the north edge, 2.16 um east of release
+1.4's, and the register port stays over the east end. The pin placer set the
+test ports in another order. Your floorplan moves the block's north
+connections by these offsets and keeps its south ones.
 
 Clocks and resets
 -----------------
@@ -254,6 +291,21 @@ To change the mode, clear ``LANE_EN``, which drops the release, and start again
 from step 1. A mode written while a lane is enabled reads back at once but
 does not reach the lane.
 
+Software for the deep-buffer derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has release 1.4's register map, fields and reset values, and
+the bring-up above applies unchanged. Software written for release 1.4 runs on
+it as it is. Its choice of ``OFFSET`` lies inside the derivative's windows and
+gives the same latency. To use the derivative's wider windows, software needs
+one change: it places ``OFFSET`` from the latest lane's ``ARRIVAL`` + 116
+(FEC) or + 2 (CRC-12) up to the earliest lane's ``ARRIVAL`` + 333 (FEC) or
++ 258 (CRC-12), modulo 512, and must know that the slot holds the derivative,
+because the register map does not show the buffer's depth. The lanes'
+arrivals must then lie within 215 cycles (FEC) or 254 cycles (CRC-12) of each
+other. ``WINDOW`` reports an offset outside the window, and on release 1.4's
+levels an offset with D above 162 sets it.
+
 Hand-off views
 --------------
 
@@ -332,6 +384,26 @@ Liberty, partition     ``jrx_lane_west_CORNER.lib``          ``jrx_lane_west_COR
 LEF and GDS            ``jrx_top_west.lef``,                 ``jrx_top_west.lef``,
                        ``jrx_top_west.gds``                  ``jrx_top_west.gds``
 ====================== ===================================== =====================================
+
+For the deep-buffer derivative's top you load these, from
+``build/jrx_top_deep/views/`` and ``build/jrx_lane_deep/views/``, with
+``fakeregfile_128x64`` as the SRAM:
+
+====================== ===================================== =====================================
+View                   Base grade                            Fast grade
+====================== ===================================== =====================================
+SDC, functional        ``jrx_top_deep_func_base_CORNER.sdc`` ``jrx_top_deep_func_fast_CORNER.sdc``
+SDC, scan shift        ``jrx_top_deep_shift_CORNER.sdc``     ``jrx_top_deep_shift_CORNER.sdc``
+Liberty, top           ``jrx_top_deep_CORNER.lib``           ``jrx_top_deep_CORNER.lib``
+Liberty, partition     ``jrx_lane_deep_CORNER.lib``          ``jrx_lane_deep_CORNER.lib``
+LEF and GDS            ``jrx_top_deep.lef``,                 ``jrx_top_deep.lef``,
+                       ``jrx_top_deep.gds``                  ``jrx_top_deep.gds``
+====================== ===================================== =====================================
+
+The derivative's modules carry its own names, so its views need no rename,
+and a die can hold it beside either earlier variant. Its GDS shares with
+theirs only the kit's cells and 18 routed via structures whose content is the
+same (``make VARIANT=deep views-check``).
 
 The partition's Liberty views are needed only where you time the top's
 netlist, in which the four partitions are instances. Where the block is a

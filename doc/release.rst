@@ -1,6 +1,62 @@
 Indialite-JRX releases
 ======================
 
+Release 1.6
+-----------
+
+Release 1.6 adds the deep-buffer derivative, ``jrx_lane_deep`` placed four
+times in ``jrx_top_deep``, for a slot on release 1.4's die corner whose lanes
+arrive with more skew than 64 words absorb. Each lane's elastic buffer is a
+128x64 SRAM, which holds four multiblocks, so the derivative absorbs 80 blocks
+of lane skew in FEC mode and 95 in CRC-12 mode, against release 1.4's 16 and
+59 (Indialite-JRX specification, Deep-buffer derivative). Its ports, register
+map, clocks, port budgets and south pins are release 1.4's. Releases 1.4 and
+1.5 stay in the repository, and their routed DEFs rebuild byte-equal.
+
+The function changes in four places:
+
+- Extended multiblocks start at address 0 and 64 in turn. A lane's emb toggle
+  gives the half of its latest start, and the read side rests on the other
+  half's last word before release.
+- Each lane holds four correction records, one a quarter of the buffer.
+- The windows of D are 116 to 333 in FEC mode and 2 to 258 in CRC-12 mode.
+  ``WINDOW`` reports an offset outside them.
+- Software written for release 1.4 runs unchanged, because its offsets lie
+  inside these windows.
+
+The plan was reviewed before the first layout (Indialite-JRX design review,
+Release 1.6 review). The review's two serious findings narrowed the CRC-12
+window to 256 cycles, so that ``WINDOW`` sees two lanes one extended
+multiblock apart, and took the start half from the toggle itself, so that a
+core reset alone does not clear it. The partition grows north by 6 rows and
+the top's east column widens to 10.368 um, which keeps every south pin at its
+place (run 045).
+
+=============================== ============== ============== ============== ==============
+Figure, top                     Release 1.4,   Release 1.4,   Derivative,    Derivative,
+                                base           fast           base           fast
+=============================== ============== ============== ============== ==============
+Setup at SS                     +67.3 ps       +16.6 ps       +80.5 ps       +29.0 ps
+Hold at FF                      +8.3 ps        +8.3 ps        +10.5 ps       +10.5 ps
+Power at TT                     28.14 mW       30.68 mW       29.85 mW       32.40 mW
+IR drop                         1.61%          1.79%          1.48%          1.67%
+Die area                        12,164 um2     12,164 um2     12,755 um2     12,755 um2
+Cells placed                    9,785          9,785          9,931          9,931
+Lane skew, FEC and CRC-12       16, 59 blocks  16, 59 blocks  80, 95 blocks  80, 95 blocks
+=============================== ============== ============== ============== ==============
+
+Release 1.4's figures are those of run 036 and the derivative's those of run
+046.
+
+What to load
+~~~~~~~~~~~~
+
+A chip with the deep-buffer slot loads the derivative's views from
+``build/jrx_top_deep/views/`` and ``build/jrx_lane_deep/views/``, named
+``jrx_top_deep`` and ``jrx_lane_deep``, with an SDC for each mode and grade and
+``fakeregfile_128x64`` as its SRAM. Chips with the other slots keep the views
+of releases 1.4 and 1.5, which did not change.
+
 Release 1.5
 -----------
 
