@@ -922,3 +922,69 @@ this table give the cause and the fix of each.
      - as run 042
      - as run 042
      - as run 042
+   * - 044 deep function
+     - jrx_top_deep, jrx_lane_deep
+     - signoff --only lock,design,bench,coverage,mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 045 deep partition, first layout
+     - jrx_lane_deep
+     - routed, top missed its scan_en bound by 121.9
+     - +173.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 1,278.9
+     - 32.400 x 62.100
+     - 0.52
+   * - 045 deep partition, scan enable tree
+     - jrx_lane_deep
+     - routed, views
+     - +170.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,294.0
+     - 32.400 x 62.100
+     - 0.52
+   * - 045 deep top
+     - jrx_top_deep
+     - routed, views
+     - +18.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 1,468.3
+     - 176.928 x 72.090
+     - 2.45
+   * - 046 deep sign-off
+     - jrx_lane_deep
+     - signoff --record, both grades
+     - +236.2, +190.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 1,294.0
+     - 32.400 x 62.100
+     - 0.52
+   * - 046 deep sign-off
+     - jrx_top_deep
+     - signoff --record, both grades
+     - +80.5, +29.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,468.3
+     - 176.928 x 72.090
+     - 2.45
