@@ -1829,19 +1829,20 @@ path.
 The top's lane monitor already passes the toggle through a synchronizer that
 stays out of the core reset and keeps tracking the lane, and it latches
 ``ARRIVAL``\ K two cycles after each change. START(K) is the synchronized
-toggle's level itself. While the link is not released, lane K's read address rests at
-64 x (1 - START(K)) + 63 with a read pending, so the release register alone
-starts the history read there. Word 0 follows at 64 x START(K), and the address
-then counts modulo 128, three reads in every 8 cycles, as in release 1.4. The
-latch and the read address need no new pin and no new register field.
+toggle's level itself. While the link is not released, lane K's read
+address rests at 64 x (1 - START(K)) + 63 with a read pending, so the release
+register alone starts the history read there. Word 0 follows at
+64 x START(K), and the address then counts modulo 128, three reads in every 8
+cycles, as in release 1.4. The start half needs no new pin and no new register
+field.
 
 START(K) at release belongs to the extended multiblock that is read. The
 synchronized toggle shows that multiblock's start two cycles before
 ``ARRIVAL``\ K is taken, so at least 4 cycles before the counter reaches
 ``OFFSET``, and it changes again 512 cycles later, beyond the largest D(K) of
 333. A core reset clears ``ARRIVAL``\ K but not START(K), so a release that
-follows a core reset alone still reads every lane from the right half. An address of 7 bits wraps
-from 127 to 0 in both the write and the read counter. No pointer is compared
+follows a core reset alone still reads every lane from the right half. An
+address of 7 bits wraps from 127 to 0 in both the write and the read counter. No pointer is compared
 across the crossing, because the read follows the SYSREF-aligned counter and
 the write follows the lane.
 
@@ -1940,8 +1941,8 @@ Figure                      With the reserve           Without it
 =========================== ========================== ==========================
 FEC window of D             116 to 333                 159 to 333
 FEC lane skew               215 cycles, 80 blocks      172 cycles, 64 blocks
-Partition power, base grade about 1.87 mW              about 1.43 mW
-Partition power, fast grade about 2.11 mW              about 1.62 mW
+Partition power, base grade 1.867 mW (run 046)         about 1.43 mW
+Partition power, fast grade 2.108 mW (run 046)         about 1.62 mW
 Reserve's cells             413.5 um2 of 1,075.4 um2   none
                             synthesized (38%)
 Partition outline           2,012 um2, release 1.4's   about 1,200 um2, a new
@@ -1950,14 +1951,13 @@ Partition outline           2,012 um2, release 1.4's   about 1,200 um2, a new
 
 The reserve draws 0.433 mW at the base grade and 0.489 mW at the fast grade
 in run 042, 23.7% of the partition, and its clock tree leaves draw a little
-more, so a top without it would draw about 1.7 mW less at the base grade. The power
-figures are run 042's for release 1.4's partition with the added records'
-estimate, and without the reserve also less the reserve's own. They are not
-runs of the derivative.
+more, so a top without it would draw about 1.7 mW less at the base grade. The
+figures without the reserve are run 046's less the reserve's own power in run
+042, and no partition without the reserve was built.
 
 The reserve is kept, because it gives the FEC mode a quarter more skew than
-the window without it (215 against 172 cycles), and the slot's skew is only known as more than 16 blocks.
-It also keeps the partition's width, its south pins and the timing of its
+the window without it (215 against 172 cycles), and the slot's skew is only
+known as more than 16 blocks. It also keeps the partition's width, its south pins and the timing of its
 capture, its tree and its paths, which release 1.4 closed, while both power
 goals hold with it (see Power, below).
 
@@ -1972,9 +1972,9 @@ alignment. The starts need no rule of their own for these events:
   multiblock, whatever the counter's new phase.
 - A lane that loses alignment stops writing and drops the release. At its next
   alignment it writes word 191 at 64 x T + 63 and word 0 in the other half, as
-  after its first alignment, and the top latches the new START(K) with the new
-  ``ARRIVAL``\ K. A lane can therefore restart in either half, and its START
-  then differs from the other lanes'.
+  after its first alignment, and its toggle, which START(K) follows, shows the
+  new half. A lane can therefore restart in either half, and its START then
+  differs from the other lanes'.
 - A disable holds the lane's datapath in reset but keeps its toggle, so the
   rule holds at the enable. The other lanes keep writing, and the next release
   reads each lane from its own START(K).
@@ -2143,8 +2143,9 @@ about 1.87 mW a partition, because the two added records, the address bit and
 the slot bits add 48 flops on the lane clock, about 0.04 mW. At the top,
 release 1.4's 28.14 mW gains 0.4 mW for each SRAM and a little for the read
 sides, about 29.8 mW of 31.9 mW. At the fast grade the figures are about
-2.11 mW and 32.3 mW of 2.29 and 36.0 mW. These figures are estimates until the
-sign-off's power analysis runs on the routed levels.
+2.11 mW and 32.3 mW of 2.29 and 36.0 mW. Run 046 gave 1.867 mW and 29.85 mW at the
+base grade and 2.108 mW and 32.40 mW at the fast grade, estimates because of
+the SRAMs' assumed power.
 
 Hand-off names
 ~~~~~~~~~~~~~~
