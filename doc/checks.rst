@@ -778,6 +778,9 @@ Variable                    Default
 ``SIGNOFF_ONLY``            empty, for a whole run. A list of groups, such as
                             ``lock,design``, makes a short trial that fails as
                             PARTIAL
+``SIGNOFF_RELEASE``         empty. A value adds ``--release`` to every run, so
+                            that nothing may be open and each figure must lie
+                            within 2% of ``runs/signoff.csv``
 ``SIGNOFF_JOBS``            4 cores for each sign-off run
 ``SIGNOFF_BUILD_LIMIT``     3600 s for the build
 ``SIGNOFF_LEVEL_LIMIT``     7200 s for each sign-off run
