@@ -71,4 +71,11 @@ The reset report (not judged) gives recovery at SS of +482.9 ps in the
 partition and +619.4 ps (base) and +514.8 ps (fast) at the top, and removal at
 FF of +37.6 ps in the partition and +75.1 ps at the top.
 
+A dry run of ``make signoff`` (``make -n``) started by mistake ran the
+derivative's four configurations with the release bars beside these runs,
+because make runs a recipe that holds ``$(MAKE)`` even in a dry run. Its
+fault items failed, since the dry-run flag reached the fault commands' own
+make, which then only printed its recipes. It was stopped in its fourth
+configuration, and its results are not counted.
+
 Not run here: the release bars (run 047).
