@@ -46,7 +46,13 @@ Lane skew, FEC and CRC-12       16, 59 blocks  16, 59 blocks  80, 95 blocks  80,
 =============================== ============== ============== ============== ==============
 
 Release 1.4's figures are those of run 036 and the derivative's those of run
-046.
+046, which run 047 repeated from a clean checkout of the release commit with
+byte-equal DEFs.
+
+Release 1.6 is commit ``0acd45d``. ``make signoff SIGNOFF_RELEASE=1`` there
+built the six levels once and gave SIGNOFF PASS with ``--release`` for all
+twelve configurations, with every own check of the three variants passing, in
+80 min 39 s (run 047). Later commits change only documents and run records.
 
 What to load
 ~~~~~~~~~~~~
