@@ -310,15 +310,18 @@ Hand-off views
 --------------
 
 ``make`` builds the views below for both levels of release 1.4 from a clean
-checkout, into ``build/jrx_lane/views/`` and ``build/jrx_top/views/``, and
-``make VARIANT=west`` builds those of the derivative into
-``build/jrx_lane_west/views/`` and ``build/jrx_top_west/views/``. The
+checkout, into ``build/jrx_lane/views/`` and ``build/jrx_top/views/``.
+``make VARIANT=west`` builds those of the west-entry derivative into
+``build/jrx_lane_west/views/`` and ``build/jrx_top_west/views/``, and ``make
+VARIANT=deep`` those of the deep-buffer derivative into
+``build/jrx_lane_deep/views/`` and ``build/jrx_top_deep/views/``. The
 partition's views are used to build the top, and the top's views are the
 ones that you integrate. ``LEVEL`` stands for the level (``jrx_lane``,
-``jrx_top``, ``jrx_lane_west`` or ``jrx_top_west``), ``CORNER`` for
-``slow`` (SS), ``fast`` (FF) or ``typical`` (TT) and ``MODE`` for
-``func_base`` or ``func_fast``, the functional constraints of each speed
-grade, or ``shift``, whose constraints are the same at both grades.
+``jrx_top``, ``jrx_lane_west``, ``jrx_top_west``, ``jrx_lane_deep`` or
+``jrx_top_deep``), ``CORNER`` for ``slow`` (SS), ``fast`` (FF) or
+``typical`` (TT) and ``MODE`` for ``func_base`` or ``func_fast``, the
+functional constraints of each speed grade, or ``shift``, whose constraints
+are the same at both grades.
 
 ===================== ========================== ==========================================
 View                  File                       Contents
@@ -339,12 +342,12 @@ SDC                   ``LEVEL_MODE_CORNER.sdc``  constraints of one mode at one 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's layouts keep the RTL's module names, ``jrx_lane`` and
-``jrx_top``, through synthesis, layout and sign-off, because the sign-off
-reads the RTL and the testbench under those names. Its view stage writes
-each level's views under the module name into ``build/LEVEL/layout_views/``
-(``jrx_lane.lef``, ``jrx_lane.v``, ``jrx_lane.gds``,
-``jrx_lane_CORNER.lib``, ``jrx_lane_CORNER.spef`` and
+The west-entry derivative's layouts keep the RTL's module names,
+``jrx_lane`` and ``jrx_top``, through synthesis, layout and sign-off, because
+the sign-off reads the RTL and the testbench under those names. Its view
+stage writes each level's views under the module name into
+``build/LEVEL/layout_views/`` (``jrx_lane.lef``, ``jrx_lane.v``,
+``jrx_lane.gds``, ``jrx_lane_CORNER.lib``, ``jrx_lane_CORNER.spef`` and
 ``jrx_lane_MODE_CORNER.sdc`` for the partition). The west top is built from
 the partition's views in ``build/jrx_lane_west/layout_views/`` and signed off
 against them. A rename then writes the hand-off views into
@@ -403,7 +406,8 @@ LEF and GDS            ``jrx_top_deep.lef``,                 ``jrx_top_deep.lef`
 The derivative's modules carry its own names, so its views need no rename,
 and a die can hold it beside either earlier variant. Its GDS shares with
 theirs only the kit's cells and 18 routed via structures whose content is the
-same (``make VARIANT=deep views-check``).
+same (``make VARIANT=deep views-check``, which needs release 1.4's and
+1.5's views built first).
 
 The partition's Liberty views are needed only where you time the top's
 netlist, in which the four partitions are instances. Where the block is a
