@@ -50,12 +50,15 @@ Target                  What it does
 ``views-check``         the hand-off views of each level, mode and grade, timed at SS and FF,
                         and a renamed level's views against its layout's
 ``views-names``         a renamed level's hand-off views against its layout's views, and
-                        a derivative's GDS against release 1.4's and 1.5's
+                        a derivative's GDS against the hand-off GDS of each earlier release
 ``reset-report``        recovery, removal and reset tree figures of each level and grade,
                         not judged
 ``capture-doc``         the capture budget page from the committed per-bit tables
-``signoff``             both levels of both variants built and signed off at both grades,
-                        then every check above on each variant
+``layout-sums``         each level's routed DEF against the sum of its signed-off layout
+                        in ``runs/layouts.sha256``
+``signoff``             both levels of every variant built and signed off at both grades,
+                        then the lines of ``check-own``, the floorplan check and
+                        ``views-check`` on each variant
 ======================= =================================================================
 
 Indialite-JRX has two speed grades, base (1.0625 GHz) and fast (1.2 GHz),
@@ -101,9 +104,9 @@ its own, at SS and FF.
 
 ``check-own`` and ``views-check`` act on one variant at a time, so you run
 each once per variant. The floorplan check itself is not among them. ``make``
-runs it on the placed levels of the variant it builds, and the test command
-runs it on release 1.4's levels and on the derivative's partition
-(Implementation flow, Checking the floorplan).
+runs it on the placed levels of the variant it builds, ``make signoff`` on
+those of every variant, and the test command on release 1.4's levels and on
+each derivative's partition (Implementation flow, Checking the floorplan).
 
 Inputs
 ------
@@ -131,7 +134,8 @@ Variable                    Default
 ``CHECK_DEF_LEVEL``         ``build/LEVEL/6_final.def``, for the spare cells
 ``CHECK_SDC_MODE``          ``constraints/jrx_top_MODE.sdc``
 ``CHECK_LEVELS``            ``jrx_lane jrx_top``, or ``jrx_lane_west jrx_top_west``
-                            with ``VARIANT=west``
+                            with ``VARIANT=west`` and ``jrx_lane_deep
+                            jrx_top_deep`` with ``VARIANT=deep``
 ``CHECK_CORNERS``           ``slow fast``
 ``CHECK_MODES``             ``func shift``
 ``CHECK_GRADES``            ``base fast``, the grades of every ``jrx_grade_GRADE.sdc``
@@ -506,6 +510,60 @@ input, such as release 1.4's GDS before ``make`` has built it. On the
 derivative ``views-check`` ends with a line such as ``views: 17 passed, 0
 failed``.
 
+Signed-off layouts
+~~~~~~~~~~~~~~~~~~
+
+``make layout-sums`` compares the routed DEF of each level with the layout
+that was signed off for it. The SHA-256 sum of each signed-off
+``6_final.def`` is committed in ``runs/layouts.sha256``, one line for each
+level in the format that ``sha256sum`` writes, with the path
+``build/LEVEL/6_final.def``. The first line is a title that begins with
+``#``, which the check skips, as ``sha256sum -c`` does. The sums are those of
+the layouts signed off in runs 036, 040 and 046, which run 047 rebuilt byte
+for byte.
+
+The check takes the partition and the top of each variant in
+``SIGNOFF_VARIANTS``, computes the sum of ``build/LEVEL/6_final.def`` and
+prints a line for each level with the first 16 hex digits of the sums, then
+its verdict:
+
+.. code-block:: text
+
+   layouts: jrx_top d45855147d97e726 matches the signed-off layout
+   layouts: MISMATCH jrx_top_west rebuilt 72d249519efbae11, signed off 7312090af27aef76
+   layouts: FAIL 1 of 6 levels are not the signed-off layout: jrx_top_west
+
+A level whose DEF is missing, or which has no line in the record, fails as
+MISSING. A line of the record that is neither the title nor a sum with such
+a path stops the check with ``cannot run``. It exits with 1 on a mismatch
+and with 2 when a level cannot be compared.
+
+====================== =======================================================
+Variable               Default
+====================== =======================================================
+``LAYOUT_SUMS``        ``runs/layouts.sha256``, the record
+``LAYOUT_SUMS_BUILD``  ``build``, the folder that holds ``LEVEL/6_final.def``
+``LAYOUT_SUMS_LEVELS`` the partition and the top of each variant in
+                       ``SIGNOFF_VARIANTS``
+====================== =======================================================
+
+For example, to compare the west-entry levels of another build folder, read
+only:
+
+.. code-block:: sh
+
+   make layout-sums SIGNOFF_VARIANTS=west LAYOUT_SUMS_BUILD=LAYOUTS
+
+A rebuilt layout that differs from its sum is not the signed-off layout, and
+a run on it is not described as the release, even when every sign-off run of
+it passes. The detailed router is not known to repeat its route exactly when
+it runs on several threads. Run 047 records a second DEF of ``jrx_top_west``
+(``72d249519efbae11``) with the same placement and global route. You must
+therefore find the cause of a mismatch before the run is used for a release.
+When a level is rebuilt on purpose and signed off again, its line is replaced
+by the output of ``sha256sum build/LEVEL/6_final.def`` in the commit of that
+run's record.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
@@ -606,6 +664,7 @@ Check                  Bad input                                             Exp
 ``views-check``        the partition's SS constraints view read at FF        hold at FF off the reference
 ``views-check``        the partition's base grade view read as the fast one  setup at SS off the reference
 ``reset-report``       the partition with the top's SPEF at SS               cannot run
+``layout-sums``        the top's routed DEF with one cell moved by 1 nm      ``MISMATCH`` on the top
 ``check-floorplan-db`` the placed top with the output flop of                ``sample_data[5]`` beyond
                        ``sample_data[5]`` moved 40 um north                  15 um
 ``check-floorplan-db`` the placed partition with the capture flop of         ``lane_data[10]`` beyond 5 um
@@ -631,6 +690,11 @@ The functional constraints find their grade's file beside themselves, so the
 ``cfg_clk`` fault copies the top's functional constraints and the base
 grade's file to ``build/faults/constraints/`` and sets the period in the
 copy of the grade's file.
+
+The layout fault moves the first placed cell in a copy of the top's DEF by
+one database unit (1 nm) and gives the check a record of its own with the
+sum of the unaltered DEF. The moved cell is then the only difference, also
+on a build whose layouts are not the signed-off ones.
 
 The spare fault takes the register whose second-nearest complete cluster
 with a spare flop on its clock domain is farthest, and removes its nearest
@@ -663,11 +727,12 @@ Signing off every variant
 -------------------------
 
 ``make signoff`` takes both levels of every variant from the RTL to GDS with
-their hand-off views, runs the sign-off command on twelve configurations, the
-partition and the top of each variant at each grade, and then runs every
-check of ``check-own`` and ``views-check`` on each variant. It ends with one
-line for each step, with PASS or FAIL and the step's key figure, and exits
-with 1 if any line says FAIL.
+their hand-off views, compares each routed DEF with the layout signed off for
+it, runs the sign-off command on twelve configurations, the partition and the
+top of each variant at each grade, and then runs every line of
+``check-own``, the floorplan check and ``views-check`` on each variant. It
+ends with one line for each step, with PASS or FAIL and the step's key
+figure, and exits with 1 if any line says FAIL.
 
 .. code-block:: sh
 
@@ -681,6 +746,9 @@ The steps run in this order:
    so the layouts always match the checkout. To build from nothing, you run
    ``make VARIANT=west clean``, ``make VARIANT=deep clean`` and then ``make
    clean signoff``.
+#. ``layout-sums`` on the levels of every variant (Signed-off layouts,
+   above). Its lines are also printed in the output of ``make signoff``, as
+   the SIGNOFF line of each sign-off run is.
 #. ``signoff run`` on the configurations below, in that order, each with
    ``--out build/signoff/full/NAME``. The four of a variant judge the same
    layout. Each top is given the run of its own variant's partition at its
@@ -690,9 +758,10 @@ The steps run in this order:
    limits of its own name (``signoff/NAME.limits.toml``).
 #. The own checks, each as its make target, on release 1.4's levels and then
    on each derivative's: every line of ``check-own``, a check that depends on
-   the grade once for each, then ``views-check``. A derivative's steps are
-   named with its variant as a prefix, such as ``west-check-capture-fast``
-   and ``deep-views-check``, and run with that ``VARIANT``.
+   the grade once for each, then ``check-floorplan`` and ``views-check``. A
+   derivative's steps are named with its variant as a prefix, such as
+   ``west-check-capture-fast`` and ``deep-views-check``, and run with that
+   ``VARIANT``.
 
 ==================== ========================= ==================================
 Variant              Base grade                Fast grade
@@ -715,7 +784,7 @@ printed at the end. Only a failed build stops the rest, because the sign-off
 runs and checks would then judge an older layout. They are reported as not
 run, which fails.
 
-The ECO stage is not run. All eight sign-off configurations read
+The ECO stage is not run. All twelve sign-off configurations read
 ``6_final.def`` and ``6_final.gds``, and no ECO has been accepted
 (``HANDOFF=6_final``). The target stops at once if ``HANDOFF`` names
 another stage. Note that the ECO stage takes the sign-off parasitics from
@@ -726,6 +795,8 @@ another stage. Note that the ECO stage takes the sign-off parasitics from
 Line                          PASS when, and the key figure
 ============================= =======================================================
 ``build``                     every stage was built, with the count of stages run
+``layout-sums``               every level's routed DEF has the sum of its signed-off
+                              layout, with the count of levels that match
 each configuration            its verdict is SIGNOFF PASS, with the checks passed,
                               failed or open and the setup and hold slack
 ``check-capture-GRADE``       the worst early and late budget at SS and FF and the
@@ -744,8 +815,10 @@ each configuration            its verdict is SIGNOFF PASS, with the checks passe
 ``check-spares``              complete clusters, spare area and largest distance
                               against D at each level
 ``check-gates``               misses in the cycles judged on the RTL and the netlists
+``check-floorplan``           the last line of its log, such as ``check: jrx_top: all
+                              met``
 ``views-check``               the last line of its log, such as ``views: 16 passed, 0
-                              failed`` (17 on the derivative, with ``views-names``)
+                              failed`` (17 on each derivative, with ``views-names``)
 ============================= =======================================================
 
 Each line of a check stands three times in the summary, once for each
@@ -929,10 +1002,11 @@ Sign-off of both levels
 
 The run of release 1.0, from a clean checkout of ``004c714``, is run 013 in
 ``runs/``: every line passed. Run 017 is the same run for releases 1.0 and
-1.1, from a clean checkout of ``feccdad``. The derivative's four
+1.1, from a clean checkout of ``feccdad``. The west-entry derivative's four
 configurations and its own checks at both grades were first signed off in
-run 040. The first end-to-end run, on the first outline, is kept below
-because it shows how the target reports misses.
+run 040, and the deep-buffer derivative's in run 046. The first end-to-end
+run, on the first outline, is kept below because it shows how the target
+reports misses.
 
 ``make -j2 THREADS=4 signoff`` was run once end to end after ``make clean``,
 at commit ``08e8b40``, whose design and flow files are those of

@@ -413,6 +413,14 @@ check-own-faults: check-inputs
 	else \
 	  echo "faults: no spare cluster whose removal puts a register beyond D"; status=1; \
 	fi; \
+	mkdir -p $(CHECK_FAULTS)/layouts/$(TOP); \
+	perl -pe 'if (!$$moved && s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 1)/e) { $$moved = 1 }' \
+	  $(CHECK_DEF_$(TOP)) > $(CHECK_FAULTS)/layouts/$(TOP)/6_final.def; \
+	cmp -s $(CHECK_DEF_$(TOP)) $(CHECK_FAULTS)/layouts/$(TOP)/6_final.def && { echo "faults: no placed cell to move"; status=1; }; \
+	echo "$$(sha256sum < $(CHECK_DEF_$(TOP)) | cut -c1-64)  build/$(TOP)/6_final.def" > $(CHECK_FAULTS)/layouts.sha256; \
+	$(call expect_fault,the top's routed DEF with one cell moved by 1 nm,layout-sums,\
+	  LAYOUT_SUMS=$(CHECK_FAULTS)/layouts.sha256 LAYOUT_SUMS_BUILD=$(CHECK_FAULTS)/layouts LAYOUT_SUMS_LEVELS=$(TOP),\
+	  layouts: MISMATCH $(TOP) rebuilt) \
 	$(call flow_env,$(TOP)) CHECK_DB=$(BUILD)/$(TOP)/3_place.odb FAULT_PORT='sample_data[5]' FAULT_DISTANCE=40 \
 	  FAULT_DB_OUT=$(CHECK_FAULTS)/far_sample_flop.odb \
 	  scripts/run_check fault $(CHECK_FAULTS)/far_sample_flop.log $(PNR_RUN) scripts/move_pin_flop.tcl || status=1; \

@@ -46,6 +46,15 @@ SIGNOFF_BUILD_LIMIT ?= 3600
 SIGNOFF_LEVEL_LIMIT ?= 7200
 SIGNOFF_CHECK_LIMIT ?= 1800
 
+# Routed DEF of each level against the sum of its signed-off layout
+LAYOUT_SUMS        ?= runs/layouts.sha256
+LAYOUT_SUMS_BUILD  ?= $(BUILD)
+LAYOUT_SUMS_LEVELS ?= $(foreach variant,$(SIGNOFF_VARIANTS),$(call signoff_lane,$(variant)) $(call signoff_top,$(variant)))
+
+.PHONY: layout-sums
+layout-sums:
+	@$(PYTHON) scripts/check_layouts.py --record $(LAYOUT_SUMS) --build $(LAYOUT_SUMS_BUILD) --levels $(LAYOUT_SUMS_LEVELS)
+
 .PHONY: signoff signoff-summary
 
 # Run one step into its log and keep its exit status for the summary
@@ -68,6 +77,8 @@ signoff:
 	$(call signoff_step,build,$(SIGNOFF_BUILD_LIMIT),sh -c '$(foreach variant,$(SIGNOFF_VARIANTS),\
 	  $(MAKE) --no-print-directory VARIANT=$(variant) $(SIGNOFF_BUILD) &&) true') \
 	if [ $$status -eq 0 ]; then \
+	  $(call signoff_step,layout-sums,$(SIGNOFF_CHECK_LIMIT),$(MAKE) --no-print-directory layout-sums) \
+	  grep -h "^layouts: " $(SIGNOFF_OUT)/steps/layout-sums.log | sed 's/^/signoff:   /' || true; \
 	  $(foreach level,$(SIGNOFF_LEVELS),\
 	    $(call signoff_step,$(level),$(SIGNOFF_LEVEL_LIMIT),$(call signoff_run,$(level))) \
 	    grep -h "^SIGNOFF " $(SIGNOFF_OUT)/steps/$(level).log | sed 's/^/signoff:   /' || true;) \
@@ -77,12 +88,12 @@ signoff:
 	  true; \
 	fi; \
 	$(PYTHON) scripts/signoff_summary.py --folder $(SIGNOFF_OUT) --seconds $$(( $$(date +%s) - started )) \
-	  --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_CHECKS)
+	  --layouts layout-sums --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_CHECKS)
 
 # Summary of the last run again, without running anything
 signoff-summary:
 	@$(PYTHON) scripts/signoff_summary.py --folder $(SIGNOFF_OUT) \
-	  --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_CHECKS)
+	  --layouts layout-sums --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_CHECKS)
 
 # Power of both levels by unit at each grade, from the instance power of
 # the last sign-off runs in SIGNOFF_OUT, with each SRAM at the power that

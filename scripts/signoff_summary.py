@@ -21,6 +21,7 @@ PREFIXES = {
     "check-reset-states": "reset_states",
     "check-spares": "spares",
     "check-gates": "gates",
+    "layout-sums": "layouts",
 }
 
 
@@ -279,6 +280,20 @@ def gates_figure(lines):
     return "%s: %d misses in %d cycles judged" % (", ".join(sources), misses, cycles)
 
 
+def layouts_figure(lines):
+    levels = 0
+    matched = 0
+    for line in lines:
+        if re.match(r"^layouts: (MISMATCH|MISSING) \w+", line):
+            levels += 1
+        elif re.match(r"^layouts: \w+ [0-9a-f]{16} matches", line):
+            levels += 1
+            matched += 1
+    if levels == 0:
+        raise NoFigure("no level compared")
+    return "%d of %d routed DEFs as signed off" % (matched, levels)
+
+
 FIGURES = {
     "check-capture": capture_figure,
     "check-clocks": clocks_figure,
@@ -289,6 +304,7 @@ FIGURES = {
     "check-reset-states": reset_states_figure,
     "check-spares": spares_figure,
     "check-gates": gates_figure,
+    "layout-sums": layouts_figure,
 }
 
 
@@ -301,7 +317,7 @@ def judge_check(name, lines, code):
     if prefix:
         verdicts = [line for line in lines if re.match(r"^%s: (PASS|FAIL|MISS \w+:|cannot run)" % prefix, line)]
         faults = [line for line in lines if re.match(r"^\w+: cannot run: ", line)]
-        faults += [line.split(": ", 1)[1] for line in lines if re.match(r"^%s: MISS" % prefix, line)]
+        faults += [line.split(": ", 1)[1] for line in lines if re.match(r"^%s: MIS(S|MATCH)" % prefix, line)]
         for number, line in enumerate(lines):
             if re.match(r"^%s: stopped with" % prefix, line):
                 following = lines[number + 1].split(": ", 1)[-1].strip() if number + 1 < len(lines) else ""
@@ -373,6 +389,7 @@ def judge_build(lines, code):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--layouts", nargs="*", default=[])
     parser.add_argument("--levels", nargs="*", default=[])
     parser.add_argument("--checks", nargs="*", default=[])
     parser.add_argument("--seconds", type=int)
@@ -386,7 +403,7 @@ def main():
         results.append(("build",) + judge_build(lines, code))
     built = results[0][1] == "PASS"
 
-    for name in options.levels + options.checks:
+    for name in options.layouts + options.levels + options.checks:
         lines, code = read_step(options.folder, name)
         if code is None:
             results.append((name, "FAIL", "not run" + ("" if built else ", the build failed")))
