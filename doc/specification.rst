@@ -1686,6 +1686,100 @@ the mean at SS as routed (36 ps at placement in run 039). It is also the
 core clock's latest sink, so the core clock's 47.5 ps of skew includes it.
 The flop stays listed as a timing offset in both top configurations.
 
+Write clocks and write hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 rebuilds the west top so that the SRAMs' write hold at FF rests on
+the lead of the write clocks, not on repair. The partition, the outline, the
+pins and every other target stay as release 1.5's.
+
+The write clock's lead is the time by which an SRAM's wclk rises ahead of the
+latest register of its partition: the partition pin's mean arrival plus the
+latest insertion that the partition's timing view gives, less wclk's mean
+arrival. Hold at a write pin then needs the partition's earliest output
+(clock to pin about 180 ps at FF through the view) and the top's wire to
+arrive after wclk plus 8 ps of uncertainty and the SRAM's 50 ps hold time.
+Setup at the write pins has over 1.5 ns to spare at SS at both grades (run
+040), so the lead costs nothing there. The lead enters the lane clock's skew,
+which is judged with the SRAM's write port in the tree (49.7 of 100 ps in
+release 1.5).
+
+The lead is made by the lane tree's write branch, as in release 1.5: a twin
+of the matched port buffer in the strip, the channel wire, and BUFx4f delay
+stages at the write gate, which the clock stage adds until wclk comes within
+20 ps (plus half a stage) of the partition's insertion at SS. Run 048 timed
+release 1.5's layout and its saved stages again:
+
+=============================== ================ ================
+Figure, lanes 0 to 3            SS               FF
+=============================== ================ ================
+Lead at placement               24.7 to 25.7 ps  12.2 to 12.9 ps
+Lead as routed                  44.7 to 45.8 ps  25.4 to 26.0 ps
+Write hold, lead alone, after   -                +42.0 to +42.7 ps
+the clock stage
+Write hold, lead alone, on      -                +27.6 to +45.8 ps
+global routes
+Write hold as signed off (run   -                +55.0 ps
+040), with 112 hold buffers
+=============================== ================ ================
+
+The lead alone met write hold at FF at every stage, and no write pin missed
+the 10 ps hold margin. The 112 buffers came from the hold repair after global
+routing, which also pads ends that already meet its margin and took the
+write wires from +27.6 to +45.0 ps. Release 1.7 keeps the write wires (every
+net from a partition's write port pins to the SRAM's wdata_in, waddr_in,
+wen_in and wmask_in) out of hold repair at the clock and global route stages,
+and the clock stage stops if the lead alone gives less than 15 ps of write
+hold at FF on global placement's estimate. The 15 ps covers what routing
+moved the lead in release 1.5 (the routed branch came out 13 ps earlier at FF
+than estimated, which adds hold) with room for a later routed branch. A write
+pin that still misses hold on the routed layout is mended by the scripted ECO
+with at most 12 hold buffers, each named with its path in the run record.
+
+Each write branch runs unbuffered from the twin in the strip to its first
+stage at the gate: 98.3 to 100.5 um, of which 82.2 to 83.8 um lie on M6 in
+the channel and 13.7 um on M7 in the strip (run 047's DEF). The plan allows at
+most 105 um unbuffered, and at most 90 um of it in a channel, for three
+reasons:
+
+- slew: a BUFx4 over 100 um of the clock rule's wire (M6 at 32 nm width and
+  64 nm spacing) gives 61.4 to 63.2 ps at the first stage at SS. The metal-only
+  rules allow a BUFx4 120 um, and 105 um keeps the slew under 70 ps.
+- crosstalk: beside the partitions the branch is the only horizontal signal
+  wire in its channel. The partitions' other pins are on their east edges
+  and the lane pins on their west edges, so nothing runs along it. The
+  channel's VDD strap lies 0.129 um north of its edge and shields that side, and
+  the wires that cross it run north to south on M5 and M7.
+- tracks: a 1.182 um channel holds 18 M6 tracks at the 64 nm pitch. The
+  channel's M6 pair (two 0.288 um straps on 0.384 um centres) covers 12 of
+  them with its spacing, which leaves 3 south of the pair and 3 north of it,
+  the same in every channel, since the pitch is 453 tracks. The branch takes
+  the middle track of the southern three, and its double spacing leaves no
+  room on the other two.
+
+A repeater half-way along a channel would need rows, taps and a grid in a
+1.182 um channel, which attempts 1 to 3 of release 1.5 showed the channels
+cannot carry beside the partitions' wires, and spare clusters there (review
+V10). The channels therefore stay without rows, and the spare clusters stay
+in the east column, where the write gates, the delay stages and the write
+pins are.
+
+The partitions' scan inputs keep their 64 hold buffers. Their hold need lies
+inside the partition: its view gives each scan input a hold time of 46.5 to
+69.4 ps at FF against the partition's clock pin, because the first scan flop
+sits at the end of the partition's tree, and the top's scan ports have no
+minimum input delay. The wire to a scan pin adds delay, so moving the scan
+pins or reordering the top's chains would only shorten the wire and need more
+buffers. Taking the buffers out at their cause needs a change inside the
+partition (a lock-up latch on each scan input or a scan input clocked from
+the tree's root), which the plan leaves out, because the partition must
+rebuild byte-equal.
+
+The west top's detailed routing runs on one thread. At four threads the
+router gave two different routes of one reset net from the same global
+routes, alone and under load, and one thread gave the same route every time
+(run 048).
+
 Release, gearbox and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
