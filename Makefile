@@ -294,6 +294,15 @@ check-floorplan: $(BUILD)/$(LANE)/3_place.odb $(BUILD)/$(TOP)/3_place.odb
 check-%: $(BUILD)/%/3_place.odb
 	$(call flow_env,$*) $(PNR_RUN) scripts/check_floorplan.tcl
 
+# Detailed route of a level again from its saved global routes, REPEATS
+# times alone and REPEATS times beside LOAD loaded jobs, each DEF compared
+REPEAT_LEVEL ?= $(TOP)
+
+.PHONY: route-repeats
+route-repeats: $(BUILD)/$(REPEAT_LEVEL)/5_1_grt.odb
+	$(call flow_env,$(REPEAT_LEVEL)) scripts/route_repeats $(BUILD)/$(REPEAT_LEVEL) \
+	  $(BUILD)/repeats/$(REPEAT_LEVEL) $(PNR_RUN)
+
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
 

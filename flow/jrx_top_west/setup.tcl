@@ -49,3 +49,13 @@ set place_density 0.70
 # early, and gets its offset from stages.
 set write_clock_lead    20.0
 set sysref_clock_offset 40.0
+
+# The SRAMs' write pins. Their hold rests on the write clocks' lead, so
+# hold repair keeps off their nets, and the clock stage stops where the
+# lead alone leaves less than write_hold_floor (ps) at FF.
+set sram_write_pins  {wdata_in* waddr_in* wen_in wmask_in*}
+set write_hold_floor 15.0
+
+# Detailed routing on one thread, the only count at which the router gave
+# this top the same route every time
+set route_threads 1

@@ -108,6 +108,18 @@ proc save_stage {name} {
   puts "flow: saved $name.odb"
 }
 
+# Route in detail, on the level's route_threads where it sets them,
+# because at several threads the router can route a net differently from
+# one run to the next
+proc route_in_detail {args} {
+  if {[info exists ::route_threads]} {
+    set_thread_count $::route_threads
+    puts "flow: detailed routing on $::route_threads thread(s)"
+  }
+  detailed_route {*}$args
+  set_thread_count [flow_env FLOW_THREADS 4]
+}
+
 # Read the constraints, wire values and derates. Once the tree is built
 # (clock_tree_built is 1), the SDC's port budgets count from the tree's mean
 # arrival and the clocks are propagated.

@@ -92,10 +92,21 @@ set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Stop where the write clocks' lead alone leaves an SRAM too little write
+# hold at FF, since repair keeps off the write wires
+if {[info exists write_hold_floor]} {
+  foreach sram $srams slack [write_hold fast] {
+    puts [format "flow: %s write hold at FF by the lead alone %+.1f ps" $sram $slack]
+    if {$slack < $write_hold_floor} {
+      error [format "flow: %s write hold %+.1f ps at FF is under the %.1f ps floor" $sram $slack $write_hold_floor]
+    }
+  }
+}
+
 # Repair at every corner, setup first
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -28,7 +28,7 @@ if {[llength $misses] > 0} {
   error "flow: timing too far from met to route: [join $misses {, }]"
 }
 
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+route_in_detail -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 save_stage 5_2_route
 
 # Count what the router left and the antenna check finds

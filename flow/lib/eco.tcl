@@ -120,7 +120,7 @@ puts "flow: $changed cells new or resized"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+route_in_detail -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 
 set channel [open $report_dir/7_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]

@@ -140,3 +140,79 @@ proc sta_pin {inst pin_name} {
   }
   error "flow: [plain_name [$inst getName]] has no pin $pin_name"
 }
+
+# Return the nets from a pin back through buffers to the first cell that is
+# not one, where that cell is a block or has no input A
+proc nets_into {pin} {
+  set nets {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+# Return the timer's pins of every SRAM's write port
+proc sram_write_pins {} {
+  set pins {}
+  foreach sram $::srams {
+    foreach name $::sram_write_pins {
+      lappend pins {*}[get_pins [exact $sram]/$name]
+    }
+  }
+  return $pins
+}
+
+# Repair hold. Where the level names sram_write_pins, whose hold rests on
+# the write clocks' lead, their nets are kept out of it, because the repair
+# also pads ends that already meet its margin.
+proc repair_hold {margin} {
+  if {![info exists ::sram_write_pins]} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set kept {}
+  foreach pin [sram_write_pins] {
+    foreach net [nets_into $pin] {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+      }
+    }
+  }
+  puts "flow: [llength $kept] nets into the SRAMs' write pins kept out of hold repair"
+  repair_timing -hold -hold_margin $margin
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+}
+
+# Return the worst hold slack, in ps, at each SRAM's write pins in a scene
+proc write_hold {scene} {
+  set slacks {}
+  foreach sram $::srams {
+    set pins {}
+    foreach name $::sram_write_pins {
+      lappend pins {*}[get_pins [exact $sram]/$name]
+    }
+    set worst ""
+    foreach path_end [find_timing_paths -to $pins -path_delay min -scenes $scene \
+                        -group_path_count [llength $pins] -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
