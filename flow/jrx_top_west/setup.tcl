@@ -50,11 +50,15 @@ set place_density 0.70
 set write_clock_lead    20.0
 set sysref_clock_offset 40.0
 
-# The SRAMs' write pins. Their hold rests on the write clocks' lead, so
-# hold repair keeps off their nets, and the clock stage stops where the
-# lead alone leaves less than write_hold_floor (ps) at FF.
-set sram_write_pins  {wdata_in* waddr_in* wen_in wmask_in*}
-set write_hold_floor 15.0
+# The SRAMs' write pins (wmask_in is tied). Their hold rests on the write
+# clocks' lead, so hold repair keeps off their nets, and the clock stage
+# stops where the lead alone leaves less than write_hold_floor (ps) at FF.
+# The floor covers lane 0's 16.1 ps drop from placement to global routes,
+# the 10 ps hold margin and 5 ps for the SRAM's underated hold time. The
+# final stage stops above write_hold_buffers on the write wires.
+set sram_write_pins    {wdata_in* waddr_in* wen_in}
+set write_hold_floor   30.0
+set write_hold_buffers 12
 
 # Detailed routing on one thread, the only count at which the router gave
 # this top the same route every time

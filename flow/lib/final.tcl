@@ -9,6 +9,15 @@ open_stage 5_2_route $corners
 global_connect
 check_placement -verbose
 
+# Count the hold buffers on the write wires against the level's cap
+if {[info exists write_hold_buffers]} {
+  set count [report_write_hold_buffers]
+  puts "flow: $count hold buffers on the SRAMs' write wires, at most $write_hold_buffers"
+  if {$count > $write_hold_buffers} {
+    error "flow: $count hold buffers on the SRAMs' write wires, over $write_hold_buffers"
+  }
+}
+
 # Write the layout before extraction, which drops the router's patches
 save_stage 6_final
 write_def $build_dir/6_final.def

@@ -15,6 +15,18 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
+# Stop where the write clocks' lead leaves an SRAM under the hold margin
+# at FF on the routes, since hold repair keeps off the write wires
+if {[info exists write_hold_floor]} {
+  foreach sram $srams slack [write_hold fast] {
+    puts [format "flow: %s write hold at FF on global routes %+.1f ps" $sram $slack]
+    if {$slack < $hold_margin} {
+      error [format "flow: %s write hold %+.1f ps at FF on global routes is under the %.1f ps margin" \
+               $sram $slack $hold_margin]
+    }
+  }
+}
+
 # Repair on the routes, then route the changed nets again
 global_route -start_incremental
 repair_design

@@ -216,3 +216,26 @@ proc write_hold {scene} {
   }
   return $slacks
 }
+
+# Print each hold buffer on the SRAMs' write wires with its path, and
+# return their count
+proc report_write_hold_buffers {} {
+  set count 0
+  foreach pin [sram_write_pins] {
+    set nets [nets_into $pin]
+    set driver [[lindex $nets end] getFirstOutput]
+    set source [expr {$driver eq "NULL" ? "none" : "[plain_name [[$driver getInst] getName]]/[[$driver getMTerm] getName]"}]
+    foreach net $nets {
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set cell [$output getInst]
+      if {[string match hold* [$cell getName]]} {
+        puts "flow: hold buffer [$cell getName] on $source -> [get_full_name $pin]"
+        incr count
+      }
+    }
+  }
+  return $count
+}
