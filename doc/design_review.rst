@@ -1236,3 +1236,127 @@ layout. The others changed the specification and the flow.
        partition's latest register at SS, and hold at the write pins is
        +23.2 ps at FF at both grades.
      - Sign-off timing at both grades (run 046)
+
+Release 1.7 review
+------------------
+
+Release 1.7 rebuilds release 1.5's west top so that the SRAMs' write hold
+rests on the write clocks' lead (the specification, West-entry derivative,
+Write clocks and write hold). A reviewer with no part in the plan read the
+requirements, the plan, the design review of release 1.5, runs 039 and 040,
+the flow scripts and the release 1.5 layout as rebuilt in run 047, and worked
+the cases below with queries of its own on that layout, its saved stages and
+the kit's LEF and Liberty files. Run 048's analysis and one trial of the
+changed flow on release 1.5's placement were made before the review. The
+release layout was built after it. The reviewer found these figures sound:
+the leads at placement and as routed, the write hold after the clock stage
+and on global routes, setup at the write pins (+1,681 ps at least at SS at
+the fast grade), the branches' slew (61.4 to 63.2 ps at SS) and the absence
+of any other M6 signal wire within 0.26 um of a branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17-1
+     - Write hold at FF with the fastest write wire and the latest write
+       clock. The plan's 15 ps floor at the clock stage assumed routing only
+       adds hold, but global routing priced lane 0's unbuffered branch 30 ps
+       later than the detailed route (wclk 133.2 against 103.1 ps) and cut
+       its write hold from +42.7 to +26.6 ps. A clock stage at 15 ps would
+       leave about -1 ps on the routes, where repair no longer reaches the
+       write wires, and the detailed route stage would refuse to start.
+     - serious
+     - Floor raised to 30 ps (16.1 ps drop, 10 ps margin, 5 ps for R17-2).
+       The global route stage also stops under the 10 ps margin.
+     - Clock stage +42.0 to +42.7 ps, global routes +26.6 to +44.9 ps, routed
+       +55.1 to +55.7 ps (run 049)
+   * - R17-2
+     - The flow's SRAM derate scales cell delays only, and the write port has
+       no delay arc, so its typical-only 50 ps hold time has no guard band.
+       A 1.10 check derate would cost 5 ps (lane 1 +55.2 to +50.2 ps).
+     - minor
+     - The floor keeps 5 ps for it. The committed constraints are left as
+       they are, because they are shared with releases 1.4 and 1.6.
+     - Run 049
+   * - R17-3
+     - The plan gave no routed write hold without hold buffers, and credited
+       the signed-off +55.0 ps to the 112 buffers, which sit on lanes 0 and 3
+       only. About 20 ps of each write path's hold comes from slew repair's
+       buffers (``rebuffer222`` adds 19.9 ps); with every write wire's cells
+       and wire taken out the routed hold would be about +34.5 ps.
+     - minor
+     - Routed figure added, and the text says where the margin comes from.
+     - Run 049
+   * - R17-4
+     - About 250 of the buffers on the write wires come from slew and load
+       repair. Holding the write nets out of every repair would drop them
+       and the 20 ps of R17-3.
+     - minor
+     - The plan states that the nets are set dont_touch around hold repair
+       alone, at the clock and global route stages.
+     - Clock and global route stages of run 049 (504 and 537 nets held)
+   * - R17-5
+     - A metal-only change on a write wire, or the scripted ECO: the ECO
+       stage repairs hold over the whole design with no cap and unnamed
+       cells, and routed at four threads.
+     - minor
+     - The final stage counts the hold buffers on the write wires, names
+       each with its path and stops above 12. The ECO's detailed route takes
+       the level's thread count. No ECO was needed.
+     - Final stage of run 049 (0 buffers), and on release 1.5's layout as a
+       bad input (112 named, over the cap)
+   * - R17-6
+     - Routing tracks beside the supply pair in each channel. With the
+       kit's 72 nm spacing beside wide metal and the partitions' M6
+       obstructions at their edges, one track is left on each side of the
+       pair, not three, and the strap beside the branch is VSS.
+     - minor
+     - Track table corrected in the specification.
+     - Run 049's DEF
+   * - R17-7
+     - The plan's M6 run in the channel included M6 in the strip, and it
+       counted ``wmask_in`` as a write pin, though every SRAM ties it high.
+     - wording
+     - 80.9 to 83.3 um in the channel, ``wmask_in`` left out of the setting.
+     - Run 049
+   * - R17-8
+     - Skew of each lane tree with its SRAM port. The lanes' 49.7 ps is set
+       by the capture flops, and by the skew check's own measure the lead is
+       35.0 ps at SS, not 45 ps.
+     - wording
+     - Reworded with the check's figure. The write port enters the skew
+       only after about 15 ps more lead.
+     - make VARIANT=west check-clocks at both grades (run 049)
+   * - R17-9
+     - Shift hold on the scan input furthest from its source: lane 3's
+       (about 125 um) meets shift hold by +31.7 ps with one hold buffer,
+       lane 0's (about 30 um) needs 4 to 6 each. The plan did not weigh
+       lock-up latches on the scan inputs at the top.
+     - minor
+     - Per-lane figures added. The latches are left out, because the top's
+       RTL is release 1.4's and a top of the derivative's own would load
+       the write branches and change the scan checks.
+     - Sign-off shift timing, make VARIANT=west check-scan (run 049)
+   * - R17-10
+     - A metal-only change on a write wire can mend only about 4 to 6 write
+       pins of a lane (2 BUFx4 a cluster, 2 or 3 clusters within 20 um of
+       an SRAM's write pins), and no metal-only change can move the lead.
+     - minor
+     - Stated under Spare cells. The floor keeps the routed write hold far
+       above what such a change would need to mend.
+     - make VARIANT=west check-spares (run 049)
+   * - R17-11
+     - The changed common flow scripts reach every level's stage stamps, so
+       the partition and releases 1.4 and 1.6 are routed again, and their
+       byte-equal rebuild rests on the router repeating at four threads.
+     - minor
+     - The thread count and the write settings are the west top's own, and
+       every other level's DEF is compared with its signed-off sum.
+     - make layout-sums after run 049's build (five levels equal), and
+       make signoff (run 050)

@@ -1662,10 +1662,10 @@ Clock                   Path
                         channel K, east along the channel and over the SRAM column
                         (98 to 101 um, unbuffered), to the write gate in the east
                         column. Delay stages at the gate stop one stage short of the
-                        partition's insertion at SS (two BUFx4f stages, 25.8 ps early
-                        at SS at placement, run 039). Repair adds hold buffers on the
-                        write wires, which keep +55.0 ps of hold at both grades (run
-                        040).
+                        partition's insertion at SS (two BUFx4f stages, 24.7 to 25.7 ps
+                        early at SS at placement). Write hold at the SRAM rests on
+                        this lead, with no hold buffer on the write wires (+55.1 to
+                        +55.7 ps at FF as routed, run 049).
 ``core_clk``            east edge, middle, one tree over the east column. Each SRAM's
                         read gate hangs beside the nearest ungated register.
 ``cfg_clk``             north edge, balanced to core_clk at SS as in release 1.4
@@ -1691,24 +1691,27 @@ Write clocks and write hold
 
 Release 1.7 rebuilds the west top so that the SRAMs' write hold at FF rests on
 the lead of the write clocks, not on repair. The partition, the outline, the
-pins and every other target stay as release 1.5's.
+pins and every other target stay as release 1.5's. The plan below was
+reviewed before the top was laid out again (the design review, Release 1.7
+review), and the figures it quotes are release 1.5's layout timed again (run
+048) unless another run is named.
 
 The write clock's lead is the time by which an SRAM's wclk rises ahead of the
 latest register of its partition: the partition pin's mean arrival plus the
 latest insertion that the partition's timing view gives, less wclk's mean
-arrival. Hold at a write pin then needs the partition's earliest output
-(clock to pin about 180 ps at FF through the view) and the top's wire to
-arrive after wclk plus 8 ps of uncertainty and the SRAM's 50 ps hold time.
-Setup at the write pins has over 1.5 ns to spare at SS at both grades (run
-040), so the lead costs nothing there. The lead enters the lane clock's skew,
-which is judged with the SRAM's write port in the tree (49.7 of 100 ps in
-release 1.5).
+arrival. Hold at a write pin (``wdata_in``, ``waddr_in`` and ``wen_in``, since
+``wmask_in`` is tied high) needs the partition's earliest output (clock to
+pin about 180 ps at FF through the view) and the top's wire to arrive after
+wclk plus 8 ps of uncertainty and the SRAM's 50 ps hold time. The flow's
+derate on the SRAM scales its cell delays only, and the write port has no
+delay arc, so the hold time stays at the typical view's 50 ps. The plan keeps
+5 ps for it in the floor below. Setup at the write pins has at least
+1,681 ps to spare at SS at the fast grade, so the lead costs nothing there.
 
 The lead is made by the lane tree's write branch, as in release 1.5: a twin
 of the matched port buffer in the strip, the channel wire, and BUFx4f delay
 stages at the write gate, which the clock stage adds until wclk comes within
-20 ps (plus half a stage) of the partition's insertion at SS. Run 048 timed
-release 1.5's layout and its saved stages again:
+20 ps (plus half a stage) of the partition's insertion at SS.
 
 =============================== ================ ================
 Figure, lanes 0 to 3            SS               FF
@@ -1717,45 +1720,74 @@ Lead at placement               24.7 to 25.7 ps  12.2 to 12.9 ps
 Lead as routed                  44.7 to 45.8 ps  25.4 to 26.0 ps
 Write hold, lead alone, after   -                +42.0 to +42.7 ps
 the clock stage
-Write hold, lead alone, on      -                +27.6 to +45.8 ps
+Write hold, lead alone, on      -                +26.6 to +44.9 ps
 global routes
+Write hold as routed, no hold   -                +55.1 to +55.7 ps
+buffer on the write wires
+(trial of the changed flow)
 Write hold as signed off (run   -                +55.0 ps
 040), with 112 hold buffers
 =============================== ================ ================
 
 The lead alone met write hold at FF at every stage, and no write pin missed
-the 10 ps hold margin. The 112 buffers came from the hold repair after global
-routing, which also pads ends that already meet its margin and took the
-write wires from +27.6 to +45.0 ps. Release 1.7 keeps the write wires (every
-net from a partition's write port pins to the SRAM's wdata_in, waddr_in,
-wen_in and wmask_in) out of hold repair at the clock and global route stages,
-and the clock stage stops if the lead alone gives less than 15 ps of write
-hold at FF on global placement's estimate. The 15 ps covers what routing
-moved the lead in release 1.5 (the routed branch came out 13 ps earlier at FF
-than estimated, which adds hold) with room for a later routed branch. A write
-pin that still misses hold on the routed layout is mended by the scripted ECO
-with at most 12 hold buffers, each named with its path in the run record.
+the 10 ps hold margin. The 112 hold buffers, about 65 on lane 0's write wires
+and 47 on lane 3's, came from the hold repair after global routing, which also
+pads ends that already meet its margin (lane 0 from +27.6 to +45.0 ps). The
+pins that set the signed-off +55.0 ps are on lanes 1 and 2 and have none.
+About 20 ps of every write path's hold comes from the buffers that slew
+repair puts on the write wires (250 of them), which stay.
+
+The flow holds the write nets out of hold repair at the clock and global
+route stages: each net from a partition's write port to an SRAM write pin
+is set dont_touch for the hold repair alone, so that slew and load repair
+still reach it. The clock stage stops where the lead alone leaves less than
+30 ps of write hold at FF on placement's estimate, and the global route stage
+stops where it leaves less than the 10 ps margin on the routes. Routing the
+branches globally cost lane 0 16.1 ps of write hold and lane 3 9.7 ps, since
+the router's estimate of lane 0's long branch puts its wclk 30 ps later than
+the detailed route does. The floor of 30 ps covers that drop, the margin and
+the 5 ps for the SRAM. The final stage counts the hold buffers on the write
+wires, names each with its path, and stops above 12. A trial of the changed
+flow from release 1.5's placement (run 048, made before the review) routed
+with none.
+
+By the skew check's own measure (mean arrivals, no derate on the view) the
+lead is 35.0 ps at SS as routed. The lane clocks' 49.7 ps of skew is set by
+the capture flops against the latest register, and the write port enters it
+only once its lead grows by about 15 ps more. The 100 ps limit is reached at
+about 100 ps of lead.
 
 Each write branch runs unbuffered from the twin in the strip to its first
-stage at the gate: 98.3 to 100.5 um, of which 82.2 to 83.8 um lie on M6 in
-the channel and 13.7 um on M7 in the strip (run 047's DEF). The plan allows at
-most 105 um unbuffered, and at most 90 um of it in a channel, for three
+stage at the gate: 98.3 to 100.5 um in all, 80.9 to 83.3 um of it on M6 in
+the channel (70.8 um beside the partition, the rest across the gap and the
+SRAM column) and 13.7 um on M7 in the strip (run 047's DEF). The plan allows
+at most 105 um unbuffered, and at most 90 um of it in a channel, for three
 reasons:
 
 - slew: a BUFx4 over 100 um of the clock rule's wire (M6 at 32 nm width and
   64 nm spacing) gives 61.4 to 63.2 ps at the first stage at SS. The metal-only
   rules allow a BUFx4 120 um, and 105 um keeps the slew under 70 ps.
 - crosstalk: beside the partitions the branch is the only horizontal signal
-  wire in its channel. The partitions' other pins are on their east edges
-  and the lane pins on their west edges, so nothing runs along it. The
-  channel's VDD strap lies 0.129 um north of its edge and shields that side, and
-  the wires that cross it run north to south on M5 and M7.
+  wire in its channel, and no other M6 signal wire comes within 0.26 um of
+  any branch. The partitions' other pins are on their east edges and the
+  lane pins on their west edges, so nothing runs along it. The channel's VSS
+  strap lies 0.129 um north of it and shields that side, and the wires that
+  cross it run north to south on M5 and M7.
 - tracks: a 1.182 um channel holds 18 M6 tracks at the 64 nm pitch. The
-  channel's M6 pair (two 0.288 um straps on 0.384 um centres) covers 12 of
-  them with its spacing, which leaves 3 south of the pair and 3 north of it,
-  the same in every channel, since the pitch is 453 tracks. The branch takes
-  the middle track of the southern three, and its double spacing leaves no
-  room on the other two.
+  channel's M6 pair (VSS and VDD, 0.288 um straps on 0.384 um centres) and
+  the kit's 72 nm spacing beside wide metal block 14 of them, and the
+  partitions' M6 obstructions, which reach their edges, block one more on
+  each side. One track is left on each side of the pair, the same in every
+  channel, since the pitch is 453 tracks:
+
+  ========================= =========== ==================================
+  Track (y in channel K)    Use         Clearance
+  ========================= =========== ==================================
+  30.224 + 28.992 K um      the branch  0.094 um from partition K, 0.129 um
+                                        from the VSS strap
+  31.184 + 28.992 K um      free        0.127 um from the VDD strap, 0.096
+                                        um from partition K + 1
+  ========================= =========== ==================================
 
 A repeater half-way along a channel would need rows, taps and a grid in a
 1.182 um channel, which attempts 1 to 3 of release 1.5 showed the channels
@@ -1768,17 +1800,22 @@ The partitions' scan inputs keep their 64 hold buffers. Their hold need lies
 inside the partition: its view gives each scan input a hold time of 46.5 to
 69.4 ps at FF against the partition's clock pin, because the first scan flop
 sits at the end of the partition's tree, and the top's scan ports have no
-minimum input delay. The wire to a scan pin adds delay, so moving the scan
-pins or reordering the top's chains would only shorten the wire and need more
-buffers. Taking the buffers out at their cause needs a change inside the
-partition (a lock-up latch on each scan input or a scan input clocked from
-the tree's root), which the plan leaves out, because the partition must
-rebuild byte-equal.
+minimum input delay. The wire to a scan pin adds delay, so the buffers fall
+with distance: 21 on lane 0's inputs (about 30 um from their ports), 21 on
+lane 1's, 15 on lane 2's and 7 on lane 3's (about 125 um), where the furthest
+input meets shift hold by +31.7 ps at FF with one. Moving the scan pins or
+reordering the top's chains would only shorten wires and need more buffers.
+A lock-up latch on each of the 16 scan inputs would remove them at their
+cause, either in the partition, which must rebuild byte-equal, or in the top,
+whose RTL is release 1.4's and must not change. A top of the derivative's own
+would also need the latches clocked from the write branches, whose lead they
+would load, and the scan checks taught to pass through them. The plan leaves
+the buffers, at about 5.6 um2 (64 cells).
 
 The west top's detailed routing runs on one thread. At four threads the
 router gave two different routes of one reset net from the same global
 routes, alone and under load, and one thread gave the same route every time
-(run 048).
+(run 048). Every other level keeps four threads.
 
 Release, gearbox and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1837,7 +1874,10 @@ The spare clusters cover every register within the specification's
 distances (14.04 of 15 um in the partition, 16.06 of 20 um at the top, run
 040). All eleven of the top's clusters stand in the east column, so a
 metal-only change on the write wires or the write clock branches takes its
-cells from there, and the channels offer none.
+cells from there, and the channels offer none. Two or three clusters lie
+within 20 um of an SRAM's write pins, with two BUFx4 each, so such a change
+can mend about four to six write pins of a lane. No metal-only change can
+move a write clock's lead, which is set by the tree's stages.
 
 Floorplan checks
 ~~~~~~~~~~~~~~~~
