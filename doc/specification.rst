@@ -1547,9 +1547,10 @@ no rows, only the lanes' write clocks and an M6 supply pair. Beside the
 partitions and channels no rows stand west of the SRAM column except the
 port buffer strip, because a cell there would reach the east column only
 through a channel. The three south rows and the one north row run the full
-width, and repair placed 34 cells there (run 040): hold buffers and
-rebuffers on lane 0's write wires under SRAM 0, and hold buffers on lane 3's
-scan input west of the column.
+width, and repair placed 29 cells there west of the east column (run 049):
+slew repair's buffers on lane 0's write wires under SRAM 0 and hold buffers
+on scan inputs. Counted the same way, release 1.5's layout had 30, one of
+them a hold buffer on a write wire.
 
 =========================== ===================================== ======================
 Region                      Contents                              Size
@@ -1810,7 +1811,7 @@ cause, either in the partition, which must rebuild byte-equal, or in the top,
 whose RTL is release 1.4's and must not change. A top of the derivative's own
 would also need the latches clocked from the write branches, whose lead they
 would load, and the scan checks taught to pass through them. The plan leaves
-the buffers, at about 5.6 um2 (64 cells).
+the buffers, 5.7 um2 in 64 cells.
 
 The west top's detailed routing runs on one thread. At four threads the
 router gave two different routes of one reset net from the same global

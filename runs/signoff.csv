@@ -248,33 +248,33 @@ jrx_top_west,bench_cycles,34828
 jrx_top_west,bench_sample_bits_per_cycle,96
 jrx_top_west,bench_window_end_ns,32779.7
 jrx_top_west,bench_window_start_ns,4544.5
-jrx_top_west,cell_area_um2,1372.59
+jrx_top_west,cell_area_um2,1364.05
 jrx_top_west,core_area_um2,11978.3
 jrx_top_west,die_area_um2,12190.9
 jrx_top_west,excepted_endpoints,1508
 jrx_top_west,exceptions,21
-jrx_top_west,hold_slack_ns,0.010476
+jrx_top_west,hold_slack_ns,0.010543
 jrx_top_west,max_delays_ns,4.22353
 jrx_top_west,period_ns,0.941176
-jrx_top_west,power_mw,27.4322
-jrx_top_west,setup_slack_ns,0.081931
+jrx_top_west,power_mw,27.4143
+jrx_top_west,setup_slack_ns,0.081773
 jrx_top_west,synth_cells,6058
 jrx_top_west,timed_endpoints,8160
-jrx_top_west,wire_length_um,46029.8
+jrx_top_west,wire_length_um,45784.3
 jrx_top_west_fast,bench_cycles,34828
 jrx_top_west_fast,bench_sample_bits_per_cycle,96
 jrx_top_west_fast,bench_window_end_ns,32779.7
 jrx_top_west_fast,bench_window_start_ns,4544.5
-jrx_top_west_fast,cell_area_um2,1372.59
+jrx_top_west_fast,cell_area_um2,1364.05
 jrx_top_west_fast,core_area_um2,11978.3
 jrx_top_west_fast,die_area_um2,12190.9
 jrx_top_west_fast,excepted_endpoints,1508
 jrx_top_west_fast,exceptions,21
-jrx_top_west_fast,hold_slack_ns,0.010476
+jrx_top_west_fast,hold_slack_ns,0.010543
 jrx_top_west_fast,max_delays_ns,4.84118
 jrx_top_west_fast,period_ns,0.833333
-jrx_top_west_fast,power_mw,29.8792
-jrx_top_west_fast,setup_slack_ns,0.031245
+jrx_top_west_fast,power_mw,29.859
+jrx_top_west_fast,setup_slack_ns,0.031087
 jrx_top_west_fast,synth_cells,6058
 jrx_top_west_fast,timed_endpoints,8160
-jrx_top_west_fast,wire_length_um,46029.8
+jrx_top_west_fast,wire_length_um,45784.3
