@@ -184,7 +184,7 @@ from its own pins. Its core_clk and cfg_clk enter on different edges (east
 and north) and are balanced to each other at their registers, so you deliver
 them aligned at the pins as for release 1.4. The derivative's insertion and
 skew at each grade are given in the Indialite-JRX README, Targets and
-results, from the sign-off of run 040.
+results, from the sign-off of runs 040 and 049.
 
 ``sysref`` is timed on core_clk with an input delay of 330 ps. Its period must
 be a multiple of 512 core_clk cycles, which is one extended multiblock, in the
@@ -356,6 +356,32 @@ against them. A rename then writes the hand-off views into
 ``current_design`` and titles included. You integrate the views in
 ``views/``. Those in ``layout_views/`` carry release 1.4's names and would
 clash with release 1.4's views on a die that holds both.
+
+West top of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 changes only the west top's layout inside its outline, so that
+the SRAMs' write hold rests on the write clocks' lead rather than on hold
+buffers (Indialite-JRX specification, Write clocks and write hold). If you
+integrated release 1.5's west-entry derivative, note the following:
+
+- The outline, the pins and the LEF view of ``jrx_top_west`` are unchanged
+  (the LEF is byte-equal), and so are ``jrx_lane_west`` and all its views.
+- The GDS, netlist, Liberty, SPEF and SDC views of ``jrx_top_west`` are new.
+  Load them all from ``build/jrx_top_west/views/``.
+- The SDC views resolve each port's budget from a reference register chosen
+  on the routed trees, so their numbers moved by up to 12.5 ps (the sample
+  bus at FF). The budgets are the specification's, and views-check shows the
+  views time as the layout does. Run your timing again with the new views.
+- Signed off in run 049: setup at SS +81.8 ps (base) and +31.1 ps (fast),
+  hold at FF +10.5 ps at both grades. The core clock's insertion is 200.6 ps
+  and its skew 47.2 ps at SS (200.8 and 47.5 ps in release 1.5), and the lane
+  clocks' are unchanged (222.2 and 49.7 ps).
+- The top has 112 fewer cells (1,364.05 um2 of standard cells), and draws
+  27.41 mW (base) and 29.86 mW (fast) on the workload at TT, 0.018 and
+  0.020 mW less. The IR drop is unchanged (1.68% and 1.79%).
+- A metal-only change near an SRAM can mend about four to six write pins of
+  a lane from the spare cells, and none can move a write clock's lead.
 
 Views at each speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~

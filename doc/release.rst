@@ -1,6 +1,63 @@
 Indialite-JRX releases
 ======================
 
+Release 1.7
+-----------
+
+Release 1.7 rebuilds release 1.5's west top (``jrx_top_west``) so that the
+SRAMs' write hold at FF rests on the lead of the write clocks and not on
+repair (Indialite-JRX specification, West-entry derivative, Write clocks and
+write hold). Release 1.5's write hold already held on the lead alone at every
+stage, and the 112 hold buffers on its write wires came from the hold repair
+after global routing, which pads ends that meet its margin (run 048). The
+flow now holds the write nets out of hold repair, stops where the lead alone
+leaves less than 30 ps of write hold at FF after the clock stage or less than
+the 10 ps margin on global routes, and caps the hold buffers on the write
+wires at 12. The outline, pins, partition and every other target are release
+1.5's. Releases 1.4 and 1.6 do not change, and their routed DEFs rebuild
+byte-equal.
+
+The plan was reviewed before the top was laid out again (Indialite-JRX
+design review, Release 1.7 review). Its one serious finding raised the floor
+from 15 to 30 ps, because global routing estimates lane 0's long branch 30 ps
+later than the detailed route does.
+
+Two changes serve the rebuilds. The west top's detailed route runs on one
+thread, because at four threads the router routed one net two ways from run
+to run, alone and under load, while one thread repeated (runs 048 and 049).
+``make signoff`` compares every rebuilt routed DEF with the sum of its
+signed-off layout in ``runs/layouts.sha256``, one line a level, and a
+mismatch fails that step.
+
+=============================== ============== ============== ============== ==============
+Figure, west top                Release 1.5,   Release 1.5,   Release 1.7,   Release 1.7,
+                                base           fast           base           fast
+=============================== ============== ============== ============== ==============
+Setup at SS                     +81.9 ps       +31.2 ps       +81.8 ps       +31.1 ps
+Hold at FF                      +10.5 ps       +10.5 ps       +10.5 ps       +10.5 ps
+Write hold at FF                +55.0 ps       +55.0 ps       +55.0 ps       +55.0 ps
+Hold buffers on the write wires 112            112            0              0
+Power at TT                     27.43 mW       29.88 mW       27.41 mW       29.86 mW
+IR drop                         1.68%          1.79%          1.68%          1.79%
+Cells placed                    9,316          9,316          9,204          9,204
+Cell area                       1,372.6 um2    1,372.6 um2    1,364.0 um2    1,364.0 um2
+=============================== ============== ============== ============== ==============
+
+Release 1.5's figures are those of run 040 and release 1.7's those of run 049.
+The partitions' scan inputs keep their 64 hold buffers, whose need lies
+inside the partition's view.
+
+Release 1.7 is commit ``0735878``.
+
+What to load
+~~~~~~~~~~~~
+
+A chip with the west-entry slot loads the new views of ``jrx_top_west`` from
+``build/jrx_top_west/views/``. Its LEF is byte-equal to release 1.5's, and
+``jrx_lane_west``'s views did not change. The Indialite-JRX integration
+notes, West top of release 1.7, give what changed in the other views. Chips
+with the other slots keep the views of releases 1.4 and 1.6.
+
 Release 1.6
 -----------
 

@@ -1010,3 +1010,25 @@ this table give the cause and the fix of each.
      - 1,446.5; 1,372.6; 1,468.3
      - 172.608 x 70.470; 102.384 x 119.070; 176.928 x 72.090
      - 2.45; 0.86; 2.45
+   * - 048 route repeats, write hold analysis
+     - jrx_top_west (release 1.5)
+     - detailed route and final, 29 runs; stages timed again
+     - as run 047
+     - 0
+     - write hold +42.0 lead alone
+     - 0
+     - 0
+     - 1,372.6
+     - 102.384 x 119.070
+     - 0.86
+   * - 049 release 1.7 west top
+     - jrx_top_west
+     - signoff --record, both grades; route repeats 8 of 8
+     - +81.8, +31.1
+     - 0
+     - +10.5 (write +55.0)
+     - 0
+     - 0
+     - 1,364.0
+     - 102.384 x 119.070
+     - 0.86
