@@ -295,13 +295,17 @@ check-%: $(BUILD)/%/3_place.odb
 	$(call flow_env,$*) $(PNR_RUN) scripts/check_floorplan.tcl
 
 # Detailed route of a level again from its saved global routes, REPEATS
-# times alone and REPEATS times beside LOAD loaded jobs, each DEF compared
-REPEAT_LEVEL ?= $(TOP)
+# times alone and REPEATS times beside LOAD loaded jobs, each DEF compared.
+# ROUTE_ALONE=1 routes with nothing of the flow around the router, and
+# REPEAT_SOURCE may name another build's folder of the level.
+REPEAT_LEVEL  ?= $(TOP)
+REPEAT_SOURCE ?= $(BUILD)/$(REPEAT_LEVEL)
+ROUTE_ALONE   ?=
 
 .PHONY: route-repeats
-route-repeats: $(BUILD)/$(REPEAT_LEVEL)/5_1_grt.odb
-	$(call flow_env,$(REPEAT_LEVEL)) scripts/route_repeats $(BUILD)/$(REPEAT_LEVEL) \
-	  $(BUILD)/repeats/$(REPEAT_LEVEL) $(PNR_RUN)
+route-repeats: $(REPEAT_SOURCE)/5_1_grt.odb
+	$(call flow_env,$(REPEAT_LEVEL)) ROUTE_ALONE=$(ROUTE_ALONE) \
+	  scripts/route_repeats $(REPEAT_SOURCE) $(BUILD)/repeats/$(REPEAT_LEVEL)$(if $(ROUTE_ALONE),_alone) $(PNR_RUN)
 
 clean:
 	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)

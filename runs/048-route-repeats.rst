@@ -48,6 +48,19 @@ loaded (2 and 2), differing in the same net. At one thread it gave
 threads therefore depends on how its threads are scheduled, on this
 design.
 
+The script is committed as ``scripts/route_alone.tcl``, and ``make
+VARIANT=west route-repeats ROUTE_ALONE=1 REPEAT_SOURCE=FOLDER`` runs it from a
+saved build. Run again that way on run 047's west top later, while the
+release build of run 050 and CI loaded the machine (load 4.5 to 8.7 in the
+runs called alone), it gave the same two DEFs 4 and 4 times in 8 runs at four
+threads, and ``84b715744e7f17c0`` in 8 of 8 at one thread (``THREADS=1``).
+
+.. code-block:: text
+
+   repeats: FAIL 8 runs gave 2 different routes:
+   repeats:   4 84b715744e7f17c0
+   repeats:   4 e4d2c37fccdf3a25
+
 The same script at four threads on the other five levels' saved global
 routes gave one DEF each in 4 runs alone and 4 loaded. Those levels keep
 four threads, since their signed-off DEFs have rebuilt byte-equal in every
