@@ -47,7 +47,7 @@ Release 1.5's figures are those of run 040 and release 1.7's those of run 049.
 The partitions' scan inputs keep their 64 hold buffers, whose need lies
 inside the partition's view.
 
-Release 1.7 is commit ``0735878``.
+Release 1.7 is commit ``497fee3``.
 
 What to load
 ~~~~~~~~~~~~

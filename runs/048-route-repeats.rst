@@ -109,6 +109,14 @@ write clocks, at the gate's pin against the partition's latest register, is
 44.7 to 45.8 ps at SS and 25.4 to 26.0 ps at FF as routed, against 24.7 to
 25.7 ps and 12.2 to 12.9 ps at placement.
 
+Before the plan's review, one trial of the changed flow (the write nets held
+out of hold repair, a 15 ps floor at the clock stage) ran the clock, global
+route, detailed route and final stages from release 1.5's placement in a
+scratch folder. It put no hold buffer on the write wires (255 in all, against
+367), and routed with +55.1 to +55.7 ps of write hold at FF by lane. Its DEF
+(``97187435a0a3fbe9``) is the one that the release build of run 049 later
+gave with the reviewed settings.
+
 The 64 hold buffers on the partitions' scan inputs are needed: the
 partition's view gives its scan inputs a hold time of 46.5 to 69.4 ps at
 FF, and the top's scan ports have no minimum input delay (lane 0's input
