@@ -31,9 +31,17 @@ The clock trees, their stages and the leads are release 1.5's (two BUFx4f
 stages a branch, 24.7 to 25.7 ps early at SS at placement). Global routing
 showed no overflow, and the detailed route left no violation. As routed the
 write hold at FF is +55.1 to +55.7 ps by lane (flow timing), and sign-off
-gives +55.0 ps at both grades. The final stage, given release 1.5's routed
-layout as a bad input, named 112 hold buffers on the write wires and stood
-over its cap.
+gives +55.0 ps at both grades.
+
+Each of the three stops was seen to fail once on a bad input, in scratch
+folders: the clock stage with the floor set to 50 ps, the global route stage
+with a 30 ps margin, and the final stage on release 1.5's routed database.
+
+.. code-block:: text
+
+   flow: u_ebuf0/u_ram write hold +42.7 ps at FF is under the 50.0 ps floor
+   flow: u_ebuf0/u_ram write hold +26.6 ps at FF on global routes is under the 30.0 ps margin
+   flow: 112 hold buffers on the SRAMs' write wires, over 12
 
 ``make VARIANT=west route-repeats`` ran the detailed route and final stages
 again from this build's global routes, four times alone and four times
