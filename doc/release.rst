@@ -47,7 +47,12 @@ Release 1.5's figures are those of run 040 and release 1.7's those of run 049.
 The partitions' scan inputs keep their 64 hold buffers, whose need lies
 inside the partition's view.
 
-Release 1.7 is commit ``497fee3``.
+Release 1.7 is commit ``497fee3``. ``make signoff SIGNOFF_RELEASE=1`` there
+built the six levels once, found every routed DEF equal to its signed-off
+sum, and gave SIGNOFF PASS with ``--release`` for all twelve configurations,
+with every own check of the three variants passing and all twelve power goals
+met, in 84 min 36 s (run 050). CI passed its 29 steps on the same commit.
+Later commits change only documents and run records.
 
 What to load
 ~~~~~~~~~~~~

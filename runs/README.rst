@@ -1032,3 +1032,25 @@ this table give the cause and the fix of each.
      - 1,364.0
      - 102.384 x 119.070
      - 0.86
+   * - 050 release 1.7, make signoff
+     - jrx_lane, jrx_lane_west, jrx_lane_deep
+     - signoff --release, both grades
+     - +229.9, +184.6; +238.1, +192.9; +236.2, +190.9
+     - 0
+     - +12.4; +8.3; +8.5
+     - 0
+     - 0
+     - 1,247.0; 1,245.2; 1,294.0
+     - 32.400 x 60.480; 70.848 x 27.810; 32.400 x 62.100
+     - 0.54; 2.55; 0.52
+   * - 050 release 1.7, make signoff
+     - jrx_top, jrx_top_west, jrx_top_deep
+     - signoff --release, both grades
+     - +67.3, +16.6; +81.8, +31.1; +80.5, +29.0
+     - 0
+     - +8.3; +10.5; +10.5
+     - 0
+     - 0
+     - 1,446.5; 1,364.0; 1,468.3
+     - 172.608 x 70.470; 102.384 x 119.070; 176.928 x 72.090
+     - 2.45; 0.86; 2.45
