@@ -48,10 +48,12 @@ Reset           Domain       What a reset of this domain alone does
                              from the first core_clk edge of the reset. The registers
                              keep their values. After the reset the link waits for a
                              SYSREF edge that follows a low SYSREF sample. A lane
-                             event or word 0 that reaches the core domain during the
-                             reset, or before the lane's synchronized ``MB_LOCK`` has
-                             held for three cycles after it, is not counted and not
-                             taken. A later one is taken with the counter as it
+                             event or word 0 counts, and is taken, only if the lane's
+                             synchronized ``MB_LOCK`` is 1 in the cycle in which the
+                             core domain sees it and in the two cycles after, so one
+                             that reaches the core domain during the reset, or before
+                             that ``MB_LOCK`` is 1 again after it, is not counted and
+                             not taken. A later one is taken with the counter as it
                              runs, before any alignment.
 ``cfg_rst_n``   cfg_clk      Returns CTRL and RELEASE to their reset values, so every
                              lane is disabled and the link drops its release. The
@@ -414,7 +416,8 @@ its fields are stable while ``corr_valid[H]`` is 1. The lane clears
 ``corr_valid[H]`` when it writes address 32H + 31, which is after the last
 permitted read of that multiblock, and sets it again only for a later
 multiblock of the same half. It also clears both records whenever it does not
-write: on a loss of extended alignment, a disable or a reset.
+write: on a loss of extended alignment, a disable or a reset, except that a
+record found at the edge of the last write stays valid for one more lane cycle.
 
 Deep-buffer derivative
 ----------------------
@@ -457,4 +460,5 @@ Port                       Dir    Function
 The lane clears ``corr_valid[Q]`` when it writes address 32Q + 31, four
 multiblocks after the record's own, and sets it again only for a later
 multiblock of the same quarter. It clears all four records whenever it does
-not write.
+not write, except that a record found at the edge of the last write stays
+valid for one more lane cycle.
